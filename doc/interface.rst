@@ -1,0 +1,476 @@
+.. ============================================================================
+.. interface.rst
+.. Felis-RTR ports, protocols and registers
+.. ============================================================================
+
+===========================
+Felis-RTR interface
+===========================
+
+Felis-RTR is the router of one chip in a twisted-torus pod. It has four
+network links, a local port to the on-chip NoC and an AHB-Lite register
+block. This document gives what is seen at its pins and registers, fully
+enough to verify the router from it. Cycle numbers count rising edges of
+``clk_core`` unless a clock is named.
+
+1 Clocks and modes
+==================
+
+The router runs on two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   ==============  =========  =================================================
+   Port            Period     Use
+   ==============  =========  =================================================
+   ``clk_core``    1.0 ns     links, local port, allocator, buffers, counters
+   ``clk_fabric``  2.0 ns     AHB-Lite register block
+   ==============  =========  =================================================
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10.0 ns. In the
+``func`` mode ``scan_en`` is 0 and the scan chains are inert. ``scan_in`` and
+``scan_out`` carry 21 chains: bits 3 to 0 belong to ``u_port_xm``, 7 to 4 to
+``u_port_ym``, 11 to 8 to ``u_port_xp``, 15 to 12 to ``u_port_yp``, 19 to 16
+to the top level's core domain and bit 20 to its fabric domain.
+
+2 Ports
+=======
+
+Every network port has the same signals. The table lists them for the -X
+link; ``xp_``, ``ym_`` and ``yp_`` follow the same pattern. The receive side
+of a link is ``*_in_*`` and the send side ``*_out_*``.
+
+.. table:: Network link signals (-X link)
+
+   =====================  ===  =====  ==========================================
+   Signal                 Dir  Width  Meaning
+   =====================  ===  =====  ==========================================
+   ``xm_in_valid``        in   1      a flit is on ``xm_in_*`` in this cycle
+   ``xm_in_vc``           in   2      its VC: bit 1 class, bit 0 level
+   ``xm_in_flit``         in   256    payload
+   ``xm_in_side``         in   8      destination: x in bits 3:0, y in 7:4
+   ``xm_in_credit``       out  4      one slot of VC *v* freed, bit *v*
+   ``xm_in_up``           out  1      the router accepts flits on this link
+   ``xm_out_valid``       out  1      a flit is on ``xm_out_*`` in this cycle
+   ``xm_out_vc``          out  2      its VC at the next router
+   ``xm_out_flit``        out  256    payload
+   ``xm_out_side``        out  8      destination
+   ``xm_out_credit``      in   4      one slot of VC *v* freed at the peer
+   ``xm_out_up``          in   1      the peer accepts flits on this link
+   =====================  ===  =====  ==========================================
+
+The local port connects the router to the on-chip NoC.
+
+.. table:: Local port signals
+
+   =====================  ===  =====  ==========================================
+   Signal                 Dir  Width  Meaning
+   =====================  ===  =====  ==========================================
+   ``loc_in_valid``       in   1      a flit is offered in this cycle
+   ``loc_in_class``       in   1      its traffic class
+   ``loc_in_flit``        in   256    payload
+   ``loc_in_side``        in   8      destination chip
+   ``loc_in_ready``       out  2      bit *c*: a class-*c* flit in the next
+                                      cycle is taken
+   ``loc_out_valid``      out  1      a flit is delivered in this cycle
+   ``loc_out_class``      out  1      its traffic class
+   ``loc_out_flit``       out  256    payload
+   ``loc_out_side``       out  8      destination chip (this chip)
+   ``loc_out_ready``      in   2      bit *c*: a class-*c* flit may be
+                                      delivered in the next cycle
+   =====================  ===  =====  ==========================================
+
+The remaining ports are the AHB-Lite slave, the clocks, the core reset and
+scan.
+
+.. table:: Other ports
+
+   =====================  ===  =====  ==========================================
+   Signal                 Dir  Width  Meaning
+   =====================  ===  =====  ==========================================
+   ``clk_core``           in   1      core clock
+   ``clk_fabric``         in   1      fabric clock
+   ``rst_core_n``         in   1      core reset, active low, asynchronous
+   ``ahb_hresetn``        in   1      bus reset, active low, synchronous to
+                                      ``clk_fabric``
+   ``ahb_hsel`` ...       in          AHB-Lite slave inputs, ``haddr[11:0]``,
+                                      ``hwdata[31:0]``
+   ``ahb_hrdata``         out  32     read data
+   ``ahb_hreadyout``      out  1      transfer done
+   ``ahb_hresp``          out  1      1 for ERROR
+   ``scan_en``            in   1      scan shift enable
+   ``scan_in``            in   21     chain inputs
+   ``scan_out``           out  21     chain outputs
+   =====================  ===  =====  ==========================================
+
+3 Flits, classes and virtual channels
+=====================================
+
+A flit is 256 bits of payload with an 8-bit sideband that holds the
+destination chip. Every flit is routed on its own; there are no packets.
+Each link has four virtual channels (VCs), numbered by ``vc``: bit 1 is the
+traffic class and bit 0 the level (0 low, 1 high). The class of a flit
+never changes. Each VC of a link has 16 slots in the receiving router.
+
+4 Network links
+===============
+
+4.1 Up bits
+-----------
+
+Each link direction has an up bit, driven by the receiver. ``*_in_up`` is
+high while this router accepts flits on that link, and ``*_out_up`` is the
+peer's bit for the flits that this router sends. ``*_in_up`` is high
+exactly when the core domain is out of reset and the configuration in the
+core has its enable bit set (section 8). It is driven from a register.
+
+A sender launches a flit at edge *k* only if it sampled the peer's up bit
+high at edge *k-1*. The receiver therefore takes a flit at the edge *e* at
+which ``*_in_valid`` is sampled high if ``*_in_up`` was high in the cycle
+that ended at edge *e-2*; flits arriving in the two cycles after the bit
+falls are still taken. A flit at any other edge is ignored.
+
+4.2 Credits
+-----------
+
+A sender keeps one counter for each VC of each link. It sends a flit on VC
+*v* only when its counter for *v* is above zero, and decrements the counter
+for each flit sent. A high bit *v* of ``*_out_credit``, sampled at an edge,
+adds one.
+
+A link counts as up at a router while both of its up bits are high: the
+router's own ``*_in_up`` for that port and the peer's, seen on
+``*_out_up``. While a link is not up:
+
+- the sender's counters for that link are held at zero, and credits that
+  arrive are discarded;
+- the receiver returns no credits on ``*_in_credit``.
+
+When a link comes up, the receiver returns one credit for every free slot
+of each VC, at most one a VC a cycle, and then one for every slot freed.
+A slot is freed when its flit leaves the buffer toward the crossbar, or is
+dropped. With this rule a reset of either router can neither give the
+sender more credits than free slots nor lose credits that the receiver has
+already returned.
+
+4.3 A peer going down
+---------------------
+
+When a link goes down with flits in flight:
+
+- flits that reach this router's input and are taken by the rule of 4.1
+  are kept and forwarded;
+- flits already granted toward the link (in the switch traversal or output
+  register) are dropped and counted in ``DROP``, because the peer no longer
+  accepts them and holds no credit for them;
+- flits waiting in the buffers for that output stay there, without a
+  grant, until the link comes up again.
+
+No flit is duplicated, and neither router's buffers can overflow.
+
+5 Local port
+============
+
+Both directions use valid and ready with a ready latency of one cycle.
+
+Into the router, a high ``loc_in_ready[c]`` in cycle *n* means that a
+class-*c* flit presented with ``loc_in_valid`` in cycle *n+1* is taken.
+``loc_in_ready`` is driven from registers and never depends on
+``loc_in_valid`` or ``loc_in_class`` in the same cycle, so one class never
+blocks the other. A flit offered without that promise is ignored. Both bits
+are low while the core domain is in reset or not enabled. Each class has a
+queue of 32 flits, and ``loc_in_ready[c]`` stays high while the class can
+take one flit a cycle.
+
+Out of the router, ``loc_out_valid`` with ``loc_out_class`` = *c* in cycle
+*m* is driven only if ``loc_out_ready[c]`` was high in cycle *m-1*, and the
+NoC must take every flit so delivered. When both classes have flits and
+both ready bits were high, the classes alternate. The NoC must not make
+``loc_out_ready`` depend on ``loc_out_valid``.
+
+6 Routing
+=========
+
+6.1 Configuration
+-----------------
+
+The route depends on this chip's coordinates (*x*, *y*), the ring sizes
+*NX* and *NY* (1 to 16 each), the twist *T* and the dateline positions
+*DX* and *DY*, all from the CONFIG register (section 9). The twist is the
+Y shift that an X wrap link adds: the +X link of column *NX-1* leads to
+column 0 and row (*y* + *T*) mod *NY*, and the -X link of column 0 leads to
+column *NX-1* and row (*y* - *T*) mod *NY*. *T* is 0, or *NY*/2 when *NY*
+is even. Other values can deadlock and are refused by the register.
+
+6.2 Output port
+---------------
+
+For a flit with destination (*dx*, *dy*) at router (*x*, *y*):
+
+1. If *dx* >= *NX* or *dy* >= *NY*, the flit is dropped and counted.
+2. If *dx* differs from *x*, the flit moves in X. With
+   *hp* = (*dx* - *x*) mod *NX* and *hm* = (*x* - *dx*) mod *NX*, the +X
+   path wraps if *x* + *hp* >= *NX* and then ends in row
+   *yp* = (*y* + *T*) mod *NY*, else in row *y*. The -X path wraps if
+   *x* - *hm* < 0 and then ends in row *ym* = (*y* - *T*) mod *NY*, else in
+   row *y*. With *dist(a, b)* the shorter distance between rows *a* and *b*
+   on the Y ring, the cost of each path is its X hops plus
+   *dist(row, dy)*. The flit takes +X if its cost is at most that of -X,
+   else -X.
+3. Otherwise, if *dy* differs from *y*, the flit moves in Y: +Y if
+   (*dy* - *y*) mod *NY* is at most (*y* - *dy*) mod *NY*, else -Y.
+4. Otherwise the flit leaves on the local port.
+
+The choice is the same at every router of the path: once a direction is
+taken, its cost falls by one at each hop and the other's rises by one, so
+the route is X before Y and minimal among such routes. Ties occur only at
+the first router and go to the + direction.
+
+A flit whose chosen output is the link it arrived on is dropped and counted.
+This can only happen when the routers of a pod hold different
+configurations. A flit from the local port addressed to this chip leaves on
+the local port.
+
+6.3 Virtual channel
+-------------------
+
+The class is kept. The level of the flit on its output link is:
+
+- on an X link, the input level if the flit arrived on an X link, else 0,
+  raised to 1 if the link is the X dateline;
+- on a Y link, the input level if the flit arrived on a Y link, else 0,
+  raised to 1 if the link is the Y dateline.
+
+The X dateline is the link between columns *DX* and (*DX* + 1) mod *NX*:
+the +X link of column *DX* and the -X link of column (*DX* + 1) mod *NX*.
+The Y dateline is defined alike with *DY* and *NY*. A flit from the local
+port enters at level 0. A flit crosses each dateline at most once, because
+it never travels a whole ring, so the low and high channels of each ring
+have no cycle of dependencies.
+
+6.4 Order
+---------
+
+Flits of one VC from one input to one output leave in the order they
+arrived. So flits of one class from one source to one destination, which
+take one path on the same VCs, arrive in order. The order between flits of
+different inputs, or of different VCs of one input, is free.
+
+7 Flow through the router
+=========================
+
+7.1 Pipeline and latency
+------------------------
+
+A flit that finds its VC empty and meets no contention passes the stages in
+the table, counted from the edge that samples it at the input pins.
+
+.. table:: Stages without contention
+
+   ====  ==============================================================
+   Edge  Register
+   ====  ==============================================================
+   0     input register
+   1     route register
+   2     prefetch entry and request
+   3     grant
+   4     switch traversal register
+   5     output register; the neighbor samples the flit at edge 6
+   ====  ==============================================================
+
+The latency from an input pin to an output pin of another port is therefore
+6 cycles, for the local port too, and never more than 7 without contention.
+
+7.2 Buffers
+-----------
+
+Each VC of a link has 16 slots, held in SRAM with a prefetch of
+``PREFETCH_DEPTH`` entries ahead of it. A flit bypasses the SRAM into the
+prefetch only when its VC has no flit in the SRAM, no SRAM read of that VC
+is in flight and the prefetch has a free entry after this edge's pop.
+Otherwise it is written to the SRAM. A refill read is issued whenever the
+VC has a flit in the SRAM and its prefetch entries plus its reads in
+flight, less this edge's pop, are fewer than ``PREFETCH_DEPTH``. The VC
+granted in this cycle has priority for the single read port. With a depth
+of 2 or more a lone VC streams one flit a cycle from the bypass and from
+the SRAM alike; at depth 1 it streams one flit every two cycles.
+
+The local port has a queue of 32 flits for each class, built the same way.
+The local output has a small buffer for each class, sized so that a class
+that the NoC keeps ready receives one flit a cycle.
+
+7.3 Allocation
+--------------
+
+In each cycle the allocator matches requests to outputs in one step. A
+request is the head flit of a VC, with its output port and output VC. It
+can be granted only if that output VC has a credit that no earlier grant
+has claimed. Each input then chooses one of its requesting VCs, and each
+output one of the inputs that chose it, both by round robin; a pointer
+moves only past a granted request, so a waiting request is granted within
+a bounded time while its output has credit. The outcome between competing
+inputs or VCs is free within that rule. The crossbar connects every input
+to every output except the output of its own link, and connects the local
+input to the local output.
+
+7.4 Drops
+---------
+
+A flit is dropped and counted in ``DROP`` when its destination is outside
+the configured rings, when its route turns back on its own link, when it
+arrives on a VC with no free slot (a sender that broke the credit rule), or
+when it reaches an output whose link is down (4.3). A dropped flit frees
+its slot.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_core_n`` is asynchronous at the pin. It is synchronized for both
+assertion and release, so every output changes only after a rising edge of
+``clk_core``. Let *A* be the first edge at which the pin is sampled low.
+
+.. table:: Core reset sequence
+
+   ===========  ==============================================================
+   Edge         Effect
+   ===========  ==============================================================
+   A+3          all ``*_in_up`` and ``loc_in_ready`` are low after this edge
+   A+5          last edge at which a flit promised before is taken
+   A+6          the core logic is reset: every flit inside is lost, every
+                credit counter is zero, the counters read 0, the
+                configuration has its enable bit clear
+   ===========  ==============================================================
+
+While the core domain is in reset no port takes a transfer,
+``*_out_valid``, ``loc_out_valid`` and ``*_in_credit`` are low, and an AHB
+access that needs the core domain ends with ERROR. Let *B* be the first edge
+at which the pin is sampled high again. The core logic leaves reset after
+edge B+5, then asks the register block for a full copy of the
+configuration, and keeps every port closed until a copy with the enable bit
+set has arrived.
+
+The minimum length of a core reset is 16 cycles of ``clk_core``. That
+covers the synchronizer, the sequence above and the fabric side's view of
+the reset through its own synchronizer.
+
+8.2 Fabric reset
+----------------
+
+``ahb_hresetn`` is the AHB-Lite bus reset. It is released synchronously to
+``clk_fabric`` by the bus and is used as a synchronous input with no
+synchronizer. Its minimum length is 4 cycles of ``clk_fabric``. While it is
+low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is
+taken. An address phase at the first rising edge after the reset ends is
+served normally.
+
+A fabric reset alone returns the registers to their reset values, so CONFIG
+becomes 0 with the enable bit clear. The register block then copies that
+configuration to the core, and within 16 cycles of ``clk_fabric`` after the
+reset ends every port is closed. The core's counters and the flits in its
+buffers are not reset; flits toward closed links are handled as in 4.3. A
+configuration copy that was under way when the reset came lands whole or
+not at all, so the core holds either the old or the new configuration and
+never a mixture.
+
+8.3 Both resets
+---------------
+
+Both resets together give the state of each one alone. They may be asserted
+and released in any order and in any cycle of a transfer between the
+clocks.
+
+9 Registers
+===========
+
+9.1 Access rules
+----------------
+
+The register block is an AHB-Lite slave on ``clk_fabric``. Only word
+transfers (``hsize`` = 2) at word-aligned addresses are served. NONSEQ and
+SEQ transfers are served alike, and ``hburst``, ``hprot`` and
+``hmastlock`` are ignored. These accesses end with a two-cycle ERROR
+response and have no effect:
+
+- a transfer of another size or alignment;
+- an address that is not in the map;
+- a write to a read-only register;
+- a write to CONFIG with a value that the register refuses (9.3);
+- a counter read while the core domain is in reset, or if it enters reset
+  before the read is done.
+
+Writes to CONFIG and reads of ID, CONFIG and STATUS take no wait state.
+A counter read has wait states while a snapshot of the counters is taken in
+the core domain, at most 16 cycles of ``clk_fabric``.
+
+9.2 Register map
+----------------
+
+The map holds these registers.
+
+.. table:: Register map
+
+   =======  ==========  ======  ============================================
+   Address  Name        Access  Content
+   =======  ==========  ======  ============================================
+   0x000    ID          RO      0x46455201
+   0x004    CONFIG      RW      configuration (9.3), reset 0
+   0x008    STATUS      RO      bit 0 CORE_RESET, bit 1 COPY_BUSY
+   0x010    IN_XM       RO      flits taken on the -X link
+   0x014    IN_XP       RO      flits taken on the +X link
+   0x018    IN_YM       RO      flits taken on the -Y link
+   0x01C    IN_YP       RO      flits taken on the +Y link
+   0x020    IN_LOC      RO      flits taken on the local port
+   0x024    OUT_XM      RO      flits sent on the -X link
+   0x028    OUT_XP      RO      flits sent on the +X link
+   0x02C    OUT_YM      RO      flits sent on the -Y link
+   0x030    OUT_YP      RO      flits sent on the +Y link
+   0x034    OUT_LOC     RO      flits delivered on the local port
+   0x038    DROP        RO      flits dropped (7.4)
+   =======  ==========  ======  ============================================
+
+The counters are 32 bits, wrap, and are cleared only by a core reset. Every
+counter read takes a fresh snapshot of all counters in one core cycle and
+returns the addressed one. CORE_RESET is the core reset as seen through the
+fabric domain's synchronizer. COPY_BUSY is 1 from a write to CONFIG, or a
+copy request of the core, until the copy has landed in the core.
+
+9.3 CONFIG
+----------
+
+CONFIG holds the whole configuration in one word, so that every copy into
+the core is complete.
+
+.. table:: CONFIG fields
+
+   =====  =======  ==================================================
+   Bits   Field    Meaning
+   =====  =======  ==================================================
+   3:0    X        this chip's column
+   7:4    Y        this chip's row
+   11:8   NX_M1    X ring size minus 1
+   15:12  NY_M1    Y ring size minus 1
+   19:16  TWIST    Y shift of the X wrap links
+   23:20  DX       X dateline column
+   27:24  DY       Y dateline row
+   30:28  --       read as 0, written as 0
+   31     ENABLE   open the ports
+   =====  =======  ==================================================
+
+A write is refused, with ERROR and no change, if X > NX_M1, Y > NY_M1,
+DX > NX_M1, DY > NY_M1, bits 30:28 are not 0, or TWIST is neither 0 nor
+(NY_M1 + 1)/2 with NY_M1 + 1 even.
+
+9.4 Configuration copy
+----------------------
+
+The core uses a shadow of CONFIG. The register block copies CONFIG to it
+after every accepted write, after a fabric reset and whenever the core asks
+for it after a core reset. A copy lands within 16 cycles of ``clk_fabric``
+while the core is out of reset. A write during a copy lets that copy finish
+and starts another, so the core ends with the last value written. Flits
+that reach a route unit before a copy lands are routed with the old
+configuration, and later ones with the new; each flit is routed with one
+configuration in each router. Clearing ENABLE closes every port as in 4.3.
