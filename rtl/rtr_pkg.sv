@@ -21,6 +21,9 @@ package rtr_pkg;
   localparam int P_YP  = 3;
   localparam int P_LOC = 4;
 
+  // Prefetch entries per VC, 1 to 3; the sizing parameter of the design
+  localparam int PREFETCH_DEPTH = 2;
+
   // Injection queue
   localparam int NUM_CLASS   = 2;
   localparam int CLASS_SLOTS = 32;

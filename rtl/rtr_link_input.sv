@@ -1,0 +1,136 @@
+// ============================================================================
+// rtr_link_input.sv
+// Link input register, up bits and credit return
+// ============================================================================
+
+module rtr_link_input
+  import rtr_pkg::*;
+(
+  input  logic                clk_core,
+  input  logic                core_reset,
+  input  logic                core_open,
+
+  // Link, receive side
+  input  logic                in_valid,
+  input  logic [1:0]          in_vc,
+  input  logic [FLIT_W-1:0]        in_flit,
+  input  logic [SIDE_W-1:0]          in_side,
+  output logic [3:0]          in_credit,
+  output logic                in_up,
+
+  // Peer up bit, from the send side
+  input  logic                out_up,
+  output logic                link_up,
+
+  // Input register
+  output logic                ir_valid,
+  output logic [1:0]          ir_vc,
+  output logic [FLIT_W-1:0]        ir_flit,
+  output logic [SIDE_W-1:0]          ir_side,
+
+  // Slot state: a flit in the input register without a free slot is dropped
+  output logic                ir_overflow,
+
+  // Slots freed by a route drop (one edge after the input register) and by a pop
+  input  logic                release_valid,
+  input  logic [1:0]          release_vc,
+  input  logic                pop_valid,
+  input  logic [1:0]          pop_vc
+);
+
+  // ==========================================================================
+  // Up bits and acceptance window
+  // ==========================================================================
+
+  // A flit sampled at edge e is taken when in_up was high in the cycle that
+  // ended at edge e-2, so the bit is delayed twice before it gates the valid.
+  logic peer_up;
+  logic up_delay1;
+  logic up_delay2;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      in_up     <= 1'b0;
+      peer_up   <= 1'b0;
+      up_delay1 <= 1'b0;
+      up_delay2 <= 1'b0;
+    end else begin
+      in_up     <= core_open;
+      peer_up   <= out_up;
+      up_delay1 <= in_up;
+      up_delay2 <= up_delay1;
+    end
+  end
+
+  assign link_up = in_up & peer_up;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ir_valid <= 1'b0;
+    end else begin
+      ir_valid <= in_valid & up_delay2;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ir_vc   <= in_vc;
+    ir_flit <= in_flit;
+    ir_side <= in_side;
+  end
+
+  // ==========================================================================
+  // Free slots and credit return
+  // ==========================================================================
+
+  // free counts the slots of a VC not held by a flit past the input register.
+  // owed counts the credits still to return; it follows free while the link
+  // is down, so that a link coming up returns one credit per free slot. It is
+  // also kept at or below free, which changes nothing for a sender that obeys
+  // the credits and stops one that does not from being given extra slots.
+  logic [3:0] room;
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
+    logic [4:0] free;
+    logic [4:0] owed;
+    logic       take;
+    logic       freed_pop;
+    logic       freed_drop;
+    logic       give;
+    logic [4:0] free_next;
+    logic [4:0] owed_next;
+
+    assign room[v]    = free != 5'd0;
+    assign take       = ir_valid & (ir_vc == 2'(v)) & room[v];
+    assign freed_pop  = pop_valid & (pop_vc == 2'(v));
+    assign freed_drop = release_valid & (release_vc == 2'(v));
+    assign give       = link_up & (owed != 5'd0);
+    assign free_next  = free - {4'd0, take} + {4'd0, freed_pop} + {4'd0, freed_drop};
+    assign owed_next  = owed - {4'd0, give} + {4'd0, freed_pop} + {4'd0, freed_drop};
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset) begin
+        free         <= 5'(VC_SLOTS);
+        owed         <= 5'd0;
+        in_credit[v] <= 1'b0;
+      end else begin
+        free         <= free_next;
+        in_credit[v] <= give;
+        if (link_up & (owed_next <= free_next)) begin
+          owed <= owed_next;
+        end else begin
+          owed <= free_next;
+        end
+      end
+    end
+
+    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset)
+      free <= 5'(VC_SLOTS));
+  end
+
+  assign ir_overflow = ir_valid & !room[ir_vc];
+
+endmodule

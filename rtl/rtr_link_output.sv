@@ -1,0 +1,104 @@
+// ============================================================================
+// rtr_link_output.sv
+// Link output register and send credit counters
+// ============================================================================
+
+module rtr_link_output
+  import rtr_pkg::*;
+(
+  input  logic                clk_core,
+  input  logic                core_reset,
+  input  logic                link_up,
+
+  // Crossbar output
+  input  logic                xb_valid,
+  input  logic [VC_W-1:0]     xb_vc,
+  input  logic [FLIT_W-1:0]        xb_flit,
+  input  logic [SIDE_W-1:0]          xb_side,
+
+  // Link, send side
+  output logic                out_valid,
+  output logic [VC_W-1:0]     out_vc,
+  output logic [FLIT_W-1:0]        out_flit,
+  output logic [SIDE_W-1:0]          out_side,
+  input  logic [3:0]          out_credit,
+
+  // Credit status and drops
+  output logic [NUM_VC*CRED_W-1:0] cred_count,
+  output logic                drop
+);
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  // A flit granted before the link went down has no credit at the peer, so it
+  // is dropped here instead of sent.
+  logic send;
+
+  assign send = xb_valid & link_up;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+      drop      <= 1'b0;
+    end else begin
+      out_valid <= send;
+      drop      <= xb_valid & !link_up;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    out_vc   <= xb_vc;
+    out_flit <= xb_flit;
+    out_side <= xb_side;
+  end
+
+  // ==========================================================================
+  // Credit counters
+  // ==========================================================================
+
+  // Returned credits are sampled at the pins first and counted one edge later.
+  logic [3:0] credit_in;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= out_credit & {4{link_up}};
+    end
+  end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
+    logic [CRED_W-1:0] count;
+    logic [CRED_W-1:0] count_up;
+    logic [CRED_W-1:0] count_down;
+    logic       spend;
+
+    // Both outcomes are ready before the late crossbar valid selects one
+    assign count_up   = count + {4'd0, credit_in[v]};
+    assign count_down = count_up - 5'd1;
+    assign spend      = send & (xb_vc == 2'(v));
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset) begin
+        count <= 5'd0;
+      end else if (!link_up) begin
+        count <= 5'd0;
+      end else if (spend) begin
+        count <= count_down;
+      end else begin
+        count <= count_up;
+      end
+    end
+
+    assign cred_count[v*CRED_W +: CRED_W] = count;
+
+    a_credit_bound: assert property (@(posedge clk_core) disable iff (core_reset)
+      count <= CRED_W'(VC_SLOTS));
+
+    a_credit_spent: assert property (@(posedge clk_core) disable iff (core_reset)
+      !spend || (count_up != '0));
+  end
+
+endmodule

@@ -1,0 +1,277 @@
+// ============================================================================
+// rtr_regs.sv
+// AHB-Lite register block on the fabric clock
+// ============================================================================
+
+module rtr_regs
+  import rtr_pkg::NUM_PORTS;
+  import rtr_pkg::cfg_t;
+#(
+  parameter int NUM_COUNTERS = 2 * NUM_PORTS + 1
+) (
+  input  logic                          clk_fabric,
+
+  // AHB-Lite slave
+  input  logic                          ahb_hresetn,
+  input  logic                          ahb_hsel,
+  input  logic [11:0]                   ahb_haddr,
+  // Bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]                    ahb_htrans,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                          ahb_hwrite,
+  input  logic [2:0]                    ahb_hsize,
+  input  logic                          ahb_hready,
+  input  logic [31:0]                   ahb_hwdata,
+  output logic [31:0]                   ahb_hrdata,
+  output logic                          ahb_hreadyout,
+  output logic                          ahb_hresp,
+
+  // Configuration copy crossing
+  output logic                          copy_request,
+  output cfg_t                          holding,
+  input  logic                          copy_ack,
+  input  logic                          copy_wanted,
+
+  // Snapshot crossing
+  output logic                          snapshot_request,
+  input  logic                          snapshot_ack,
+  input  logic [NUM_COUNTERS-1:0][31:0] snapshot,
+
+  // Core reset, core domain
+  input  logic                          core_reset
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [31:0] ID_VALUE      = 32'h4645_5201;
+  localparam logic [9:0]  WORD_ID       = 10'd0;
+  localparam logic [9:0]  WORD_CONFIG   = 10'd1;
+  localparam logic [9:0]  WORD_STATUS   = 10'd2;
+  localparam logic [9:0]  WORD_COUNTER  = 10'd4;
+  localparam logic [9:0]  WORD_LAST     = WORD_COUNTER + 10'(NUM_COUNTERS - 1);
+  localparam logic [2:0]  SIZE_WORD     = 3'b010;
+
+  typedef enum logic [1:0] {
+    DATA_IDLE,
+    DATA_WRITE,
+    DATA_COUNTER,
+    DATA_ERROR
+  } data_state_t;
+
+  data_state_t state;
+  cfg_t        config_value;
+  logic [3:0]  counter_index;
+  logic        pending;
+
+  logic        copy_ack_seen;
+  logic        copy_wanted_seen;
+  logic        snapshot_ack_seen;
+  logic        core_in_reset;
+
+  // ==========================================================================
+  // Synchronizers from the core domain
+  // ==========================================================================
+
+  rtr_sync u_copy_ack_sync (
+    .clk (clk_fabric),
+    .d   (copy_ack),
+    .q   (copy_ack_seen)
+  );
+
+  rtr_sync u_copy_wanted_sync (
+    .clk (clk_fabric),
+    .d   (copy_wanted),
+    .q   (copy_wanted_seen)
+  );
+
+  rtr_sync u_snapshot_ack_sync (
+    .clk (clk_fabric),
+    .d   (snapshot_ack),
+    .q   (snapshot_ack_seen)
+  );
+
+  rtr_sync u_core_reset_sync (
+    .clk (clk_fabric),
+    .d   (core_reset),
+    .q   (core_in_reset)
+  );
+
+  // ==========================================================================
+  // Address phase decode
+  // ==========================================================================
+
+  logic        transfer;
+  logic [9:0]  word;
+  logic        is_id;
+  logic        is_config;
+  logic        is_status;
+  logic        is_counter;
+  logic        refused;
+  logic        copy_busy;
+  logic [31:0] read_value;
+
+  assign transfer   = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign word       = ahb_haddr[11:2];
+  assign is_id      = word == WORD_ID;
+  assign is_config  = word == WORD_CONFIG;
+  assign is_status  = word == WORD_STATUS;
+  assign is_counter = (word >= WORD_COUNTER) & (word <= WORD_LAST);
+
+  assign refused = (ahb_hsize != SIZE_WORD)
+                 | (ahb_haddr[1:0] != 2'b00)
+                 | !(is_id | is_config | is_status | is_counter)
+                 | (ahb_hwrite & !is_config)
+                 | (!ahb_hwrite & is_counter & core_in_reset);
+
+  always_comb begin
+    read_value = '0;
+    if (is_id)
+      read_value = ID_VALUE;
+    if (is_config)
+      read_value = {config_value.enable, 3'b000, config_value[27:0]};
+    if (is_status)
+      read_value = {30'd0, copy_busy, core_in_reset};
+  end
+
+  // ==========================================================================
+  // CONFIG value check
+  // ==========================================================================
+
+  // The value is checked from ahb_hwdata in the wait state of the write, so
+  // that ahb_hreadyout and ahb_hresp stay registered against the 1.0 ns
+  // input and output budgets of the bus.
+  cfg_t       written;
+  logic [4:0] twist_half;
+  logic       twist_ok;
+  logic       value_ok;
+  logic       config_written;
+
+  assign written    = cfg_t'({ahb_hwdata[31], ahb_hwdata[27:0]});
+  assign twist_half = ({1'b0, written.ny_m1} + 5'd1) >> 1;
+  assign twist_ok   = (written.twist == 4'd0)
+                    | (written.ny_m1[0] & ({1'b0, written.twist} == twist_half));
+
+  assign value_ok = (written.x <= written.nx_m1)
+                  & (written.y <= written.ny_m1)
+                  & (written.dlx <= written.nx_m1)
+                  & (written.dly <= written.ny_m1)
+                  & (ahb_hwdata[30:28] == 3'b000)
+                  & twist_ok;
+
+  assign config_written = (state == DATA_WRITE) & value_ok;
+
+  // ==========================================================================
+  // Data phase
+  // ==========================================================================
+
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      state            <= DATA_IDLE;
+      ahb_hreadyout    <= 1'b1;
+      ahb_hresp        <= 1'b0;
+      ahb_hrdata       <= '0;
+      config_value     <= '0;
+      counter_index    <= '0;
+      snapshot_request <= 1'b0;
+    end else begin
+      case (state)
+        DATA_IDLE: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+          if (transfer) begin
+            if (refused) begin
+              state         <= DATA_ERROR;
+              ahb_hreadyout <= 1'b0;
+              ahb_hresp     <= 1'b1;
+            end else if (ahb_hwrite) begin
+              state         <= DATA_WRITE;
+              ahb_hreadyout <= 1'b0;
+            end else if (is_counter) begin
+              state         <= DATA_COUNTER;
+              ahb_hreadyout <= 1'b0;
+              counter_index <= 4'(word - WORD_COUNTER);
+            end else begin
+              ahb_hrdata <= read_value;
+            end
+          end
+        end
+
+        DATA_WRITE: begin
+          if (value_ok) begin
+            state         <= DATA_IDLE;
+            ahb_hreadyout <= 1'b1;
+            config_value  <= written;
+          end else begin
+            state     <= DATA_ERROR;
+            ahb_hresp <= 1'b1;
+          end
+        end
+
+        // A new snapshot is asked for only once the core has dropped the
+        // acknowledge of the last one, and the core's reset ends the read
+        // with ERROR, so the bus never waits on a core in reset.
+        DATA_COUNTER: begin
+          if (core_in_reset) begin
+            state            <= DATA_ERROR;
+            ahb_hresp        <= 1'b1;
+            snapshot_request <= 1'b0;
+          end else if (snapshot_request & snapshot_ack_seen) begin
+            state            <= DATA_IDLE;
+            ahb_hreadyout    <= 1'b1;
+            ahb_hrdata       <= snapshot[counter_index];
+            snapshot_request <= 1'b0;
+          end else if (!snapshot_ack_seen) begin
+            snapshot_request <= 1'b1;
+          end
+        end
+
+        DATA_ERROR: begin
+          state         <= DATA_IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+
+        default: begin
+          state <= DATA_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Configuration copy
+  // ==========================================================================
+
+  // A copy starts only while the core side is seen idle, and the holding
+  // register is loaded in that edge alone. It then holds through the whole
+  // handshake, and the minimum length of either reset outlasts a request
+  // still in flight through the other domain's synchronizer.
+  logic copy_idle;
+  logic copy_start;
+
+  assign copy_idle  = !copy_request & !copy_ack_seen;
+  assign copy_start = copy_idle & (pending | copy_wanted_seen);
+  assign copy_busy  = pending | copy_wanted_seen | (copy_request & !copy_ack_seen);
+
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      pending      <= 1'b1;
+      copy_request <= 1'b0;
+    end else begin
+      pending <= (pending & !copy_start) | config_written;
+      if (copy_start)
+        copy_request <= 1'b1;
+      else if (copy_ack_seen)
+        copy_request <= 1'b0;
+    end
+  end
+
+  // Holding register, no reset
+  always_ff @(posedge clk_fabric) begin
+    if (ahb_hresetn & copy_start)
+      holding <= config_value;
+  end
+
+endmodule
