@@ -9,9 +9,8 @@ Felis-RTR interface
 
 Felis-RTR is the router of one chip in a twisted-torus pod. It has four
 network links, a local port to the on-chip NoC and an AHB-Lite register
-block. This document gives what is seen at its pins and registers, fully
-enough to verify the router from it. Cycle numbers count rising edges of
-``clk_core`` unless a clock is named.
+block. Cycle numbers count rising edges of ``clk_core`` unless a clock is
+named.
 
 1 Clocks and modes
 ==================
@@ -91,10 +90,18 @@ scan.
    ``clk_core``           in   1      core clock
    ``clk_fabric``         in   1      fabric clock
    ``rst_core_n``         in   1      core reset, active low, asynchronous
-   ``ahb_hresetn``        in   1      bus reset, active low, synchronous to
-                                      ``clk_fabric``
-   ``ahb_hsel`` ...       in          AHB-Lite slave inputs, ``haddr[11:0]``,
-                                      ``hwdata[31:0]``
+   ``ahb_hresetn``        in   1      bus reset, active low, released
+                                      synchronously to ``clk_fabric``
+   ``ahb_hsel``           in   1      slave select
+   ``ahb_haddr``          in   12     address
+   ``ahb_htrans``         in   2      transfer type
+   ``ahb_hwrite``         in   1      write
+   ``ahb_hsize``          in   3      transfer size
+   ``ahb_hburst``         in   3      burst type, ignored
+   ``ahb_hprot``          in   4      protection, ignored
+   ``ahb_hmastlock``      in   1      locked transfer, ignored
+   ``ahb_hready``         in   1      previous transfer done
+   ``ahb_hwdata``         in   32     write data
    ``ahb_hrdata``         out  32     read data
    ``ahb_hreadyout``      out  1      transfer done
    ``ahb_hresp``          out  1      1 for ERROR
@@ -120,9 +127,10 @@ never changes. Each VC of a link has 16 slots in the receiving router.
 
 Each link direction has an up bit, driven by the receiver. ``*_in_up`` is
 high while this router accepts flits on that link, and ``*_out_up`` is the
-peer's bit for the flits that this router sends. ``*_in_up`` is high
-exactly when the core domain is out of reset and the configuration in the
-core has its enable bit set (section 8). It is driven from a register.
+peer's bit for the flits that this router sends. ``*_in_up`` is driven from
+a register. It is low from edge A+3 of a core reset (8.1) until the core
+logic has left reset and a configuration with ENABLE set has reached the
+core, and while ENABLE is clear.
 
 A sender launches a flit at edge *k* only if it sampled the peer's up bit
 high at edge *k-1*. The receiver therefore takes a flit at the edge *e* at
@@ -138,9 +146,10 @@ A sender keeps one counter for each VC of each link. It sends a flit on VC
 for each flit sent. A high bit *v* of ``*_out_credit``, sampled at an edge,
 adds one.
 
-A link counts as up at a router while both of its up bits are high: the
-router's own ``*_in_up`` for that port and the peer's, seen on
-``*_out_up``. While a link is not up:
+A router counts a link as up in a cycle when its own ``*_in_up`` is high
+and it sampled ``*_out_up`` high at the edge that began the cycle. Credits
+are returned and counted only in cycles in which the link is up at that
+router. While a link is not up:
 
 - the sender's counters for that link are held at zero, and credits that
   arrive are discarded;
@@ -148,8 +157,14 @@ router's own ``*_in_up`` for that port and the peer's, seen on
 
 When a link comes up, the receiver returns one credit for every free slot
 of each VC, at most one a VC a cycle, and then one for every slot freed.
-A slot is freed when its flit leaves the buffer toward the crossbar, or is
-dropped. With this rule a reset of either router can neither give the
+The first credit after link-up is driven no earlier than the cycle after the
+first up cycle. The free slots returned at link-up count every flit taken at
+the pins and not yet popped, including those in the input and route
+registers. Once ``*_in_up`` falls it stays low for at least 2 cycles, so that
+every flit launched before the sender saw the fall has arrived before the
+receiver counts its free slots. A sender whose link is not up launches
+nothing, even when only its own ``*_in_up`` is low. A slot is freed when its flit leaves the buffer toward the
+crossbar, or is dropped at the route stage. With this rule a reset of either router can neither give the
 sender more credits than free slots nor lose credits that the receiver has
 already returned.
 
@@ -178,7 +193,7 @@ class-*c* flit presented with ``loc_in_valid`` in cycle *n+1* is taken.
 ``loc_in_ready`` is driven from registers and never depends on
 ``loc_in_valid`` or ``loc_in_class`` in the same cycle, so one class never
 blocks the other. A flit offered without that promise is ignored. Both bits
-are low while the core domain is in reset or not enabled. Each class has a
+are low under the same conditions as ``*_in_up`` (4.1). Each class has a
 queue of 32 flits, and ``loc_in_ready[c]`` stays high while the class can
 take one flit a cycle.
 
@@ -200,7 +215,7 @@ The route depends on this chip's coordinates (*x*, *y*), the ring sizes
 Y shift that an X wrap link adds: the +X link of column *NX-1* leads to
 column 0 and row (*y* + *T*) mod *NY*, and the -X link of column 0 leads to
 column *NX-1* and row (*y* - *T*) mod *NY*. *T* is 0, or *NY*/2 when *NY*
-is even. Other values can deadlock and are refused by the register.
+is even. Other values are refused by the register.
 
 6.2 Output port
 ---------------
@@ -290,8 +305,11 @@ prefetch only when its VC has no flit in the SRAM, no SRAM read of that VC
 is in flight and the prefetch has a free entry after this edge's pop.
 Otherwise it is written to the SRAM. A refill read is issued whenever the
 VC has a flit in the SRAM and its prefetch entries plus its reads in
-flight, less this edge's pop, are fewer than ``PREFETCH_DEPTH``. The VC
-granted in this cycle has priority for the single read port. With a depth
+flight, less this edge's pop, are fewer than ``PREFETCH_DEPTH``. The VC in
+the grant register, popped at the coming edge, has priority for the single
+read port, and the other VCs take it in a fixed order. A VC that needs a
+refill waits at most one cycle for the port, because a VC loses prefetch
+entries only when it is granted. With a depth
 of 2 or more a lone VC streams one flit a cycle from the bypass and from
 the SRAM alike; at depth 1 it streams one flit every two cycles.
 
@@ -319,8 +337,10 @@ input to the local output.
 A flit is dropped and counted in ``DROP`` when its destination is outside
 the configured rings, when its route turns back on its own link, when it
 arrives on a VC with no free slot (a sender that broke the credit rule), or
-when it reaches an output whose link is down (4.3). A dropped flit frees
-its slot.
+when it reaches an output whose link is down (4.3). A flit dropped at the
+route stage frees the slot it was sent against. A flit that arrives on a VC
+with no free slot holds no slot, and no credit is returned for it. A flit
+dropped at an output freed its slot when it left the buffer.
 
 8 Resets
 ========
@@ -331,6 +351,7 @@ its slot.
 ``rst_core_n`` is asynchronous at the pin. It is synchronized for both
 assertion and release, so every output changes only after a rising edge of
 ``clk_core``. Let *A* be the first edge at which the pin is sampled low.
+The table gives the effect of the reset at the edges after *A*.
 
 .. table:: Core reset sequence
 
@@ -344,7 +365,8 @@ assertion and release, so every output changes only after a rising edge of
                 configuration has its enable bit clear
    ===========  ==============================================================
 
-While the core domain is in reset no port takes a transfer,
+The core logic is in reset from edge A+6 until edge B+5. While it is in
+reset no port takes a transfer,
 ``*_out_valid``, ``loc_out_valid`` and ``*_in_credit`` are low, and an AHB
 access that needs the core domain ends with ERROR. Let *B* be the first edge
 at which the pin is sampled high again. The core logic leaves reset after
@@ -361,8 +383,9 @@ the reset through its own synchronizer.
 
 ``ahb_hresetn`` is the AHB-Lite bus reset. It is released synchronously to
 ``clk_fabric`` by the bus and is used as a synchronous input with no
-synchronizer. Its minimum length is 4 cycles of ``clk_fabric``. While it is
-low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is
+synchronizer. Its minimum length is 4 cycles of ``clk_fabric``. From the
+first rising edge of ``clk_fabric`` at which it is sampled low, and while it
+stays low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is
 taken. An address phase at the first rising edge after the reset ends is
 served normally.
 
@@ -398,12 +421,15 @@ response and have no effect:
 - an address that is not in the map;
 - a write to a read-only register;
 - a write to CONFIG with a value that the register refuses (9.3);
-- a counter read while the core domain is in reset, or if it enters reset
-  before the read is done.
+- a counter read while CORE_RESET is 1, or if it rises before the read is
+  done.
 
-Writes to CONFIG and reads of ID, CONFIG and STATUS take no wait state.
-A counter read has wait states while a snapshot of the counters is taken in
-the core domain, at most 16 cycles of ``clk_fabric``.
+Reads of ID, CONFIG and STATUS take no wait state. A write to CONFIG takes
+one wait state, in which the value is checked, and then ends with OKAY or
+with the ERROR response. A counter read has wait states while a snapshot of
+the counters is taken in the core domain, at most 16 cycles of
+``clk_fabric``. A read whose snapshot was taken before a core reset cleared
+the counters returns that snapshot.
 
 9.2 Register map
 ----------------
@@ -433,9 +459,9 @@ The map holds these registers.
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. Every
 counter read takes a fresh snapshot of all counters in one core cycle and
-returns the addressed one. CORE_RESET is the core reset as seen through the
-fabric domain's synchronizer. COPY_BUSY is 1 from a write to CONFIG, or a
-copy request of the core, until the copy has landed in the core.
+returns the addressed one. CORE_RESET is 1 while the core logic is in
+reset, as seen through the fabric domain's synchronizer. COPY_BUSY is 1
+from the start of any copy of 9.4 until that copy has landed in the core.
 
 9.3 CONFIG
 ----------
