@@ -93,6 +93,12 @@ module rtr_link_input
   // the credits and stops one that does not from being given extra slots.
   logic [3:0] room;
 
+  // A credit is driven in the cycle after give, so it also needs the link to
+  // be up in that cycle; in_up and peer_up load core_open and out_up next.
+  logic link_stays_up;
+
+  assign link_stays_up = core_open & out_up;
+
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     logic [4:0] free;
     logic [4:0] owed;
@@ -107,7 +113,7 @@ module rtr_link_input
     assign take       = ir_valid & (ir_vc == 2'(v)) & room[v];
     assign freed_pop  = pop_valid & (pop_vc == 2'(v));
     assign freed_drop = release_valid & (release_vc == 2'(v));
-    assign give       = link_up & (owed != 5'd0);
+    assign give       = link_up & link_stays_up & (owed != 5'd0);
     assign free_next  = free - {4'd0, take} + {4'd0, freed_pop} + {4'd0, freed_drop};
     assign owed_next  = owed - {4'd0, give} + {4'd0, freed_pop} + {4'd0, freed_drop};
 
