@@ -192,10 +192,10 @@ module rtr_inject #(
     end
 
     // Slot bounds
-    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset)
+    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       free <= FREE_W'(SLOTS));
 
-    a_take_room: assert property (@(posedge clk_core) disable iff (core_reset)
+    a_take_room: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !take || (free != '0));
   end
 

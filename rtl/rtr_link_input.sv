@@ -133,7 +133,7 @@ module rtr_link_input
       end
     end
 
-    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset)
+    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       free <= 5'(VC_SLOTS));
   end
 

@@ -94,10 +94,10 @@ module rtr_link_output
 
     assign cred_count[v*CRED_W +: CRED_W] = count;
 
-    a_credit_bound: assert property (@(posedge clk_core) disable iff (core_reset)
+    a_credit_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       count <= CRED_W'(VC_SLOTS));
 
-    a_credit_spent: assert property (@(posedge clk_core) disable iff (core_reset)
+    a_credit_spent: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !spend || (count_up != '0));
   end
 

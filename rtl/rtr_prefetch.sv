@@ -144,19 +144,19 @@ module rtr_prefetch
   // Checks
   // ==========================================================================
 
-  a_pop_landed: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_pop_landed: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !pop || head_ready);
 
-  a_insert_room: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_insert_room: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !insert || !entry_valid[DEPTH-1] || pop);
 
-  a_one_insert: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_one_insert: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(bypass_valid && reserve_valid));
 
-  a_bypass_order: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_bypass_order: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !bypass_valid || !landing);
 
-  a_landing_entry: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_landing_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !landing || entry_valid[0]);
 
 endmodule

@@ -250,10 +250,10 @@ module rtr_queue
   // Checks
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !sram_write || !full[push_queue]);
 
-  a_pop_not_empty: assert property (@(posedge clk_core) disable iff (core_reset)
+  a_pop_not_empty: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !gnt_valid || head_ready[gnt_queue]);
 
 endmodule
