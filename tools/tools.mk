@@ -1,0 +1,134 @@
+# ============================================================================
+# tools.mk
+# Rules that run gatesyn, laypnr and eqcheck
+# ============================================================================
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= laypnr
+EQCHECK      ?= eqcheck
+POPPY        ?= poppy
+PYTHON       ?= python3
+THREADS      := 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS  = $(foreach vt,L SL,$(foreach group,INVBUF SIMPLE AO OA,\
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+             $(LIB_DIR)/fakeregfile_64x64.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,TOP,SDC,RTL,BLACKBOX,EXTRA_LIBS)
+define synthesize
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_RTL="$(3)" \
+	SYNTH_BLACKBOX="$(4)" SYNTH_EXTRA_LIBS="$(5)" THREADS=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -h "FLOW-040\|SLVT cells" $(@D)/synth.log
+endef
+
+$(BUILD)/rtr_port/synth/synth.v: $(PORT_RTL) $(PORT_SDC) tools/synth.tcl
+	$(call synthesize,rtr_port,constraints/rtr_port_func.sdc,$(PORT_RTL),,)
+
+$(BUILD)/felis_rtr/synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PORT_VIEWS)
+	$(call synthesize,felis_rtr,constraints/felis_rtr_func.sdc,$(TOP_RTL),rtr_port,$(PORT_SLOW_LIB))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(call layout,LEVEL,SCRIPT,LOG[,SETTINGS]) runs one script of flow/ in its
+# own session; SETTINGS are more environment words
+define layout
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" $(4) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/logs/$(3).log $(2) \
+	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
+endef
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/synth.v flow/%/floorplan.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/$*/floorplan.tcl,1_floorplan)
+
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/scan_swap.tcl flow/%/scan.tcl
+	$(call layout,$*,flow/scan_swap.tcl,2_scan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb flow/%/pdn.tcl
+	$(call layout,$*,flow/$*/pdn.tcl,3_pdn)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb flow/%/place.tcl flow/dont_use.tcl
+	$(call layout,$*,flow/$*/place.tcl,4_place)
+	@grep -h "^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
+
+$(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl flow/%/scan.tcl
+	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
+	@grep -h "^Chain\|^Scan" $(BUILD)/$*/logs/5_stitch.log
+
+# Partition abstract and timing views, one corner a session
+$(BUILD)/rtr_port/abstract/rtr_port.lef: $(BUILD)/rtr_port/5_stitch.odb flow/rtr_port/abstract.tcl
+	$(call layout,rtr_port,flow/rtr_port/abstract.tcl,abstract_lef)
+
+$(BUILD)/rtr_port/abstract/rtr_port_%.lib: $(BUILD)/rtr_port/5_stitch.odb flow/rtr_port/views.tcl
+	@mkdir -p $(@D)
+	$(call layout,rtr_port,flow/rtr_port/views.tcl,view_$*,VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+
+# An unmatched name in the constraints is only a warning in the session
+# (STA-0366 and its kin), so the log is searched for it.
+$(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb flow/checks.tcl
+	$(call layout,$*,flow/checks.tcl,checks_func,CHECK_MODE=func)
+	$(call layout,$*,flow/checks.tcl,checks_shift,CHECK_MODE=shift)
+	@if grep -h "STA-036[0-9]\|not found" $(BUILD)/$*/logs/checks_*.log; then \
+	  echo "checks: a constraint of $* matches nothing"; exit 1; fi
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the physical folder with its inputs one level down.
+EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+# The stages of a level with a black box name it without declaring it, so
+# the box declarations are added to each stage, or eqcheck reads none.
+# $(call equivalence,TOP,RTL,CLOCKS,BLACKBOX,CONTROL_RULE,MORE_KEYS)
+define equivalence
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(4),--blackbox $(4)) \
+	  --remove-port scan_out -o $(@D)/in/ref.v $(2) > $(@D)/ref.log 2>&1
+	$(PYTHON) scripts/strip_ports.py --top $(1) --port scan_out $(BUILD)/$(1)/5_stitch.v $(@D)/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(@D)/in/stages
+	$(if $(4),for stage in $(@D)/in/stages/*.v; do cat $(@D)/in/ref.v.boxes >> $$stage; done)
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(3)|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@CONTROL_RULE@|$(5)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
+	$(if $(6),printf '%s\n' $(6) >> $(@D)/job.yaml)
+	cd -P $(@D) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	@grep -h "Verdict" $(@D)/eqcheck.out
+	@touch $@
+endef
+
+$(BUILD)/rtr_port/equiv/pass: $(BUILD)/rtr_port/5_stitch.odb $(PORT_RTL) tools/eqcheck_job.yaml
+	$(call equivalence,rtr_port,$(PORT_RTL),'clk_core',,on)
+
+# Both resets held, so that the core and fabric registers start alike; the
+# flit data path has no reset, so its registers are taken as the reset
+# leaves them.
+TOP_EQ_RESET = "reset: {rst_core_n: 0, ahb_hresetn: 0}" "reset_cycles: 16" \
+               "unset_registers: chosen_after_reset"
+
+$(BUILD)/felis_rtr/equiv/pass: $(BUILD)/felis_rtr/5_stitch.odb $(TOP_RTL) tools/eqcheck_job.yaml
+	$(call equivalence,felis_rtr,$(TOP_RTL),'clk_core'$(comma) 'clk_fabric',rtr_port,off,$(TOP_EQ_RESET))
