@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile
+# Felis-RTR synthesis, layout and checks
+# ============================================================================
+
+BUILD := build
+PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+PORT_RTL := $(shell $(PYTHON) scripts/design_files.py designs/rtr_port.json)
+TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py design.json)
+
+PORT_SDC := constraints/rtr_port_func.sdc constraints/rtr_port_shift.sdc constraints/rtr_port.sdc
+TOP_SDC  := constraints/felis_rtr_func.sdc constraints/felis_rtr_shift.sdc constraints/felis_rtr.sdc
+
+FLOW_COMMON := flow/lefs.tcl flow/libraries.tcl
+
+# Partition views for the top level
+PORT_LEF      := $(BUILD)/rtr_port/abstract/rtr_port.lef
+PORT_SLOW_LIB := $(BUILD)/rtr_port/abstract/rtr_port_slow.lib
+PORT_VIEWS    := $(PORT_LEF) $(PORT_SLOW_LIB) $(BUILD)/rtr_port/abstract/rtr_port_typical.lib \
+                 $(BUILD)/rtr_port/abstract/rtr_port_fast.lib
+
+include tools/tools.mk
+-include model/model.mk
+
+# Every stage's database stays, so that a run restarts from the stage
+# that changed
+.SECONDARY:
+
+# The top level's sessions read the partition as a block; private keeps
+# the partition's own sessions, which the top depends on, from it
+$(BUILD)/felis_rtr/%: private BLOCK_LEFS = $(PORT_LEF)
+$(BUILD)/felis_rtr/%: private BLOCK_LIBS = $(PORT_SLOW_LIB)
+$(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-port synth-top place-port place-top views-port \
+        check-port check-top equiv-port equiv-top \
+        check-floorplan test-check-floorplan ci-flow early-port early-top clean
+
+synth-port: $(BUILD)/rtr_port/synth/synth.v
+synth-top:  $(BUILD)/felis_rtr/synth/synth.v
+
+place-port: $(BUILD)/rtr_port/5_stitch.odb
+place-top:  $(BUILD)/felis_rtr/5_stitch.odb
+views-port: $(PORT_VIEWS)
+
+check-port: $(BUILD)/rtr_port/checks.ok
+check-top:  $(BUILD)/felis_rtr/checks.ok
+
+equiv-port: $(BUILD)/rtr_port/equiv/pass
+equiv-top:  $(BUILD)/felis_rtr/equiv/pass
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/rtr_port/5_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --level rtr_port $(BUILD)/rtr_port/5_stitch.def
+	@if [ -f $(BUILD)/felis_rtr/5_stitch.def ]; then \
+	  $(PYTHON) scripts/check_floorplan.py --level felis_rtr $(BUILD)/felis_rtr/5_stitch.def; fi
+
+# The floorplan check must fail on its kept bad input
+test-check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
+	  tests/cases/rtr_port_bad_floorplan.def
+
+# CI: the partition through placement and its gates, then equivalence
+ci-flow: check-port test-check-floorplan check-floorplan equiv-port
+
+# Sign-off's early run on each placed level
+early-port: $(BUILD)/rtr_port/5_stitch.odb
+	signoff run signoff/rtr_port.toml --early $(BUILD)/rtr_port/5_stitch.def
+
+early-top: $(BUILD)/felis_rtr/5_stitch.odb
+	signoff run signoff/felis_rtr.toml --early $(BUILD)/felis_rtr/5_stitch.def
+
+clean:
+	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr

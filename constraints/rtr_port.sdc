@@ -1,0 +1,116 @@
+# ============================================================================
+# rtr_port.sdc
+# Network port partition constraints for both modes
+# ============================================================================
+
+# Times in ps, loads in fF. The mode file sets sdc_mode to func or shift.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+if {$sdc_mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 1000
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold  10 [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# scan_en is held at its mode's value, so that the functional mode never
+# times the shift path through the scan muxes and the shift mode only that.
+set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical timing view only, so its arcs get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# Timing views of the block are written without drivers, which would
+# otherwise count into every arc of the view.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+set link_inputs  [get_ports {in_valid in_vc[*] in_flit[*] in_side[*] out_credit[*] out_up}]
+set link_outputs [get_ports {in_credit[*] in_up out_valid out_vc[*] out_flit[*] out_side[*]}]
+set top_inputs   [get_ports {core_reset core_open port_index[*] cfg_* gnt_valid gnt_vc[*]}]
+set xbar_inputs  [get_ports {xb_valid xb_vc[*] xb_flit[*] xb_side[*]}]
+set top_outputs  [get_ports {req_valid[*] req_port[*] req_level[*] st_valid st_vc[*] st_flit[*] st_side[*] cred_count[*]
+                              cnt_in cnt_out cnt_drop[*]}]
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The budgets follow from the top floorplan, a strip of about 400 x 100 um
+# with the partitions at its ends. Each path between a partition's inner
+# edge and the top's center crosses about a quarter of the strip, 100 um,
+# which costs about 80 ps at the slow corner with the platform's average
+# wire RC and a BUFx4 driver. A register launches in about 90 ps (SDFHx1,
+# LVT). Each boundary path has 1000 - 30 = 970 ps.
+#
+#   link pins        the top's 350 ps plus its routing share, a straight
+#                    2 um stub from the die pin: 350 + 10 = 360 ps
+#   top outputs      launch 90 + pin buffer 40 + margin 20 in the
+#                    partition: 1000 - 30 - 150 = 820 ps
+#   top inputs       launch 90 + crossing 80 + fanout at the pin 80 in
+#                    the top: 250 ps
+#   crossbar inputs  source partition 150 + two crossings 160 + crossbar
+#                    and its select fanout 410 in the top: 720 ps
+#   scan pins        20% of the period
+#
+# In shift every port takes 20% of the 10 ns period.
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+if {$sdc_mode eq "shift"} {
+  set budget [expr {0.2 * $core_period}]
+  set_input_delay  {*}$outside -max $budget [all_inputs -no_clocks]
+  set_input_delay  {*}$outside -min 0       [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max $budget [all_outputs]
+  set_output_delay {*}$outside -min 0       [all_outputs]
+} else {
+  set_input_delay  {*}$outside -max 360 $link_inputs
+  set_input_delay  {*}$outside -min 0   $link_inputs
+  set_output_delay {*}$outside -max 360 $link_outputs
+  set_output_delay {*}$outside -min 0   $link_outputs
+
+  set_input_delay  {*}$outside -max 250 $top_inputs
+  set_input_delay  {*}$outside -min 0   $top_inputs
+  set_input_delay  {*}$outside -max 720 $xbar_inputs
+  set_input_delay  {*}$outside -min 0   $xbar_inputs
+  set_output_delay {*}$outside -max 820 $top_outputs
+  set_output_delay {*}$outside -min 0   $top_outputs
+
+  set_input_delay  {*}$outside -max 200 $scan_inputs
+  set_input_delay  {*}$outside -min 0   $scan_inputs
+  set_output_delay {*}$outside -max 200 $scan_outputs
+  set_output_delay {*}$outside -min 0   $scan_outputs
+}

@@ -1,0 +1,84 @@
+{
+  "top": "rtr_port",
+  "files": [
+    "rtl/rtr_pkg.sv",
+    "rtl/rtr_clock_gate.sv",
+    "rtl/rtr_sram_64x64.sv",
+    "rtl/rtr_route.sv",
+    "rtl/rtr_route_config.sv",
+    "rtl/rtr_link_input.sv",
+    "rtl/rtr_prefetch.sv",
+    "rtl/rtr_queue.sv",
+    "rtl/rtr_link_output.sv",
+    "rtl/rtr_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "felis_rtr_tb",
+    "files": [
+      "rtl/felis_rtr.sv",
+      "rtl/rtr_alloc.sv",
+      "rtl/rtr_config_shadow.sv",
+      "rtl/rtr_control.sv",
+      "rtl/rtr_counters.sv",
+      "rtl/rtr_eject.sv",
+      "rtl/rtr_inject.sv",
+      "rtl/rtr_regs.sv",
+      "rtl/rtr_reset_ctrl.sv",
+      "rtl/rtr_sync.sv",
+      "rtl/rtr_xbar.sv",
+      "model/rtr_model_pkg.sv",
+      "tb/felis_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port_xm",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stall_stream",
+      "+test=contention",
+      "+test=local_ready",
+      "+test=rings",
+      "+test=link_down",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtr_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rtr_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,61 @@
+# ============================================================================
+# place.tcl
+# Network port partition global and detailed placement
+# ============================================================================
+
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+source flow/libraries.tcl
+read_db $build/3_pdn.odb
+read_sdc constraints/rtr_port_func.sdc
+source $platform/setRC.tcl
+source flow/dont_use.tcl
+
+# The partition routes on M2 to M6, clocks from M4 up
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# A density a little above the 55% of the outline leaves room for the
+# clock tree, hold buffers and repair near where they are needed.
+global_placement -timing_driven -routability_driven -density 0.65 -random_seed 1
+
+write_db  $build/4_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# scan_en is constant by case analysis in the functional mode, but it still
+# needs its buffer tree for shift, hence -case_ports.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1                              > $build/reports/place_wns.txt
+report_tns -digits 1                                           > $build/reports/place_tns.txt
+report_checks -path_delay max -group_path_count 20 -digits 1   > $build/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1    > $build/reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_limits.txt
+report_design_area                                             > $build/reports/place_area.txt
+check_setup -verbose                                           > $build/reports/place_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db  $build/4_place.odb
+write_def $build/4_place.def

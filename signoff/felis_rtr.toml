@@ -1,0 +1,96 @@
+# ============================================================================
+# felis_rtr.toml
+# Sign-off of the Felis-RTR top level
+# ============================================================================
+
+include = "signoff/felis_rtr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/felis_rtr/synth/synth.v"
+def   = "build/felis_rtr/final.def"
+gds   = "build/felis_rtr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/felis_rtr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/felis_rtr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# The hardened partition, four placements
+[[macro]]
+name = "rtr_port"
+lef  = "build/rtr_port/abstract/rtr_port.lef"
+gds  = "build/rtr_port/final.gds"
+lib  = { slow = "build/rtr_port/abstract/rtr_port_slow.lib", typical = "build/rtr_port/abstract/rtr_port_typical.lib", fast = "build/rtr_port/abstract/rtr_port_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+reason = "the core reset pin is asynchronous and is synchronized for assertion and release"
+
+# Configuration copy, four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_regs.copy_request*"]
+reason = "copy request from clk_fabric, synchronized in the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_regs.holding*"]
+reason = "the holding register is stable from the request's rise until the acknowledge is seen low again, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_shadow.copy_ack*", "u_ctrl.u_shadow.copy_wanted*"]
+reason = "copy acknowledge and the core's copy request after its reset, synchronized in the fabric domain"
+
+# Counter snapshot, four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_regs.snapshot_request*"]
+reason = "snapshot request from clk_fabric, synchronized in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_counters.snapshot_ack*"]
+reason = "snapshot acknowledge, synchronized in the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_counters.snapshot*"]
+reason = "the snapshot is loaded before the acknowledge rises and held until the next request, and the fabric reads it on the synchronized acknowledge"
+
+# Core reset as the fabric domain sees it
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_reset.core_reset*"]
+reason = "STATUS.CORE_RESET and the ERROR rule read the core reset through a synchronizer"

@@ -1,0 +1,95 @@
+# ============================================================================
+# rtr_port.toml
+# Sign-off of the network port partition
+# ============================================================================
+
+include = "signoff/rtr_port.limits.toml"
+design  = "designs/rtr_port.json"
+
+[files]
+synth = "build/rtr_port/synth/synth.v"
+def   = "build/rtr_port/final.def"
+gds   = "build/rtr_port/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rtr_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rtr_port_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The team's budgets, from the top floorplan; constraints/rtr_port.sdc
+# derives each figure, as the plan's section on partition port budgets
+# does.
+
+[[timing.port]]
+name      = ["in_*", "out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["core_*", "port_index*", "cfg_*", "gnt_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["xb_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.72]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["req_*", "st_*", "cred_count*", "cnt_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.82]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name       = ["scan_*", "clk_*"]
+modes      = ["func"]
+input_pct  = [0, 20]
+output_pct = [0, 20]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 20]
+output_pct = [0, 20]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
