@@ -22,7 +22,7 @@ package rtr_pkg;
   localparam int P_LOC = 4;
 
   // Prefetch entries per VC, 1 to 3; the sizing parameter of the design
-  localparam int PREFETCH_DEPTH = 2;
+  localparam int PREFETCH_DEPTH = 3;
 
   // Injection queue
   localparam int NUM_CLASS   = 2;
