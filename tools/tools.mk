@@ -74,6 +74,23 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl flow/%/scan
 	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
 	@grep -h "^Chain\|^Scan" $(BUILD)/$*/logs/5_stitch.log
 
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb flow/%/cts.tcl flow/corners.tcl flow/reports.tcl
+	$(call layout,$*,flow/$*/cts.tcl,6_cts)
+	@grep -h "^cts " $(BUILD)/$*/logs/6_cts.log
+
+# Global route stops the stage on overflow; its database comes first
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/%/route.tcl flow/corners.tcl flow/reports.tcl
+	$(call layout,$*,flow/$*/route.tcl,7_route)
+	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
+
+$(BUILD)/%/final.def: $(BUILD)/%/7_route.odb flow/%/final.tcl
+	$(call layout,$*,flow/$*/final.tcl,8_final)
+
+# Routed views and clock-pin latency, one corner a session
+$(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb flow/rtr_port/final_view.tcl
+	@mkdir -p $(@D)
+	$(call layout,rtr_port,flow/rtr_port/final_view.tcl,8_view_$*,VIEW_CORNER=$*)
+
 # Partition abstract and timing views, one corner a session
 $(BUILD)/rtr_port/abstract/rtr_port.lef: $(BUILD)/rtr_port/5_stitch.odb flow/rtr_port/abstract.tcl
 	$(call layout,rtr_port,flow/rtr_port/abstract.tcl,abstract_lef)
