@@ -149,3 +149,23 @@ TOP_EQ_RESET = "reset: {rst_core_n: 0, ahb_hresetn: 0}" "reset_cycles: 16" \
 
 $(BUILD)/felis_rtr/equiv/pass: $(BUILD)/felis_rtr/5_stitch.odb $(TOP_RTL) tools/eqcheck_job.yaml
 	$(call equivalence,felis_rtr,$(TOP_RTL),'clk_core'$(comma) 'clk_fabric',rtr_port,off,$(TOP_EQ_RESET))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Every bench run of design.json in the four-state simulator, with the
+# project's own models of the SRAM macro and the clock gate
+SIM_FILES = $(TOP_RTL) tb/macros/fakeregfile_64x64.sv tb/macros/ICGx1_ASAP7_75t_L.sv \
+            $(shell $(PYTHON) scripts/design_files.py --bench design.json)
+
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
+	@$(PYTHON) scripts/design_files.py --runs design.json | while read run; do \
+	  name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
+	  $(POPPY) sim -f $(BUILD)/sim/files.f --top felis_rtr_tb --seed 1 $$run +period_ns=1 \
+	    > $(BUILD)/sim/$$name.log 2>&1 || { echo "$$run: FAIL"; tail -5 $(BUILD)/sim/$$name.log; exit 1; }; \
+	  echo "$$run: $$(tail -1 $(BUILD)/sim/$$name.log)"; \
+	done
