@@ -43,7 +43,8 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
 
 .PHONY: synth-port synth-top place-port place-top views-port \
         check-port check-top equiv-port equiv-top \
-        check-floorplan test-check-floorplan ci-flow early-port early-top clean
+        check-floorplan test-check-floorplan ci-flow early-port early-top clean \
+        ci ci-function ci-early picture
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -59,25 +60,51 @@ equiv-port: $(BUILD)/rtr_port/equiv/pass
 equiv-top:  $(BUILD)/felis_rtr/equiv/pass
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD)/rtr_port/5_stitch.odb
+check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port $(BUILD)/rtr_port/5_stitch.def
-	@if [ -f $(BUILD)/felis_rtr/5_stitch.def ]; then \
-	  $(PYTHON) scripts/check_floorplan.py --level felis_rtr $(BUILD)/felis_rtr/5_stitch.def; fi
+	$(PYTHON) scripts/check_floorplan.py --level felis_rtr $(BUILD)/felis_rtr/5_stitch.def
 
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
 	  tests/cases/rtr_port_bad_floorplan.def
 
-# CI: the partition through placement and its gates, then equivalence
-ci-flow: check-port test-check-floorplan check-floorplan equiv-port
+# CI: both levels through placement and their gates, then the partition's
+# equivalence
+ci-flow: check-port check-top test-check-floorplan check-floorplan equiv-port
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
-	signoff run signoff/rtr_port.toml --early $(BUILD)/rtr_port/5_stitch.def
+	signoff run signoff/rtr_port.toml --early $(BUILD)/rtr_port/5_stitch.def --out $(BUILD)/signoff/rtr_port.early
 
 early-top: $(BUILD)/felis_rtr/5_stitch.odb
-	signoff run signoff/felis_rtr.toml --early $(BUILD)/felis_rtr/5_stitch.def
+	signoff run signoff/felis_rtr.toml --early $(BUILD)/felis_rtr/5_stitch.def --out $(BUILD)/signoff/felis_rtr.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The testbench and its mutants at both levels, the flow through placement
+# with its checks and the partition's equivalence, and sign-off's early run
+# on each placed level. Each sign-off run has its own folder, since a run
+# empties its folder first.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/rtr_port.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
+	signoff run signoff/felis_rtr.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
+
+ci-early: early-port early-top
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Picture of the placed top level for the README
+picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/felis_rtr/5_stitch.def PICTURE_WIDTH=1200 \
+	  PICTURE_PNG=runs/felis_rtr_placed.png BLOCK_LEFS=$(PORT_LEF) \
+	  openroad -no_splash -exit flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr
