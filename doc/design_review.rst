@@ -1,0 +1,265 @@
+.. ============================================================================
+.. design_review.rst
+.. Felis-RTR design review findings and their coverage
+.. ============================================================================
+
+==========================
+Felis-RTR design review
+==========================
+
+1 Review
+========
+
+The plan of Felis-RTR was reviewed against the requirements before design
+work began. Concrete cases were worked through it step by step: area and pin
+counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the hazards of the design itself.
+Every fault that a case could show is a row of the table in section 2, with
+its failing case, its severity, the fix and the test or run that covers it.
+A second review of the fixed plan found the cases of rows A to D, which
+*Felis-RTR interface* now settles.
+
+The cases that were worked without finding a fault are the latency on the
+bypass path for link and local traffic, the credit loop against 16 slots, the
+dateline channels on every ring size from 1 to 16 with a twist of 0 or half
+the Y ring, a full-rate permutation over the five ports, the pin density on
+the partition and die edges, SRAM read, write and hold timing, the crossbar
+and link path lengths, the insertion delay, the hold-buffer share and the 21
+scan chains.
+
+2 Findings
+==========
+
+The table holds one row for each finding. The runs are runs of the top-level
+testbench, selected by ``+test=NAME``. The models are run by ``make model``.
+The status names the record in ``runs/`` whose runs passed, or is open while the covering run has not been made.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The bypass rule could be read two ways. With two flits one cycle apart
+       on one VC, the second finds the first in the prefetch, goes through
+       the SRAMs and takes 8 cycles. Read the other way, a third flit bypasses
+       into a full prefetch and overwrites an entry.
+     - High
+     - A flit bypasses only when its VC has no flit in the SRAMs and no read
+       in flight, and the prefetch has a free entry after the pop of the
+       same edge (*Felis-RTR interface*, 7.2).
+     - ``latency`` run with back-to-back flits on one VC (largest latency
+       7 at most), ``model/murphi/pipeline.m``
+     - passed r03
+   * - 2
+     - The refill loop took three cycles. A lone VC draining from the SRAMs
+       at depth 2 is granted two flits and then waits for the third to land,
+       2 flits in 3 cycles or about 171 Gb/s on the port. After one stall a
+       stream at line rate stays in the SRAMs for good.
+     - High
+     - The refill read and the request of its flit are loaded at the same
+       edge, so the flit can be granted at the edge at which it lands. The
+       refill condition is now the rule of row B.
+     - ``model/murphi/pipeline.m``, ``stall_stream`` run
+     - passed r03
+   * - 3
+     - A reset of one router broke its links. The neighbor's credits were
+       lost, or reloaded to 16 while the neighbor still held flits (26 flits
+       for 16 slots). A flit sent in the first cycle after the reset was
+       dropped although its sender held a credit, and a cut packet could
+       hold a VC forever.
+     - High
+     - An up bit in each link direction. The sender's counters stay at zero
+       while the link is down, and the receiver returns one credit for every
+       free slot when it comes up. Every flit is routed on its own with its
+       destination in the sideband, so no packet can be cut. The credit rule
+       is now that of row A.
+     - ``model/murphi/link.m`` with one router reset in mid-traffic,
+       ``reset_core`` run with link models that obey the up bits and a flit
+       in the first cycle after the reset, ``link_down`` run
+     - passed r03
+   * - 4
+     - The accept outputs stayed high in the cycle in which the reset was
+       asserted. ``loc_in_ready`` is registered high at edge *k*, the reset
+       falls 0.4 ns later, the NoC transfers at *k+1*, and the reset drops
+       the flit.
+     - High
+     - The first fix cleared ``*_in_up`` and ``loc_in_ready`` at once from an
+       asynchronously cleared synchronizer. It is replaced by the sequence
+       of row C, which closes the ports from registers and takes the promised
+       flits before the logic is reset.
+     - ``reset_core`` run with ``rst_core_n`` asserted in each phase of a
+       local and a link transfer, ``reset_both`` run
+     - passed r03
+   * - 5
+     - A core reset alone lost the configuration. The shadows returned to
+       (0, 0) while the register block still read (5, 9), so flits were
+       misrouted and bounced. A fabric reset alone made a toggle handshake
+       see a false request, and a counter read during a core reset hung the
+       bus.
+     - High
+     - ENABLE resets to 0. After its reset the core asks for a full copy of
+       the configuration and keeps the ports closed until it arrives. Both
+       sides of each handshake are cleared by either reset, and an access
+       that needs the core while it is in reset ends with ERROR
+       (*Felis-RTR interface*, 8 and 9.1).
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` runs from a
+       random start state with an AHB access in the first cycle after each
+       reset, ``regs`` run
+     - passed r03
+   * - 6
+     - Self-addressed flits had no path. A flit from the local port for
+       this chip, or every flit with rings of 1, requests the local output,
+       which the crossbar did not connect to the local input, and the class
+       queue fills for good. A destination outside the configured rings had
+       no route at all.
+     - High
+     - The crossbar connects the local input to the local output. A
+       destination outside the rings is dropped and counted in DROP.
+     - ``rings`` run with self-addressed flits, rings of 1 and destinations
+       out of range
+     - passed r03
+   * - 7
+     - The local output could livelock or deadlock. A NoC that alternates its
+       two ready bits meets a router that always presents the class whose
+       ready has just dropped. A NoC that waits for valid before it raises
+       ready never sees one.
+     - Medium
+     - Both directions of the local port use a ready latency of one cycle. A
+       high ``ready[c]`` means that a class-*c* flit presented in the next
+       cycle is taken, and ready never depends on valid.
+     - ``local_ready`` run with a NoC model that obeys and checks the rule,
+       with alternating and random ready
+     - passed r03
+   * - 8
+     - The first AHB access after a fabric reset was lost. A reset
+       synchronizer kept the block in reset for two more edges, and a NONSEQ
+       write sampled then got OKAY and was dropped.
+     - Medium
+     - ``ahb_hresetn`` is the bus reset, released synchronously by the bus,
+       and is used as a synchronous input with no synchronizer.
+     - ``reset_fabric`` run with an access in the first cycle after the
+       reset and a reset during a wait state
+     - passed r03
+   * - 9
+     - The reset and scan pins were on the long south edge, which the
+       requirements reserve for the AHB-Lite port and the clocks.
+     - High
+     - ``rst_core_n``, ``scan_en`` and the top's chains enter at the west
+       channel mouth, and each partition's chains lie beside its outer edge.
+       The fabric reset is the AHB-Lite ``ahb_hresetn``.
+     - CI floorplan check of pin sides
+     - passed r02
+   * - 10
+     - The 40 ps arrival target was spent twice. Port registers at L - 40 ps
+       and L + 40 ps within the partition's 80 ps skew, plus 20 ps of error in
+       the published latency, give 60 ps.
+     - Medium
+     - The 40 ps are shared as 10 ps for the spread of the partition's port
+       registers, 10 ps for the top's boundary registers, 10 ps for the
+       published latency and 10 ps of margin. The latency is published at SS
+       and FF.
+     - Arrival-difference and published-latency scripts of ``make signoff``,
+       flat, in all four placements
+     - open
+   * - 11
+     - The partitions were at 66% against a center at 27%. 4,336 um2 in
+       44 x 150 um leaves no room for the growth of 8 to 24% from the scan
+       netlist to routing.
+     - Medium
+     - The partition is sized for about 55% before the clock tree, with a
+       channel of about 4 um against the limit of 12 um and a narrower
+       center.
+     - First placement of both levels, utilization script, CI floorplan check
+     - passed r02
+   * - 12
+     - The IR split left the top short. The top draws about 1.6 W/mm2 or
+       more with the SRAMs. The kit's notes show 1.3 to 2.7% of drop at a top
+       and 0.2% in a block, and an SRAM's Liberty power is about 5.5 mW with a
+       free-running clock.
+     - Medium
+     - The 3% are split as 2.5% for the top and 0.5% for the partition.
+       Feeds lie at most 50 um apart on each rail with pad-sized feeds on
+       the straps. The SRAM clocks are gated by their enables.
+     - Sign-off ``ir`` check at both levels, and the flat sum in the README
+     - open
+   * - 13
+     - The sizing rule compared synthesized cells with a placed estimate, and
+       could only add a stage to reach a size or drop to depth 1.
+     - Medium
+     - Cells are counted at the first synthesis and at the first placement,
+       and the depth is set within 1 to 3 on placed cells. The flit data
+       flops carry no reset, and no logic is added to reach a size.
+     - Cell-count record in runs/, sign-off ``size`` check
+     - passed r02
+   * - 14
+     - Twist values other than 0 or half the Y ring can deadlock on small X
+       rings (X ring of 1, Y ring of 16, twist of 3), where two wrap hops
+       close a cycle of channel dependencies.
+     - Medium
+     - The twist is 0 or half the Y ring, and CONFIG refuses other values
+       (*Felis-RTR interface*, 9.3).
+     - ``model/murphi/link.m`` on a small twisted ring, ``rings`` run for
+       each allowed twist, ``regs`` run with a refused value
+     - passed r03
+   * - 15
+     - The bound on the crossing between the clocks named only the maximum
+       delay, and left hold on the same paths open.
+     - Low
+     - ``set_max_delay -ignore_clock_latency`` of one core period together
+       with ``set_false_path -hold``, each with a written reason.
+     - ``signoff run --early`` on both levels
+     - passed r03
+   * - A
+     - Resetting one router alone gives its neighbor too many credits or
+       none. If the neighbor keeps its count while the reset router empties
+       its buffers and then returns a credit for every slot, the neighbor
+       holds more credits than there are free slots. If neither side returns
+       credits first, the link never starts.
+     - High
+     - A link counts as up only while both up bits are high. While it is
+       down the sender's counters are held at zero and the receiver returns
+       no credits. On link-up the receiver returns one credit for every free
+       slot (*Felis-RTR interface*, 4.2).
+     - ``model/murphi/link.m``, ``reset_core`` and ``link_down`` runs
+     - passed r03
+   * - B
+     - A refill read issued only on a grant leaves a VC at half rate under
+       continuous traffic. Once a flit has gone to the SRAMs, a prefetch
+       entry that is not refilled at once stays empty until the next grant.
+     - High
+     - A refill read is issued whenever the VC has a flit in the SRAMs and
+       its prefetch entries plus reads in flight, less the pop of the edge,
+       are fewer than ``PREFETCH_DEPTH``. The granted VC has priority for the
+       read port (*Felis-RTR interface*, 7.2).
+     - ``model/murphi/pipeline.m``, ``stall_stream`` and ``workload`` runs
+     - passed r03
+   * - C
+     - A core reset breaks a local transfer that ready has already promised.
+       The accept outputs, cleared asynchronously, change at any time within
+       the cycle at the pins of live neighbors.
+     - High
+     - The reset is synchronized for assertion and release. The ports close
+       from registers first, flits already promised are taken, and the logic
+       is reset later. The sequence is counted in the minimum reset length
+       (*Felis-RTR interface*, 8.1).
+     - ``reset_core`` run with the reset in each phase of a local and a link
+       transfer, ``reset_both`` run, sign-off ``crossings`` check
+     - passed r03
+   * - D
+     - A fabric reset during a configuration copy loads a configuration that
+       is part old and part new, with ring sizes, twist and datelines that
+       do not belong together.
+     - High
+     - CONFIG is one word and crosses through a holding register, so a copy
+       lands whole or not at all. A fabric reset alone copies the reset
+       configuration, with ENABLE clear, and so closes the ports
+       (*Felis-RTR interface*, 8.2 and 9.4).
+     - ``reset_fabric`` run with the reset during a configuration copy,
+       ``reset_both`` run, sign-off ``crossings`` check
+     - passed r03

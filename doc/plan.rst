@@ -1,0 +1,758 @@
+.. ============================================================================
+.. plan.rst
+.. Felis-RTR plan, floorplan and clocking
+.. ============================================================================
+
+=====================
+Felis-RTR plan
+=====================
+
+1 Design overview
+=================
+
+Felis-RTR is the router of one chip in a twisted-torus pod of up to 16 x 16
+chips. The X wrap links of the pod add a half-ring shift in Y. The router has
+four network ports (+X, -X, +Y, -Y), a local port to the on-chip NoC and an
+AHB-Lite register block. Every port moves one 256-bit flit a cycle at
+1.0 GHz, which gives 5 x 256 bits x 1.0 GHz = 1,280 Gb/s through the router.
+Two traffic classes each have a low and a high virtual channel, and a flit
+moves to the high channel at the dateline of a ring.
+
+The router is built in ASAP7 for the slow corner (SS, 0.63 V, 100 C). It is a
+top level with four placements of one hardened partition. Each partition
+holds one network port with its input register, route unit, dateline logic,
+flit buffer, prefetch and output register. The top holds the allocator, the
+crossbar, the injection and ejection paths of the local port, the register
+block on the fabric clock, and the clock and reset logic.
+
+The first estimate is 22,000 placed cells for each partition and 16,000 for
+the top. The design then holds 38,000 unique and 4 x 22,000 + 16,000 =
+104,000 placed cells, with 20 SRAMs. These counts are estimates until the first
+synthesis and placement replace them (section 13).
+
+2 Levels and names
+==================
+
+The names in the table are fixed, and the limits in signoff/ use them.
+
+.. table:: Levels, instances, clocks and modes
+
+   ==========================  ==================================================
+   Item                        Name
+   ==========================  ==================================================
+   Top level and module        ``felis_rtr``
+   Partition level and module  ``rtr_port``
+   Partition instances         ``u_port_xm`` (west, north, R0),
+                               ``u_port_ym`` (west, south, R0),
+                               ``u_port_xp`` (east, north, MY),
+                               ``u_port_yp`` (east, south, MY)
+   Top instances               ``u_inject`` (``rtr_inject``), ``u_alloc``
+                               (``rtr_alloc``), ``u_xbar`` (``rtr_xbar``),
+                               ``u_eject`` (``rtr_eject``), ``u_ctrl``
+                               (``rtr_control``)
+   Shared modules              ``rtr_pkg``, ``rtr_route``, ``rtr_sync``
+   Core clock                  ``clk_core``, 1.0 ns
+   Fabric clock                ``clk_fabric``, 2.0 ns, asynchronous to
+                               ``clk_core``
+   Core reset                  ``rst_core_n``
+   Fabric reset                ``ahb_hresetn``, the AHB-Lite bus reset
+   Modes                       ``func``, and ``shift`` with both clocks at
+                               10.0 ns under the same SDC names
+   Sizing parameter            ``PREFETCH_DEPTH``, 1 to 3, set to 3
+   SRAM                        ``fakeregfile_64x64`` behind ``rtr_sram_64x64``
+   Clock gate                  the kit's ICG behind ``rtr_clock_gate``
+   ==========================  ==================================================
+
+3 Interfaces
+============
+
+The signals, protocols, resets and registers at the pins are specified in
+*Felis-RTR interface*. This section counts the pins that the floorplan must
+place. A link carries 267 bits in each direction (valid, VC, flit and side)
+and 5 bits against it (credits and up bit). It needs
+2 x (1 + 2 + 256 + 8) + 2 x (4 + 1) = 544 pins. The local port needs
+2 x (1 + 1 + 256 + 8) + 2 x 2 = 536 pins. The AHB-Lite slave has 61 input
+pins (``ahb_hresetn`` 1, ``hsel`` 1, ``haddr`` 12, ``htrans`` 2, ``hwrite``
+1, ``hsize`` 3, ``hburst`` 3, ``hprot`` 4, ``hmastlock`` 1, ``hready`` 1,
+``hwdata`` 32) and 34 output pins (``hrdata`` 32, ``hreadyout`` 1, ``hresp``
+1).
+
+The table lists the top-level pins by interface and edge.
+
+.. table:: Top-level pins
+
+   ==================================  =======  ============================
+   Interface                           Pins     Edge
+   ==================================  =======  ============================
+   -X link (``xm_``)                   544      west, north half
+   -Y link (``ym_``)                   544      west, south half
+   +X link (``xp_``)                   544      east, north half
+   +Y link (``yp_``)                   544      east, south half
+   Local port (``loc_``)               536      north center
+   AHB-Lite slave (``ahb_``)           95       south center
+   Clocks (``clk_``)                   2        south center
+   Core reset (``rst_core_n``)         1        west, channel mouth
+   ``scan_en`` and top chains 16-20    11       west, channel mouth
+   Partition chains 0-15               32       beside each partition's
+                                                outer edge, 8 each
+   Total                               2,853
+   ==================================  =======  ============================
+
+The partition uses the link names without the direction prefix. Its 544 link
+pins and its 8 scan pins lie on its outer edge, and its 649 top-facing pins
+(requests, grant, traversal, crossbar input, credit status, counter events,
+configuration, reset, ``scan_en`` and ``clk_core``) lie on its inner edge.
+
+4 Pipeline
+==========
+
+4.1 Stages and latency
+----------------------
+
+A flit that finds its VC empty and meets no contention passes the registers
+in the table. Edge 0 is the edge that samples it at the input pins.
+
+.. table:: Registers of a network-to-network flit
+
+   ====  ==========================  =========  ==============================
+   Edge  Register                    Level      Place
+   ====  ==========================  =========  ==============================
+   0     input register (IR)         partition  outer edge, beside the pins
+   1     route register (RC)         partition  next to IR
+   2     prefetch entry and request  partition  inner edge
+   3     grant (SA)                  top        center, between the partitions
+   4     switch traversal (ST)       partition  inner edge
+   5     output register (OR)        partition  inner side of the destination
+   ====  ==========================  =========  ==============================
+
+The route unit and the dateline logic work between edges 0 and 1. Between
+edges 1 and 2 the flit is written either into the prefetch (bypass) or into
+the SRAMs, and its request is loaded at the same edge. The allocator works
+from registered requests between edges 2 and 3. The grant selects the head of
+one VC into ST at edge 4, and the crossbar carries it into the destination
+OR at edge 5. OR drives the link pins, and the neighbor samples the flit at
+edge 6.
+
+The port-to-port latency is 6 - 0 = 6 cycles against the limit of 7, which
+leaves one cycle. A flit that goes through the SRAMs spends that cycle. It
+is written at edge 2 and read at edge 3 at the earliest, and because its
+request is loaded with the read address it is granted at edge 4, the edge at
+which it lands, one edge later than a bypass (section 4.3). The local port has the same count,
+because the injection path has the same registers and the ejection buffer
+drives ``loc_out_*`` from the edge at which OR would be loaded.
+
+4.2 Credit loop
+---------------
+
+One slot of a VC goes round the loop in the table at one flit a cycle and
+without contention. Edge *t* is the edge at which a flit leaves the
+receiver's buffer into ST.
+
+.. table:: Credit loop
+
+   =====  ====================================================================
+   Edge   Event
+   =====  ====================================================================
+   t      the slot is free and the credit register is loaded
+   t+1    the sender samples the credit into its credit counter
+   t+2    the sender's allocator grants a flit against that credit
+   t+3    the flit is in the sender's ST
+   t+4    the flit is in the sender's OR and on the link
+   t+5    the receiver's IR samples it
+   t+6    RC
+   t+7    the flit lands in the prefetch and requests
+   t+8    grant
+   t+9    the flit leaves the buffer, and its slot is free again
+   =====  ====================================================================
+
+The sender can use a credit 2 cycles after the flit left the receiver's
+buffer, and a slot is back in use after 9 cycles. At one flit a cycle a VC
+therefore holds 9 slots in the loop, and its 16 slots leave 7 slots of
+margin. A flit that passes through the SRAMs is granted one edge later, which
+gives 10 cycles and 6 slots of margin. Each register added on this loop in a later change
+costs one slot.
+
+The ejection buffer has a shorter loop. A grant to the local output at edge
+*g* lands the flit in the buffer at *g+2*, the NoC takes it at *g+3*, and the
+free slot is seen by the allocator for the grant at *g+4*. A class that the
+NoC keeps ready therefore needs at least 4 entries to receive one flit a
+cycle.
+
+4.3 Prefetch depth
+------------------
+
+The request register shows the allocator the first two flits of each VC,
+whether they are in the prefetch or land there at the next edge. A prefetch
+entry is busy for two edges per flit, from the edge at which the flit lands
+to the edge at which it is popped, because the grant comes in between. The
+refill read can be issued at the pop edge, together with the flit's request,
+and the flit lands one edge later.
+
+.. table:: Effect of the prefetch depth
+
+   =====  ==============  ==========================================  =========
+   Depth  Lone VC rate    Reason                                      Flops (*)
+   =====  ==============  ==========================================  =========
+   1      1 flit in 2     one entry, busy two edges per flit          1,080
+   2      1 flit a cycle  two entries cover the two busy edges        2,160
+   3      1 flit a cycle  a spare entry covers a second read cycle    3,240
+   =====  ==============  ==========================================  =========
+
+(*) In each partition. One entry holds about 270 bits (flit 256, side 8 and the
+route fields). One step of depth adds 4 x 270 = 1,080 flops in each
+partition and 2 x 270 = 540 in the injection path, 4 x 1,080 + 540 = 4,860
+flops in the design, with their multiplexers.
+
+Depth 2 is the smallest depth at which a lone VC streams one flit a cycle,
+both from the bypass and from the SRAMs. Depth 3 gives no more rate, because
+a port moves one flit a cycle at most. It does keep that rate if the SRAM
+read needs a second cycle (a register after the SRAM output). It is the
+fallback if the read path misses timing.
+
+At depth 1 a run of back-to-back flits on one VC falls behind. The second
+flit of the run goes through the SRAMs and takes 7 cycles, and the third
+takes 8, which the latency limit of 7 does not allow. Depth 1 therefore fails
+the latency run of section 12 even though it lies in the accepted range.
+
+5 Memories
+==========
+
+The design holds 20 SRAMs, four in each partition and four in the injection
+queue. Each is a ``fakeregfile_64x64`` (1R1W, 64 words of 64 bits) behind the
+wrapper ``rtr_sram_64x64``, which gates the read and the write clock with
+their enables through ``rtr_clock_gate``.
+
+.. table:: SRAM use
+
+   ===============  =====  ================================================
+   Use              SRAMs  Organization
+   ===============  =====  ================================================
+   Flit buffer      4      one 64-bit slice of the flit each, one address,
+                           4 VCs x 16 slots = 64 words
+   Injection queue  4      one 64-bit slice each, address {class, pointer},
+                           2 classes x 32 flits = 64 words
+   ===============  =====  ================================================
+
+The side, VC and route fields of buffered flits are held in flops. The
+macro is 8.36 x 28.0 um, which is 234 um2, with its signal pins on M4 on its
+left edge and obstructions on M1 to M4. A read address is sampled at the
+rising edge with the read enable high, and the data are valid 218 ps later
+and held until the next read. A read and a write of one address at one edge
+return the old word. A refill read of a flit can therefore follow its write
+no earlier than the next edge. The read setup time is 50 ps.
+
+The macro has one timing view, characterized at 0.7 V, and the figures that
+rest on it are estimates. The platform's behavioral model of this SRAM has
+other ports, and the testbench uses the project's model in tb/macros/.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks and modes
+--------------------
+
+All partition logic and all of the top except the register block run on
+``clk_core``. The register block is the fabric domain and runs on
+``clk_fabric``. In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode
+``scan_en`` is 1 by case analysis and both clocks run at 10.0 ns (100 MHz).
+
+Control and valid flops have a synchronous reset, because the kit's scan
+flops have no asynchronous reset. The flit data path (flit, side and VC
+payload registers and the SRAM data) has no reset.
+
+6.2 Reset sequence
+------------------
+
+A core reset is synchronized for both assertion and release, so that the
+outputs change only after a rising edge of ``clk_core``. The router first
+closes its ports from registers (up bits and ``loc_in_ready`` low), then takes
+the flits that were already promised, and only then resets the core logic.
+After release the core asks the register block for a full copy of the
+configuration and keeps the ports closed until a copy with ENABLE set has
+arrived. The edges of the sequence and the minimum length are given in
+*Felis-RTR interface*, section 8.1.
+
+A fabric reset resets the register block alone. ``ahb_hresetn`` is released
+synchronously by the bus and is used as a synchronous input. The first
+address phase after it is served. The reset CONFIG has ENABLE clear and is
+copied to the core, which closes the ports and keeps the core's counters and
+buffered flits. A copy under way lands whole or not at all
+(*Felis-RTR interface*, sections 8.2 and 9.4).
+
+6.3 Crossings
+-------------
+
+The configuration crosses into ``clk_core`` shadow registers as one word
+through a holding register, with a four-phase request and acknowledge
+handshake through ``rtr_sync``. The counters are read through a snapshot
+handshake. Each side of a handshake is cleared by either reset, through a
+synchronizer. The timing of the crossings is given in section 11.1.
+
+7 Scan
+======
+
+Scan uses the kit's muxed-D flops (``SDFH*``, output QN) and runs 21 chains.
+No chain crosses a clock domain or a level, and no chain ends on the first
+stage of a synchronizer. Clock gates take their test enable from ``scan_en``.
+
+.. table:: Scan chains
+
+   ========  ===============  ==============================================
+   Chains    Domain           Pins
+   ========  ===============  ==============================================
+   3 to 0    ``u_port_xm``    west edge, beside the partition's outer edge
+   7 to 4    ``u_port_ym``    west edge, beside the partition's outer edge
+   11 to 8   ``u_port_xp``    east edge, beside the partition's outer edge
+   15 to 12  ``u_port_yp``    east edge, beside the partition's outer edge
+   19 to 16  top, core        west edge, channel mouth
+   20        top, fabric      west edge, channel mouth
+   ========  ===============  ==============================================
+
+The partition declares ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` in
+its RTL, with the outputs tied low until the chains are stitched. The chains
+are stitched by location after the first global placement. ``scan_en`` enters
+at the west channel mouth and is distributed by a buffer tree.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline follows from the cell and SRAM area at 52% utilization. The
+figures in the table are the first estimate, and the first synthesis
+replaces them before the outline is fixed at RTL freeze.
+
+.. table:: First area estimate (before synthesis)
+
+   =============================================  ============
+   Item                                           Area (um2)
+   =============================================  ============
+   Partition cells (22,000, scan flops included)  3,400
+   Partition SRAMs (4 x 234)                      936
+   One partition                                  4,336
+   Top cells (16,000)                             2,800
+   Top SRAMs (4 x 234)                            936
+   Design, 4 x 4,336 + 3,736                      21,080
+   =============================================  ============
+
+At 52% the die needs 21,080 / 0.52 = 40,540 um2. A strip of 4:1 with that
+area has a height of sqrt(40,540 / 4) = 100.7 um. The outline is
+400 x 100 um (40,000 um2), which gives 21,080 / 40,000 = 52.7%. The strip lies
+east to west between the two compute clusters, north and south.
+
+8.2 Partitions and center
+-------------------------
+
+The partition is sized for about 55% utilization before the clock tree and
+repair, so that it is not denser than the center, and needs
+4,336 / 0.55 = 7,880 um2. Two partitions are stacked at each end with a plain
+channel of 4 um between them, against the limit of 12 um. Each is then
+(100 - 4) / 2 = 48 um high and 7,880 / 48 = 164 um long, rounded to 165 um.
+
+.. table:: Floorplan sizes
+
+   ==========================  ==================  ======================
+   Region                      Size (um)           Utilization
+   ==========================  ==================  ======================
+   Die                         400 x 100           52.7%
+   Partition                   165 x 48            4,336 / 7,920 = 54.7%
+   Channel between a pair      165 x 4             routing only
+   Gap at the die edge         2 x 48              pin stubs only
+   Center                      66 x 100            3,736 / 6,600 = 56.6%
+   ==========================  ==================  ======================
+
+The partition's outer edge stands 2 um inside the die edge, so that the top
+reaches each partition pin from its die pin with a straight stub on the same
+layer and track. The center is then 400 - 2 x (2 + 165) = 66 um wide. The
+west pair is placed R0 and the east pair MY. Each partition then has its link
+pins on its outer edge and its top-facing pins on its inner edge. The north
+partition of each pair touches the north die edge and the south partition the
+south die edge.
+
+Inside a partition the data flow from the outer edge inward. The input
+register and the route unit lie beside the link pins. The four SRAMs stand in
+one row across the middle of the partition, 4 x 8.36 = 33.4 um of its length
+and 28.0 of its 48 um height, with a keep-out on each pin edge for pin access.
+The partition's wires cross the macros on M5 and M6. The prefetch, request
+and traversal registers lie at the inner edge, and the output register on the
+inner side. The path from the output register to the link pins uses the
+link's output budget.
+
+In the center, the allocator lies between the four request interfaces with
+the crossbar beside it. The injection queue and ejection buffer lie toward
+the local port pins in the north, and the register block and clock entry
+toward the south pins.
+
+8.3 Pin density
+---------------
+
+Pins go on the horizontal layers M4 and M6 on the west and east edges and on
+the vertical layers M5 and M7 on the north and south edges. The technology
+LEF of the ASAP7 platform gives a pitch of 0.048 um on M4 and M5 and 0.064 um
+on M6 and M7. So an edge offers 1 / 0.048 = 20.8 tracks per um on M4 or M5
+and 1 / 0.064 = 15.6 tracks per um on M6 or M7, 36.5 tracks per um on a pair.
+The table gives the pins of each edge as a share of all its tracks, and of
+half of them for pins on every second track.
+
+.. table:: Pin density against tracks
+
+   ============================  =====  ===========  ======  ======  =====  =====
+   Edge                          Pins   Length (um)  Per um  Tracks  All    Half
+   ============================  =====  ===========  ======  ======  =====  =====
+   Partition outer edge (M4+M6)  552    48           11.5    1,750   32%    63%
+   Partition inner edge (M4+M6)  649    48           13.5    1,750   37%    74%
+   Die west edge (M4+M6)         1,116  100          11.2    3,645   31%    61%
+   Die east edge (M4+M6)         1,104  100          11.0    3,645   30%    61%
+   Die north center (M5+M7)      536    66           8.1     2,406   22%    45%
+   Die south center (M5+M7)      97     66           1.5     2,406   4%     8%
+   ============================  =====  ===========  ======  ======  =====  =====
+
+The tracks of a 48 um edge are 48 / 0.048 = 1,000 on M4 and 48 / 0.064 = 750
+on M6. Pins are placed on every second track, so that a free track lies
+between two pins. An outer edge then has 500 + 375 = 875 places for 552 pins.
+M4 alone would offer only 500, and the pins are split over both layers.
+The inner edge is the densest edge of the design, with 649 pins in 875
+places (74%). Its pins are assigned in the order of the top's data flow to
+avoid crossings in the center. On the die's west and east edges the pins
+stand in front of the partitions, 552 in each 48 um, at the same density as
+the partition's outer edge. The west channel mouth carries only 12 pins
+(``rst_core_n``, ``scan_en`` and 10 chain pins) in 4 um.
+
+8.4 Layers
+----------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The top's signal wires cross the partitions on M7.
+
+9 Clock distribution
+====================
+
+Both clocks enter at the south center. ``clk_fabric`` serves only the
+register block, which lies beside the entry. ``clk_core`` must reach the
+partitions about 200 um away at both ends of the strip.
+
+Each partition builds its tree once, with low skew, from its clock pin on
+the middle of its inner edge, and publishes its clock-pin latency at SS and
+at FF. The top builds a trunk from ``clk_core`` to the four partition clock
+pins and a tree for the top's sinks. The trunk runs as one branch from the entry
+toward the center before it divides, so that the common path is removed from
+the on-chip variation of the paths between partitions and the top. The top
+delays its sinks by the published latency, so that the partition port
+registers and the top registers they exchange data with arrive together.
+SRAM clock pins join the register tree of their level.
+
+.. table:: Clock budget
+
+   ======================================  ======  ==========================
+   Item                                    Budget  Note
+   ======================================  ======  ==========================
+   Insertion delay, flat, any sink         600 ps  limit
+   Top trunk to a partition clock pin      200 ps  includes padding of the
+                                                   south pair
+   Partition tree, published latency       300 ps  pin to any sink
+   Margin on insertion delay               100 ps  600 - 200 - 300
+   Skew inside a partition                 80 ps   limit
+   Skew flat                               100 ps  limit
+   Partition clock pins and top sinks      20 ps   100 - 80
+   Port-register arrival difference        40 ps   limit, split below
+   Published latency against flat          20 ps   limit
+   ======================================  ======  ==========================
+
+The trunk gets the larger share per micrometer, 200 / 109 = 1.8 ps/um
+against 300 / 213 = 1.4 ps/um in the partition, whose farthest sink lies
+165 + 48 = 213 um from its pin. The north pair's clock pins lie about 109 um
+from the entry (33 um across and 76 um up) and the south pair's about 57 um,
+and the trunk must pad the south branches to match the north ones. The flat skew of 100 ps leaves 100 - 80 = 20 ps over a
+partition's skew for the spread of the four clock-pin arrivals and of the
+top's sinks.
+
+The arrival difference of 40 ps between a partition's port registers and the
+top registers they exchange data with is split as follows:
+
+- 10 ps for the spread of the partition's port registers about its published
+  latency;
+- 10 ps for the spread of the top's boundary registers about their target;
+- 10 ps for the error of the published latency in any of the four placements;
+- 10 ps of margin.
+
+The worst case is 10 + 10 + 10 = 30 ps, which leaves the margin. The port
+registers therefore form a group whose arrivals are balanced to 20 ps,
+much tighter than the partition's 80 ps skew. Note that the published latency
+may be off by 20 ps and still meet its target, but any error above 10 ps
+is taken from the margin.
+
+Paths from ST of one partition through the crossbar into OR of another run
+between two partitions. Their clock difference can reach 2 x 10 + 2 x 10 =
+40 ps (two spreads and two errors), which the hold repair of the crossbar's
+short paths into the near partitions must cover.
+
+The top and the partition measure insertion delay, skew, port-register
+arrival and published-latency error with the project's scripts, because the
+sign-off command counts one level's registers only.
+
+10 Power
+========
+
+Each level has a grid from the M1 rails up. The partition's supply pins lie
+on its M6 straps, and the top joins them from its M7 to M9 grid. The top is
+fed at stated feed points, at the centers of a 50 x 50 um grid, which gives
+(400 / 50) x (100 / 50) = 16 feed points per rail. No point of the die is then
+more than sqrt(25^2 + 25^2) = 35 um from a feed. Each feed is pad-sized on the
+straps.
+
+The static IR-drop limit of 3% is shared between the levels, because a
+partition cell sees the drop of the top's grid at its strap plus the drop of
+the partition grid. At 0.63 V the limit is 18.9 mV, and the split is:
+
+- top, 2.5% or 15.75 mV, from the feed points through M9 to M7 and down to the
+  partition straps and the center's rails;
+- partition, 0.5% or 3.15 mV, from its M6 straps down to its M1 rails.
+
+The top takes the larger share because it carries the long lateral path from
+the feeds, while the partition's straps lie directly below the top's grid.
+Each SRAM counts 2 mW (estimate), 8 mW in each partition and 40 mW in the
+design. The SRAM clocks are gated by their enables to keep the SRAMs near that
+figure. The activity for the power and IR checks comes from the workload run
+of the testbench.
+
+11 Timing budgets
+=================
+
+11.1 Ports and clocks
+---------------------
+
+Port delays count from the mean clock arrival at the registers. The table
+lists the budgets of the top level in the ``func`` mode.
+
+.. table:: Top-level budgets
+
+   ===============================  ==========  ==============  ===============
+   Item                             Value       Clock           Left inside
+   ===============================  ==========  ==============  ===============
+   Link input and output delay      350 ps      ``clk_core``    620 ps
+   Local port input, output delay   500 ps      ``clk_core``    470 ps
+   AHB-Lite input and output delay  1.0 ns      ``clk_fabric``  940 ps
+   Scan ports, every port in shift  20% period  both            7.97 ns
+                                                                in shift
+   Setup uncertainty                30 ps       ``clk_core``
+   Setup uncertainty                60 ps       ``clk_fabric``
+   Hold uncertainty                 10 ps       both
+   On-chip variation                5%          both
+   ===============================  ==========  ==============  ===============
+
+The last column is the period less the port delay and the setup uncertainty,
+for example 1,000 - 350 - 30 = 620 ps for a link. The input register lies
+beside the link pins. The output register lies on the partition's inner
+side, and its 620 ps include the 165 um to the outer pins. The platform's
+average signal RC (32 ohm and 0.17 fF per um) gives that route 5.3 kohm and
+29 fF, about 76 ps of wire delay unbuffered (half of R x C). The budget
+holds it with margin.
+
+The crossing between the clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period (1.0 ns), with ``set_false_path
+-hold`` on the same paths. LVT is the main threshold. SLVT is allowed on 32%
+of cells at most, and RVT is not used on the allocation path (section 11.3).
+Hold buffers must stay under 10% of cell area.
+
+11.2 Partition port budgets
+---------------------------
+
+The partition's ports toward the top are budgeted from the top floorplan. The
+request and traversal outputs and the crossbar inputs each cross about a
+quarter of the strip, 400 / 4 = 100 um, inside the top. With the platform's
+average signal RC a 100 um route has 3.2 kohm and 17 fF. Driven by a BUFx4 at
+the slow corner it costs about 80 ps, about 55 ps in the buffer and 28 ps in
+the wire. A register launches in about 90 ps (SDFHx1, LVT, SS) and captures
+with about 25 ps of setup. Each boundary path has 1,000 - 30 = 970 ps,
+shared as in the table.
+
+.. table:: Partition port budgets, slow corner
+
+   ============================  ===  =========  ========  ===================
+   Ports                         Dir  Partition  Top       Partition SDC
+   ============================  ===  =========  ========  ===================
+   ``req_*``, ``cred_count``     out  150 ps     820 ps    output delay 820 ps
+   ``st_*``                      out  150 ps     820 ps    output delay 820 ps
+   ``cnt_*``                     out  150 ps     820 ps    output delay 820 ps
+   ``gnt_*``                     in   720 ps     250 ps    input delay 250 ps
+   ``core_*``, ``cfg_*``         in   720 ps     250 ps    input delay 250 ps
+   ``xb_*``                      in   250 ps     720 ps    input delay 720 ps
+   ============================  ===  =========  ========  ===================
+
+The register-driven outputs give the partition 150 ps for the launch (90 ps)
+and the pin buffer. The top's 250 ps on the grant and configuration inputs
+hold the launch (90 ps), the 100 um crossing (80 ps) and 80 ps of fanout at
+the pin. Inside the partition the grant then drives the select of about 270
+ST bits and the refill read address. The address must meet the SRAM's 50 ps
+setup, which leaves 1,000 - 250 - 30 - 50 = 670 ps for its logic.
+
+The traversal path runs from ST of one partition through the crossbar into OR
+of another. The source partition takes 150 ps, the top 570 ps for two 100 um
+crossings (160 ps) and the 5 x 5 crossbar of 266 bits with its select fanout,
+and the destination partition 250 ps for the input buffer, the OR input and
+setup. The input delay of ``xb_*`` is therefore 150 + 570 = 720 ps.
+
+The minimum input delay of the partition inputs is 0 ps. The partition
+pads its inputs for hold as if the top added no delay. The top pads the
+crossbar's short paths for the clock difference of section 9. Both count
+against the 10% limit on hold buffers.
+
+11.3 Allocation cycle
+---------------------
+
+Switch allocation is fixed at one cycle, from the registered requests in the
+partitions to the grant registers in the top. The table gives the path's
+budget at 1.0 ns.
+
+.. table:: Allocation cycle, slow corner
+
+   ==========================================  =========
+   Item                                        Time (ps)
+   ==========================================  =========
+   Clock period                                1,000
+   Setup uncertainty                           -30
+   Grant register setup                        -25
+   Request register launch                     -90
+   Partition pin buffer                        -40
+   100 um crossing to the allocator            -80
+   Left for VC and switch allocation           735
+   ==========================================  =========
+
+The whole path is estimated at about 900 ps in LVT and about 1,035 ps in RVT
+(estimate, before synthesis), against 1,000 - 30 - 25 = 945 ps. RVT misses by
+90 ps and is not used on this path. LVT meets the budget by 45 ps before
+on-chip variation. The 5% OCV adds about 45 ps on a 900 ps data path. If it
+also applies to the uncommon clock paths, about 450 ps on each side, it costs
+another 2 x 0.05 x 450 = 45 ps. The path then needs about
+(945 - 45) / 1.05 = 857 ps before derating, 43 ps below the estimate. The
+allocator is therefore timed with OCV at the first synthesis, and SLVT on the
+path's critical cells, within the 32% limit, is the reserve.
+
+12 Verification plan
+====================
+
+12.1 Models
+-----------
+
+The specification and a reference model come before the RTL. Two Murphi
+models are checked before the allocator and buffer RTL, and ``make model``
+runs them outside CI. They check ownership of slots and credits, data, order
+and deadlock. Each counterexample becomes a test case in tests/cases/. The
+size of each model, what it leaves out and its result are recorded in runs/.
+
+.. table:: Models
+
+   ===========================  ===============================================
+   Model                        Content
+   ===========================  ===============================================
+   ``model/murphi/link.m``      link protocol: credits, up bits across a reset
+                                of one router, and dateline VCs on a small
+                                twisted ring
+   ``model/murphi/pipeline.m``  allocation pipeline cycle by cycle: bypass,
+                                refill read, request, grant, traversal and
+                                credit accounting
+   ===========================  ===============================================
+
+12.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from *Felis-RTR interface*
+by an engineer other than the RTL's author, and checks every flit against the
+reference model. Its runs are selected by ``+test=NAME``.
+
+.. table:: Testbench runs
+
+   ================  ==========================================================
+   Run               Content
+   ================  ==========================================================
+   ``workload``      all five ports busy at one flit a cycle, prints
+                     ``FIGURE throughput_gbps``, gives the activity for power
+   ``latency``       no contention, back-to-back flits on one VC included,
+                     prints ``FIGURE latency_cycles``
+   ``stall_stream``  one output stalled for a few cycles by withheld credits,
+                     then one VC must stream one flit a cycle
+   ``contention``    random traffic on all ports, several inputs to one output
+                     port and VC, back-pressure
+   ``local_ready``   NoC model with alternating and random ready, checks the
+                     ready latency in both directions
+   ``rings``         ring sizes 1, 2, odd and 16, each allowed twist,
+                     self-addressed flits, destinations out of range
+   ``link_down``     a peer's up bit falls with flits in flight and rises
+                     again
+   ``reset_core``    core reset alone in mid-traffic at the minimum length,
+                     and an access in the first cycle after it
+   ``reset_fabric``  fabric reset alone in mid-traffic, during a configuration
+                     copy and a counter read, and an access in the first cycle
+                     after it
+   ``reset_both``    both resets at the minimum length from a random start
+                     state, in each cycle of a transfer between the clocks
+   ``regs``          ID, CONFIG with accepted and refused values, STATUS,
+                     counters, error responses and wait states
+   ================  ==========================================================
+
+12.3 Sign-off and CI
+--------------------
+
+Sign-off is the installed command ``signoff``, configured in signoff/ for the
+partition and for the top. It checks the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at the slow and fast corners with extracted parasitics
+and 5% OCV, port budgets and skew at port registers, slew, capacitance and
+fanout, placement, routing, antennas, the power grid and static IR drop, and
+DRC and LVS.
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with
+mutants from the first landing whose testbench passes and coverage from RTL
+freeze on. It runs the flow of the partition through global placement, which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply, and proves that netlist equal to the
+RTL. It runs ``signoff run --early`` on both levels. A floorplan check holds
+the placed design and the flow's settings to utilization, keep-outs, pin
+sides, macro orientation, scan chains and routing layers.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
+the command and the project's scripts. The scripts in scripts/ cover the
+targets that the command does not measure:
+
+- a scan shift simulation through every chain;
+- a short four-state simulation in which no control output is unknown after
+  reset;
+- flat timing across both levels at both corners with extracted parasitics;
+- flat insertion delay and skew, inside each partition and across the
+  hierarchy;
+- the arrival difference at the port registers, and the published latency
+  against flat extraction, in all four placements;
+- the hold-buffer share of cell area and the SLVT share of cells;
+- utilization of each level.
+
+13 Sizing
+=========
+
+Cells are counted at the first synthesis and again at the first placement.
+``PREFETCH_DEPTH`` is then set within 1 to 3 so that the placed cells, fill,
+decap and taps aside, come nearest 22,000 in each partition and 16,000 at the
+top. Depth is the parameter that moves size most, by about 4,860 flops a step
+with their multiplexers (section 4.3). Depth 1 fails the latency run, and the
+choice is between 2 and 3 in practice. The flit data flops have no reset,
+and no logic is added to reach a size.
+
+The first synthesis and placement of both levels were run at depths 2 and 3
+(records r01 and r02 in ``runs/``). The table gives the placed counts.
+
+.. table:: Placed cells by depth
+
+   ==============  ========  ========  ==========
+   Level           Depth 2   Depth 3   Estimate
+   ==============  ========  ========  ==========
+   ``rtr_port``    16,436    21,549    22,000
+   ``felis_rtr``   26,371    29,658    16,000
+   All placements  92,115    115,854   104,000
+   ==============  ========  ========  ==========
+
+The total misses the estimate by 11.4% at either depth. The partition, placed
+four times, is within 2% of its estimate at depth 3 and 25% under it at
+depth 2, so ``PREFETCH_DEPTH`` is 3. The top is over its estimate at every
+depth, because its crossbar, ejection buffers, counters and injection path do
+not depend on the depth. At depth 3 the partition outline is 171.072 x
+48.0 um and the die 432.0 x 100.17 um.
