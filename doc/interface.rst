@@ -199,8 +199,9 @@ take one flit a cycle.
 
 Out of the router, ``loc_out_valid`` with ``loc_out_class`` = *c* in cycle
 *m* is driven only if ``loc_out_ready[c]`` was high in cycle *m-1*, and the
-NoC must take every flit so delivered. When both classes have flits and
-both ready bits were high, the classes alternate. The NoC must not make
+NoC must take every flit so delivered. When both classes have flits waiting
+and both ready bits were high, the flit delivered is of the other class than
+the last flit delivered, however many cycles before that was. The NoC must not make
 ``loc_out_ready`` depend on ``loc_out_valid``.
 
 6 Routing
