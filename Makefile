@@ -24,6 +24,10 @@ PORT_SLOW_LIB := $(BUILD)/rtr_port/abstract/rtr_port_slow.lib
 PORT_VIEWS    := $(PORT_LEF) $(PORT_SLOW_LIB) $(BUILD)/rtr_port/abstract/rtr_port_typical.lib \
                  $(BUILD)/rtr_port/abstract/rtr_port_fast.lib
 
+# Routed partition views, not yet read by the top level
+PORT_FINAL_VIEWS := $(BUILD)/rtr_port/final/rtr_port.lef $(BUILD)/rtr_port/final/rtr_port_slow.lib \
+                    $(BUILD)/rtr_port/final/rtr_port_fast.lib
+
 include tools/tools.mk
 -include model/model.mk
 
@@ -42,6 +46,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-port synth-top place-port place-top views-port \
+        cts-port route-port final-port picture-port \
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         ci ci-function ci-early picture
@@ -52,6 +57,42 @@ synth-top:  $(BUILD)/felis_rtr/synth/synth.v
 place-port: $(BUILD)/rtr_port/5_stitch.odb
 place-top:  $(BUILD)/felis_rtr/5_stitch.odb
 views-port: $(PORT_VIEWS)
+
+cts-port:     $(BUILD)/rtr_port/6_cts.odb
+route-port:   $(BUILD)/rtr_port/7_route.odb
+final-port:   $(BUILD)/rtr_port/final.gds $(PORT_FINAL_VIEWS) $(BUILD)/rtr_port/reports/clock_latency.txt
+picture-port: $(BUILD)/rtr_port/reports/rtr_port.png
+
+# ----------------------------------------------------------------------------
+# Routed partition hand-off
+# ----------------------------------------------------------------------------
+
+$(BUILD)/rtr_port/final/rtr_port.lef: $(BUILD)/rtr_port/final.def
+
+# The SRAM has an abstract and no layout, so it stays empty in the GDS
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeregfile.*' \
+	  -r flow/gds.py > $(BUILD)/$*/logs/8_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/8_gds.log; exit 1)
+	@grep -h "^gds:" $(BUILD)/$*/logs/8_gds.log
+
+$(BUILD)/rtr_port/reports/clock_latency.txt: $(BUILD)/rtr_port/final/rtr_port_slow.lib \
+                                             $(BUILD)/rtr_port/final/rtr_port_fast.lib
+	@printf '%-5s %9s %9s %6s %8s %8s %6s %8s %8s %6s %8s %8s\n' corner mean_ps driven_ps regs reg_min reg_max \
+	  ports port_min port_max srams sram_min sram_max > $@
+	@cat $(BUILD)/rtr_port/reports/clock_latency_slow.txt $(BUILD)/rtr_port/reports/clock_latency_fast.txt >> $@
+	@cat $@
+
+$(BUILD)/rtr_port/reports/rtr_port.png: $(BUILD)/rtr_port/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/rtr_port/logs/picture.log 2>&1
 
 check-port: $(BUILD)/rtr_port/checks.ok
 check-top:  $(BUILD)/felis_rtr/checks.ok

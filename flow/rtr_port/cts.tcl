@@ -1,0 +1,145 @@
+# ============================================================================
+# cts.tcl
+# Network port partition clock tree and repair
+# ============================================================================
+
+set build $::env(BUILD_DIR)
+set sdc   constraints/rtr_port_func.sdc
+file mkdir $build/reports
+file delete $build/reports/cts_latency.txt
+
+source flow/corners.tcl
+read_db $build/5_stitch.odb
+read_sdc $sdc
+source $platform/setRC.tcl
+source flow/dont_use.tcl
+source flow/reports.tcl
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The tree is routed on M5 and M6, so its wires are priced at M5 and not at
+# the platform's average clock wire, which is almost three times as resistive.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Synthesis left some inputs driving logic or flops straight from the pin,
+# and each scan chain ends on a flop at its scan_out. Each such port gets a
+# buffer of its own, kept through repair, so that every switching port has
+# one at its pin.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  lappend data_inputs [get_full_name $port]
+}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver TIE
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[regexp {^(BUF|INV|TIE)} $driver]} continue
+    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    continue
+  }
+
+  if {[$bterm getName] ni $data_inputs} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} continue
+  }
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_net]
+}
+set_dont_touch $port_buffers
+puts "Port buffers: [llength $port_buffers] ports buffered"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One tree from the pin in the middle of the inner edge. The SRAM clocks are
+# the outputs of their ICGs, whose clock pins are sinks of this tree beside
+# the flops, and the time through each ICG is balanced against the flops, so
+# no macro tree of its own is built. The skew limit is held tight because
+# the port registers must stay within 10 ps of the published latency.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name == rclk || name == wclk"]
+foreach corner {slow fast} {
+  report_clock_latency -digits 1 -corner $corner
+  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
+  foreach pin $sram_pins {
+    report_arrival -digits 1 -scene $corner $pin >> $build/reports/cts_latency.txt
+  }
+}
+report_clock_skew -digits 1
+report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en at 0, which leaves the shift paths from
+# QN to SI without a hold check. The session frees scan_en so that they get
+# their hold buffers here, and drops the paths from scan_en itself, which
+# each mode holds constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+
+# Over the SRAMs only M5 and M6 are free, and the wide flit paths that cross
+# them east to west take detours there that placement estimates do not see
+# (twice the wire of the estimate on the grant to traversal paths). Repair
+# therefore works from a global route.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+stage_reports $build cts
+report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db  $build/6_cts.odb
+write_def $build/6_cts.def
