@@ -86,7 +86,7 @@ The survivors and the tests they call for:
 4 CI on a clean clone
 =====================
 
-``.ci/run`` on a clean clone of commit 1f30d27 passed in 7 min 51 s: both
+``.ci/run`` on a clean clone of commit 852371d passed in 7 min 51 s: both
 function checks, both levels through placement with their gates, the
 floorplan check and its bad input, the partition's equivalence proof
 (EQUIVALENT) and the early sign-off run of each placed level.

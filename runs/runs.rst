@@ -21,7 +21,7 @@ routed.
    r01   71067ff   felis_rtr   placement     +34.1      0         -10.3      --        --     36,696
    r02   d383de0   rtr_port    placement     +46.3      0         -9.1       --        --     4,319
    r02   d383de0   felis_rtr   placement     +25.6      0         -10.3      --        --     43,273
-   r03   1f30d27   both        CI function   --         --        --         --        --     --
+   r03   852371d   both        CI function   --         --        --         --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top.
