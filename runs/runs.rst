@@ -22,6 +22,10 @@ routed.
    r02   d383de0   rtr_port    placement     +46.3      0         -9.1       --        --     4,319
    r02   d383de0   felis_rtr   placement     +25.6      0         -10.3      --        --     43,273
    r03   852371d   both        CI function   --         --        --         --        --     --
+   r04   606fd90   rtr_port    route, GDS    +27.5      0         +9.0       0 (1)     0      8,212
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
-Area is the cell and SRAM area of the partition, and the die area of the top.
+Area is the cell and SRAM area of the partition, and the die area of the top;
+from r04 on it is the die area. Slack of r04 is the sign-off command's, hold
+at the fast corner. (1) No gcell edge short of real tracks; 1,189 edges
+above their derated capacity.
