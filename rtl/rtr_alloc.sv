@@ -33,6 +33,17 @@ module rtr_alloc
   output logic [4:0][4:0]       xb_select
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -342,34 +353,32 @@ module rtr_alloc
   // Assertions
   // ==========================================================================
 
-  // Checks stay off until the reset is a known 0, to avoid failing on the
-  // unknown state before the first reset.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check_output
-    a_one_grant_per_output: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_one_grant_per_output: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       (out_win[p] & (out_win[p] - NUM_PORTS'(1))) == '0);
 
     for (genvar o = 0; o < NUM_VC; o++) begin : g_vc
-      a_grant_has_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      a_grant_has_credit: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
         !vc_grant[p][o]
         || (credit_count[p][o] > CRED_W'(vc_grant_q[p][o]) + CRED_W'(vc_grant_prev_q[p][o])));
     end
 
     if (p != P_LOC) begin : g_link
-      a_no_turn_back: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      a_no_turn_back: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
         !out_win[p][p] && !xb_select[p][p]);
     end
   end
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_check_input
-    a_one_grant_per_input: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_one_grant_per_input: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       3'(out_win[P_XM][i]) + 3'(out_win[P_XP][i]) + 3'(out_win[P_YM][i]) + 3'(out_win[P_YP][i])
       + 3'(out_win[P_LOC][i]) <= 3'd1);
 
     for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
-      a_grant_has_request: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      a_grant_has_request: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
         !vc_win[i][v] || head_valid[i][v]);
 
-      a_request_one_port: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      a_request_one_port: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
         !head_valid[i][v] || (head_port[i][v] != '0
                               && (head_port[i][v] & (head_port[i][v] - 5'd1)) == '0));
     end

@@ -26,6 +26,17 @@ module rtr_eject
   output logic [1:0][4:0]       free_count
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A slot freed at edge m is seen by the allocator in the next cycle, granted
   // at m+1 and filled at m+3, so three slots keep a class at one flit a cycle.
   localparam int DEPTH   = 3;
@@ -144,10 +155,8 @@ module rtr_eject
   // Assertions
   // ==========================================================================
 
-  // Checks stay off until the reset is a known 0, to avoid failing on the
-  // unknown state before the first reset.
   for (genvar c = 0; c < NUM_CLASS; c++) begin : g_check
-    a_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       !store[c] || free_q[c] != 3'd0);
   end
 

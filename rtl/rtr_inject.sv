@@ -47,6 +47,17 @@ module rtr_inject #(
   output logic          cnt_drop
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int SLOTS  = rtr_pkg::CLASS_SLOTS;
   localparam int FREE_W = $clog2(SLOTS) + 1;
 
@@ -192,10 +203,10 @@ module rtr_inject #(
     end
 
     // Slot bounds
-    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_free_bound: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       free <= FREE_W'(SLOTS));
 
-    a_take_room: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_take_room: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       !take || (free != '0));
   end
 

@@ -38,6 +38,17 @@ module rtr_link_input
   input  logic [1:0]          pop_vc
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Up bits and acceptance window
   // ==========================================================================
@@ -133,7 +144,7 @@ module rtr_link_input
       end
     end
 
-    a_free_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_free_bound: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       free <= 5'(VC_SLOTS));
   end
 

@@ -28,6 +28,17 @@ module rtr_link_output
   output logic                drop
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Output register
   // ==========================================================================
@@ -94,10 +105,10 @@ module rtr_link_output
 
     assign cred_count[v*CRED_W +: CRED_W] = count;
 
-    a_credit_bound: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_credit_bound: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       count <= CRED_W'(VC_SLOTS));
 
-    a_credit_spent: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    a_credit_spent: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       !spend || (count_up != '0));
   end
 

@@ -34,6 +34,17 @@ module rtr_prefetch
   output logic                landing
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Entry state
   // ==========================================================================
@@ -144,19 +155,19 @@ module rtr_prefetch
   // Checks
   // ==========================================================================
 
-  a_pop_landed: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_pop_landed: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !pop || head_ready);
 
-  a_insert_room: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_insert_room: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !insert || !entry_valid[DEPTH-1] || pop);
 
-  a_one_insert: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_one_insert: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !(bypass_valid && reserve_valid));
 
-  a_bypass_order: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_bypass_order: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !bypass_valid || !landing);
 
-  a_landing_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_landing_entry: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !landing || entry_valid[0]);
 
 endmodule

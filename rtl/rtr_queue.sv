@@ -41,6 +41,17 @@ module rtr_queue
   output logic [SIDE_W-1:0]            st_side
 );
 
+  // Assertions start at the first reset. The flop has an initial value and
+  // feeds only assertions, so a simulation from a random start state does
+  // not judge the state before the reset, and synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = QUEUES * SLOTS;
   localparam int ROUTE_W = 14;
 
@@ -250,10 +261,10 @@ module rtr_queue
   // Checks
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !sram_write || !full[push_queue]);
 
-  a_pop_not_empty: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  a_pop_not_empty: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
     !gnt_valid || head_ready[gnt_queue]);
 
 endmodule
