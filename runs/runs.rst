@@ -23,6 +23,7 @@ routed.
    r02   d383de0   felis_rtr   placement     +25.6      0         -10.3      --        --     43,273
    r03   852371d   both        CI function   --         --        --         --        --     --
    r04   606fd90   rtr_port    route, GDS    +27.5      0         +9.0       0 (1)     0      8,212
+   r05   b82a1e6   rtr_port    sign-off      +27.5      0         +9.0       0 (1)     0      8,212
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
