@@ -49,7 +49,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
         cts-port route-port final-port picture-port \
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
-        ci ci-function ci-early picture
+        ci ci-function ci-early picture check-cell-shares-port test-check-cell-shares
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -105,6 +105,17 @@ check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port $(BUILD)/rtr_port/5_stitch.def
 	$(PYTHON) scripts/check_floorplan.py --level felis_rtr $(BUILD)/felis_rtr/5_stitch.def
 
+# Hold-buffer and SLVT shares of the routed partition, and the check on its
+# kept bad input, which must fail
+CELL_SHARE_LEFS = --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-cell-shares-port: $(BUILD)/rtr_port/final.def
+	$(PYTHON) scripts/check_cell_shares.py $< $(CELL_SHARE_LEFS)
+
+test-check-cell-shares:
+	! $(PYTHON) scripts/check_cell_shares.py tests/cases/cell_shares_bad.def $(CELL_SHARE_LEFS)
+
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
@@ -112,7 +123,7 @@ test-check-floorplan:
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
-ci-flow: check-port check-top test-check-floorplan check-floorplan equiv-port
+ci-flow: check-port check-top test-check-floorplan test-check-cell-shares check-floorplan equiv-port
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
