@@ -45,7 +45,7 @@ module rtr_alloc
   end
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   // The injection path is input P_LOC and uses VC slots 0 and 1 for its classes
