@@ -58,3 +58,11 @@ for each SRAM, so they are estimates. LVS traced metal and vias to the
 cells' pins, since the kit has no LVS deck, and the SRAM has no layout. DRC
 ran on 36 of the die's 90 windows and left out 31,793 markers in 11 rules
 that stock blocks break too.
+
+3 Third run
+===========
+
+The partition's layout was then rebuilt by make from the RTL of b82a1e6, as
+its sources had changed. The rebuilt layout has the same cell count, slack
+and clock figures, and a third whole run at commit 5f067df gave
+``SIGNOFF PASS rtr_port`` with 28 checks passed, ``record`` among them.
