@@ -40,7 +40,13 @@ it was loaded, not of the cycle in which it is driven. It now also needs
 ``core_open`` and ``out_up``, the values that the up registers take at the
 same edge (commit 2d9f261), and the four runs pass. In the four-state
 simulator the RTL assertions fired on unknown state before the first reset;
-each is now disabled until ``core_reset`` is a known 0.
+each is now disabled until ``core_reset`` is a known 0, and later (r05) until
+a flop with an initial value of 0 has seen the first reset. From a random
+two-state start in the same simulator (``reset_both``, seeds 1 to 3) the
+bench still passes, but the assertions fire before the first reset, because
+that simulator's fill also sets their enabling flop; this is listed as a
+weakness. The sign-off command's gate-level runs from random starts and from
+all ones pass (r05).
 
 2 Protocol models
 =================
