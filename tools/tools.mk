@@ -86,6 +86,24 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/%/route.tcl flow/corners.tcl f
 $(BUILD)/%/final.def: $(BUILD)/%/7_route.odb flow/%/final.tcl
 	$(call layout,$*,flow/$*/final.tcl,8_final)
 
+# The top reads the partition's view of each corner
+TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
+TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl
+
+$(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb flow/felis_rtr/cts.tcl $(TOP_FLOW) \
+                              $(BUILD)/rtr_port/reports/clock_latency.txt
+	$(call layout,felis_rtr,flow/felis_rtr/cts.tcl,6_cts,$(TOP_LAYOUT))
+	@grep -h "^cts \|^Port buffers\|worst arrival" $(BUILD)/felis_rtr/logs/6_cts.log
+
+$(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb flow/felis_rtr/route.tcl $(TOP_FLOW) \
+                                $(BUILD)/rtr_port/reports/clock_latency.txt
+	$(call layout,felis_rtr,flow/felis_rtr/route.tcl,7_route,$(TOP_LAYOUT))
+	@grep -h "^groute \|^route \|^Router\|worst arrival" $(BUILD)/felis_rtr/logs/7_route.log
+
+$(BUILD)/felis_rtr/final.def: $(BUILD)/felis_rtr/7_route.odb flow/felis_rtr/final.tcl
+	$(call layout,felis_rtr,flow/felis_rtr/final.tcl,8_final,$(TOP_LAYOUT))
+	@grep -h "^Final:" $(BUILD)/felis_rtr/logs/8_final.log
+
 # Routed views and clock-pin latency, one corner a session
 $(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb flow/rtr_port/final_view.tcl
 	@mkdir -p $(@D)
