@@ -24,9 +24,16 @@ PORT_SLOW_LIB := $(BUILD)/rtr_port/abstract/rtr_port_slow.lib
 PORT_VIEWS    := $(PORT_LEF) $(PORT_SLOW_LIB) $(BUILD)/rtr_port/abstract/rtr_port_typical.lib \
                  $(BUILD)/rtr_port/abstract/rtr_port_fast.lib
 
-# Routed partition views, not yet read by the top level
+# Routed partition views
 PORT_FINAL_VIEWS := $(BUILD)/rtr_port/final/rtr_port.lef $(BUILD)/rtr_port/final/rtr_port_slow.lib \
-                    $(BUILD)/rtr_port/final/rtr_port_fast.lib
+                    $(BUILD)/rtr_port/final/rtr_port_typical.lib $(BUILD)/rtr_port/final/rtr_port_fast.lib
+
+# Views that the top's layout reads from its floorplan on: final (routed)
+# or abstract (placed). Synthesis of the top keeps the placed views.
+TOP_PORT_VIEWS    ?= final
+TOP_PORT_LEF      := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port.lef
+TOP_PORT_SLOW_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_slow.lib
+TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 
 include tools/tools.mk
 -include model/model.mk
@@ -37,9 +44,10 @@ include tools/tools.mk
 
 # The top level's sessions read the partition as a block; private keeps
 # the partition's own sessions, which the top depends on, from it
-$(BUILD)/felis_rtr/%: private BLOCK_LEFS = $(PORT_LEF)
-$(BUILD)/felis_rtr/%: private BLOCK_LIBS = $(PORT_SLOW_LIB)
-$(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
+$(BUILD)/felis_rtr/%: private BLOCK_LEFS = $(TOP_PORT_LEF)
+$(BUILD)/felis_rtr/%: private BLOCK_LIBS = $(TOP_PORT_SLOW_LIB)
+$(BUILD)/felis_rtr/%: private BLOCK_FAST_LIBS = $(TOP_PORT_FAST_LIB)
+$(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_PORT_FAST_LIB)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -47,6 +55,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(PORT_VIEWS)
 
 .PHONY: synth-port synth-top place-port place-top views-port \
         cts-port route-port final-port picture-port \
+        cts-top route-top final-top picture-top \
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         ci ci-function ci-early picture check-cell-shares-port test-check-cell-shares
@@ -62,6 +71,11 @@ cts-port:     $(BUILD)/rtr_port/6_cts.odb
 route-port:   $(BUILD)/rtr_port/7_route.odb
 final-port:   $(BUILD)/rtr_port/final.gds $(PORT_FINAL_VIEWS) $(BUILD)/rtr_port/reports/clock_latency.txt
 picture-port: $(BUILD)/rtr_port/reports/rtr_port.png
+
+cts-top:     $(BUILD)/felis_rtr/6_cts.odb
+route-top:   $(BUILD)/felis_rtr/7_route.odb
+final-top:   $(BUILD)/felis_rtr/final.gds
+picture-top: $(BUILD)/felis_rtr/reports/felis_rtr_routed.png
 
 # ----------------------------------------------------------------------------
 # Routed partition hand-off
@@ -93,6 +107,26 @@ $(BUILD)/rtr_port/reports/clock_latency.txt: $(BUILD)/rtr_port/final/rtr_port_sl
 $(BUILD)/rtr_port/reports/rtr_port.png: $(BUILD)/rtr_port/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/rtr_port/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Routed top level
+# ----------------------------------------------------------------------------
+
+# The partitions stay empty in the first pass and take the partition's own
+# GDS in the second, in all four placements
+$(BUILD)/felis_rtr/final.gds: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final.gds flow/gds.py flow/gds_merge.py
+	klayout -zz -rd def_file=$< -rd gds_file=$(BUILD)/felis_rtr/final_cells.gds \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(TOP_PORT_LEF)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeregfile.*|rtr_port' \
+	  -r flow/gds.py > $(BUILD)/felis_rtr/logs/8_gds.log 2>&1 || (tail -20 $(BUILD)/felis_rtr/logs/8_gds.log; exit 1)
+	klayout -zz -rd gds_file=$(BUILD)/felis_rtr/final_cells.gds -rd block_gds=$(BUILD)/rtr_port/final.gds \
+	  -rd out_file=$@ -r flow/gds_merge.py >> $(BUILD)/felis_rtr/logs/8_gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/felis_rtr/logs/8_gds.log; exit 1)
+	@grep -h "^gds:" $(BUILD)/felis_rtr/logs/8_gds.log
+
+$(BUILD)/felis_rtr/reports/felis_rtr_routed.png: $(BUILD)/felis_rtr/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 BLOCK_LEFS=$(TOP_PORT_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/felis_rtr/logs/picture.log 2>&1
 
 check-port: $(BUILD)/rtr_port/checks.ok
 check-top:  $(BUILD)/felis_rtr/checks.ok
@@ -129,7 +163,7 @@ ci-flow: check-port check-top test-check-floorplan test-check-cell-shares check-
 early-port: $(BUILD)/rtr_port/5_stitch.odb
 	signoff run signoff/rtr_port.toml --early $(BUILD)/rtr_port/5_stitch.def --out $(BUILD)/signoff/rtr_port.early
 
-early-top: $(BUILD)/felis_rtr/5_stitch.odb
+early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 	signoff run signoff/felis_rtr.toml --early $(BUILD)/felis_rtr/5_stitch.def --out $(BUILD)/signoff/felis_rtr.early
 
 # ----------------------------------------------------------------------------

@@ -34,9 +34,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 # The hardened partition, four placements
 [[macro]]
 name = "rtr_port"
-lef  = "build/rtr_port/abstract/rtr_port.lef"
+lef  = "build/rtr_port/final/rtr_port.lef"
 gds  = "build/rtr_port/final.gds"
-lib  = { slow = "build/rtr_port/abstract/rtr_port_slow.lib", typical = "build/rtr_port/abstract/rtr_port_typical.lib", fast = "build/rtr_port/abstract/rtr_port_fast.lib" }
+lib  = { slow = "build/rtr_port/final/rtr_port_slow.lib", typical = "build/rtr_port/final/rtr_port_typical.lib", fast = "build/rtr_port/final/rtr_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

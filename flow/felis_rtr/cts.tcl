@@ -1,0 +1,337 @@
+# ============================================================================
+# cts.tcl
+# Felis-RTR top level clock trees and repair
+# ============================================================================
+
+set build $::env(BUILD_DIR)
+set sdc   constraints/felis_rtr_func.sdc
+file mkdir $build/reports
+
+source flow/felis_rtr/corners.tcl
+read_db $build/5_stitch.odb
+read_sdc $sdc
+source $platform/setRC.tcl
+source flow/dont_use.tcl
+source flow/reports.tcl
+source flow/felis_rtr/clocks.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Pins beside the straps
+# ----------------------------------------------------------------------------
+
+# The pins are placed before the grid, and the M5 and M7 straps run to the
+# north and south edges over or beside some of the pins there, which the
+# router then shorts or cannot reach. Each such pin moves along its edge to
+# the nearest track that is clear of the straps and keeps a free track to
+# its neighbours.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clear [expr {round(0.096 * $dbu)}]
+
+proc strap_boxes {layer} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box xMax] $net]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_box {bterm layer} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return {}
+}
+
+proc blocked {x1 x2 straps clear} {
+  foreach strap $straps {
+    lassign $strap s1 s2
+    if {$x2 + $clear > $s1 && $x1 - $clear < $s2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach {layer pitch_um} {M5 0.048 M7 0.064} {
+  set pitch  [expr {round($pitch_um * $dbu)}]
+  set straps [strap_boxes $layer]
+  set taken  {}
+  set pins   {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [pin_box $bterm $layer]
+    if {$box eq {}} continue
+    lappend pins [list $bterm $box]
+    dict set taken [expr {([lindex $box 0] + [lindex $box 2]) / 2}] 1
+  }
+
+  foreach pin $pins {
+    lassign $pin bterm box
+    lassign $box x1 y1 x2 y2
+    if {![blocked $x1 $x2 $straps $clear]} continue
+    set center [expr {($x1 + $x2) / 2}]
+    set width  [expr {$x2 - $x1}]
+    set found  ""
+    for {set step 1} {$step < 400 && $found eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {$center + $sign * $step * $pitch}]
+        if {[blocked [expr {$x - $width / 2}] [expr {$x + $width / 2}] $straps $clear]} continue
+        if {[dict exists $taken $x] || [dict exists $taken [expr {$x + $pitch}]] \
+            || [dict exists $taken [expr {$x - $pitch}]]} continue
+        set found $x
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "no free $layer track for pin [$bterm getName]"
+    }
+    dict unset taken $center
+    dict set taken $found 1
+    place_pin -pin_name [$bterm getName] -layer $layer \
+      -location [list [expr {double($found) / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($width) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    incr moved
+  }
+}
+puts "Pins moved off the straps: $moved"
+
+# The supply pins that the floorplan placed on M7 at the north edge lie
+# beside the straps; each is laid on the nearest strap of its own net.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M7"} continue
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      lassign [list [$box yMin] [$box yMax] [$box getTechLayer]] y1 y2 layer
+      set nearest {}
+      foreach strap [strap_boxes M7] {
+        lassign $strap s1 s2 net
+        if {$net ne [$bterm getNet]} continue
+        set distance [expr {abs(($s1 + $s2) / 2 - $center)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $s1 $s2]
+        }
+      }
+      if {$nearest eq {}} continue
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer [lindex $nearest 1] $y1 [lindex $nearest 2] $y2
+      puts "Supply pin [$bterm getName] laid on its strap at [expr {double([lindex $nearest 1]) / $dbu}] um"
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Ports of the center get a buffer of their own, kept through repair. The
+# link ports run on stubs straight into a partition pin, which has its own
+# buffer, and stay wires.
+proc reaches_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "rtr_port"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  lappend data_inputs [get_full_name $port]
+}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [reaches_partition $net]} continue
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver TIE
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[regexp {^(BUF|INV|TIE)} $driver]} continue
+    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    continue
+  }
+
+  if {[$bterm getName] ni $data_inputs} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} continue
+  }
+  lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_net]
+}
+set_dont_touch $port_buffers
+puts "Port buffers: [llength $port_buffers] ports buffered"
+
+# The link stubs have no rows beside them, and a buffer on one would sit in
+# the center, 170 um away. Repair leaves them as wires.
+set link_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  if {[reaches_partition $net]} {
+    lappend link_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $link_nets
+puts "Link stubs kept as wires: [llength $link_nets]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# One tree a clock from the south center. The partitions' clock pins are
+# sinks with the insertion delay of their timing view, so the top's own
+# registers are delayed to meet the partitions' registers behind the pins.
+# The ICGs of the injection queue's SRAMs are sinks beside the flops, as in
+# the partition. clk_fabric reaches the register block alone.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set published [read_published_latency build/rtr_port/reports/clock_latency.txt]
+file delete $build/reports/cts_latency.txt
+foreach corner {slow fast} {
+  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
+}
+clock_balance $build cts_tree $published
+report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en at 0, which leaves the shift paths from
+# QN to SI without a hold check. The session frees scan_en so that they get
+# their hold buffers here, and drops the paths from scan_en itself, which
+# each mode holds constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+
+# The crossbar and the partitions' inner edges crowd the center, so repair
+# works from a global route, as in the partition.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Partition pin delay
+# ----------------------------------------------------------------------------
+
+# The tree balances the top's registers against the late insertion delay of
+# the partition's view, and routed clock wires come out longer than the
+# tree's estimate, so the top's boundary registers end up later than the
+# partitions' port registers. A buffer ahead of each partition clock pin
+# takes up that offset. Each size is tried on the global route, and the one
+# that leaves the smallest arrival difference at the worse corner is kept.
+proc delay_partition_pins {cell} {
+  set buffers {}
+  foreach block [get_cells -filter "ref_name == rtr_port" *] {
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $block]/clk_core] \
+      -buffer_name clock_pin_buffer -net_name clock_pin_net]
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  return $buffers
+}
+
+proc worst_difference {build stage published} {
+  clock_balance $build $stage $published
+  set file [open $build/reports/${stage}_clock_balance.txt]
+  set worst 0.0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {worst arrival difference +([-0-9.]+)} $line -> difference]} {
+      set worst [expr {max($worst, $difference)}]
+    }
+  }
+  close $file
+  return $worst
+}
+
+set best_cell ""
+set best [worst_difference $build cts_groute $published]
+foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+  begin_trial
+  global_route -start_incremental
+  delay_partition_pins $cell
+  set worst [worst_difference $build cts_trial $published]
+  end_trial -undo
+  puts [format "Partition pin delay %-18s worst arrival difference %6.1f" $cell $worst]
+  if {$worst < $best} {
+    set best $worst
+    set best_cell $cell
+  }
+}
+file delete $build/reports/cts_trial_clock_balance.txt
+puts "Partition pin delay: [expr {$best_cell eq "" ? "none" : $best_cell}]"
+
+global_route -start_incremental
+if {$best_cell ne ""} {
+  set_dont_touch [delay_partition_pins $best_cell]
+  global_route -start_incremental
+}
+
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+stage_reports $build cts
+clock_balance $build cts $published
+report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db  $build/6_cts.odb
+write_def $build/6_cts.def
