@@ -24,9 +24,11 @@ routed.
    r03   852371d   both        CI function   --         --        --         --        --     --
    r04   606fd90   rtr_port    route, GDS    +27.5      0         +9.0       0 (1)     0      8,212
    r05   b82a1e6   rtr_port    sign-off      +27.5      0         +9.0       0 (1)     0      8,212
+   r06   7516f35   felis_rtr   route, GDS    +44.5      0         +6.7       0 (2)     0      43,273
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
 from r04 on it is the die area. Slack of r04 is the sign-off command's, hold
 at the fast corner. (1) No gcell edge short of real tracks; 1,189 edges
-above their derated capacity.
+above their derated capacity. (2) No real overflow; 443 gcell edges above
+their adjusted capacity, along the north edge.
