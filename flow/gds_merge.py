@@ -46,6 +46,19 @@ for path in block_gds.split():
         sys.exit(1)
     target.clear()
     fill_cell(target, source)
+
+    # The level's GDS placed the empty cell with its origin at the DEF
+    # location. A mirrored or turned copy must have the lower-left corner of
+    # its box there instead, so each copy is shifted by the difference.
+    for parent in list(target.each_parent_inst()):
+        instance = parent.child_inst()
+        placed = instance.cell_inst.trans
+        box = instance.bbox()
+        shift = pya.Vector(placed.disp.x - box.left, placed.disp.y - box.bottom)
+        if shift.x != 0 or shift.y != 0:
+            moved = pya.Trans(placed.rot, placed.is_mirror(), placed.disp + shift)
+            instance.transform(pya.Trans(shift))
+            print(f"gds: {source.name} copy moved to {moved}")
     print(f"gds: {source.name} from {path}, placed {sum(1 for _ in target.each_parent_inst())} times")
 
 layout.write(out_file)
