@@ -25,6 +25,7 @@ routed.
    r04   606fd90   rtr_port    route, GDS    +27.5      0         +9.0       0 (1)     0      8,212
    r05   b82a1e6   rtr_port    sign-off      +27.5      0         +9.0       0 (1)     0      8,212
    r06   7516f35   felis_rtr   route, GDS    +44.5      0         +6.7       0 (2)     0      43,273
+   r07   7516f35   felis_rtr   sign-off      +44.5      0         +6.7       0 (2)     0      43,273
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
