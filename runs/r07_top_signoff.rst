@@ -55,3 +55,12 @@ bench, gate-level simulation from random starts (22 of 22), coverage,
 exceptions, clocks, constraints and the constraint figures passed. The IR
 drop was judged with the grid fed over all its straps, not at the bump
 positions of the plan, so it shows little.
+
+3 Judged again
+==============
+
+With the nine inputs listed under ``[[allow]]`` and their reason, ``--only
+structure`` passes (9 listed unread inputs). On the GDS merged with the
+mended placement, ``--only lvs`` passes: the metal and vias were traced to
+the cells' pins, and the partitions to their pins, since the kit has no LVS
+deck. Both rows were removed from ``signoff/pending``.

@@ -39,6 +39,15 @@ gds  = "build/rtr_port/final.gds"
 lib  = { slow = "build/rtr_port/final/rtr_port_slow.lib", typical = "build/rtr_port/final/rtr_port_typical.lib", fast = "build/rtr_port/final/rtr_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the register block serves every beat as a single transfer and ignores burst, protection and lock, and bit 0 of htrans only tells SEQ from NONSEQ, which are served alike (interface specification, section 9.1)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
