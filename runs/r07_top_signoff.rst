@@ -64,3 +64,18 @@ structure`` passes (9 listed unread inputs). On the GDS merged with the
 mended placement, ``--only lvs`` passes: the metal and vias were traced to
 the cells' pins, and the partitions to their pins, since the kit has no LVS
 deck. Both rows were removed from ``signoff/pending``.
+
+4 Also failed
+=============
+
+The run went on to fail three more checks, each now in ``signoff/pending``.
+DRC judged the same misplaced GDS, and its markers lie where the mirrored
+copies overlapped the center logic::
+
+    fail rule/ACTIVE.AUX.3: 41608 of 'notch in ACTIVE along vertical axis is
+    not allowed' at (181.44, 82.22) in felis_rtr ...
+
+DRC has not been run again on the mended GDS. The levels check found no run
+of the partition that judged the partition GDS the top reads, because a later
+make call had rewritten that file after r05. The record check found no row
+for the top in ``runs/signoff.csv``.
