@@ -25,17 +25,36 @@ set_wire_rc -clock -layer M5
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Synthesis left some inputs driving logic or flops straight from the pin,
-# and each scan chain ends on a flop at its scan_out. Each such port gets a
-# buffer of its own, kept through repair, so that every switching port has
-# one at its pin.
+# Every switching port gets a buffer of its own, kept through repair and
+# placed at its pin. A driver or load that synthesis or repair put deep in
+# the partition would otherwise see the whole wire to the edge, which set
+# the slew at the top's link pins (0.42 ns against 0.32 ns).
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   lappend data_inputs [get_full_name $port]
 }
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set site  [expr {[[lindex [$block getRows] 0] getSpacing]}]
+
+proc place_at_pin {buffer bterm} {
+  global block core site
+  set inst [$block findInst [get_full_name $buffer]]
+  set box  [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $inst setLocation [expr {$x - $x % $site}] $y
+  $inst setPlacementStatus PLACED
+}
+
 set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   if {[$bterm getIoType] eq "OUTPUT"} {
     set driver TIE
     foreach iterm [$net getITerms] {
@@ -43,20 +62,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set driver [[[$iterm getInst] getMaster] getName]
       }
     }
-    if {[regexp {^(BUF|INV|TIE)} $driver]} continue
-    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+    if {[regexp {^TIE} $driver]} continue
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
       -buffer_name port_buffer -net_name port_net]
+  } elseif {[$bterm getName] in $data_inputs} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+  } else {
     continue
   }
-
-  if {[$bterm getName] ni $data_inputs} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]]} continue
-  }
-  lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name port_buffer -net_name port_net]
+  place_at_pin $buffer $bterm
+  lappend port_buffers $buffer
 }
 set_dont_touch $port_buffers
 puts "Port buffers: [llength $port_buffers] ports buffered"
