@@ -142,9 +142,10 @@ foreach bterm [$block getBTerms] {
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Ports of the center get a buffer of their own, kept through repair. The
-# link ports run on stubs straight into a partition pin, which has its own
-# buffer, and stay wires.
+# Every switching port gets a buffer of its own, kept through repair. Those
+# of the link and partition scan ports stand at their pins, in the rows
+# between the die edge and the partition, so that each stub stays short on
+# both sides of its buffer.
 proc reaches_partition {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "rtr_port"} {
@@ -154,14 +155,36 @@ proc reaches_partition {net} {
   return 0
 }
 
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSpacing]
+
+proc place_at_pin {buffer bterm} {
+  global block core site
+  set inst [$block findInst [get_full_name $buffer]]
+  set box  [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $inst setLocation [expr {$x - ($x - [$core xMin]) % $site}] $y
+  $inst setPlacementStatus PLACED
+}
+
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   lappend data_inputs [get_full_name $port]
 }
 set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
+set edge_buffers 0
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [reaches_partition $net]} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set at_edge [reaches_partition $net]
   if {[$bterm getIoType] eq "OUTPUT"} {
     set driver TIE
     foreach iterm [$net getITerms] {
@@ -169,36 +192,27 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set driver [[[$iterm getInst] getMaster] getName]
       }
     }
-    if {[regexp {^(BUF|INV|TIE)} $driver]} continue
-    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+    if {[regexp {^TIE} $driver] || (!$at_edge && [regexp {^(BUF|INV)} $driver])} continue
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
       -buffer_name port_buffer -net_name port_net]
-    continue
+  } else {
+    if {[$bterm getName] ni $data_inputs} continue
+    set loads [$net getITerms]
+    if {!$at_edge && [llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
   }
-
-  if {[$bterm getName] ni $data_inputs} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]]} continue
+  if {$at_edge} {
+    place_at_pin $buffer $bterm
+    incr edge_buffers
   }
-  lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers $buffer
 }
 set_dont_touch $port_buffers
-puts "Port buffers: [llength $port_buffers] ports buffered"
-
-# The link stubs have no rows beside them, and a buffer on one would sit in
-# the center, 170 um away. Repair leaves them as wires.
-set link_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  if {[reaches_partition $net]} {
-    lappend link_nets [get_nets [$net getName]]
-  }
-}
-set_dont_touch $link_nets
-puts "Link stubs kept as wires: [llength $link_nets]"
+puts "Port buffers: [llength $port_buffers] ports buffered, $edge_buffers of them at the die edge"
 detailed_placement
 
 # ----------------------------------------------------------------------------

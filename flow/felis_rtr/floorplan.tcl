@@ -26,10 +26,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # their synthesized area and the top's cells, flops counted at the size of
 # their scan twins. The channel and the gap at the die edge are whole
 # multiples of 0.192 um, so that the partitions' M4 and M6 pins stay on the
-# top's tracks.
+# top's tracks. The gap holds rows for the buffers of the link ports.
 set target_util 0.52
 set channel     4.032
-set edge_gap    1.92
+set edge_gap    6.912
 set margin_x    1.08
 set row_height  0.27
 
@@ -134,10 +134,10 @@ foreach {west east} $srams {
   set x [expr {$x + 2 * $sram_width + $pair_gap}]
 }
 
-# Halos: the SRAMs keep their pin edges clear as in the partition; rows
+# Halos: the SRAMs keep their pin edges clear as in the partition, rows
 # stop short of the partitions and none is left in the channels, which
-# carry only wires.
-cut_rows -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 10.0
+# carry only wires. The rows at the die edge are 3.7 um long.
+cut_rows -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 3.0
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -19,6 +19,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The rows between the die edge and the partitions are kept for the link
+# port buffers, which the clock tree stage places there. Soft blockages
+# keep the global placer out and leave the taps legal.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtr_port"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  }
+  $blockage setSoft
+}
+
 # A density a little above the 52% of the center leaves room for the
 # clock tree, hold buffers and repair near where they are needed.
 global_placement -timing_driven -routability_driven -density 0.65 -random_seed 1
