@@ -58,6 +58,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         cts-top route-top final-top picture-top \
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
+        check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-early picture check-cell-shares-port test-check-cell-shares
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
@@ -150,6 +151,18 @@ check-cell-shares-port: $(BUILD)/rtr_port/final.def
 test-check-cell-shares:
 	! $(PYTHON) scripts/check_cell_shares.py tests/cases/cell_shares_bad.def $(CELL_SHARE_LEFS)
 
+# Bump feed points of the routed top against the committed sign-off file,
+# and the script on straps that miss the bumps, which must fail
+check-bumps: $(BUILD)/felis_rtr/final.def
+	$(PYTHON) scripts/bump_sources.py $< --out $(BUILD)/felis_rtr/bumps.toml
+	diff -u signoff/felis_rtr_bumps.toml $(BUILD)/felis_rtr/bumps.toml
+
+test-bump-sources:
+	! $(PYTHON) scripts/bump_sources.py tests/cases/top_straps_shifted.def --out /dev/null
+
+check-cell-shares-top: $(BUILD)/felis_rtr/final.def
+	$(PYTHON) scripts/check_cell_shares.py $< $(CELL_SHARE_LEFS)
+
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
@@ -157,7 +170,7 @@ test-check-floorplan:
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
-ci-flow: check-port check-top test-check-floorplan test-check-cell-shares check-floorplan equiv-port
+ci-flow: check-port check-top test-check-floorplan test-check-cell-shares test-bump-sources check-floorplan equiv-port
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
@@ -177,8 +190,8 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/rtr_port.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
-	signoff run signoff/felis_rtr.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
+	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
+	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
 
 ci-early: early-port early-top
 

@@ -358,17 +358,22 @@ channel of 4 um between them, against the limit of 12 um. Each is then
    Die                         400 x 100           52.7%
    Partition                   165 x 48            4,336 / 7,920 = 54.7%
    Channel between a pair      165 x 4             routing only
-   Gap at the die edge         2 x 48              pin stubs only
-   Center                      66 x 100            3,736 / 6,600 = 56.6%
+   Gap at the die edge         7 x 48              link port buffers
+   Center                      56 x 100            3,736 / 5,600 = 66.7%
    ==========================  ==================  ======================
 
-The partition's outer edge stands 2 um inside the die edge, so that the top
-reaches each partition pin from its die pin with a straight stub on the same
-layer and track. The center is then 400 - 2 x (2 + 165) = 66 um wide. The
-west pair is placed R0 and the east pair MY. Each partition then has its link
-pins on its outer edge and its top-facing pins on its inner edge. The north
-partition of each pair touches the north die edge and the south partition the
-south die edge.
+The partition's outer edge stands about 7 um inside the die edge. The gap
+holds rows for a buffer at every link and partition scan port of the top, so
+that each top port drives a short stub into its own buffer, and the buffer a
+short stub into the partition pin. A partition pin reached straight from a
+die pin would leave the port without a buffer, and the partition's output
+drivers would see the die pin's load. The 2,208 buffers (4 x 552) fill
+about a third of the rows in the gap. The center is then
+400 - 2 x (7 + 165) = 56 um wide in this estimate. The west pair is placed R0
+and the east pair MY. Each partition then has its link pins on its outer edge
+and its top-facing pins on its inner edge. The north partition of each pair
+touches the north die edge and the south partition the south die edge. The
+outline as built is given in section 14.
 
 Inside a partition the data flow from the outer edge inward. The input
 register and the route unit lie beside the link pins. The four SRAMs stand in
@@ -495,11 +500,30 @@ sign-off command counts one level's registers only.
 ========
 
 Each level has a grid from the M1 rails up. The partition's supply pins lie
-on its M6 straps, and the top joins them from its M7 to M9 grid. The top is
-fed at stated feed points, at the centers of a 50 x 50 um grid, which gives
-(400 / 50) x (100 / 50) = 16 feed points per rail. No point of the die is then
-more than sqrt(25^2 + 25^2) = 35 um from a feed. Each feed is pad-sized on the
-straps.
+on its M6 straps, and the top joins them from its M7 to M9 grid. M8 and M9
+straps are 1.6 um wide at a pitch of 21.6 um for each rail. The M9 straps run
+north to south, those of ``VSS`` at x = 3.08 + 21.6 k um and those of ``VDD``
+2.6 um east of them.
+
+The top is fed at 40 bumps, 20 on each rail, in two rows 50 um apart. Along a
+row the bumps of one rail stand on every second strap of that rail, 43.2 um
+apart, and the two rails alternate. No bump is then more than 50 um from the
+next bump of its rail. Each bump is a 16 um pad over one M9 strap, and it
+feeds that strap at 8 points 2 um apart under the pad. The table gives the
+bump centers.
+
+.. table:: Bump centers of the top level
+
+   ======  =====================================  ===============
+   Rail    x (um), i = 0 to 9                     y (um)
+   ======  =====================================  ===============
+   VDD     5.68 + 43.2 i (5.68 to 394.48)         25.0 and 75.0
+   VSS     24.68 + 43.2 i (24.68 to 413.48)       25.0 and 75.0
+   ======  =====================================  ===============
+
+The feed points are written into the top's sign-off configuration by
+``scripts/bump_sources.py``, which checks each point against the M9 straps
+of the routed layout.
 
 The static IR-drop limit of 3% is shared between the levels, because a
 partition cell sees the drop of the top's grid at its strap plus the drop of

@@ -3,7 +3,7 @@
 # Sign-off of the Felis-RTR top level
 # ============================================================================
 
-include = "signoff/felis_rtr.limits.toml"
+include = ["signoff/felis_rtr.limits.toml", "signoff/felis_rtr_bumps.toml"]
 design  = "design.json"
 
 [files]
