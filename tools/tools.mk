@@ -117,6 +117,15 @@ $(BUILD)/rtr_port/abstract/rtr_port_%.lib: $(BUILD)/rtr_port/5_stitch.odb flow/r
 	@mkdir -p $(@D)
 	$(call layout,rtr_port,flow/rtr_port/views.tcl,view_$*,VIEW_CORNER=$*)
 
+# Top-level abstract and timing views, one corner a session, each with the
+# partition's view of its own corner
+$(BUILD)/felis_rtr/views/felis_rtr_%.lib: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final/rtr_port_%.lib \
+                                          flow/felis_rtr/final_view.tcl
+	@mkdir -p $(@D)
+	$(call layout,felis_rtr,flow/felis_rtr/final_view.tcl,9_view_$*,VIEW_CORNER=$* BLOCK_LIBS=$(BUILD)/rtr_port/final/rtr_port_$*.lib)
+
+$(BUILD)/felis_rtr/views/felis_rtr.lef: $(BUILD)/felis_rtr/views/felis_rtr_slow.lib
+
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
@@ -187,3 +196,10 @@ sim:
 	    > $(BUILD)/sim/$$name.log 2>&1 || { echo "$$run: FAIL"; tail -5 $(BUILD)/sim/$$name.log; exit 1; }; \
 	  echo "$$run: $$(tail -1 $(BUILD)/sim/$$name.log)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Netlist simulations and flat timing
+# ----------------------------------------------------------------------------
+
+include tools/netlist_sim.mk
+include tools/flat.mk

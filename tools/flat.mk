@@ -1,0 +1,90 @@
+# ============================================================================
+# flat.mk
+# Extraction and flat timing across both levels
+# ============================================================================
+
+FLAT         := $(BUILD)/flat
+FLAT_THREADS := 4
+
+.PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock
+
+# $(call flat_session,SCRIPT,LOG,FOLDER,SETTINGS) runs one script in its own
+# laypnr session, with FOLDER as BUILD_DIR
+define flat_session
+	@mkdir -p $(3)/logs
+	BUILD_DIR=$(3) $(4) $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(3)/logs/$(2).log $(1) \
+	  > $(3)/logs/$(2).out 2>&1 || (tail -30 $(3)/logs/$(2).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+spef-port: $(BUILD)/rtr_port/final.spef
+spef-top:  $(BUILD)/felis_rtr/final.spef
+
+$(BUILD)/rtr_port/final.spef: $(BUILD)/rtr_port/final.def flow/flat_spef.tcl flow/libraries.tcl
+	$(call flat_session,flow/flat_spef.tcl,spef,$(BUILD)/rtr_port)
+	@grep -h "RCX-0045" $(BUILD)/rtr_port/logs/spef.log
+
+$(BUILD)/felis_rtr/final.spef: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) flow/flat_spef.tcl flow/libraries.tcl
+	$(call flat_session,flow/flat_spef.tcl,spef,$(BUILD)/felis_rtr,BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)")
+	@grep -h "RCX-0045" $(BUILD)/felis_rtr/logs/spef.log
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(BUILD)/felis_rtr
+FLAT_TOP    = TOP_BUILD=$(BUILD)/felis_rtr BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
+FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(BUILD)/felis_rtr/final.spef \
+              $(BUILD)/rtr_port/reports/clock_latency.txt \
+              flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC)
+
+FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/reports/$(corner)_$(mode)_summary.txt))
+
+# Endpoints that the top level's own session leaves open, one file a mode
+$(FLAT)/reports/top_unconstrained_%.txt: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) \
+                                         flow/flat_top_endpoints.tcl $(TOP_SDC)
+	$(call flat_session,flow/flat_top_endpoints.tcl,top_endpoints_$*,$(FLAT),$(FLAT_TOP) FLAT_MODE=$*)
+
+# One corner and mode a session. Each summary keeps its verdict, so that a
+# run that failed still fails when make finds the summary up to date.
+$(FLAT)/reports/%_func_summary.txt: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstrained_func.txt
+	$(call flat_session,flow/flat_timing.tcl,$*_func,$(FLAT),$(FLAT_LEVELS) VIEW_CORNER=$* FLAT_MODE=func)
+
+$(FLAT)/reports/%_shift_summary.txt: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstrained_shift.txt
+	$(call flat_session,flow/flat_timing.tcl,$*_shift,$(FLAT),$(FLAT_LEVELS) VIEW_CORNER=$* FLAT_MODE=shift)
+
+flat-timing: $(FLAT_SUMMARIES)
+	@cat $^
+	@for summary in $^; do grep -q "^FLAT PASS" $$summary && ! grep -q "^FLAT FAIL" $$summary || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Flat clock figures
+# ----------------------------------------------------------------------------
+
+# Arrivals are taken in the functional sessions
+$(FLAT)/reports/flat_clock.tsv: $(FLAT)/reports/slow_func_summary.txt $(FLAT)/reports/fast_func_summary.txt
+	@printf 'figure\tcorner\tmode\tclock\tscope\tvalue_ps\tnote\n' > $@.part
+	@cat $(FLAT)/reports/slow_func_clock.tsv $(FLAT)/reports/fast_func_clock.tsv >> $@.part
+	@mv $@.part $@
+
+flat-clock: $(FLAT)/reports/flat_clock.tsv scripts/check_flat_clock.py
+	$(PYTHON) scripts/check_flat_clock.py $<
+
+# The checker must pass the good report and fail each bad one, with exit
+# status 1 and the fault that the case was made for
+FLAT_CLOCK_CASES = flat_clock_over:"^FAIL  skew .* slow .* u_port_yp " \
+                   flat_clock_missing:"^FAIL  latency_error .* fast .* u_port_xp .* missing" \
+                   flat_clock_early:"^FAIL  latency_error .* slow .* u_port_ym "
+
+test-flat-clock:
+	$(PYTHON) scripts/check_flat_clock.py tests/cases/flat_clock_good.tsv > /dev/null
+	@for case in $(FLAT_CLOCK_CASES); do \
+	  name=$${case%%:*}; pattern=$${case#*:}; \
+	  output=$$($(PYTHON) scripts/check_flat_clock.py tests/cases/$$name.tsv); status=$$?; \
+	  if [ $$status -ne 1 ] || ! printf '%s\n' "$$output" | grep -q "$$pattern"; then \
+	    echo "test-flat-clock: $$name was not rejected for its fault (exit $$status)"; exit 1; fi; \
+	  echo "test-flat-clock: $$name rejected"; \
+	done
