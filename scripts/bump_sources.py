@@ -6,10 +6,10 @@
 
 """Writes the bump feed points of the top level as sign-off power sources.
 
-Every bump of the plan is a 16 um pad over one M9 strap of its rail. The
-pad feeds the strap along its whole width, so each bump gives feed points
-every 2 um along the strap under the pad. Each point is checked against the
-strap shapes of the routed DEF, and the script stops if one misses.
+Every bump of the plan is a 16 um pad on M9. It feeds each M9 strap of its
+rail that runs under it along the pad's height, so each of those straps gets
+feed points every 2 um under the pad. The straps are read from the routed
+DEF, and the script stops if a bump covers no strap of its rail.
 """
 
 import argparse
@@ -20,17 +20,19 @@ import sys
 PAD_UM        = 16.0
 FEED_STEP_UM  = 2.0
 BUMP_ROWS_UM  = (25.0, 75.0)
-COLUMN_UM     = 43.2
-FIRST_UM      = {"VDD": 5.68, "VSS": 24.68}
-COLUMNS       = 10
+FIRST_UM      = 10.8
+COLUMN_UM     = 21.6
+COLUMNS       = 20
+RAILS         = ("VDD", "VSS")
 LAYER         = "M9"
 
 
 def bumps():
-    for net, first in FIRST_UM.items():
-        for column in range(COLUMNS):
-            for row in BUMP_ROWS_UM:
-                yield net, round(first + column * COLUMN_UM, 3), row
+    """Bump centers; the rails alternate along a row."""
+    for column in range(COLUMNS):
+        net = RAILS[column % 2]
+        for row in BUMP_ROWS_UM:
+            yield net, round(FIRST_UM + column * COLUMN_UM, 3), row
 
 
 def feed_points(x, y):
@@ -75,18 +77,22 @@ def main():
     with open(args.def_file) as handle:
         def_text = handle.read()
 
-    sources = {net: [] for net in FIRST_UM}
+    straps = {net: strap_boxes(def_text, net) for net in RAILS}
+    sources = {net: [] for net in RAILS}
     misses = []
     for net, x, y in bumps():
-        boxes = strap_boxes(def_text, net)
-        for point in feed_points(x, y):
-            if inside(point, boxes):
-                sources[net].append(point)
-            else:
-                misses.append((net, point))
+        under = [box for box in straps[net]
+                 if x - PAD_UM / 2 <= (box[0] + box[2]) / 2 <= x + PAD_UM / 2
+                 and box[1] <= y - PAD_UM / 2 and box[3] >= y + PAD_UM / 2]
+        if not under:
+            misses.append((net, x, y))
+            continue
+        for box in under:
+            center = round((box[0] + box[2]) / 2, 3)
+            sources[net].extend(point for point in feed_points(center, y) if inside(point, [box]))
     if misses:
-        for net, (x, y) in misses:
-            print("bump_sources: %s feed point (%.3f, %.3f) is off its %s straps" % (net, x, y, LAYER))
+        for net, x, y in misses:
+            print("bump_sources: %s bump at (%.3f, %.3f) covers no %s strap of its rail" % (net, x, y, LAYER))
         sys.exit(1)
 
     with open(args.out, "w") as out:
@@ -95,8 +101,7 @@ def main():
         for net, points in sources.items():
             items = ", ".join('["%s", %.3f, %.3f]' % (LAYER, x, y) for x, y in points)
             out.write("sources.%s = [%s]\n" % (net, items))
-    bumps_total = sum(len(points) for points in sources.values()) // int(PAD_UM / FEED_STEP_UM)
-    print("bump_sources: %d bumps, %d feed points" % (bumps_total, sum(len(p) for p in sources.values())))
+    print("bump_sources: %d bumps, %d feed points" % (len(list(bumps())), sum(len(p) for p in sources.values())))
 
 
 if __name__ == "__main__":

@@ -36,16 +36,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 with M5 and M6 straps feed the center's cells; the
 # partitions' obstructions keep those two layers off them. M7 runs over the
 # whole strip, partitions included, and takes their M6 supply pins. M8 and
-# M9 carry only power, from the bumps. The via pitches keep the V6 and V8
-# cut spacing of the kit's deck.
+# M9 carry only power, from the bumps, at the layers' widest width and close
+# pitch, because the M9 sheet resistance spreads a bump's current poorly
+# (2.6% of drop at the center's north edge with 1.6 um straps at 21.6 um).
+# The via pitches keep the V6 and V8 cut spacing of the kit's deck.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.0
-add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0 -extend_to_boundary
-add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0 -extend_to_boundary
-add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0 -extend_to_boundary
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 1.0 -extend_to_boundary
+add_pdn_stripe  -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0 -extend_to_boundary
+add_pdn_stripe  -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
