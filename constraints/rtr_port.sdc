@@ -75,8 +75,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 # wire RC and a BUFx4 driver. A register launches in about 90 ps (SDFHx1,
 # LVT). Each boundary path has 1000 - 30 = 970 ps.
 #
-#   link pins        the top's 350 ps plus its routing share, a straight
-#                    2 um stub from the die pin: 350 + 10 = 360 ps
+#   link pins        the top's 350 ps plus its port buffer in the rows at
+#                    the die edge (27 ps at SS) and two short stubs:
+#                    350 + 30 + 5 = 385 ps
 #   top outputs      launch 90 + pin buffer 40 + margin 20 in the
 #                    partition: 1000 - 30 - 150 = 820 ps
 #   top inputs       launch 90 + crossing 80 + fanout at the pin 80 in
@@ -97,9 +98,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -max $budget [all_outputs]
   set_output_delay {*}$outside -min 0       [all_outputs]
 } else {
-  set_input_delay  {*}$outside -max 360 $link_inputs
+  set_input_delay  {*}$outside -max 385 $link_inputs
   set_input_delay  {*}$outside -min 0   $link_inputs
-  set_output_delay {*}$outside -max 360 $link_outputs
+  set_output_delay {*}$outside -max 385 $link_outputs
   set_output_delay {*}$outside -min 0   $link_outputs
 
   set_input_delay  {*}$outside -max 250 $top_inputs

@@ -198,6 +198,7 @@ foreach bterm [$block getBTerms] {
   } else {
     if {[$bterm getName] ni $data_inputs} continue
     set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
     if {!$at_edge && [llength $loads] == 1} {
       set master [[[lindex $loads 0] getInst] getMaster]
       if {[regexp {^(BUF|INV)} [$master getName]]} continue
