@@ -59,7 +59,8 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
-        ci ci-function ci-early picture check-cell-shares-port test-check-cell-shares
+        ci ci-function ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
+        signoff views-top project-checks
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -187,7 +188,11 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # with its checks and the partition's equivalence, and sign-off's early run
 # on each placed level. Each sign-off run has its own folder, since a run
 # empties its folder first.
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-routed
+
+# Both levels routed, with the project's own target scripts and their bad
+# inputs; the sign-off command's whole runs are left to make signoff
+ci-routed: project-checks
 
 ci-function:
 	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
@@ -204,6 +209,27 @@ picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/felis_rtr/5_stitch.def PICTURE_WIDTH=1200 \
 	  PICTURE_PNG=runs/felis_rtr_placed.png BLOCK_LEFS=$(PORT_LEF) \
 	  openroad -no_splash -exit flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on the partition and then on the
+# top, which reads the partition's report, and the project's own scripts for
+# the targets that the command does not measure
+signoff: final-port final-top
+	signoff run signoff/rtr_port.toml
+	signoff run signoff/felis_rtr.toml
+	$(MAKE) project-checks
+
+TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
+            $(BUILD)/felis_rtr/views/felis_rtr_typical.lib $(BUILD)/felis_rtr/views/felis_rtr_fast.lib
+
+views-top: $(TOP_VIEWS)
+
+project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
+                check-cell-shares-port check-cell-shares-top check-bumps views-top \
+                test-flat-clock test-scan-sim test-xsim test-bump-sources test-check-cell-shares
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr
