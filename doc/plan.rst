@@ -500,30 +500,33 @@ sign-off command counts one level's registers only.
 ========
 
 Each level has a grid from the M1 rails up. The partition's supply pins lie
-on its M6 straps, and the top joins them from its M7 to M9 grid. M8 and M9
-straps are 1.6 um wide at a pitch of 21.6 um for each rail. The M9 straps run
-north to south, those of ``VSS`` at x = 3.08 + 21.6 k um and those of ``VDD``
-2.6 um east of them.
+on its M6 straps, and the top joins them from its M7 to M9 grid. M7 straps
+run north to south at a pitch of 5.4 um for each rail. M8 and M9 carry only
+power, with straps of 2.0 um (the layers' widest) at a pitch of 6.0 um for
+each rail, M8 east to west and M9 north to south.
 
-The top is fed at 40 bumps, 20 on each rail, in two rows 50 um apart. Along a
-row the bumps of one rail stand on every second strap of that rail, 43.2 um
-apart, and the two rails alternate. No bump is then more than 50 um from the
-next bump of its rail. Each bump is a 16 um pad over one M9 strap, and it
-feeds that strap at 8 points 2 um apart under the pad. The table gives the
-bump centers.
+The top is fed at 40 bumps, 20 on each rail, in two rows at y = 25 and 75 um.
+Along a row the bump columns stand 21.6 um apart and the rails alternate, so
+the bumps of one rail are 43.2 um apart along a row and 50 um apart across
+the rows. No bump is then more than 50 um from the next bump of its rail.
+Each bump is a 16 um pad on M9. It feeds each M9 strap of its rail under it
+(two or three) at 8 points 2 um apart along the pad's height. The table
+gives the bump centers.
 
 .. table:: Bump centers of the top level
 
    ======  =====================================  ===============
    Rail    x (um), i = 0 to 9                     y (um)
    ======  =====================================  ===============
-   VDD     5.68 + 43.2 i (5.68 to 394.48)         25.0 and 75.0
-   VSS     24.68 + 43.2 i (24.68 to 413.48)       25.0 and 75.0
+   VDD     10.8 + 43.2 i (10.8 to 399.6)          25.0 and 75.0
+   VSS     32.4 + 43.2 i (32.4 to 421.2)          25.0 and 75.0
    ======  =====================================  ===============
 
 The feed points are written into the top's sign-off configuration by
-``scripts/bump_sources.py``, which checks each point against the M9 straps
-of the routed layout.
+``scripts/bump_sources.py`` from the routed layout, and the script stops if a
+bump covers no strap of its rail. A first grid with 1.6 um straps at 21.6 um
+on M8 and M9 and M7 at 10.8 um dropped 2.6% at the top's own cells and 5.1%
+at the partitions (record r09), against 1.1% and 1.8% with this grid.
 
 The static IR-drop limit of 3% is shared between the levels, because a
 partition cell sees the drop of the top's grid at its strap plus the drop of
@@ -602,7 +605,14 @@ shared as in the table.
    ``gnt_*``                     in   720 ps     250 ps    input delay 250 ps
    ``core_*``, ``cfg_*``         in   720 ps     250 ps    input delay 250 ps
    ``xb_*``                      in   250 ps     720 ps    input delay 720 ps
+   Link inputs                   in   585 ps     385 ps    input delay 385 ps
+   Link outputs                  out  585 ps     385 ps    output delay 385 ps
    ============================  ===  =========  ========  ===================
+
+The link ports carry the link's own 350 ps outside the die, the top's port
+buffer in the rows at the die edge (27 ps at SS) and two short stubs, so
+they get 350 + 30 + 5 = 385 ps. The first budget of 360 ps left out the
+port buffer and missed setup by 2.6 ps in the flat run (record r10).
 
 The register-driven outputs give the partition 150 ps for the launch (90 ps)
 and the pin buffer. The top's 250 ps on the grant and configuration inputs
@@ -780,3 +790,34 @@ depth 2, so ``PREFETCH_DEPTH`` is 3. The top is over its estimate at every
 depth, because its crossbar, ejection buffers, counters and injection path do
 not depend on the depth. At depth 3 the partition outline is 171.072 x
 48.0 um and the die 432.0 x 100.17 um.
+
+14 RTL freeze and outline
+=========================
+
+The RTL is frozen at commit ``9ceede4``, the last commit that changed
+``rtl/``, with ``PREFETCH_DEPTH`` 3. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the run record that
+gives it. The runs from r08 on were made on the frozen RTL.
+
+The outline follows from 52% utilization of the synthesized design (section
+8.1), with the partitions at their synthesized area. The top's flops are
+counted at the size of their scan twins. The floorplan script derives it in
+the same way, and the table gives the result.
+
+.. table:: Outline at RTL freeze
+
+   ======================  ==================  ============  ===============
+   Item                    Size (um)           Area (um2)    Utilization
+   ======================  ==================  ============  ===============
+   Die                     432.0 x 100.17      43,273.4      51.9%
+   Partition               171.072 x 48.0      8,211.5       52.6%
+   Gap at the die edge     6.912 x 48.0        --            link buffers
+   Channel between a pair  171.072 x 4.032     --            routing only
+   Center                  76.0 x 100.17       7,613.2       68.1%
+   ======================  ==================  ============  ===============
+
+The design holds 4 x 4,319 um2 of partitions (cells and SRAMs), 4,251 um2 of
+top cells and 936 um2 of top SRAMs, 22,463 um2 in all, and
+22,463 / 43,273 = 51.9%. The center holds the top's cells and SRAMs,
+5,187 um2 on 7,613 um2. The die width is a whole multiple of 1.728 um, so
+that the partitions' pins stay on the top's tracks.
