@@ -36,6 +36,7 @@ TARGETS = {
         "partitions": {"u_port_xm": ("west", "north", "N"), "u_port_ym": ("west", "south", "N"),
                        "u_port_xp": ("east", "north", "FN"), "u_port_yp": ("east", "south", "FN")},
         "max_channel": 12.0,
+        "edge_gap": (6.0, 8.0),
         "chains": [16, 17, 18, 19, 20],
     },
 }
@@ -295,8 +296,15 @@ def check_macros(level, target, design, macros, report):
             if component["orient"] != orient:
                 report.fail("orientation", f"partition {name} is {component['orient']}, not {orient}")
             at_edge = outline[0] - die[0] if side == "west" else die[2] - outline[2]
-            if at_edge > 5.0:
-                report.fail("macros", f"partition {name} stands {at_edge:.1f} um from the {side} edge")
+            low, high = target["edge_gap"]
+            if not low <= at_edge <= high:
+                report.fail("macros", f"partition {name} stands {at_edge:.1f} um from the {side} edge, "
+                                      f"not {low:.0f} to {high:.0f} um")
+            gap = (die[0], outline[1], outline[0]) if side == "west" else (outline[2], outline[1], die[2])
+            gap_rows = [row for row in design["rows"]
+                        if gap[0] <= row[0] and row[0] + row[2] <= gap[2] and outline[1] <= row[1] < outline[3]]
+            if not gap_rows:
+                report.fail("macros", f"the gap beside partition {name} holds no rows for its port buffers")
             middle = (die[1] + die[3]) / 2
             if (half == "north") != ((outline[1] + outline[3]) / 2 > middle):
                 report.fail("macros", f"partition {name} is not in the {half} half")
