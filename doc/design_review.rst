@@ -166,7 +166,9 @@ The status names the record in ``runs/`` whose runs passed, or is open while the
        and FF.
      - Arrival-difference and published-latency scripts of ``make signoff``,
        flat, in all four placements
-     - open; partition share met in r04
+     - passed r11: 20.3 ps at SS and 22.4 ps at FF in the worst copy, port
+       registers within -9.1 and +6.9 ps of the published latency, published
+       latency 4.8 ps from flat
    * - 11
      - The partitions were at 66% against a center at 27%. 4,336 um2 in
        44 x 150 um leaves no room for the growth of 8 to 24% from the scan
@@ -187,7 +189,8 @@ The status names the record in ``runs/`` whose runs passed, or is open while the
        Feeds lie at most 50 um apart on each rail with pad-sized feeds on
        the straps. The SRAM clocks are gated by their enables.
      - Sign-off ``ir`` check at both levels, and the flat sum in the README
-     - open; partition 0.18% in r05
+     - passed r11 with the bumps of the plan: top 1.82%, partition 0.22%,
+       sum 2.04%; the first bump-fed grid failed at 5.1% (r09)
    * - 13
      - The sizing rule compared synthesized cells with a placed estimate, and
        could only add a stage to reach a size or drop to depth 1.

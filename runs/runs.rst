@@ -26,10 +26,20 @@ routed.
    r05   b82a1e6   rtr_port    sign-off      +27.5      0         +9.0       0 (1)     0      8,212
    r06   7516f35   felis_rtr   route, GDS    +44.5      0         +6.7       0 (2)     0      43,273
    r07   7516f35   felis_rtr   sign-off      +44.5      0         +6.7       0 (2)     0      43,273
+   r08   428004a   rtr_port    sign-off      +15.4      0         +13.4      0 (3)     0      8,211
+   r09   f43939e   felis_rtr   sign-off      +14.9      0         +8.6       0 (3)     0      43,273
+   r10   0242123   both        flat timing   -2.6       -4.9      +13.8      --        --     --
+   r10   0242123   both        flat timing   +11.0      0         +14.1      --        --     --
+   r11   18e8ee9   rtr_port    sign-off      +9.7       0         +13.4      0 (3)     0      8,211
+   r11   18e8ee9   felis_rtr   sign-off      +61.7      0         +13.8      0 (3)     0      43,273
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
 from r04 on it is the die area. Slack of r04 is the sign-off command's, hold
 at the fast corner. (1) No gcell edge short of real tracks; 1,189 edges
 above their derated capacity. (2) No real overflow; 443 gcell edges above
-their adjusted capacity, along the north edge.
+their adjusted capacity, along the north edge. The first r10 row is the first
+flat run with the 360 ps link budget, the second the flat run after the
+budget of 385 ps, on the layouts that r11 signs off. (3) No gcell edge short
+of real tracks at the end of global routing, and no violation after detailed
+routing.
