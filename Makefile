@@ -228,7 +228,7 @@ TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/feli
 views-top: $(TOP_VIEWS)
 
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
-                check-cell-shares-port check-cell-shares-top check-bumps views-top \
+                check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 test-flat-clock test-scan-sim test-xsim test-bump-sources test-check-cell-shares
 
 clean:

@@ -736,29 +736,36 @@ and 5% OCV, port budgets and skew at port registers, slew, capacitance and
 fanout, placement, routing, antennas, the power grid and static IR drop, and
 DRC and LVS.
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with
-mutants from the first landing whose testbench passes and coverage from RTL
-freeze on. It runs the flow of the partition through global placement, which
-fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply, and proves that netlist equal to the
-RTL. It runs ``signoff run --early`` on both levels. A floorplan check holds
-the placed design and the flow's settings to utilization, keep-outs, pin
-sides, macro orientation, scan chains and routing layers.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels on every landing. It runs the flow of both levels through placement,
+which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply, and proves the partition's netlist
+equal to the RTL. It runs ``signoff run --early`` on both placed levels. A
+floorplan check holds the placed design and the flow's settings to
+utilization, keep-outs, pin sides, macro orientation, scan chains and
+routing layers. CI then routes both levels and runs the project's own
+scripts below with their bad inputs.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
-the command and the project's scripts. The scripts in scripts/ cover the
-targets that the command does not measure:
+the command on the partition and then on the top, and then the project's
+scripts for the targets that the command does not measure:
 
-- a scan shift simulation through every chain;
+- a scan shift simulation through every chain of both routed netlists;
 - a short four-state simulation in which no control output is unknown after
-  reset;
-- flat timing across both levels at both corners with extracted parasitics;
-- flat insertion delay and skew, inside each partition and across the
-  hierarchy;
-- the arrival difference at the port registers, and the published latency
-  against flat extraction, in all four placements;
-- the hold-buffer share of cell area and the SLVT share of cells;
-- utilization of each level.
+  reset, at both levels;
+- flat timing across both levels at both corners and in both modes, with
+  extracted parasitics for every partition copy;
+- flat insertion delay, skew inside each partition and across the
+  hierarchy, the arrival difference at the port registers, and the published
+  latency against flat extraction, in all four placements;
+- the hold-buffer share of cell area and the SLVT share of cells of both
+  routed levels;
+- utilization of each placed level against its outline;
+- the bump feed points against the routed top's M9 straps.
+
+Each script is also run on a bad input of its own, which must fail. The SDC
+sets no limit on clock-pin slew, so the command's own limit of 60 ps at the
+typical corner is the only one, and no script of the project measures it.
 
 13 Sizing
 =========
