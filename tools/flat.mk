@@ -76,6 +76,8 @@ flat-clock: $(FLAT)/reports/flat_clock.tsv scripts/check_flat_clock.py
 # The checker must pass the good report and fail each bad one, with exit
 # status 1 and the fault that the case was made for
 FLAT_CLOCK_CASES = flat_clock_over:"^FAIL  skew .* slow .* u_port_yp " \
+                   flat_clock_insertion:"^FAIL  insertion_delay .* slow .* clk_core .* flat " \
+                   flat_clock_arrival:"^FAIL  arrival_difference.* slow .* u_port_xp " \
                    flat_clock_missing:"^FAIL  latency_error .* fast .* u_port_xp .* missing" \
                    flat_clock_early:"^FAIL  latency_error .* slow .* u_port_ym "
 
