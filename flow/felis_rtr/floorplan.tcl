@@ -20,23 +20,31 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The strip holds two partitions stacked at each end with a plain channel
-# between them, and the top's own logic in the center. Its length follows
-# from 52% utilization of everything that it holds: four partitions at
-# their synthesized area and the top's cells, flops counted at the size of
-# their scan twins. The channel and the gap at the die edge are whole
-# multiples of 0.192 um, so that the partitions' M4 and M6 pins stay on the
-# top's tracks. The gap holds rows for the buffers of the link ports.
-set target_util 0.52
+# The outline is frozen with the RTL (plan, section 14). The strip holds
+# two partitions stacked at each end with a plain channel between them, and
+# the top's own logic in the center. The channel and the gap at the die
+# edge are whole multiples of 0.192 um, so that the partitions' M4 and M6
+# pins stay on the top's tracks. The gap holds rows for the buffers of the
+# link ports.
+set die_width   432.0
+set die_height  100.17
+set port_width  171.072
+set port_height 48.0
 set channel     4.032
 set edge_gap    6.912
+set target_util 0.52
 set margin_x    1.08
 set row_height  0.27
 
 set port_master [$db findMaster rtr_port]
-set port_width  [expr {double([$port_master getWidth]) / $dbu}]
-set port_height [expr {double([$port_master getHeight]) / $dbu}]
+set port_size   [list [expr {double([$port_master getWidth]) / $dbu}] [expr {double([$port_master getHeight]) / $dbu}]]
+if {abs([lindex $port_size 0] - $port_width) > 0.001 || abs([lindex $port_size 1] - $port_height) > 0.001} {
+  error "rtr_port is $port_size um, not the frozen $port_width x $port_height um"
+}
 
+# The design is measured against the outline at 52% utilization: four
+# partitions at their synthesized area and the top's cells, flops counted
+# at the size of their scan twins.
 set figures [open $port_build/reports/outline.txt]
 set port_figures [read $figures]
 close $figures
@@ -58,21 +66,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The rows run the full height, since the partitions stand on the north and
-# south edges and must lie inside the core.
-set rows       [expr {int(ceil((2 * $port_height + $channel) / $row_height))}]
-set die_height [expr {$rows * $row_height}]
-set total_area [expr {4 * $port_area + $cell_area + $macro_area}]
-set die_width  [expr {ceil($total_area / $target_util / $die_height / 1.728) * 1.728}]
-set center     [expr {$die_width - 2 * ($edge_gap + $port_width)}]
+set total_area  [expr {4 * $port_area + $cell_area + $macro_area}]
+set needed_die  [expr {ceil($total_area / $target_util / $die_height / 1.728) * 1.728}]
+set utilization [expr {$total_area / ($die_width * $die_height)}]
+set center      [expr {$die_width - 2 * ($edge_gap + $port_width)}]
 
 puts [format "Outline: partitions 4 x %.0f um2, top cells %.0f um2, SRAMs %.0f um2" \
   $port_area $cell_area $macro_area]
-puts [format "Outline: die %.3f x %.3f um, center %.1f um wide" $die_width $die_height $center]
-if {$center < 30.0} {
-  error "the center of $center um cannot hold the top's logic"
+puts [format "Outline: die %.3f x %.3f um, center %.1f um wide, %.1f%%" \
+  $die_width $die_height $center [expr {100 * $utilization}]]
+if {$needed_die > $die_width + 0.001} {
+  error [format "felis_rtr needs a die %.3f um long at %.0f%% utilization, beyond the frozen %.3f um" \
+    $needed_die [expr {100 * $target_util}] $die_width]
 }
 
+# The rows run the full height, since the partitions stand on the north and
+# south edges and must lie inside the core.
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x 0 [expr {$die_width - $margin_x}] $die_height] \

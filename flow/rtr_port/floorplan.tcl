@@ -18,9 +18,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The partition is a strip as high as half the top level less its channel,
-# and as long as 55% utilization needs. Flops are counted at the size of
-# their scan twin, which the swap after this step puts in.
+# The outline is frozen with the RTL (plan, section 14): a strip as high as
+# half the top level less its channel, and as long as 55% utilization
+# needed at the freeze. The netlist is measured against it, flops at the
+# size of their scan twin, which the swap after this step puts in.
+set die_width   171.072
 set die_height  48.0
 set target_util 0.55
 set margin_x    1.08
@@ -47,16 +49,21 @@ foreach inst [$block getInsts] {
 set margin_y    [expr {2 * $row_height}]
 set rows        [expr {int(($die_height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width  [expr {($cell_area + $macro_area) / $target_util / $core_height}]
+set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 
 # Whole multiples of 1.728 um keep the mirrored copies on the top's tracks
-set die_width [expr {ceil(($core_width + 2 * $margin_x) / 1.728) * 1.728}]
-set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set needed_core [expr {($cell_area + $macro_area) / $target_util / $core_height}]
+set needed_die  [expr {ceil(($needed_core + 2 * $margin_x) / 1.728) * 1.728}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "Outline: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "Outline: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um, %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
+if {$needed_die > $die_width + 0.001} {
+  error [format "rtr_port needs a die %.3f um long at %.0f%% utilization, beyond the frozen %.3f um" \
+    $needed_die [expr {100 * $target_util}] $die_width]
+}
 
-# The top level sizes its strip from these figures
+# The top level checks its strip against these figures
 file mkdir $build/reports
 set figures [open $build/reports/outline.txt w]
 puts $figures "cell_area  $cell_area"
