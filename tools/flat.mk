@@ -23,11 +23,11 @@ endef
 spef-port: $(BUILD)/rtr_port/final.spef
 spef-top:  $(BUILD)/felis_rtr/final.spef
 
-$(BUILD)/rtr_port/final.spef: $(BUILD)/rtr_port/final.def flow/flat_spef.tcl flow/libraries.tcl
+$(BUILD)/rtr_port/final.spef: $(BUILD)/rtr_port/final.def $(call stamp,flow/flat_spef.tcl) $(call stamp,flow/libraries.tcl)
 	$(call flat_session,flow/flat_spef.tcl,spef,$(BUILD)/rtr_port)
 	@grep -h "RCX-0045" $(BUILD)/rtr_port/logs/spef.log
 
-$(BUILD)/felis_rtr/final.spef: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) flow/flat_spef.tcl flow/libraries.tcl
+$(BUILD)/felis_rtr/final.spef: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) $(call stamp,flow/flat_spef.tcl) $(call stamp,flow/libraries.tcl)
 	$(call flat_session,flow/flat_spef.tcl,spef,$(BUILD)/felis_rtr,BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)")
 	@grep -h "RCX-0045" $(BUILD)/felis_rtr/logs/spef.log
 
@@ -39,13 +39,13 @@ FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(BUILD)/felis_rtr
 FLAT_TOP    = TOP_BUILD=$(BUILD)/felis_rtr BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
 FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(BUILD)/felis_rtr/final.spef \
               $(BUILD)/rtr_port/reports/clock_latency.txt \
-              flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC)
+              $(call stamp,flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC))
 
 FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/reports/$(corner)_$(mode)_summary.txt))
 
 # Endpoints that the top level's own session leaves open, one file a mode
 $(FLAT)/reports/top_unconstrained_%.txt: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) \
-                                         flow/flat_top_endpoints.tcl $(TOP_SDC)
+                                         $(call stamp,flow/flat_top_endpoints.tcl) $(call stamp,$(TOP_SDC))
 	$(call flat_session,flow/flat_top_endpoints.tcl,top_endpoints_$*,$(FLAT),$(FLAT_TOP) FLAT_MODE=$*)
 
 # One corner and mode a session. Each summary keeps its verdict, so that a
@@ -70,7 +70,7 @@ $(FLAT)/reports/flat_clock.tsv: $(FLAT)/reports/slow_func_summary.txt $(FLAT)/re
 	@cat $(FLAT)/reports/slow_func_clock.tsv $(FLAT)/reports/fast_func_clock.tsv >> $@.part
 	@mv $@.part $@
 
-flat-clock: $(FLAT)/reports/flat_clock.tsv scripts/check_flat_clock.py
+flat-clock: $(FLAT)/reports/flat_clock.tsv $(call stamp,scripts/check_flat_clock.py)
 	$(PYTHON) scripts/check_flat_clock.py $<
 
 # The checker must pass the good report and fail each bad one, with exit

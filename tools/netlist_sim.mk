@@ -59,11 +59,11 @@ define trace_chains
 	@grep -h "chains, " $(@D)/chains.log
 endef
 
-$(NETLIST_SIM)/rtr_port/chains.expect: $(PORT_NETLIST) scripts/scan_chains.py flow/rtr_port/scan.tcl
+$(NETLIST_SIM)/rtr_port/chains.expect: $(PORT_NETLIST) $(call stamp,scripts/scan_chains.py) $(call stamp,flow/rtr_port/scan.tcl)
 	$(call trace_chains,rtr_port,$(PORT_NETLIST),$(PORT_PLAN))
 
-$(NETLIST_SIM)/felis_rtr/chains.expect: $(TOP_NETLIST) $(PORT_NETLIST) scripts/scan_chains.py \
-                                        flow/rtr_port/scan.tcl flow/felis_rtr/scan.tcl
+$(NETLIST_SIM)/felis_rtr/chains.expect: $(TOP_NETLIST) $(PORT_NETLIST) $(call stamp,scripts/scan_chains.py) \
+                                        $(call stamp,flow/rtr_port/scan.tcl) $(call stamp,flow/felis_rtr/scan.tcl)
 	$(call trace_chains,felis_rtr,$(TOP_NETLIST) $(PORT_NETLIST),$(TOP_PLAN))
 
 # ----------------------------------------------------------------------------
@@ -81,11 +81,11 @@ endef
 
 .PHONY: scan-sim-port scan-sim-top xsim-port xsim-top test-scan-sim test-xsim
 
-scan-sim-port: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) tb/scan_shift_tb.sv tb/netlist_dut.svh
+scan-sim-port: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) $(call stamp,tb/scan_shift_tb.sv) $(call stamp,tb/netlist_dut.svh)
 	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_inactive.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),inactive)
 	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_asserted.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),asserted)
 
-scan-sim-top: $(NETLIST_SIM)/felis_rtr/chains.expect $(CELL_MODELS) tb/scan_shift_tb.sv tb/netlist_dut.svh
+scan-sim-top: $(NETLIST_SIM)/felis_rtr/chains.expect $(CELL_MODELS) $(call stamp,tb/scan_shift_tb.sv) $(call stamp,tb/netlist_dut.svh)
 	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_inactive.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),inactive)
 	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_asserted.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),asserted)
 
@@ -101,10 +101,10 @@ define xcheck
 	@grep -h "was X\|were X" $(1)
 endef
 
-xsim-port: $(CELL_MODELS) tb/netlist_xcheck_tb.sv tb/netlist_dut.svh $(PORT_NETLIST)
+xsim-port: $(CELL_MODELS) $(call stamp,tb/netlist_xcheck_tb.sv) $(call stamp,tb/netlist_dut.svh) $(PORT_NETLIST)
 	$(call xcheck,$(NETLIST_SIM)/rtr_port/xcheck.log,$(PORT_FILES),)
 
-xsim-top: $(CELL_MODELS) tb/netlist_xcheck_tb.sv tb/netlist_dut.svh $(TOP_NETLIST) $(PORT_NETLIST)
+xsim-top: $(CELL_MODELS) $(call stamp,tb/netlist_xcheck_tb.sv) $(call stamp,tb/netlist_dut.svh) $(TOP_NETLIST) $(PORT_NETLIST)
 	$(call xcheck,$(NETLIST_SIM)/felis_rtr/xcheck.log,$(TOP_FILES),$(TOP_DEFINE))
 
 # ----------------------------------------------------------------------------
@@ -127,7 +127,7 @@ define broken_chain
 	@grep -h "chain  $(3) .*FAIL\|passed, " $(BROKEN)/$(1)_shift.log
 endef
 
-test-scan-sim: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) tb/scan_shift_tb.sv tb/netlist_dut.svh
+test-scan-sim: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) $(call stamp,tb/scan_shift_tb.sv) $(call stamp,tb/netlist_dut.svh)
 	@mkdir -p $(BROKEN)
 	$(call broken_chain,swap,--swap 1:100 2:700,1)
 	$(call broken_chain,loop,--swap 0:200 0:300,0)
@@ -137,7 +137,7 @@ test-scan-sim: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) tb/scan_shif
 	@echo "test-scan-sim: every faulty chain failed"
 
 # in_up left undriven must be named as X
-test-xsim: $(CELL_MODELS) tb/netlist_xcheck_tb.sv tb/netlist_dut.svh $(PORT_NETLIST)
+test-xsim: $(CELL_MODELS) $(call stamp,tb/netlist_xcheck_tb.sv) $(call stamp,tb/netlist_dut.svh) $(PORT_NETLIST)
 	@mkdir -p $(BROKEN)
 	$(PYTHON) scripts/break_netlist.py $(PORT_NETLIST) $(BROKEN)/cut_in_up.v --top rtr_port --cut in_up
 	! $(NETLIST_POPPY) tb/netlist_xcheck_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(BROKEN)/cut_in_up.v \

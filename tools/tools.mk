@@ -12,6 +12,13 @@ THREADS      := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# The four tools must be on the path before anything runs
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -38,10 +45,10 @@ define synthesize
 	@grep -h "FLOW-040\|SLVT cells" $(@D)/synth.log
 endef
 
-$(BUILD)/rtr_port/synth/synth.v: $(PORT_RTL) $(PORT_SDC) tools/synth.tcl
+$(BUILD)/rtr_port/synth/synth.v: $(call stamp,$(PORT_RTL)) $(call stamp,$(PORT_SDC)) $(call stamp,tools/synth.tcl)
 	$(call synthesize,rtr_port,constraints/rtr_port_func.sdc,$(PORT_RTL),,)
 
-$(BUILD)/felis_rtr/synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PORT_VIEWS)
+$(BUILD)/felis_rtr/synth/synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,$(TOP_SDC)) $(call stamp,tools/synth.tcl) $(PORT_VIEWS)
 	$(call synthesize,felis_rtr,constraints/felis_rtr_func.sdc,$(TOP_RTL),rtr_port,$(PORT_SLOW_LIB))
 
 # ----------------------------------------------------------------------------
@@ -57,70 +64,70 @@ define layout
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/synth.v flow/%/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/synth.v $(call stamp,flow/%/floorplan.tcl) $(call stamp,$(FLOW_COMMON))
 	$(call layout,$*,flow/$*/floorplan.tcl,1_floorplan)
 
-$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/scan_swap.tcl flow/%/scan.tcl
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb $(call stamp,flow/scan_swap.tcl) $(call stamp,flow/%/scan.tcl)
 	$(call layout,$*,flow/scan_swap.tcl,2_scan)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb flow/%/pdn.tcl
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb $(call stamp,flow/%/pdn.tcl)
 	$(call layout,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb flow/%/place.tcl flow/dont_use.tcl
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl)
 	$(call layout,$*,flow/$*/place.tcl,4_place)
 	@grep -h "^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
 
-$(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl flow/%/scan.tcl
+$(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tcl) $(call stamp,flow/%/scan.tcl)
 	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
 	@grep -h "^Chain\|^Scan" $(BUILD)/$*/logs/5_stitch.log
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb flow/%/cts.tcl flow/corners.tcl flow/reports.tcl
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
 	$(call layout,$*,flow/$*/cts.tcl,6_cts)
 	@grep -h "^cts " $(BUILD)/$*/logs/6_cts.log
 
 # Global route stops the stage on overflow; its database comes first
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/%/route.tcl flow/corners.tcl flow/reports.tcl
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
 	$(call layout,$*,flow/$*/route.tcl,7_route)
 	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
 
-$(BUILD)/%/final.def: $(BUILD)/%/7_route.odb flow/%/final.tcl
+$(BUILD)/%/final.def: $(BUILD)/%/7_route.odb $(call stamp,flow/%/final.tcl)
 	$(call layout,$*,flow/$*/final.tcl,8_final)
 
 # The top reads the partition's view of each corner
 TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
 TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl
 
-$(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb flow/felis_rtr/cts.tcl $(TOP_FLOW) \
+$(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/felis_rtr/cts.tcl) $(call stamp,$(TOP_FLOW)) \
                               $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/cts.tcl,6_cts,$(TOP_LAYOUT))
 	@grep -h "^cts \|^Port buffers\|worst arrival" $(BUILD)/felis_rtr/logs/6_cts.log
 
-$(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb flow/felis_rtr/route.tcl $(TOP_FLOW) \
+$(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb $(call stamp,flow/felis_rtr/route.tcl) $(call stamp,$(TOP_FLOW)) \
                                 $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/route.tcl,7_route,$(TOP_LAYOUT))
 	@grep -h "^groute \|^route \|^Router\|worst arrival" $(BUILD)/felis_rtr/logs/7_route.log
 
-$(BUILD)/felis_rtr/final.def: $(BUILD)/felis_rtr/7_route.odb flow/felis_rtr/final.tcl
+$(BUILD)/felis_rtr/final.def: $(BUILD)/felis_rtr/7_route.odb $(call stamp,flow/felis_rtr/final.tcl)
 	$(call layout,felis_rtr,flow/felis_rtr/final.tcl,8_final,$(TOP_LAYOUT))
 	@grep -h "^Final:" $(BUILD)/felis_rtr/logs/8_final.log
 
 # Routed views and clock-pin latency, one corner a session
-$(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb flow/rtr_port/final_view.tcl
+$(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb $(call stamp,flow/rtr_port/final_view.tcl)
 	@mkdir -p $(@D)
 	$(call layout,rtr_port,flow/rtr_port/final_view.tcl,8_view_$*,VIEW_CORNER=$*)
 
 # Partition abstract and timing views, one corner a session
-$(BUILD)/rtr_port/abstract/rtr_port.lef: $(BUILD)/rtr_port/5_stitch.odb flow/rtr_port/abstract.tcl
+$(BUILD)/rtr_port/abstract/rtr_port.lef: $(BUILD)/rtr_port/5_stitch.odb $(call stamp,flow/rtr_port/abstract.tcl)
 	$(call layout,rtr_port,flow/rtr_port/abstract.tcl,abstract_lef)
 
-$(BUILD)/rtr_port/abstract/rtr_port_%.lib: $(BUILD)/rtr_port/5_stitch.odb flow/rtr_port/views.tcl
+$(BUILD)/rtr_port/abstract/rtr_port_%.lib: $(BUILD)/rtr_port/5_stitch.odb $(call stamp,flow/rtr_port/views.tcl)
 	@mkdir -p $(@D)
 	$(call layout,rtr_port,flow/rtr_port/views.tcl,view_$*,VIEW_CORNER=$*)
 
 # Top-level abstract and timing views, one corner a session, each with the
 # partition's view of its own corner
 $(BUILD)/felis_rtr/views/felis_rtr_%.lib: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final/rtr_port_%.lib \
-                                          flow/felis_rtr/final_view.tcl
+                                          $(call stamp,flow/felis_rtr/final_view.tcl)
 	@mkdir -p $(@D)
 	$(call layout,felis_rtr,flow/felis_rtr/final_view.tcl,9_view_$*,VIEW_CORNER=$* BLOCK_LIBS=$(BUILD)/rtr_port/final/rtr_port_$*.lib)
 
@@ -132,7 +139,7 @@ $(BUILD)/felis_rtr/views/felis_rtr.lef: $(BUILD)/felis_rtr/views/felis_rtr_slow.
 
 # An unmatched name in the constraints is only a warning in the session
 # (STA-0366 and its kin), so the log is searched for it.
-$(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb flow/checks.tcl
+$(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb $(call stamp,flow/checks.tcl)
 	$(call layout,$*,flow/checks.tcl,checks_func,CHECK_MODE=func)
 	$(call layout,$*,flow/checks.tcl,checks_shift,CHECK_MODE=shift)
 	@if grep -h "STA-036[0-9]\|not found" $(BUILD)/$*/logs/checks_*.log; then \
