@@ -7,6 +7,24 @@ BUILD := build
 PYTHON ?= python3
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Stages depend on the stamps of their sources rather than on the sources.
+# A stamp is rewritten only when its source's content changes, so that a
+# new checkout over an existing build/ resumes at the first stage whose
+# inputs differ.
+STAMPS := $(BUILD)/stamps
+stamp   = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
@@ -93,7 +111,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(call stamp,flow/gds.py)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeregfile.*' \
 	  -r flow/gds.py > $(BUILD)/$*/logs/8_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/8_gds.log; exit 1)
@@ -106,7 +124,7 @@ $(BUILD)/rtr_port/reports/clock_latency.txt: $(BUILD)/rtr_port/final/rtr_port_sl
 	@cat $(BUILD)/rtr_port/reports/clock_latency_slow.txt $(BUILD)/rtr_port/reports/clock_latency_fast.txt >> $@
 	@cat $@
 
-$(BUILD)/rtr_port/reports/rtr_port.png: $(BUILD)/rtr_port/final.def flow/picture.tcl
+$(BUILD)/rtr_port/reports/rtr_port.png: $(BUILD)/rtr_port/final.def $(call stamp,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/rtr_port/logs/picture.log 2>&1
 
@@ -116,7 +134,7 @@ $(BUILD)/rtr_port/reports/rtr_port.png: $(BUILD)/rtr_port/final.def flow/picture
 
 # The partitions stay empty in the first pass and take the partition's own
 # GDS in the second, in all four placements
-$(BUILD)/felis_rtr/final.gds: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final.gds flow/gds.py flow/gds_merge.py
+$(BUILD)/felis_rtr/final.gds: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final.gds $(call stamp,flow/gds.py) $(call stamp,flow/gds_merge.py)
 	klayout -zz -rd def_file=$< -rd gds_file=$(BUILD)/felis_rtr/final_cells.gds \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(TOP_PORT_LEF)" \
 	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeregfile.*|rtr_port' \
@@ -126,7 +144,7 @@ $(BUILD)/felis_rtr/final.gds: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/fin
 	  || (tail -20 $(BUILD)/felis_rtr/logs/8_gds.log; exit 1)
 	@grep -h "^gds:" $(BUILD)/felis_rtr/logs/8_gds.log
 
-$(BUILD)/felis_rtr/reports/felis_rtr_routed.png: $(BUILD)/felis_rtr/final.def flow/picture.tcl
+$(BUILD)/felis_rtr/reports/felis_rtr_routed.png: $(BUILD)/felis_rtr/final.def $(call stamp,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 BLOCK_LEFS=$(TOP_PORT_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/felis_rtr/logs/picture.log 2>&1
 
@@ -188,7 +206,7 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # with its checks and the partition's equivalence, and sign-off's early run
 # on each placed level. Each sign-off run has its own folder, since a run
 # empties its folder first.
-ci: ci-function ci-flow ci-early ci-routed
+ci: tools-check ci-function ci-flow ci-early ci-routed
 
 # Both levels routed, with the project's own target scripts and their bad
 # inputs; the sign-off command's whole runs are left to make signoff
