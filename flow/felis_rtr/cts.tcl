@@ -330,7 +330,7 @@ if {$best_cell ne ""} {
 
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -53,7 +53,7 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -122,7 +122,7 @@ foreach block [get_cells -filter "ref_name == rtr_port" *] {
 
 global_route -start_incremental
 detailed_placement
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \

@@ -140,7 +140,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

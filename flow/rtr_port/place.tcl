@@ -16,6 +16,93 @@ source flow/dont_use.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ----------------------------------------------------------------------------
+# Data-flow guides
+# ----------------------------------------------------------------------------
+
+# Two fences follow the data flow: the input register along the outer
+# edge, beside the link pins, and the traversal registers, the prefetch
+# state and the request logic along the inner edge, beside the grant,
+# request and traversal pins. The prefetch heads stay free: held at the
+# inner edge with their select, all four of them cross the SRAM column ahead of the select,
+# and 1,463 nets then needed the 902 tracks across it. Each fence is sized
+# to its cells at the guide density. The placer closes a fence to all other
+# cells, so the fences hold only for global placement and legalization and
+# are removed before repair.
+set guide_density 0.60
+
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+  regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]
+}
+
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+proc cell_area {insts} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
+# A fence of full core height at one side, wide enough for its cells
+proc fence {name side insts density} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set area   [cell_area $insts]
+  set height [expr {double([$core dy]) / $dbu}]
+  set width  [expr {round($area / $density / $height * $dbu)}]
+  if {$side eq "outer"} {
+    set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [$core yMax]]
+  } else {
+    set box [list [expr {[$core xMax] - $width}] [$core yMin] [$core xMax] [$core yMax]]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Guide %s: %d cells, %.0f um2, x %.1f to %.1f um" $name [llength $insts] $area \
+    [expr {double([lindex $box 0]) / $dbu}] [expr {double([lindex $box 2]) / $dbu}]]
+  return $region
+}
+
+# Input register by name
+set outer {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [regexp {^(u_input\.ir_flit|u_input\.ir_side)} [plain_name $inst]]} {
+    lappend outer $inst
+  }
+}
+
+# Traversal registers and prefetch state by name, and the gates that
+# drive the request and traversal pins
+set inner {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[is_register $inst] && [regexp {^u_queue\.(st_|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing))} $name]} {
+    lappend inner $inst
+  }
+}
+set cone_ends [get_ports {req_* st_*}]
+foreach cell [get_fanin -to $cone_ends -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![is_register $inst] && ![[$inst getMaster] isBlock]} {
+    lappend inner $inst
+  }
+}
+
+set fences [list [fence link_side outer $outer $guide_density] [fence inner_edge inner $inner $guide_density]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -31,6 +118,14 @@ write_db  $build/4_1_global.odb
 
 # scan_en is constant by case analysis in the functional mode, but it still
 # needs its buffer tree for shift, hence -case_ports.
+detailed_placement
+foreach region $fences {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 detailed_placement

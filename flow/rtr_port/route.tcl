@@ -49,7 +49,7 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -79,7 +79,7 @@ detailed_route \
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
