@@ -32,6 +32,9 @@ routed.
    r10   0242123   both        flat timing   +11.0      0         +14.1      --        --     --
    r11   18e8ee9   rtr_port    sign-off      +9.7       0         +13.4      0 (3)     0      8,211
    r11   18e8ee9   felis_rtr   sign-off      +61.7      0         +13.8      0 (3)     0      43,273
+   r12   0867841   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
+   r12   0867841   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
+   r12   0867841   both        flat timing   +31.7      0         +14.1      --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
