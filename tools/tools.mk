@@ -93,6 +93,28 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(ca
 $(BUILD)/%/final.def: $(BUILD)/%/7_route.odb $(call stamp,flow/%/final.tcl)
 	$(call layout,$*,flow/$*/final.tcl,8_final)
 
+# Each floorplan must stop on its frozen outline when the netlist grows. A
+# copy of the netlist gets unconnected BUFx4 cells worth about twice the
+# room that the outline has left at the plan's utilization.
+OUTLINE_TEST = $(BUILD)/outline_test
+
+# $(call outline_test,LEVEL,CELLS)
+define outline_test
+	@mkdir -p $(OUTLINE_TEST)/$(1)/synth $(OUTLINE_TEST)/$(1)/logs $(OUTLINE_TEST)/rtr_port/reports
+	awk '/^endmodule/ && !done {for (i = 0; i < $(2); i++) printf "  BUFx4_ASAP7_75t_L outline_test_%d ();\n", i; done = 1} {print}' \
+	  $(BUILD)/$(1)/synth/synth.v > $(OUTLINE_TEST)/$(1)/synth/synth.v
+	! LEVEL=$(1) BUILD_DIR=$(OUTLINE_TEST)/$(1) BLOCK_LEFS="$(PORT_LEF)" BLOCK_LIBS="$(PORT_SLOW_LIB)" \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(OUTLINE_TEST)/$(1)/logs/1_floorplan.log \
+	  flow/$(1)/floorplan.tcl > $(OUTLINE_TEST)/$(1)/logs/1_floorplan.out 2>&1
+	grep -h "beyond the frozen" $(OUTLINE_TEST)/$(1)/logs/1_floorplan.log
+endef
+
+.PHONY: test-floorplan-outline
+test-floorplan-outline: $(BUILD)/rtr_port/synth/synth.v $(BUILD)/felis_rtr/synth/synth.v $(PORT_VIEWS)
+	$(call outline_test,rtr_port,1000)
+	cp $(BUILD)/rtr_port/reports/outline.txt $(OUTLINE_TEST)/rtr_port/reports/outline.txt
+	$(call outline_test,felis_rtr,1000)
+
 # The top reads the partition's view of each corner
 TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
 TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl
