@@ -78,7 +78,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
-        signoff views-top project-checks
+        signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -95,7 +95,7 @@ picture-port: $(BUILD)/rtr_port/reports/rtr_port.png
 cts-top:     $(BUILD)/felis_rtr/6_cts.odb
 route-top:   $(BUILD)/felis_rtr/7_route.odb
 final-top:   $(BUILD)/felis_rtr/final.gds
-picture-top: $(BUILD)/felis_rtr/reports/felis_rtr_routed.png
+picture-top: $(BUILD)/felis_rtr/reports/felis_rtr_cells.png
 
 # ----------------------------------------------------------------------------
 # Routed partition hand-off
@@ -144,9 +144,23 @@ $(BUILD)/felis_rtr/final.gds: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/fin
 	  || (tail -20 $(BUILD)/felis_rtr/logs/8_gds.log; exit 1)
 	@grep -h "^gds:" $(BUILD)/felis_rtr/logs/8_gds.log
 
-$(BUILD)/felis_rtr/reports/felis_rtr_routed.png: $(BUILD)/felis_rtr/final.def $(call stamp,flow/picture.tcl)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 BLOCK_LEFS=$(TOP_PORT_LEF) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/felis_rtr/logs/picture.log 2>&1
+# Placed cells of both levels, the partitions' in all four placements
+$(BUILD)/felis_rtr/reports/felis_rtr_cells.png: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final.def \
+                                                $(BUILD)/rtr_port/final/rtr_port.lef $(call stamp,scripts/layout_picture.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/rtr_port/final/rtr_port.lef) --png $@ > $(@:.png=.txt)
+
+# The picture must fail on a DEF whose component count differs from its
+# header, and on a missing DEF
+test-layout-picture:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/layout_picture.py tests/cases/layout_picture_count.def tests/cases/layout_picture_count.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --png $(BUILD)/layout_picture_bad.png > $(BUILD)/layout_picture_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'COMPONENTS declares 4, 3 read' $(BUILD)/layout_picture_bad.log
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/layout_picture_missing.def tests/cases/layout_picture_count.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --png $(BUILD)/layout_picture_bad.png > $(BUILD)/layout_picture_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'cannot read DEF' $(BUILD)/layout_picture_bad.log
 
 check-port: $(BUILD)/rtr_port/checks.ok
 check-top:  $(BUILD)/felis_rtr/checks.ok
@@ -182,6 +196,27 @@ test-bump-sources:
 check-cell-shares-top: $(BUILD)/felis_rtr/final.def
 	$(PYTHON) scripts/check_cell_shares.py $< $(CELL_SHARE_LEFS)
 
+# Cell growth from synthesis to the routed layout and the top's pin map,
+# each with its kept bad inputs, which must fail
+RUN ?= $(shell git rev-parse --short HEAD)
+GROWTH_LEVELS = --level rtr_port 4 $(BUILD)/rtr_port/synth/synth.v $(BUILD)/rtr_port/final.def \
+                --level felis_rtr 1 $(BUILD)/felis_rtr/synth/synth.v $(BUILD)/felis_rtr/final.def
+
+cell-growth: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def
+	$(PYTHON) scripts/cell_growth.py $(GROWTH_LEVELS) $(CELL_SHARE_LEFS) --run $(RUN) --rst $(BUILD)/cell_growth.rst
+
+test-cell-growth:
+	! $(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
+	  tests/cases/cell_growth_bad.def $(CELL_SHARE_LEFS)
+	! $(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
+	  tests/cases/cell_growth_sum.def $(CELL_SHARE_LEFS)
+
+pin-map: $(BUILD)/felis_rtr/final.def
+	$(PYTHON) scripts/pin_map.py $< --run $(RUN) --rst $(BUILD)/pin_map.rst
+
+test-pin-map:
+	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_bad.def
+
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
@@ -189,7 +224,7 @@ test-check-floorplan:
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
-ci-flow: check-port check-top test-check-floorplan test-check-cell-shares test-bump-sources check-floorplan equiv-port
+ci-flow: check-port check-top test-check-floorplan test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
@@ -235,9 +270,11 @@ picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
 # Both levels to GDS, the sign-off command on the partition and then on the
 # top, which reads the partition's report, and the project's own scripts for
 # the targets that the command does not measure
+SIGNOFF_FLAGS ?= --release
+
 signoff: final-port final-top
-	signoff run signoff/rtr_port.toml
-	signoff run signoff/felis_rtr.toml
+	signoff run signoff/rtr_port.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/felis_rtr.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
@@ -247,7 +284,8 @@ views-top: $(TOP_VIEWS)
 
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
-                test-flat-clock test-scan-sim test-xsim test-bump-sources test-check-cell-shares
+                cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
+                picture-top test-check-cell-shares test-cell-growth test-pin-map test-layout-picture
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr
