@@ -691,9 +691,10 @@ size of each model, what it leaves out and its result are recorded in runs/.
 12.2 Testbench
 --------------
 
-The self-checking top-level testbench is written from *Felis-RTR interface*
-by an engineer other than the RTL's author, and checks every flit against the
-reference model. Its runs are selected by ``+test=NAME``.
+The self-checking top-level testbench was written from *Felis-RTR
+interface*, the interface specification, separately from the RTL, and
+checks every flit against the reference model. Its runs are selected by
+``+test=NAME``.
 
 .. table:: Testbench runs
 
@@ -734,7 +735,9 @@ netlists, coverage and mutants, equivalence, clock-domain crossings, setup
 and hold in both modes at the slow and fast corners with extracted parasitics
 and 5% OCV, port budgets and skew at port registers, slew, capacitance and
 fanout, placement, routing, antennas, the power grid and static IR drop, and
-DRC and LVS.
+DRC and LVS. The ASAP7 kit has no antenna rules, so the antenna check has
+nothing to judge, and the command reports it as not applicable at both
+levels.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels on every landing. It runs the flow of both levels through placement,
@@ -808,8 +811,11 @@ gives it. The runs from r08 on were made on the frozen RTL.
 
 The outline follows from 52% utilization of the synthesized design (section
 8.1), with the partitions at their synthesized area. The top's flops are
-counted at the size of their scan twins. The floorplan script derives it in
-the same way, and the table gives the result.
+counted at the size of their scan twins. The table gives the result. The
+floorplan scripts hold these figures fixed, so that a later change of the
+netlist cannot move the die. Each measures its netlist in the same way and
+stops with the length that it would need when the netlist no longer fits
+at the utilization of the plan (55% in the partition, 52% at the top).
 
 .. table:: Outline at RTL freeze
 
