@@ -80,6 +80,8 @@ def main():
                        help="put an inverter in front of scan_out[CHAIN]")
     fault.add_argument("--cut", metavar="PORT",
                        help="leave an output port undriven")
+    fault.add_argument("--tie-low", nargs=2, metavar=("INSTANCE", "PIN"),
+                       help="tie an input pin of an instance to 0")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -112,6 +114,13 @@ def main():
         text = text[:end] + " " + cell + text[end:]
         text = re.sub(r"^( wire [^\n]*\n)", r" wire scan_break_inverted;\n\1", text, count=1, flags=re.M)
         print(f"break_netlist: inverter in front of {port}")
+
+    elif args.tie_low:
+        instance, pin = args.tie_low
+        if instance not in blocks:
+            sys.exit(f"break_netlist: no instance {instance}")
+        text = set_pins(text, [(blocks[instance], pin, "1'b0")])
+        print(f"break_netlist: {instance}.{pin} tied to 0")
 
     else:
         block, pin = driver_of(text, args.cut)

@@ -5,6 +5,69 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// SRAM clocks
+// ============================================================================
+
+package scan_sram_clocks;
+  bit   counting;
+  int   minimum_edges;
+  int   pins;
+  int   failed;
+  event report;
+endpackage
+
+// Bound into every SRAM of the netlist. An edge counts only from a known 0
+// to a known 1, so that a clock gate whose latch holds X adds nothing.
+module scan_sram_clock_count (
+  input logic rclk,
+  input logic wclk
+);
+
+  int    read_edges;
+  int    write_edges;
+  logic  read_last;
+  logic  write_last;
+  string sram;
+
+  // The SRAM's path is this counter's path without its last name
+  initial begin
+    string path;
+    int    last_dot;
+
+    path     = $sformatf("%m");
+    last_dot = path.len() - 1;
+    while (last_dot > 0 && path[last_dot] != ".") last_dot--;
+    sram = path.substr(0, last_dot - 1);
+  end
+
+  always @(rclk) begin
+    if (scan_sram_clocks::counting && read_last === 1'b0 && rclk === 1'b1) read_edges++;
+    read_last = rclk;
+  end
+
+  always @(wclk) begin
+    if (scan_sram_clocks::counting && write_last === 1'b0 && wclk === 1'b1) write_edges++;
+    write_last = wclk;
+  end
+
+  function automatic void check(input string pin, input int edges);
+    bit good;
+
+    good = edges >= scan_sram_clocks::minimum_edges;
+    scan_sram_clocks::pins++;
+    scan_sram_clocks::failed += !good;
+    $display("scan_shift: SRAM clock %s.%s %4d rising edges, at least %4d: %s",
+             sram, pin, edges, scan_sram_clocks::minimum_edges, good ? "pass" : "FAIL");
+  endfunction
+
+  always @(scan_sram_clocks::report) begin
+    check("rclk", read_edges);
+    check("wclk", write_edges);
+  end
+
+endmodule
+
 module scan_shift_tb;
 
   `include "netlist_dut.svh"
@@ -17,10 +80,12 @@ module scan_shift_tb;
   localparam realtime PERIOD       = 10.0;
   localparam int      FABRIC_START = 7;
   localparam int      SHOWN_ERRORS = 5;
+  localparam int      START_EDGES  = 2;
 
   string chains_file = "chains.expect";
   string resets      = "inactive";
   int    scan_flops  = -1;
+  int    sram_clocks = -1;
   int    seed        = 1;
 
   // ==========================================================================
@@ -186,6 +251,15 @@ module scan_shift_tb;
   endtask
 
   // ==========================================================================
+  // SRAM clocks
+  // ==========================================================================
+
+  // The clock gates' test enable follows scan_en, so every SRAM clock pin
+  // must run through the shift. The first edges may be lost while the
+  // counters learn the clocks' start level.
+  bind fakeregfile_64x64 scan_sram_clock_count u_scan_clock_count (.rclk(rclk), .wclk(wclk));
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -196,6 +270,7 @@ module scan_shift_tb;
     void'($value$plusargs("chains=%s", chains_file));
     void'($value$plusargs("resets=%s", resets));
     void'($value$plusargs("scan_flops=%d", scan_flops));
+    void'($value$plusargs("sram_clocks=%d", sram_clocks));
     void'($value$plusargs("seed=%d", seed));
     if (resets != "inactive" && resets != "asserted") begin
       $fatal(1, "scan_shift: +resets=%s, expected inactive or asserted", resets);
@@ -211,10 +286,12 @@ module scan_shift_tb;
     make_patterns();
     $display("scan_shift: %0d shift cycles, resets %s", cycles, resets);
 
+    scan_sram_clocks::counting = 1'b1;
     fork
       shift(1'b0);
       shift(1'b1);
     join
+    scan_sram_clocks::counting = 1'b0;
 
     passed = 0;
     failed = 0;
@@ -232,6 +309,19 @@ module scan_shift_tb;
     end
     passed += !count_wrong;
     failed += count_wrong;
+
+    scan_sram_clocks::minimum_edges = cycles - START_EDGES;
+    -> scan_sram_clocks::report;
+    #(PERIOD);
+    passed += scan_sram_clocks::pins - scan_sram_clocks::failed;
+    failed += scan_sram_clocks::failed;
+    $display("scan_shift: %0d SRAM clock pins checked, the netlist has %0d", scan_sram_clocks::pins, sram_clocks);
+    if (scan_sram_clocks::pins != sram_clocks) begin
+      $error("scan_shift: the SRAM clock pins checked differ from the netlist's");
+      failed++;
+    end else begin
+      passed++;
+    end
     $display("scan_shift: %0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $error("scan_shift: %0d checks of %s failed", failed, LEVEL);
