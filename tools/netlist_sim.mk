@@ -43,6 +43,11 @@ PORT_SCAN_FLOPS = $$(grep -c '^ *SDFH' $(PORT_NETLIST))
 TOP_SCAN_FLOPS  = $$(( $$(grep -c '^ *SDFH' $(TOP_NETLIST)) + \
                        $$(grep -c '^ *rtr_port ' $(TOP_NETLIST)) * $$(grep -c '^ *SDFH' $(PORT_NETLIST)) ))
 
+# SRAM clock pins, rclk and wclk of each macro
+PORT_SRAM_CLOCKS = $$(( 2 * $$(grep -c '^ *fakeregfile_64x64 ' $(PORT_NETLIST)) ))
+TOP_SRAM_CLOCKS  = $$(( 2 * ( $$(grep -c '^ *fakeregfile_64x64 ' $(TOP_NETLIST)) + \
+                       $$(grep -c '^ *rtr_port ' $(TOP_NETLIST)) * $$(grep -c '^ *fakeregfile_64x64 ' $(PORT_NETLIST)) ) ))
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -72,22 +77,23 @@ $(NETLIST_SIM)/felis_rtr/chains.expect: $(TOP_NETLIST) $(PORT_NETLIST) $(call st
 
 # The shift constraints hold scan_en alone, so the shift runs once with the
 # resets inactive and once with them asserted.
-# $(call scan_shift,LOG,FILES,DEFINE,EXPECT,SCAN_FLOPS,RESETS)
+# $(call scan_shift,LOG,FILES,DEFINE,EXPECT,SCAN_FLOPS,SRAM_CLOCKS,RESETS)
 define scan_shift
 	$(NETLIST_POPPY) $(3) tb/scan_shift_tb.sv $(2) --top scan_shift_tb \
-	  +chains=$(4) +scan_flops=$(5) +resets=$(6) > $(1) 2>&1 || (grep -v ": pass" $(1) | tail -30; exit 1)
+	  +chains=$(4) +scan_flops=$(5) +sram_clocks=$(6) +resets=$(7) > $(1) 2>&1 || (grep -v ": pass" $(1) | tail -30; exit 1)
+	@grep -h "SRAM clock pins checked" $(1)
 	@grep -h "passed, " $(1)
 endef
 
 .PHONY: scan-sim-port scan-sim-top xsim-port xsim-top test-scan-sim test-xsim
 
 scan-sim-port: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) $(call stamp,tb/scan_shift_tb.sv) $(call stamp,tb/netlist_dut.svh)
-	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_inactive.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),inactive)
-	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_asserted.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),asserted)
+	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_inactive.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),$(PORT_SRAM_CLOCKS),inactive)
+	$(call scan_shift,$(NETLIST_SIM)/rtr_port/shift_asserted.log,$(PORT_FILES),,$<,$(PORT_SCAN_FLOPS),$(PORT_SRAM_CLOCKS),asserted)
 
 scan-sim-top: $(NETLIST_SIM)/felis_rtr/chains.expect $(CELL_MODELS) $(call stamp,tb/scan_shift_tb.sv) $(call stamp,tb/netlist_dut.svh)
-	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_inactive.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),inactive)
-	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_asserted.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),asserted)
+	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_inactive.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),$(TOP_SRAM_CLOCKS),inactive)
+	$(call scan_shift,$(NETLIST_SIM)/felis_rtr/shift_asserted.log,$(TOP_FILES),$(TOP_DEFINE),$<,$(TOP_SCAN_FLOPS),$(TOP_SRAM_CLOCKS),asserted)
 
 # ----------------------------------------------------------------------------
 # Four-state run after reset
@@ -116,13 +122,18 @@ xsim-top: $(CELL_MODELS) $(call stamp,tb/netlist_xcheck_tb.sv) $(call stamp,tb/n
 # netlist, must fail on the named chain.
 BROKEN = $(NETLIST_SIM)/broken
 
+# A clock gate whose test enable is tied low stops one SRAM clock in shift
+GATE_TIED    = u_queue.g_sram[1].u_sram.u_wr_gate.u_icg
+GATE_STOPPED = scan_shift_tb.dut.u_queue.g_sram[1].u_sram.u_mem.wclk
+
 # $(call broken_chain,NAME,FAULT,FAILING CHAIN)
 define broken_chain
 	$(PYTHON) scripts/break_netlist.py $(PORT_NETLIST) $(BROKEN)/$(1).v --top rtr_port $(2)
 	! $(PYTHON) scripts/scan_chains.py $(BROKEN)/$(1).v --top rtr_port $(PORT_PLAN) > $(BROKEN)/$(1)_chains.log 2>&1
 	@grep -h "ERROR" $(BROKEN)/$(1)_chains.log | head -3
 	! $(NETLIST_POPPY) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(BROKEN)/$(1).v --top scan_shift_tb \
-	  +chains=$(NETLIST_SIM)/rtr_port/chains.expect +scan_flops=$(PORT_SCAN_FLOPS) > $(BROKEN)/$(1)_shift.log 2>&1
+	  +chains=$(NETLIST_SIM)/rtr_port/chains.expect +scan_flops=$(PORT_SCAN_FLOPS) +sram_clocks=$(PORT_SRAM_CLOCKS) \
+	  > $(BROKEN)/$(1)_shift.log 2>&1
 	@grep -q "chain  $(3) .*FAIL" $(BROKEN)/$(1)_shift.log || (echo "$(1): chain $(3) did not fail"; exit 1)
 	@grep -h "chain  $(3) .*FAIL\|passed, " $(BROKEN)/$(1)_shift.log
 endef
@@ -135,6 +146,16 @@ test-scan-sim: $(NETLIST_SIM)/rtr_port/chains.expect $(CELL_MODELS) $(call stamp
 	$(call broken_chain,invert,--invert 2,2)
 	$(call broken_chain,open,--cut scan_out[1],1)
 	@echo "test-scan-sim: every faulty chain failed"
+	$(PYTHON) scripts/break_netlist.py $(PORT_NETLIST) $(BROKEN)/gate.v --top rtr_port --tie-low $(GATE_TIED) SE
+	! $(NETLIST_POPPY) tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(BROKEN)/gate.v --top scan_shift_tb \
+	  +chains=$(NETLIST_SIM)/rtr_port/chains.expect +scan_flops=$(PORT_SCAN_FLOPS) +sram_clocks=$(PORT_SRAM_CLOCKS) \
+	  > $(BROKEN)/gate_shift.log 2>&1
+	@grep "FAIL" $(BROKEN)/gate_shift.log | grep -qF "SRAM clock $(GATE_STOPPED) " \
+	  || (echo "test-scan-sim: $(GATE_STOPPED) did not fail"; exit 1)
+	@test $$(grep -c "FAIL" $(BROKEN)/gate_shift.log) -eq 1 \
+	  || (echo "test-scan-sim: more than $(GATE_STOPPED) failed"; grep "FAIL" $(BROKEN)/gate_shift.log; exit 1)
+	@grep -h "FAIL\|passed, " $(BROKEN)/gate_shift.log
+	@echo "test-scan-sim: the SRAM clock of the gate without test enable failed"
 
 # in_up left undriven must be named as X
 test-xsim: $(CELL_MODELS) $(call stamp,tb/netlist_xcheck_tb.sv) $(call stamp,tb/netlist_dut.svh) $(PORT_NETLIST)
