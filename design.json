@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=regs"
+      "+test=regs",
+      "+test=long_count"
     ],
     "timescale": "1ns/1ps"
   },

@@ -343,6 +343,14 @@ route stage frees the slot it was sent against. A flit that arrives on a VC
 with no free slot holds no slot, and no credit is returned for it. A flit
 dropped at an output freed its slot when it left the buffer.
 
+A flit sent without a credit on a VC that still has a free slot is taken
+like any other flit. It holds that slot, is routed and forwarded, and a
+credit is returned when it leaves the buffer. The receiver does not hold
+back a credit for it, so the sender then holds one credit more than the VC
+has free slots. The next flit that the sender sends on a full VC is dropped
+as above, and the counts agree again from then on. They also agree again
+whenever the link comes up (4.2).
+
 8 Resets
 ========
 
