@@ -54,6 +54,7 @@ TOP_PORT_SLOW_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_slow.lib
 TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 
 include tools/tools.mk
+include tb/formal/formal.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage
@@ -285,7 +286,8 @@ views-top: $(TOP_VIEWS)
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
-                picture-top test-check-cell-shares test-cell-growth test-pin-map test-layout-picture
+                picture-top proofs assertion-mutants test-check-cell-shares test-cell-growth \
+                test-pin-map test-layout-picture test-proofs test-assertion-mutants
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr

@@ -1,0 +1,92 @@
+# ============================================================================
+# formal.mk
+# Mutant equivalence proofs and assertion mutants
+# ============================================================================
+
+BUILD  ?= build
+PYTHON ?= python3
+FORMAL := $(BUILD)/formal
+
+.PHONY: proofs test-proofs assertion-mutants test-assertion-mutants
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Each proof takes seconds. A run cut off here leaves no status and fails.
+PROOF_SECONDS ?= 120
+
+# $(call link_input_proof,NAME,SBY,PATCH,STATUS)
+# The patch turns a copy of the link input into rtr_link_input_mutant, which
+# the miter sets beside the RTL. Patches must apply without fuzz.
+define link_input_proof
+	@rm -rf $(FORMAL)/$(1)
+	@mkdir -p $(FORMAL)/$(1)
+	cp rtl/rtr_link_input.sv $(FORMAL)/$(1)/rtr_link_input_mutant.sv
+	patch -s -F0 $(FORMAL)/$(1)/rtr_link_input_mutant.sv $(3)
+	MUTANT_SOURCE=$(FORMAL)/$(1)/rtr_link_input_mutant.sv timeout $(PROOF_SECONDS) \
+	  sby -f -d $(FORMAL)/$(1)/proof tb/formal/$(2).sby > $(FORMAL)/$(1)/proof.log 2>&1 || true
+	@status=$$(cut -d' ' -f1 $(FORMAL)/$(1)/proof/status 2>/dev/null); \
+	  echo "proof $(1): $${status:-no status}, expected $(4)"; \
+	  test "$$status" = $(4) || (grep -h 'summary\|ERROR' $(FORMAL)/$(1)/proof.log | tail -5; exit 1)
+endef
+
+# Sign-off mutants of the partition that no port-level bench can kill
+proofs:
+	$(call link_input_proof,rtr_port_17,link_input_owed,tb/formal/mutants/owed_cap_17.patch,PASS)
+	$(call link_input_proof,rtr_port_94,link_input_reset,tb/formal/mutants/in_up_reset_94.patch,PASS)
+	$(call link_input_proof,rtr_port_98,link_input_reset,tb/formal/mutants/up_delay1_reset_98.patch,PASS)
+
+# Changes that the ports can see, which each miter must catch
+test-proofs:
+	$(call link_input_proof,owed_cap_bad,link_input_owed,tests/cases/formal_owed_cap_bad.patch,FAIL)
+	$(call link_input_proof,owed_credit_bad,link_input_owed,tests/cases/formal_owed_credit_bad.patch,FAIL)
+	$(call link_input_proof,reset_bad,link_input_reset,tests/cases/formal_reset_bad.patch,FAIL)
+
+# ----------------------------------------------------------------------------
+# Assertion mutants
+# ----------------------------------------------------------------------------
+
+BENCH_RTL   := $(shell $(PYTHON) scripts/design_files.py design.json)
+BENCH_FILES := $(shell $(PYTHON) scripts/design_files.py design.json --bench)
+BENCH_JOBS  ?= 4
+
+# Optimization is off, since a build at the default level takes six minutes
+# and the stall_stream run under a second either way
+BENCH_VERILATOR = verilator --binary --assert --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style --top-module felis_rtr_tb \
+                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(call assertion_bench,NAME,PATCH)
+# Bench with assertions on a copy of the RTL, patched when PATCH is given
+define assertion_bench
+	@rm -rf $(FORMAL)/$(1)
+	@mkdir -p $(FORMAL)/$(1)/rtl
+	cp $(BENCH_RTL) $(FORMAL)/$(1)/rtl/
+	$(if $(2),cd $(FORMAL)/$(1) && patch -s -p1 -F0 < $(CURDIR)/$(2))
+	$(BENCH_VERILATOR) --Mdir $(FORMAL)/$(1)/obj -o bench tb/macros/*.sv \
+	  $(addprefix $(FORMAL)/$(1)/rtl/,$(notdir $(BENCH_RTL))) $(BENCH_FILES) \
+	  > $(FORMAL)/$(1)/build.log 2>&1 || (tail -20 $(FORMAL)/$(1)/build.log; exit 1)
+endef
+
+STALL_RUN          = obj/bench +test=stall_stream > stall_stream.log 2>&1
+BYPASS_ORDER_FIRED = grep -q 'Assertion failed in .*\.u_port_xp\.u_queue\.g_prefetch\[1\]\.u_prefetch\.a_bypass_order'
+
+# Sign-off runs its mutants on a netlist, which has no assertions. Survivor
+# 96 of the top must fire the bypass order assertion of its own queue, and
+# the RTL must pass the same run with assertions on.
+assertion-mutants:
+	$(call assertion_bench,assertion_rtl,)
+	cd $(FORMAL)/assertion_rtl && $(STALL_RUN)
+	grep -q '^BENCH PASS' $(FORMAL)/assertion_rtl/stall_stream.log
+	! grep -q 'Assertion failed' $(FORMAL)/assertion_rtl/stall_stream.log
+	$(call assertion_bench,felis_rtr_96,tb/formal/mutants/felis_rtr_96.patch)
+	cd $(FORMAL)/felis_rtr_96 && $(STALL_RUN) || true
+	$(BYPASS_ORDER_FIRED) $(FORMAL)/felis_rtr_96/stall_stream.log
+	@echo "assertion mutant felis_rtr_96: a_bypass_order fired, RTL passed"
+
+# A mutant that turns the bypass off keeps the order, so the check must fail
+test-assertion-mutants:
+	$(call assertion_bench,assertion_bad,tests/cases/assertion_mutant_bad.patch)
+	cd $(FORMAL)/assertion_bad && $(STALL_RUN) || true
+	! $(BYPASS_ORDER_FIRED) $(FORMAL)/assertion_bad/stall_stream.log
