@@ -55,6 +55,7 @@ TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 
 include tools/tools.mk
 include tb/formal/formal.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage
@@ -79,7 +80,8 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
-        signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture
+        signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
+        handoff test-handoff-check
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -277,11 +279,15 @@ signoff: final-port final-top
 	signoff run signoff/rtr_port.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/felis_rtr.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
+	$(MAKE) -j 4 handoff test-handoff-check
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
             $(BUILD)/felis_rtr/views/felis_rtr_typical.lib $(BUILD)/felis_rtr/views/felis_rtr_fast.lib
 
 views-top: $(TOP_VIEWS)
+
+# Views, layouts and SDC of both levels for integration, with the SDC check
+handoff: $(HANDOFF_TARGETS)
 
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
