@@ -178,33 +178,72 @@ EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib
 
 # The stages of a level with a black box name it without declaring it, so
 # the box declarations are added to each stage, or eqcheck reads none.
-# $(call equivalence,TOP,RTL,CLOCKS,BLACKBOX,CONTROL_RULE,MORE_KEYS)
+# $(call equivalence_job,FOLDER,TOP,RTL,NETLIST,CLOCKS,BLACKBOX,CONTROL_RULE,KEYS)
+define equivalence_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(6),--blackbox $(6)) \
+	  --remove-port scan_out -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	$(PYTHON) scripts/strip_ports.py --top $(2) --port scan_out $(4) $(1)/in/net.v
+	cp -r $(BUILD)/$(2)/synth/stages $(1)/in/stages
+	$(if $(6),for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done)
+	sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(5)|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@CONTROL_RULE@|$(7)|" tools/eqcheck_job.yaml > $(1)/job.yaml
+	printf '%s\n' $(8) >> $(1)/job.yaml
+endef
+
+# Only exit 0 with the verdict EQUIVALENT passes. No answer (exit 2), a
+# budget run out and a refused job all fail the target.
+# $(call equivalence,TOP,RTL,CLOCKS,BLACKBOX,CONTROL_RULE,KEYS)
 define equivalence
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(4),--blackbox $(4)) \
-	  --remove-port scan_out -o $(@D)/in/ref.v $(2) > $(@D)/ref.log 2>&1
-	$(PYTHON) scripts/strip_ports.py --top $(1) --port scan_out $(BUILD)/$(1)/5_stitch.v $(@D)/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(@D)/in/stages
-	$(if $(4),for stage in $(@D)/in/stages/*.v; do cat $(@D)/in/ref.v.boxes >> $$stage; done)
-	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(3)|" \
-	  -e "s|@THREADS@|$(THREADS)|" -e "s|@CONTROL_RULE@|$(5)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
-	$(if $(6),printf '%s\n' $(6) >> $(@D)/job.yaml)
+	$(call equivalence_job,$(@D),$(1),$(2),$(BUILD)/$(1)/5_stitch.v,$(3),$(4),$(5),$(6))
 	cd -P $(@D) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
-	@grep -h "Verdict" $(@D)/eqcheck.out
+	@grep -h "Verdict: EQUIVALENT" $(@D)/eqcheck.out
 	@touch $@
 endef
 
-$(BUILD)/rtr_port/equiv/pass: $(BUILD)/rtr_port/5_stitch.odb $(PORT_RTL) tools/eqcheck_job.yaml
-	$(call equivalence,rtr_port,$(PORT_RTL),'clk_core',,on)
+PORT_EQ_KEYS = "golden_x: free" "budget_wall_s: 3600"
 
-# Both resets held, so that the core and fabric registers start alike; the
-# flit data path has no reset, so its registers are taken as the reset
-# leaves them.
-TOP_EQ_RESET = "reset: {rst_core_n: 0, ahb_hresetn: 0}" "reset_cycles: 16" \
-               "unset_registers: chosen_after_reset"
+$(BUILD)/rtr_port/equiv/pass: $(BUILD)/rtr_port/5_stitch.odb $(call stamp,$(PORT_RTL) tools/eqcheck_job.yaml)
+	$(call equivalence,rtr_port,$(PORT_RTL),'clk_core',,on,$(PORT_EQ_KEYS))
 
-$(BUILD)/felis_rtr/equiv/pass: $(BUILD)/felis_rtr/5_stitch.odb $(TOP_RTL) tools/eqcheck_job.yaml
-	$(call equivalence,felis_rtr,$(TOP_RTL),'clk_core'$(comma) 'clk_fabric',rtr_port,off,$(TOP_EQ_RESET))
+# Both resets held. The reference's x is taken as any value, which gatesyn's
+# notes on its reference ask for where the findings name x. Each x is the
+# default of an if-chain that its enable never selects, or one of two reads
+# past the end of an array (SV-276 on the counter snapshot and the local
+# output queue), whose indexes stay in range from the reset on. Under
+# golden_x: free the netlist had to agree with every value of those reads,
+# which holds only under index bounds that no pairing of registers states,
+# and the search found no relation in 38 minutes.
+#
+# The proof takes about 10 s, so a budget of 10 minutes fails an undecided
+# run early.
+TOP_EQ_CLOCKS = 'clk_core'$(comma) 'clk_fabric'
+TOP_EQ_KEYS   = "golden_x: dont_care" "budget_wall_s: 600" \
+                "reset: {rst_core_n: 0, ahb_hresetn: 0}" "reset_cycles: 16"
+
+$(BUILD)/felis_rtr/equiv/pass: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,$(TOP_RTL) tools/eqcheck_job.yaml)
+	$(call equivalence,felis_rtr,$(TOP_RTL),$(TOP_EQ_CLOCKS),rtr_port,off,$(TOP_EQ_KEYS))
+
+# Faulty copies of the top's netlist, in which the cell that drives one
+# output or one pin of a partition is replaced by its complement. Each must
+# be proved different (exit 1); a pass or no answer fails the test.
+EQ_FAULT = $(BUILD)/felis_rtr/equiv_fault
+
+# $(call equivalence_fault,NAME,WHERE)
+define equivalence_fault
+	$(call equivalence_job,$(EQ_FAULT)/$(1),felis_rtr,$(TOP_RTL),$(BUILD)/felis_rtr/5_stitch.v,$(TOP_EQ_CLOCKS),rtr_port,off,$(TOP_EQ_KEYS))
+	$(PYTHON) scripts/flip_driver.py $(EQ_FAULT)/$(1)/in/net.v $(EQ_FAULT)/$(1)/in/net.v $(2)
+	cd -P $(EQ_FAULT)/$(1) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1; } \
+	  || (tail -20 eqcheck.out; echo "test-equiv-top: the copy $(1) was not proved different"; exit 1)
+	@grep -h "Verdict" $(EQ_FAULT)/$(1)/eqcheck.out
+endef
+
+.PHONY: test-equiv-top
+test-equiv-top: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,$(TOP_RTL) tools/eqcheck_job.yaml scripts/flip_driver.py)
+	$(call equivalence_fault,bus_response,--net ahb_hresp)
+	$(call equivalence_fault,local_valid,--net loc_out_valid)
+	$(call equivalence_fault,grant,--pin u_port_yp/gnt_valid)
+	@echo "test-equiv-top: every faulty copy was proved different"
 
 # ----------------------------------------------------------------------------
 # Simulation
