@@ -292,8 +292,8 @@ handoff: $(HANDOFF_TARGETS)
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
-                picture-top proofs assertion-mutants test-check-cell-shares test-cell-growth \
-                test-pin-map test-layout-picture test-proofs test-assertion-mutants
+                picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
+                test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr
