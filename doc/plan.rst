@@ -750,10 +750,12 @@ routing layers. CI then routes both levels and runs the project's own
 scripts below with their bad inputs.
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
-the command on the partition and then on the top, and then the project's
-scripts for the targets that the command does not measure:
+the command with ``--release`` on the partition and then on the top, and
+then the project's scripts for the targets that the command does not
+measure:
 
-- a scan shift simulation through every chain of both routed netlists;
+- a scan shift simulation through every chain of both routed netlists, in
+  which every SRAM clock must run;
 - a short four-state simulation in which no control output is unknown after
   reset, at both levels;
 - flat timing across both levels at both corners and in both modes, with
@@ -764,9 +766,18 @@ scripts for the targets that the command does not measure:
 - the hold-buffer share of cell area and the SLVT share of cells of both
   routed levels;
 - utilization of each placed level against its outline;
-- the bump feed points against the routed top's M9 straps.
+- the bump feed points against the routed top's M9 straps;
+- the top's equivalence proof with the partition as a black box;
+- proofs that the partition's surviving mutants 17, 94 and 98 are
+  equivalent, and a run in which the RTL assertion ``a_bypass_order`` must
+  fire on the top's surviving mutant 96;
+- each floorplan on a netlist grown past its frozen outline, which must
+  stop;
+- the cell growth from synthesis to routing, the top's pin map and the
+  picture of the placed cells.
 
-Each script is also run on a bad input of its own, which must fail. The SDC
+Each script is also run on a bad input of its own, which must fail. CI
+runs the same scripts in its routed step. The SDC
 sets no limit on clock-pin slew, so the command's own limit of 60 ps at the
 typical corner is the only one, and no script of the project measures it.
 
