@@ -20,6 +20,7 @@ felis_rtr,timed_endpoints,33214
 felis_rtr,wire_length_um,362227
 rtr_port,bench_cycles,2543
 rtr_port,bench_latency_cycles,6
+rtr_port,bench_long_count_flits,1.05268e+06
 rtr_port,bench_throughput_gbps,1280
 rtr_port,bench_window_end_ns,2240
 rtr_port,bench_window_start_ns,240
