@@ -11,44 +11,79 @@ Felis-RTR integration notes
 ==========
 
 Felis-RTR is delivered as the routed top level ``felis_rtr``, which holds
-four placements of the hardened partition ``rtr_port``. Every view is built
-by make from the repository, and none is committed. The table lists the
-views and the targets that build them.
+four placements of the hardened partition ``rtr_port``. ``make handoff``
+builds both levels if needed and collects their views in
+``build/handoff``, together with the constraints of each mode and corner
+and a check of those constraints. None of the files is committed. The
+table lists the views of the set and the build file that each one comes from.
 
-.. table:: Hand-off views
+.. table:: Hand-off views in ``build/handoff``
 
-   ==============================  ========================================  ======================
-   View                            File under ``build/``                     Target
-   ==============================  ========================================  ======================
-   Top GDS, partitions merged      ``felis_rtr/final.gds``                   ``make final-top``
-   Top netlist                     ``felis_rtr/final.v``                     ``make final-top``
-   Top DEF and database            ``felis_rtr/final.def``, ``final.odb``    ``make final-top``
-   Top abstract                    ``felis_rtr/views/felis_rtr.lef``         ``make views-top``
-   Top timing, per corner          ``felis_rtr/views/felis_rtr_CORNER.lib``  ``make views-top``
-   Top parasitics                  ``felis_rtr/final.spef``                  ``make spef-top``
-   Partition GDS                   ``rtr_port/final.gds``                    ``make final-port``
-   Partition netlist               ``rtr_port/final.v``                      ``make final-port``
-   Partition abstract              ``rtr_port/final/rtr_port.lef``           ``make final-port``
-   Partition timing, per corner    ``rtr_port/final/rtr_port_CORNER.lib``    ``make final-port``
-   Partition parasitics            ``rtr_port/final.spef``                   ``make spef-port``
-   Partition clock latency         ``rtr_port/reports/clock_latency.txt``    ``make final-port``
-   Constraints                     ``constraints/felis_rtr_func.sdc``,       committed
-                                   ``felis_rtr_shift.sdc``
-   ==============================  ========================================  ======================
+   ============================  ===============================  ==========================================
+   View                          File                             Source, under ``build/`` 
+   ============================  ===============================  ==========================================
+   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr/final.gds``
+   Top netlist                   ``felis_rtr.v``                  ``felis_rtr/final.v``
+   Top abstract                  ``felis_rtr.lef``                ``felis_rtr/views/felis_rtr.lef``
+   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr/views/felis_rtr_CORNER.lib``
+   Top parasitics                ``felis_rtr.spef``               ``felis_rtr/final.spef``
+   Top constraints               ``felis_rtr_MODE_CORNER.sdc``    written by OpenSTA
+   Partition GDS                 ``rtr_port.gds``                 ``rtr_port/final.gds``
+   Partition netlist             ``rtr_port.v``                   ``rtr_port/final.v``
+   Partition abstract            ``rtr_port.lef``                 ``rtr_port/final/rtr_port.lef``
+   Partition timing, per corner  ``rtr_port_CORNER.lib``          ``rtr_port/final/rtr_port_CORNER.lib``
+   Partition parasitics          ``rtr_port.spef``                ``rtr_port/final.spef``
+   Partition constraints         ``rtr_port_MODE_CORNER.sdc``     written by OpenSTA
+   Listing                       ``MANIFEST.tsv``                 written by ``scripts/handoff_list.py``
+   Constraint check              ``timing_check.tsv``             written by ``make handoff``
+   ============================  ===============================  ==========================================
 
-CORNER is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT) or ``fast`` (FF).
-Each timing view is written in a session that holds only its own corner, and
-from the level's constraints without their driving cells, so that a view
-carries neither another corner's delays nor the driver of the clock port.
-The top's view of a corner is written with the partition's view of the same
-corner. ASAP7 has one set of extraction rules, so one SPEF serves every
-corner. The SRAM ``fakeregfile_64x64`` has a typical timing view only, so
-every figure on a path through it is an estimate, and it has no layout
-(section 6).
+CORNER is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT) or ``fast`` (FF),
+and MODE is ``func`` or ``shift``. Each timing view is written in a session
+that holds only its own corner, and from the level's constraints without
+their driving cells, so that a view carries neither another corner's delays
+nor the driver of the clock port. The top's view of a corner is written
+with the partition's view of the same corner. ASAP7 has one set of
+extraction rules, so one SPEF serves every corner. The netlists are those
+of the routed levels without taps and fill. The SRAM ``fakeregfile_64x64``
+has a typical timing view only, so every figure on a path through it is an
+estimate, and it has no layout (section 6).
 
-The figures in this document come from run r11, the sign-off of both levels,
-unless a table names another run. Each table that holds run figures names
-its run in its title.
+Each level has one SDC for each mode and corner, six in all. OpenSTA writes
+it in a session that reads the level's routed netlist and SPEF, the
+libraries of the corner and the project's constraints of the mode from
+``constraints/``. The project's constraints count the port delays from the
+mean clock arrival at the level's registers, which they find with the
+sign-off command's ``sdc.tcl``. The delivered SDC instead sets each port
+delay against the register clock pin nearest that mean arrival at its
+corner, so it reads in a plain STA session without the sign-off command's
+installation. It keeps the clocks, uncertainties, derates, exceptions,
+driving cells and loads of the project's constraints.
+
+``make handoff`` then checks every delivered SDC. A new OpenSTA session
+reads the routed netlist and SPEF with the delivered SDC alone, and its
+worst setup and hold slack must agree with those of the session that read
+the project's constraints within 0.1 ps. All 12 delivered SDC files (two
+levels, two modes and three corners) agree in setup and hold in run r13,
+and ``timing_check.tsv`` lists their slacks. ``make test-handoff-check``
+changes the hold budget of one partition port in the delivered SDC, and the
+check must then fail.
+
+``MANIFEST.tsv`` lists every file of the set with its level, kind, corner,
+mode, size, SHA-256 digest, source file and build time. It also gives the
+layout commit, which is the last commit of the layout's inputs (RTL,
+constraints, flow scripts, tool files, design files and Makefile), marked
+``dirty`` when they held uncommitted changes as the set was listed.
+
+The routed DEF and database of each level (``final.def``, ``final.odb``)
+stay in the level's build folder and are not part of the set. The
+partition's published clock latency is given in section 2.3 and written by
+``make final-port`` to ``rtr_port/reports/clock_latency_CORNER.txt``. Its
+port budgets are given in section 2.2 and held in its delivered SDC.
+
+The figures in this document come from run r13, the sign-off of both
+levels, unless a table names another run. Each table that holds run figures
+names its run in its title.
 
 2 Partition
 ===========
@@ -59,25 +94,43 @@ its run in its title.
 The partition is 171.072 x 48.0 um and routes on M1 to M6. Its supplies
 ``VDD`` and ``VSS`` are pins on its M6 straps, which run east to west over
 the whole partition. The top joins them from M7. The signal pins lie on M4
-and M6 on the two short edges. The table gives them by edge, with the
-partition placed R0, as counted by ``scripts/pin_map.py`` on the routed
-partition.
+and M6 on the two short edges. The west edge, which faces the link, holds
+the link in both directions (544 pins), ``scan_en`` and the four scan
+chains (8 pins). The east edge holds the 650 pins that face the top. The
+table is generated by ``scripts/pin_map.py`` from the routed partition's
+DEF, with the partition placed R0, and each bus is listed in the order of
+its first pin along the edge (south to north).
 
-.. table:: Partition pins (run r11)
+.. Generated by scripts/pin_map.py from build/rtr_port/final.def; do not edit.
 
-   ============  =====  ==========================================================
-   Edge          Pins   Signals
-   ============  =====  ==========================================================
-   West (outer)  553    the link in both directions (544), ``scan_en`` and the
-                        four scan chains (8)
-   East (inner)  650    requests, grants, traversal, crossbar input, credit
-                        counts, counter events, configuration, reset, index
-                        and ``clk_core``
-   ============  =====  ==========================================================
+.. table:: Pins of ``rtr_port`` by edge and layer (run r13)
+
+   ====  =====  ====  ===========  ===========================================================
+   Edge  Layer  Pins  Span (um)    Buses, in order along the edge (pins)
+   ====  =====  ====  ===========  ===========================================================
+   west  M4     326   0.8 to 47.1  in_flit (150), out_flit (147), out_side (7), scan_in (3),
+                                   scan_out (2), scan_en (1), in_side (5), in_credit (2),
+                                   in_vc (1), in_valid (1), out_up (1), out_credit (4),
+                                   out_vc (2)
+   west  M6     227   1.0 to 46.9  out_flit (109), in_flit (106), out_side (1), scan_in (1),
+                                   scan_out (2), in_side (3), in_vc (1), in_credit (2),
+                                   in_up (1), out_valid (1)
+   east  M4     377   0.8 to 47.1  st_flit (160), xb_flit (135), xb_side (4), cfg_twist (4),
+                                   cfg_dly (3), cfg_ny_m1 (3), cfg_y (1), req_port (25),
+                                   st_side (6), req_valid (7), req_level (3), cfg_nx_m1 (2),
+                                   cfg_dlx (3), cfg_x (3), st_valid (1), gnt_vc (1),
+                                   cnt_drop (2), cred_count (11), core_open (1), xb_vc (2)
+   east  M6     273   1.0 to 46.9  st_flit (96), xb_flit (121), xb_side (4), cfg_y (3),
+                                   cfg_ny_m1 (1), cfg_dly (1), req_port (15), req_level (5),
+                                   core_reset (1), st_side (2), cfg_nx_m1 (2), port_index (2),
+                                   cfg_x (1), cfg_dlx (1), clk_core (1), req_valid (1),
+                                   st_vc (2), gnt_valid (1), gnt_vc (1), cnt_in (1),
+                                   cred_count (9), xb_valid (1), cnt_out (1)
+   ====  =====  ====  ===========  ===========================================================
 
 Every switching pin has its own buffer (BUFx4) placed at the pin, so the pin
-capacitance of each output is that of the buffer's wire stub alone (0.32 fF
-on ``in_credit[0]`` in the slow view of run r11), and each input sees one
+capacitance of each output is that of the buffer's wire stub alone (0.23 fF
+on ``in_credit[0]`` in the slow view of run r13), and each input sees one
 buffer input.
 
 2.2 Port budgets
@@ -116,17 +169,17 @@ The partition meets the budgets at each corner. The table gives its worst
 slack in the functional mode from the sign-off report. The worst setup path
 starts at a crossbar input at every corner.
 
-.. table:: Partition slack against its budgets (run r11)
+.. table:: Partition slack against its budgets (run r13)
 
    =======  ====================  ============  =========================  ===========
    Corner   Setup, worst path     Output setup  Hold, worst path           Output hold
    =======  ====================  ============  =========================  ===========
-   Slow     +9.7 ps from          +32.7 ps      +36.0 ps from              +70.3 ps
-            ``xb_vc[0]``                        ``xb_flit[106]``
-   Typical  +79.8 ps from         +65.1 ps      +23.2 ps, scan shift path  +48.8 ps
-            ``xb_valid``                        inside the partition
-   Fast     +116.9 ps from        +83.5 ps      +13.4 ps, scan shift path  +37.0 ps
-            ``xb_valid``                        inside the partition
+   Slow     +6.6 ps from          +35.3 ps      +38.4 ps, scan shift path  +70.7 ps
+            ``xb_flit[141]``                    inside the partition
+   Typical  +78.9 ps from         +68.5 ps      +22.6 ps, scan shift path  +47.9 ps
+            ``xb_vc[1]``                        inside the partition
+   Fast     +117.4 ps from        +86.8 ps      +13.9 ps, scan shift path  +34.6 ps
+            ``xb_vc[1]``                        inside the partition
    =======  ====================  ============  =========================  ===========
 
 2.3 Clock latency
@@ -138,21 +191,21 @@ latency is the mean arrival at the partition's 5,377 registers from its
 clock pin, with an ideal edge at the pin. With a BUFx4 driving the pin, as
 the top drives it, the arrival counted from the buffer's input is given
 beside it. The table gives the figures of the routed partition at each
-corner, from ``reports/clock_latency.txt``.
+corner, from ``reports/clock_latency_CORNER.txt``.
 
-.. table:: Published clock-pin latency (run r11)
+.. table:: Published clock-pin latency (run r13)
 
    =======  ==========  ===========  ===========================  ======================
    Corner   Published   With BUFx4   Port registers (5,104)       SRAM clock pins (8)
    =======  ==========  ===========  ===========================  ======================
-   Slow     178.1 ps    189.9 ps     169.0 to 185.0 ps            179.7 to 184.8 ps
-   Typical  133.5 ps    141.4 ps     126.6 to 138.9 ps            133.8 to 136.4 ps
-   Fast     108.9 ps    114.3 ps     103.3 to 113.9 ps            108.0 to 109.5 ps
+   Slow     166.5 ps    177.8 ps     162.0 to 169.9 ps            162.0 to 166.6 ps
+   Typical  125.0 ps    132.6 ps     120.1 to 127.9 ps            119.4 to 123.2 ps
+   Fast     102.1 ps    107.4 ps     96.5 to 105.7 ps             96.0 to 99.4 ps
    =======  ==========  ===========  ===========================  ======================
 
-The port registers lie within -9.1 and +6.9 ps of the published figure at
-the slow corner, within -6.9 and +5.4 ps at the typical corner and within
--5.6 and +5.0 ps at the fast corner. This is inside the 10 ps share of the
+The port registers lie within -4.5 and +3.4 ps of the published figure at
+the slow corner, within -4.9 and +2.9 ps at the typical corner and within
+-5.6 and +3.6 ps at the fast corner. This is inside the 10 ps share of the
 40 ps arrival budget (*Felis-RTR plan*, section 9).
 
 Flat timing of the assembled design (section 7) measures the latency of
@@ -161,15 +214,15 @@ picoseconds above the published figure, because the top's buffer gives the
 pin a real edge. The flat runs cover the slow and fast corners only. The
 table gives the error of each copy.
 
-.. table:: Published latency against flat extraction (run r11)
+.. table:: Published latency against flat extraction (run r13)
 
    ==============  ==========  =======  ==========  =======
    Copy            Slow, flat  Error    Fast, flat  Error
    ==============  ==========  =======  ==========  =======
-   ``u_port_xm``   182.9 ps    +4.8 ps  111.4 ps    +2.5 ps
-   ``u_port_xp``   182.8 ps    +4.7 ps  111.2 ps    +2.3 ps
-   ``u_port_ym``   182.8 ps    +4.7 ps  111.3 ps    +2.4 ps
-   ``u_port_yp``   182.7 ps    +4.6 ps  111.2 ps    +2.3 ps
+   ``u_port_xm``   171.0 ps    +4.5 ps  104.4 ps    +2.3 ps
+   ``u_port_xp``   171.3 ps    +4.8 ps  104.5 ps    +2.4 ps
+   ``u_port_ym``   171.4 ps    +4.9 ps  104.8 ps    +2.7 ps
+   ``u_port_yp``   171.3 ps    +4.8 ps  104.5 ps    +2.4 ps
    ==============  ==========  =======  ==========  =======
 
 The limit is 20 ps. The top balances its own registers against the
@@ -201,31 +254,30 @@ The span is the range of pin centers along the edge.
 
 .. Generated by scripts/pin_map.py from build/felis_rtr/final.def; do not edit.
 
-.. table:: Pins of ``felis_rtr`` by edge and layer (run r11)
+.. table:: Pins of ``felis_rtr`` by edge and layer (run r13)
 
    =====  =====  ====  ==============  ============================================================
    Edge   Layer  Pins  Span (um)       Buses, in order along the edge (pins)
    =====  =====  ====  ==============  ============================================================
-   west   M4     724   0.8 to 99.2     ym_in_flit (150), ym_out_flit (146), ym_out_side (7),
-                                       scan_in (6), scan_out (7), ym_in_side (5), ym_in_credit (2),
+   west   M4     725   0.8 to 99.2     ym_in_flit (150), ym_out_flit (146), ym_out_side (7),
+                                       scan_in (6), scan_out (8), ym_in_side (5), ym_in_credit (2),
                                        ym_in_vc (1), ym_in_valid (1), ym_out_up (1),
                                        ym_out_credit (4), ym_out_vc (2), rst_core_n (1),
                                        xm_in_flit (214), xm_out_flit (158), xm_in_side (4),
                                        xm_in_credit (4), xm_in_vc (2), xm_in_valid (1),
                                        xm_out_side (3), xm_in_up (1), xm_out_credit (3),
                                        xm_out_vc (1)
-   west   M6     392   1.0 to 98.8     ym_out_flit (110), ym_in_flit (106), ym_out_side (1),
-                                       scan_in (7), scan_out (6), ym_in_side (3), ym_in_vc (1),
+   west   M6     391   1.0 to 98.8     ym_out_flit (110), ym_in_flit (106), ym_out_side (1),
+                                       scan_in (7), scan_out (5), ym_in_side (3), ym_in_vc (1),
                                        ym_in_credit (2), ym_in_up (1), ym_out_valid (1),
                                        scan_en (1), xm_out_flit (98), xm_out_side (5),
                                        xm_in_flit (42), xm_in_side (4), xm_out_up (1),
                                        xm_out_valid (1), xm_out_vc (1), xm_out_credit (1)
-   north  M5     312   180.0 to 252.0  loc_out_flit (151), loc_in_flit (147), loc_out_side (4),
-                                       loc_in_ready (2), loc_in_class (1), loc_in_side (6),
-                                       loc_out_valid (1)
-   north  M7     224   179.0 to 252.7  loc_out_flit (105), loc_in_flit (109), loc_out_side (4),
-                                       loc_out_ready (2), loc_out_class (1), loc_in_side (2),
-                                       loc_in_valid (1)
+   north  M5     310   180.0 to 252.0  loc_out_flit (152), loc_in_flit (145), loc_out_side (4),
+                                       loc_out_ready (2), loc_in_ready (2), loc_in_side (5)
+   north  M7     226   178.8 to 252.4  loc_out_flit (104), loc_in_flit (111), loc_out_side (4),
+                                       loc_out_class (1), loc_in_class (1), loc_in_valid (1),
+                                       loc_in_side (3), loc_out_valid (1)
    east   M4     720   0.8 to 99.2     yp_in_flit (150), yp_out_flit (147), yp_out_side (7),
                                        scan_in (5), scan_out (4), yp_in_side (5), yp_in_credit (2),
                                        yp_in_vc (1), yp_in_valid (1), yp_out_up (1),
@@ -239,14 +291,14 @@ The span is the range of pin centers along the edge.
                                        xp_out_flit (98), xp_in_flit (43), xp_out_side (4),
                                        xp_in_side (4), xp_out_up (1), xp_out_valid (1),
                                        xp_out_vc (1), xp_out_credit (1)
-   south  M5     63    180.0 to 251.9  ahb_hburst (2), ahb_hprot (3), clk_core (1),
-                                       ahb_hwdata (19), clk_fabric (1), ahb_hreadyout (1),
-                                       ahb_hresp (1), ahb_hwrite (1), ahb_haddr (5), ahb_hsel (1),
-                                       ahb_htrans (1), ahb_hsize (2), ahb_hrdata (25)
-   south  M7     34    179.6 to 251.9  ahb_hprot (1), ahb_hmastlock (1), ahb_hburst (1),
-                                       ahb_hwdata (13), ahb_hresetn (1), ahb_haddr (7),
-                                       ahb_hready (1), ahb_hsize (1), ahb_hrdata (7),
-                                       ahb_htrans (1)
+   south  M5     58    180.0 to 251.9  ahb_hburst (2), ahb_hprot (3), ahb_hwdata (20),
+                                       clk_fabric (1), ahb_haddr (7), ahb_hresetn (1),
+                                       ahb_hresp (1), ahb_hsize (1), ahb_hsel (1), ahb_hready (1),
+                                       ahb_hrdata (20)
+   south  M7     39    179.6 to 251.9  ahb_hprot (1), ahb_hmastlock (1), ahb_hburst (1),
+                                       clk_core (1), ahb_hwdata (12), ahb_hsize (2),
+                                       ahb_hreadyout (1), ahb_haddr (5), ahb_htrans (2),
+                                       ahb_hwrite (1), ahb_hrdata (12)
    =====  =====  ====  ==============  ============================================================
 
 3.3 Clocks
@@ -259,15 +311,15 @@ the top's registers. The table gives that mean arrival at each corner from
 the sign-off report, and the flat insertion delay and skew of
 ``clk_core`` from flat timing.
 
-.. table:: Clock arrival at the top (run r11)
+.. table:: Clock arrival at the top (run r13)
 
    ==================================  ========  ========  ========
    Figure                              Slow      Typical   Fast
    ==================================  ========  ========  ========
-   Mean arrival, ``clk_core``          265.5 ps  193.1 ps  152.0 ps
-   Mean arrival, ``clk_fabric``        56.9 ps   41.8 ps   33.1 ps
-   Insertion delay flat, ``clk_core``  308.9 ps  not run   185.2 ps
-   Skew flat, ``clk_core``             21.0 ps   not run   22.4 ps
+   Mean arrival, ``clk_core``          278.5 ps  205.3 ps  163.5 ps
+   Mean arrival, ``clk_fabric``        56.8 ps   41.8 ps   33.1 ps
+   Insertion delay flat, ``clk_core``  311.2 ps  not run   186.9 ps
+   Skew flat, ``clk_core``             19.0 ps   not run   19.4 ps
    ==================================  ========  ========  ========
 
 4 Power grid and bumps
@@ -290,7 +342,7 @@ chip's bump map must place a bump of the right rail over each of these
 positions. The table gives the bump centers and the M9 straps under each, as
 ``scripts/bump_sources.py`` found them in the routed top.
 
-.. table:: Bumps and the M9 straps they feed (run r11)
+.. table:: Bumps and the M9 straps they feed (run r13)
 
    ====  ========  ==========================
    Rail  x (um)    M9 straps fed, x (um)
@@ -329,17 +381,17 @@ top and 0.5% for the partition, because a partition cell sees both drops.
 The sign-off command draws each partition's power at its center, which makes
 the top's drop at the partitions pessimistic. The table gives the drops.
 
-.. table:: Static IR drop at 0.63 V (run r11)
+.. table:: Static IR drop at 0.63 V (run r13)
 
    ==============  ===================  ===================  =======
    Level           ``VDD``              ``VSS``              Limit
    ==============  ===================  ===================  =======
-   ``felis_rtr``   1.82% (12.7 mV) at   1.52% (10.7 mV) at   2.5%
+   ``felis_rtr``   1.79% (12.5 mV) at   1.49% (10.5 mV) at   2.5%
                    ``u_port_xp``        ``u_port_ym``
-   ``rtr_port``    0.22% (1.54 mV)      0.15% (1.08 mV)      0.5%
+   ``rtr_port``    0.17% (1.16 mV)      0.15% (1.05 mV)      0.5%
    ==============  ===================  ===================  =======
 
-The flat sum of the two drops on ``VDD`` is 1.82 + 0.22 = 2.04%.
+The flat sum of the two drops on ``VDD`` is 1.95%.
 
 5 Power
 =======
@@ -350,27 +402,27 @@ run of the testbench (all five ports busy at one flit a cycle for
 comes from a simulation without cell delays, so glitch power is left out.
 Each SRAM counts 2 mW (estimate) with what its Liberty view adds, so the SRAM
 figures and the totals are estimates. The top's report counts each
-partition with the 25.69 mW of the partition's own report. The table gives
+partition with the 25.19 mW of the partition's own report. The table gives
 the power of each level.
 
-.. table:: Power on the workload, typical corner (run r11)
+.. table:: Power on the workload, typical corner (run r13)
 
    ===========================  ==========  ==========  ==============
    Item                         Partition   Top's own   Router
                                 (each)      logic       (top and four
                                                         partitions)
    ===========================  ==========  ==========  ==============
-   Clock tree                   2.72 mW     3.27 mW     14.17 mW
-   Sequential                   8.15 mW     9.43 mW     42.01 mW
-   Combinational                6.30 mW     8.64 mW     33.84 mW
+   Clock tree                   2.96 mW     3.32 mW     15.17 mW
+   Sequential                   8.12 mW     9.34 mW     41.84 mW
+   Combinational                5.59 mW     7.63 mW     29.97 mW
    SRAMs, four a level          8.52 mW     8.52 mW     42.58 mW
-   Total                        25.69 mW    29.86 mW    132.60 mW
-   Energy over the run          65.3 nJ     75.9 nJ     337.2 nJ
+   Total                        25.19 mW    28.80 mW    129.56 mW
+   Energy over the run          64.1 nJ     73.2 nJ     329.5 nJ
    ===========================  ==========  ==========  ==============
 
 The top's own column is the top's total less four partitions, and the
 router's column adds four partitions to it. Leakage is
-0.58 mW in the partition's report and 0.60 mW in the top's.
+0.58 mW in the report of each level.
 
 6 SRAM
 ======
@@ -417,16 +469,19 @@ session holds one corner and one mode, as follows:
    link ``felis_rtr`` with no black box left.
 3. Read the top's SPEF, and the partition's SPEF once for each of the four
    placements, with the placement's instance path.
-4. Read the SDC of the mode after the parasitics, with the clocks
-   propagated. The port delays count from the mean arrival of the built
-   tree, so the SDC must see the tree.
+4. Read the top's SDC of the mode after the parasitics, with the clocks
+   propagated. The flat design has only the top's ports, and the
+   partition's ports become internal pins timed through its netlist, so
+   no SDC of the partition is read. The port delays count from the mean
+   arrival of the built tree, so the SDC must see the tree.
 5. Check that every net with loads is annotated, then report setup and
    hold, unconstrained endpoints and clock arrivals.
 
-The SDC sources the sign-off command's ``sdc.tcl``, which finds the mean
-arrival, and reads the Tcl variable ``clock_tree_built``, which must be 1.
-In OpenSTA the session of the slow corner and the functional mode is the
-following, with the libraries of the corner in ``$libraries``::
+The project's SDC sources the sign-off command's ``sdc.tcl``, which finds
+the mean arrival, and reads the Tcl variable ``clock_tree_built``, which
+must be 1. In OpenSTA the session of the slow corner and the functional
+mode is the following, with the libraries of the corner in
+``$libraries``::
 
     foreach lib $libraries { read_liberty $lib }
     read_liberty fakeregfile_64x64.lib
@@ -445,17 +500,41 @@ following, with the libraries of the corner in ``$libraries``::
     report_checks -path_delay min
     check_setup -unconstrained_endpoints
 
-``make flat-timing`` runs the four sessions in this way, and ``make
-flat-clock`` checks the clock figures against the specification. The table
-gives the results.
+Where the sign-off command is not installed, the top's delivered SDC of
+the mode and corner (``build/handoff/felis_rtr_MODE_CORNER.sdc``, section 1)
+can be read in step 4 instead. It constrains only the top's ports and
+clocks, and its port delays refer to a register of the top, which the flat
+design holds under the same name. The project's SDC finds the mean arrival
+again in the flat session, while the delivered SDC keeps the pin chosen
+for the top alone, so the slack of paths at the top's ports can differ by a
+few picoseconds. On the layout of run r13, an OpenSTA session of the slow
+corner and the functional mode gave +36.2 ps setup and +35.6 ps hold with
+``felis_rtr_func_slow.sdc``, and +32.9 ps and +35.6 ps with the project's
+SDC. The worst setup path with the project's SDC starts at
+``loc_out_ready[0]``. These OpenSTA figures are not those of the table
+below, because ``make flat-timing`` runs its sessions in the layout tool's
+own timer (*Felis-RTR build tools*, section 6), which puts the path inside
+``u_port_xm`` 4.5 ps lower than OpenSTA does.
 
-.. table:: Flat timing (run r11)
+``make flat-timing`` runs the four sessions with the project's SDC, and
+``make flat-clock`` checks the clock figures against the specification.
+The table gives the results.
+
+.. table:: Flat timing (run r13)
 
    ======  ============  ===========  ============  ===========
    Mode    Setup, slow   Hold, slow   Setup, fast   Hold, fast
    ======  ============  ===========  ============  ===========
-   func    +11.0 ps      +26.7 ps     +220.9 ps     +14.1 ps
-   shift   +7,366.5 ps   +26.7 ps     +7,629.4 ps   +14.1 ps
+   func    +31.7 ps      +35.4 ps     +205.3 ps     +14.1 ps
+   shift   +7,367.5 ps   +35.4 ps     +7,635.2 ps   +14.1 ps
    ======  ============  ===========  ============  ===========
 
+In the functional mode the worst setup path at the slow corner lies inside
+``u_port_xm``, from ``u_input.ir_side[4]`` to ``rc_valid``. At the fast
+corner it runs from ``loc_out_ready[0]`` to ``u_eject.loc_out_flit[241]``.
+The worst hold path in both modes and at both corners runs from
+``ahb_hwrite`` to ``u_ctrl.u_regs.ahb_hreadyout``, and the worst setup path
+of the shift mode from ``ahb_haddr[11]`` to ``u_ctrl.u_regs.ahb_hrdata[14]``.
+
 No endpoint is unconstrained flat, and every net with loads is annotated.
+The 34 drivers that the annotation report lists have no loads.
