@@ -13,16 +13,21 @@ PYTHON ?= python3
 # Stages depend on the stamps of their sources rather than on the sources.
 # A stamp is rewritten only when its source's content changes, so that a
 # new checkout over an existing build/ resumes at the first stage whose
-# inputs differ.
+# inputs differ. Every stamp is brought up to date once, as the Makefile is
+# read: a stamp rule that ran for each stage would leave make free to
+# remake a stage whose stamps it had just visited.
 STAMPS := $(BUILD)/stamps
 stamp   = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 
-$(STAMPS)/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+STAMPED := $(shell find . \( -path ./.git -o -path ./build -o -path ./$(BUILD) -o -name __pycache__ \) -prune \
+                     -o -type f -printf '%P\n')
+$(shell for source in $(STAMPED); do \
+          stamp=$(STAMPS)/$$source.sha256; mkdir -p $$(dirname $$stamp); \
+          sha256sum $$source | cmp -s - $$stamp || sha256sum $$source > $$stamp; \
+        done)
 
-.PHONY: FORCE
-FORCE:
+$(STAMPS)/%.sha256:
+	@echo "No source $* for its content stamp" >&2; exit 1
 
 # ----------------------------------------------------------------------------
 # Sources
