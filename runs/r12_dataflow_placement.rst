@@ -129,6 +129,12 @@ change, and ``make final-port final-top`` ran no stage: the GDS files kept
 their times (05:56:06 and 05:58:26) while the sources read 06:33:06.
 ``make -n`` still lists the stages, because it does not run the stamp rule.
 
+That stamp rule had a forced prerequisite, and a later whole ``make signoff``
+(the first attempt at r13) showed its fault: the recursive make of the
+project checks remade the partition from its floorplan after sign-off. The
+stamps are now refreshed once as the Makefile is read; the release record
+r13 repeats the touch test on that mechanism.
+
 4 Not checked
 =============
 

@@ -35,6 +35,9 @@ routed.
    r12   0867841   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
    r12   0867841   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
    r12   0867841   both        flat timing   +31.7      0         +14.1      --        --     --
+   r13   dd1473c   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
+   r13   dd1473c   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
+   r13   dd1473c   both        flat timing   +31.7      0         +14.1      --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
