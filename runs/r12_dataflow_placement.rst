@@ -34,13 +34,13 @@ traversal pins.
    =======  ========================================================  ==========================================
    Variant  Held at the link edge / inner edge                        Outcome
    =======  ========================================================  ==========================================
-   A        input register, route unit and credit return / prefetch    placed setup -36.5 ps: the route unit was
-            heads, their select, traversal and request logic            pulled from its configuration registers,
-                                                                       which the inner edge feeds
+   A        input register, route unit and credit return / prefetch   placed setup -36.5 ps: the route unit was
+            heads, their select, traversal and request logic          pulled from its configuration registers,
+                                                                      which the inner edge feeds
    B        input register / as A                                     global route failed: 1,463 nets had to
-                                                                       cross the SRAM column against 902 tracks,
-                                                                       since all four heads cross it ahead of
-                                                                       the 4-to-1 select
+                                                                      cross the SRAM column against 902 tracks,
+                                                                      since all four heads cross it ahead of
+                                                                      the 4-to-1 select
    C        input register / traversal registers, prefetch state      routed, see the table below
             and request logic, heads free
    C+HB     as C, hold repair with the HB delay cells                 routed, kept

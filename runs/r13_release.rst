@@ -147,7 +147,61 @@ routing stage on and nothing of the partition, since the stamp follows each
 change of content. ``make --debug=b project-checks`` then ran for ten
 minutes without remaking any synthesis or layout stage.
 
-6 Not run
+6 Flat timing across both levels
+================================
+
+Both routed netlists, the top's SPEF and the partition's SPEF for each of
+its four placements, read by ``make flat-timing`` at SS and FF in both
+modes (attempt 1, unchanged in attempt 2). Worst path of each report:
+
+.. table:: Worst flat paths
+
+   =====  =====  ======  ==========  ===================================================
+   Mode   Check  Corner  Slack (ps)  Path
+   =====  =====  ======  ==========  ===================================================
+   func   setup  SS      +31.7       ``u_port_xm/u_input.ir_side[4]`` to
+                                     ``u_port_xm/rc_valid``
+   func   setup  FF      +205.3      ``loc_out_ready[0]`` to ``u_eject.loc_out_flit[241]``
+   func   hold   SS      +35.4       ``ahb_hwrite`` to ``u_ctrl.u_regs.ahb_hreadyout``
+   func   hold   FF      +14.1       ``ahb_hwrite`` to ``u_ctrl.u_regs.ahb_hreadyout``
+   shift  setup  SS      +7,367.5    ``ahb_haddr[11]`` to ``u_ctrl.u_regs.ahb_hrdata[14]``
+   shift  setup  FF      +7,635.2    ``ahb_haddr[11]`` to ``u_ctrl.u_regs.ahb_hrdata[14]``
+   shift  hold   SS      +35.4       ``ahb_hwrite`` to ``u_ctrl.u_regs.ahb_hreadyout``
+   shift  hold   FF      +14.1       ``ahb_hwrite`` to ``u_ctrl.u_regs.ahb_hreadyout``
+   =====  =====  ======  ==========  ===================================================
+
+The end of the worst functional setup report at SS
+(``flat/reports/slow_func_setup.txt``)::
+
+    Startpoint: u_port_xm/u_input.ir_side[4]$_DFF_P_
+    Endpoint: u_port_xm/rc_valid$_SDFF_PP0_
+     307.3  307.3   clock network delay (propagated)
+      23.9 1201.6 ^ u_port_xm/hold8140/Y (HB1xp67_ASAP7_75t_L)
+           1201.7   data arrival time
+     263.2 1263.2   clock network delay (propagated)
+     -30.0 1233.2   clock uncertainty
+      23.4 1256.6   clock reconvergence pessimism
+     -23.2 1233.4   library setup time
+             31.7   slack (MET)
+
+.. table:: Clock figures of the four placements (``flat/reports/flat_clock.tsv``)
+
+   ===========  ==========  ==========  ===========  ===========  ===========  ===========
+   Placement    Skew SS     Skew FF     Arrival      Arrival      Latency      Latency
+                                        diff. SS     diff. FF     error SS     error FF
+   ===========  ==========  ==========  ===========  ===========  ===========  ===========
+   u_port_xm    8.0 ps      9.7 ps      11.0 ps      11.7 ps      4.5 ps       2.3 ps
+   u_port_xp    8.0 ps      9.7 ps      11.5 ps      10.7 ps      4.8 ps       2.4 ps
+   u_port_ym    8.0 ps      9.7 ps      10.2 ps      10.8 ps      4.9 ps       2.7 ps
+   u_port_yp    8.0 ps      9.7 ps      11.2 ps      10.4 ps      4.8 ps       2.4 ps
+   ===========  ==========  ==========  ===========  ===========  ===========  ===========
+
+Flat, ``clk_core`` has 311.2 ps of insertion at SS and 186.9 ps at FF and
+19.0 and 19.4 ps of skew over its 27,716 pins; ``clk_fabric`` has 64.1 and
+37.2 ps of insertion and 1.5 and 1.2 ps of skew. The published latency is
+166.5 ps at SS and 102.1 ps at FF.
+
+7 Not run
 =========
 
 - Flat timing at the typical corner; the flat runs are at SS and FF.
