@@ -210,3 +210,10 @@ Flat, ``clk_core`` has 311.2 ps of insertion at SS and 186.9 ps at FF and
 - Variant C of record r12 at sign-off.
 - DRC on the die windows that the sign-off command's draw did not pick
   (36 of 90 windows of the partition and 97 of 484 of the top were run).
+
+8 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of cee3a81, with an empty HOME and no other
+environment than PATH, ended with exit 0 after 18 min 32 s (13:52:39 to
+14:11:11), the top's three faulty copies proved different last.
