@@ -61,6 +61,7 @@ TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 include tools/tools.mk
 include tb/formal/formal.mk
 include flow/handoff.mk
+include eco/eco1.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage

@@ -266,3 +266,87 @@ The status names the record in ``runs/`` whose runs passed, or is open while the
      - ``reset_fabric`` run with the reset during a configuration copy,
        ``reset_both`` run, sign-off ``crossings`` check
      - passed r03
+
+3 Review of ECO 1
+=================
+
+ECO 1 adds the state of each link to STATUS and changes ID, as a functional
+change of the top level alone (release 1.1). Its plan was reviewed in the
+same way, for ordinary operation, resets, link changes and scan, and for
+the timing, clock, routing and frozen-database budgets. The table holds one
+row for each finding, with the columns of section 2. Its runs are runs of
+the top-level testbench on the RTL with the ECO's patch applied.
+
+The cases that were worked without finding a fault are a core reset alone,
+a fabric reset alone and a link going down and up against the bound from
+the pins, the crossing bound of one core period with its hold false path,
+setup at SS with 5% OCV on the branches of ``*_out_up`` and ``*_in_up``
+(about 300 ps to spare on each), hold on the new paths, free room in the
+gap rows and the channel, the clock targets with 12 new sinks on existing
+leaf nets, the scan chains by domain, and the frozen table and goals of the
+ECO's sign-off configuration. The review raised the ECO's estimate from
+about 40 to about 60 cells.
+
+.. list-table:: Findings of the review of ECO 1
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A read right after COPY_BUSY clears shows a live link as down. After
+       a write of CONFIG with ENABLE set, software reads STATUS until
+       COPY_BUSY is 0. The ports open only after the copy lands, the up bit
+       and the new core register follow a few core cycles later, and the
+       synchronizer takes two more fabric edges, so that read and the next
+       two can return LINK_UP = 0 with the peer up. The bound was counted
+       only from the pins, which software cannot see.
+     - Medium
+     - The bound is also given from the first read with COPY_BUSY = 0 after
+       a write of CONFIG with ENABLE set or a core reset with ENABLE set in
+       CONFIG (*Felis-RTR interface*, 9.5).
+     - ``link_copy`` runs that poll COPY_BUSY after an enabling write and
+       after a core reset, and check LINK_UP at the stated read and at
+       every read after it, with the STATUS read assertion
+       ``a_status_bound``
+     - open
+   * - E2
+     - Release 1.0 and release 1.1 could not be told apart. On a release 1.0
+       chip with traffic flowing, ID is the same and STATUS bits 5:2 read
+       0000, which release 1.1 returns only while no link is up.
+     - Low
+     - ID reads 0x46455202 in release 1.1 (*Felis-RTR interface*, 9.2).
+     - ``regs`` run on the patched RTL, which reads 0x46455202. The
+       testbench of release 1.0 keeps 0x46455201.
+     - open
+   * - E3
+     - The synchronizer wrapper named in the plan, ``rtr_sync``, has no
+       clear. A clear added to it would also change the synchronizer of the
+       core reset pin, which the bus reset must never clear. Without a
+       clear, the first read after a fabric reset of the minimum length
+       from a random start state can return a stale 1.
+     - Low
+     - The four new synchronizers use a wrapper of their own,
+       ``rtr_sync_clear``, with a synchronous clear while ``ahb_hresetn`` is
+       low. ``rtr_sync`` stays as released (*Felis-RTR interface*, 8.2).
+     - ``link_reset`` run, a fabric reset of the minimum length from a
+       random start state with a read in the first cycle after it
+     - open
+   * - E4
+     - The branches from the taps could not be buffered along the way as
+       first planned. Over a partition the top has only M7, which runs north to
+       south, so a branch from the die-edge gap runs along the plain channel
+       between a pair. The channel holds no cells, which leaves about
+       170 um unbuffered.
+     - Low
+     - Each branch runs through the channel unbuffered (about 190 ps),
+       with a buffer at the tap and another where it enters the center,
+       and its slew is checked against the limit.
+     - Sign-off ``electrical`` check in the ECO top's own sign-off
+       configuration, and the flat timing run with the ECO top and the
+       released partition
+     - open

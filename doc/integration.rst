@@ -538,3 +538,48 @@ of the shift mode from ``ahb_haddr[11]`` to ``u_ctrl.u_regs.ahb_hrdata[14]``.
 
 No endpoint is unconstrained flat, and every net with loads is annotated.
 The 34 drivers that the annotation report lists have no loads.
+
+8 Software
+==========
+
+Release 1.1 adds the state of each network link to STATUS, so that bring-up
+can tell a link whose peer is down from one that carries no traffic.
+Software tells the releases apart by ID, which reads 0x46455202 in release
+1.1 and 0x46455201 in release 1.0. Release 1.0 reads 0 in STATUS bits 5:2
+whatever its links do, so LINK_UP is used only after ID has shown release
+1.1. The table gives the bits of STATUS that software reads
+(*Felis-RTR interface*, section 9.5).
+
+.. table:: STATUS bits for software
+
+   ====  ==========  ==========================================================
+   Bit   Field       Reading
+   ====  ==========  ==========================================================
+   0     CORE_RESET  1 while the core logic is in reset, and counter reads
+                     then end with ERROR
+   1     COPY_BUSY   1 until a configuration copy has landed in the core
+   2     LINK_UP     1 while the -X link is up
+   3     LINK_UP     1 while the +X link is up
+   4     LINK_UP     1 while the -Y link is up
+   5     LINK_UP     1 while the +Y link is up
+   ====  ==========  ==========================================================
+
+After a write of CONFIG with ENABLE set, or after a core reset while CONFIG
+has ENABLE set, software reads STATUS until COPY_BUSY reads 0. After a core
+reset these reads start once ``rst_core_n`` has been released. The links
+are then read at the read that *Felis-RTR interface*, section 9.5, states.
+With back-to-back reads this is the fourth read, counted from the one that
+returned COPY_BUSY = 0. An earlier read can show a link that is up as down.
+From that read on, LINK_UP follows each change of the up bits within the
+bound of the same section.
+
+A bit that reads 1 there means that both up bits of the link are high. A
+bit that reads 0 means one of the following:
+
+- the peer holds its up bit (``*_out_up``) low;
+- ENABLE is clear in CONFIG, as it is after a fabric reset;
+- the core logic is in reset, or a core reset is under way.
+
+The ports close a few core cycles before the core logic is reset
+(*Felis-RTR interface*, section 8.1), so LINK_UP can fall before
+CORE_RESET rises.

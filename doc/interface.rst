@@ -387,6 +387,16 @@ The minimum length of a core reset is 16 cycles of ``clk_core``. That
 covers the synchronizer, the sequence above and the fabric side's view of
 the reset through its own synchronizer.
 
+LINK_UP in STATUS (9.5) follows the up bits through the reset. Every
+``*_in_up`` is low after edge A+3, so by the bound from the pins LINK_UP
+reads 0 in every read whose address phase begins at or after the fourth
+rising edge of ``clk_fabric`` after edge A+3. An earlier read may still
+return 1 for a link that was up. The core register of LINK_UP is cleared
+while the core logic is in reset, and the bits stay 0 until a copy with the
+enable bit set has landed after the reset. The bit of a link whose peer is
+up then rises within the bound counted from the first read with
+COPY_BUSY = 0.
+
 8.2 Fabric reset
 ----------------
 
@@ -407,12 +417,28 @@ configuration copy that was under way when the reset came lands whole or
 not at all, so the core holds either the old or the new configuration and
 never a mixture.
 
+No read is taken during a fabric reset. The reset clears the synchronizer
+of LINK_UP (9.5) and leaves that of CORE_RESET as it is. Let *R* be the
+first rising edge of ``clk_fabric`` at which ``ahb_hresetn`` is sampled
+high. The first read after the reset, whose address is sampled at edge *R*,
+and a read whose address phase begins at edge *R* may return 0 in LINK_UP
+for a link that is up. Every read whose address phase begins at edge *R+1*
+or later returns the state of the links, with a change of that state shown
+within the bound from the pins. The copy of the reset configuration then
+closes every port, so LINK_UP falls to 0 within that bound after each
+``*_in_up`` has fallen.
+
 8.3 Both resets
 ---------------
 
 Both resets together give the state of each one alone. They may be asserted
 and released in any order and in any cycle of a transfer between the
 clocks.
+
+After both resets LINK_UP reads 0, because the fabric reset clears ENABLE.
+It rises only after CONFIG has been written with ENABLE set and that
+configuration has reached the core after the core reset, within the bound
+of 9.5 counted from the first read with COPY_BUSY = 0.
 
 9 Registers
 ===========
@@ -450,9 +476,9 @@ The map holds these registers.
    =======  ==========  ======  ============================================
    Address  Name        Access  Content
    =======  ==========  ======  ============================================
-   0x000    ID          RO      0x46455201
+   0x000    ID          RO      0x46455202 (0x46455201 in release 1.0)
    0x004    CONFIG      RW      configuration (9.3), reset 0
-   0x008    STATUS      RO      bit 0 CORE_RESET, bit 1 COPY_BUSY
+   0x008    STATUS      RO      CORE_RESET, COPY_BUSY, LINK_UP (9.5)
    0x010    IN_XM       RO      flits taken on the -X link
    0x014    IN_XP       RO      flits taken on the +X link
    0x018    IN_YM       RO      flits taken on the -Y link
@@ -471,6 +497,7 @@ counter read takes a fresh snapshot of all counters in one core cycle and
 returns the addressed one. CORE_RESET is 1 while the core logic is in
 reset, as seen through the fabric domain's synchronizer. COPY_BUSY is 1
 from the start of any copy of 9.4 until that copy has landed in the core.
+Software tells release 1.1 from release 1.0 by ID.
 
 9.3 CONFIG
 ----------
@@ -509,3 +536,78 @@ and starts another, so the core ends with the last value written. Flits
 that reach a route unit before a copy lands are routed with the old
 configuration, and later ones with the new; each flit is routed with one
 configuration in each router. Clearing ENABLE closes every port as in 4.3.
+
+9.5 Link state
+--------------
+
+LINK_UP in STATUS holds one bit for each network link. A bit is 1 when
+``*_in_up`` and ``*_out_up`` of its link were both high at a rising edge of
+``clk_core``, as seen through the fabric domain's synchronizer. Release 1.0
+reads 0 in bits 5:2. The table gives the fields of STATUS.
+
+.. table:: STATUS fields
+
+   =====  ==========  ==================================================
+   Bits   Field       Meaning
+   =====  ==========  ==================================================
+   0      CORE_RESET  the core logic is in reset (9.2)
+   1      COPY_BUSY   a configuration copy is under way (9.4)
+   2      LINK_UP     state of the -X link
+   3      LINK_UP     state of the +X link
+   4      LINK_UP     state of the -Y link
+   5      LINK_UP     state of the +Y link
+   31:6   --          read as 0
+   =====  ==========  ==================================================
+
+A register in the core domain takes ``*_in_up & *_out_up`` of each link at
+every edge of ``clk_core`` and is cleared by the core reset. A two-stage
+synchronizer on ``clk_fabric`` takes that register, and a read of STATUS
+returns its last stage. The synchronizer is cleared while ``ahb_hresetn`` is
+low (8.2). The address phase of a read begins at one rising edge of
+``clk_fabric`` and ends at the next, at which the address is sampled. The
+read returns the value that the last stage holds between these two edges.
+The bounds below are counted in cycles of ``clk_fabric`` and hold in the
+``func`` mode, with the periods of section 1.
+
+A change of ``*_in_up & *_out_up`` is launched at an edge of ``clk_core``
+and taken by the core register at the next edge. The path from that
+register to the first stage has a maximum delay of one core period (1 ns),
+so the new value is at the first stage's input within 2 ns of the launching
+edge. One period of ``clk_fabric`` is 2 ns, so this is before the second
+rising edge of ``clk_fabric`` after the launching edge. That second edge can
+leave the first stage metastable and resolve to the old value, so the first
+stage holds the new value after the third edge at the latest, and the last
+stage after the fourth. Every read whose address phase begins at or after
+the fourth rising edge of ``clk_fabric`` after the launching edge returns
+the new value. A read that begins earlier may return either value.
+
+Software cannot see the pins, so a second bound counts from a read. It
+holds for a link whose peer keeps ``*_out_up`` high, after either of these
+events:
+
+- an accepted write of CONFIG with ENABLE set, while no reset is under way;
+- a core reset of at least the minimum length (8.1) while CONFIG has
+  ENABLE set.
+
+After the event, software reads STATUS until COPY_BUSY reads 0. After a
+core reset these reads start once ``rst_core_n`` has been released, because
+an earlier read can return COPY_BUSY from before the reset. The first read
+with COPY_BUSY = 0 is read 1. With one read in each cycle of ``clk_fabric``,
+LINK_UP of the link may still read 0 in reads 1 to 3. Every read whose
+address phase begins 3 or more cycles of ``clk_fabric`` after that of read 1
+returns 1.
+
+The copy lands at an edge *k* of ``clk_core`` (9.4). At that edge the
+shadow takes ENABLE and the acknowledge of the copy rises, and after a core
+reset the core's request for a copy falls. COPY_BUSY reads 0 only after
+these changes have passed two-stage synchronizers of their own. The ports
+open at edge *k+1*, ``*_in_up`` rises at edge *k+2* and the core register
+takes 1 at edge *k+3*. Let the address phase of read 1 begin at edge *n* of
+``clk_fabric``. The synchronizer that ended COPY_BUSY took the change of
+edge *k* into its first stage at a rising edge of ``clk_fabric`` after edge
+*k* and no later than edge *n-1*, so edge *n+1* comes more than 4 ns after
+edge *k*. The core register's new value is at the first stage of LINK_UP
+within 4 ns of edge *k* (three core cycles and the crossing delay), which is
+before edge *n+1*. As in the bound from the pins, edge *n+1* can be missed,
+so the first stage holds 1 after edge *n+2* and the last stage after edge
+*n+3*.
