@@ -3,8 +3,11 @@
 # Extraction and flat timing across both levels
 # ============================================================================
 
-FLAT         := $(BUILD)/flat
+FLAT         ?= $(BUILD)/flat
 FLAT_THREADS := 4
+
+# The top level that flat timing reads: the released top, or an ECO's
+FLAT_TOP_BUILD ?= $(BUILD)/felis_rtr
 
 .PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock
 
@@ -35,16 +38,16 @@ $(BUILD)/felis_rtr/final.spef: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB)
 # Flat timing
 # ----------------------------------------------------------------------------
 
-FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(BUILD)/felis_rtr
-FLAT_TOP    = TOP_BUILD=$(BUILD)/felis_rtr BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
-FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(BUILD)/felis_rtr/final.spef \
+FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(FLAT_TOP_BUILD)
+FLAT_TOP    = TOP_BUILD=$(FLAT_TOP_BUILD) BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
+FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(FLAT_TOP_BUILD)/final.spef \
               $(BUILD)/rtr_port/reports/clock_latency.txt \
               $(call stamp,flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC))
 
 FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/reports/$(corner)_$(mode)_summary.txt))
 
 # Endpoints that the top level's own session leaves open, one file a mode
-$(FLAT)/reports/top_unconstrained_%.txt: $(BUILD)/felis_rtr/final.def $(TOP_PORT_SLOW_LIB) \
+$(FLAT)/reports/top_unconstrained_%.txt: $(FLAT_TOP_BUILD)/final.def $(TOP_PORT_SLOW_LIB) \
                                          $(call stamp,flow/flat_top_endpoints.tcl) $(call stamp,$(TOP_SDC))
 	$(call flat_session,flow/flat_top_endpoints.tcl,top_endpoints_$*,$(FLAT),$(FLAT_TOP) FLAT_MODE=$*)
 
