@@ -6,11 +6,6 @@
 # The released sources stay as they are, so that make still rebuilds and
 # signs off release 1.0. The ECO's RTL, bench and model changes are one
 # patch, applied to a copy whose design file names the copied files.
-ECO1          := $(BUILD)/felis_rtr_eco1
-ECO1_SRC      := $(BUILD)/eco1/src
-ECO1_PATCH    := eco/felis_rtr_eco1.patch
-ECO1_DESIGN   := $(ECO1_SRC)/design.json
-ECO1_RELEASED := $(BUILD)/felis_rtr
 ECO1_SOURCES  := $(TOP_RTL) design.json $(shell $(PYTHON) scripts/design_files.py --bench design.json) \
                  $(ECO1_PATCH) eco/eco1.mk
 
@@ -86,3 +81,27 @@ $(ECO1)/reports/felis_rtr_cells.png: $(ECO1)/final.def $(BUILD)/rtr_port/final.d
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $(ECO1)/final.def $(BUILD)/rtr_port/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/rtr_port/final/rtr_port.lef) --png $@ > $(@:.png=.txt)
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO top
+# ----------------------------------------------------------------------------
+
+# The released top's own scripts, run on the ECO top with the released
+# partition: flat timing and clock figures, the scan shift and four-state
+# runs of the netlist, cell shares and bump feed points. The branch report
+# gives the channel runs and the new paths on extracted wires.
+ECO1_FLAT := $(BUILD)/flat_eco1
+ECO1_SIM  := $(BUILD)/netlist_sim_eco1
+
+$(ECO1)/reports/eco_branches.txt: $(ECO1)/final.spef $(call stamp,flow/felis_rtr_eco1/branches.tcl) $(call stamp,$(TOP_FLOW))
+	$(call layout,felis_rtr_eco1,flow/felis_rtr_eco1/branches.tcl,branches,$(TOP_LAYOUT))
+	@head -6 $@
+
+eco1-checks: $(ECO1)/reports/eco_branches.txt $(ECO1)/equiv/pass $(ECO1)/views/felis_rtr.lef \
+             $(ECO1)/views/felis_rtr_typical.lib $(ECO1)/views/felis_rtr_fast.lib $(ECO1)/reports/felis_rtr_cells.png
+	$(MAKE) flat-timing flat-clock FLAT=$(ECO1_FLAT) FLAT_TOP_BUILD=$(ECO1)
+	$(MAKE) scan-sim-top xsim-top TOP_NETLIST=$(ECO1)/final.v NETLIST_SIM=$(ECO1_SIM)
+	$(PYTHON) scripts/check_cell_shares.py $(ECO1)/final.def $(CELL_SHARE_LEFS)
+	$(PYTHON) scripts/bump_sources.py $(ECO1)/final.def --out $(ECO1)/bumps.toml
+	diff -u signoff/felis_rtr_bumps.toml $(ECO1)/bumps.toml
+	@echo "eco1-checks: every check of the ECO top passed"

@@ -5,6 +5,11 @@
 
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
+
+# Release 1.1: the top after ECO 1 with the released partition. Release 1.0
+# is HANDOFF_RELEASE=1.0 HANDOFF_TOP=$(BUILD)/felis_rtr.
+HANDOFF_RELEASE   ?= 1.1
+HANDOFF_TOP       ?= $(ECO1)
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 HANDOFF_LEVELS    := rtr_port felis_rtr
@@ -23,11 +28,14 @@ HANDOFF_COPIES = rtr_port.gds:$(BUILD)/rtr_port/final.gds \
                  rtr_port.v:$(BUILD)/rtr_port/final.v \
                  rtr_port.spef:$(BUILD)/rtr_port/final.spef \
                  $(foreach corner,$(HANDOFF_CORNERS),rtr_port_$(corner).lib:$(BUILD)/rtr_port/final/rtr_port_$(corner).lib) \
-                 felis_rtr.gds:$(BUILD)/felis_rtr/final.gds \
-                 felis_rtr.lef:$(BUILD)/felis_rtr/views/felis_rtr.lef \
-                 felis_rtr.v:$(BUILD)/felis_rtr/final.v \
-                 felis_rtr.spef:$(BUILD)/felis_rtr/final.spef \
-                 $(foreach corner,$(HANDOFF_CORNERS),felis_rtr_$(corner).lib:$(BUILD)/felis_rtr/views/felis_rtr_$(corner).lib)
+                 felis_rtr.gds:$(HANDOFF_TOP)/final.gds \
+                 felis_rtr.lef:$(HANDOFF_TOP)/views/felis_rtr.lef \
+                 felis_rtr.v:$(HANDOFF_TOP)/final.v \
+                 felis_rtr.spef:$(HANDOFF_TOP)/final.spef \
+                 $(foreach corner,$(HANDOFF_CORNERS),felis_rtr_$(corner).lib:$(HANDOFF_TOP)/views/felis_rtr_$(corner).lib)
+
+# The built folder of a level of the set
+handoff_dir = $(if $(filter felis_rtr,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
 
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
@@ -48,7 +56,7 @@ $(foreach pair,$(HANDOFF_COPIES),\
 # and the delivered session reads that SDC alone.
 define handoff_sta
 mkdir -p $(5)/logs && LEVEL=$(1) HANDOFF_MODE=$(2) VIEW_CORNER=$(3) HANDOFF_CONSTRAINTS=$(4) \
-	  BUILD_DIR=$(BUILD)/$(1) HANDOFF_REPORTS=$(5) HANDOFF_SDC=$(HANDOFF)/$(1)_$(2)_$(3).sdc \
+	  BUILD_DIR=$(call handoff_dir,$(1)) HANDOFF_REPORTS=$(5) HANDOFF_SDC=$(HANDOFF)/$(1)_$(2)_$(3).sdc \
 	  HANDOFF_REFERENCE=$(HANDOFF_REPORTS)/$(1)_$(2)_$(3)_project.tsv HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	  $(if $(filter felis_rtr,$(1)),BLOCK_LIBS=$(BUILD)/rtr_port/final/rtr_port_$(3).lib) \
 	  $(6) $(STA) -no_splash -exit flow/handoff_check.tcl > $(5)/logs/$(4)_$(1)_$(2)_$(3).log 2>&1
@@ -59,7 +67,7 @@ HANDOFF_SIGNOFF_SDC = /opt/signoff/sdc.tcl
 # A delivered session that finds a difference keeps its report, and the
 # summary below fails on it, so that a later make still fails
 define handoff_check_rule
-$(HANDOFF)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3)_project.tsv &: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+$(HANDOFF)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3)_project.tsv &: $(call handoff_dir,$(1))/final.v $(call handoff_dir,$(1))/final.spef \
     $(if $(filter felis_rtr,$(1)),$(BUILD)/rtr_port/final/rtr_port_$(3).lib) $(HANDOFF_SIGNOFF_SDC) \
     $(call stamp,$(if $(filter felis_rtr,$(1)),$(TOP_SDC),$(PORT_SDC)) flow/handoff_check.tcl flow/libraries.tcl)
 	rm -f $(HANDOFF)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3)_project.tsv
@@ -117,9 +125,9 @@ HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, 
 # The listing does not wait for the check, so that a set whose SDC check
 # fails is still listed
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(call stamp,scripts/handoff_list.py)
-	$(PYTHON) scripts/handoff_list.py --folder $(HANDOFF) --out $@ \
+	$(PYTHON) scripts/handoff_list.py --folder $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
 	  $(foreach pair,$(HANDOFF_COPIES),--source $(pair)) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    --source $(level)_$(mode)_$(corner).sdc:$(BUILD)/$(level)/final.v)))
+	    --source $(level)_$(mode)_$(corner).sdc:$(call handoff_dir,$(level))/final.v)))
 
 HANDOFF_TARGETS = $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/timing_check.tsv

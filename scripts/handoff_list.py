@@ -17,7 +17,8 @@ MODES   = ("func", "shift")
 
 # Paths whose commit the layout was built from; the hand-off's own rules
 # are left out, since they only copy and check
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "designs", "design.json", "Makefile",
+LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "designs", "design.json", "Makefile", "eco",
+                 "scripts/eco_cone.py",
                  ":(exclude)flow/handoff_check.tcl", ":(exclude)flow/handoff.mk"]
 
 SRAM_NOTE = "fakeregfile_64x64 has a typical Liberty only, timed at every corner with a 10% derate"
@@ -73,6 +74,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description="List the hand-off set")
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--release", required=True, help="release that the set delivers")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", action="append", default=[], metavar="NAME:PATH",
                         help="file of the set and the built file it came from")
@@ -111,7 +113,7 @@ def main():
     columns = ["file", "level", "kind", "corner", "mode", "bytes", "sha256", "source", "built_utc",
                "layout_commit", "note"]
     with open(options.out, "w") as listing:
-        listing.write(f"# Felis-RTR hand-off set, listed at {run}; layout_commit is the last commit of the\n")
+        listing.write(f"# Felis-RTR release {options.release} hand-off set, listed at {run}; layout_commit is the last commit of the\n")
         listing.write("# layout inputs, marked dirty where they had changes when the set was listed. The SDC\n")
         listing.write("# check, sta with each SDC against sta with the project's, is in timing_check.tsv beside this file\n")
         listing.write("\t".join(columns) + "\n")
