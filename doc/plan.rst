@@ -952,12 +952,14 @@ those 27 and no other cell.
    Synchronizers                   17     8 scan flops, 8 clear gates,
                                           one inverter of the bus reset
    Read decode                     7      load of a STATUS read
+   Input buffer                    1      ``ahb_hsize[1]``, which the released
+                                          top reads through an inverter alone
    Read data gates                 8      2 for each bit of LINK_UP
    ID's read data cones            88     from the resynthesis
-   Total                           144
+   Total                           145
    ==============================  =====  ====================================
 
 The new paths are between neighbouring cells or cross the clocks, so hold
 repair is expected to add few buffers or none. The ECO's sign-off
 configuration sets its goals from this estimate before the first ECO run:
-at most 288 cells added, at most 27 removed and none moved.
+at most 290 cells added, at most 27 removed and none moved.

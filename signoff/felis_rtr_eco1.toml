@@ -121,11 +121,11 @@ start  = "build/felis_rtr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "ECO 1 is a functional change of the released top: new cells on free sites, and the released fan-in of the two read data bits of ID swept once the resynthesized cones drive them"
 
-# The plan's estimate (plan, section 15.5): 144 cells added and the 27
+# The plan's estimate (plan, section 15.5): 145 cells added and the 27
 # cells of the two released read data cones removed; no released cell moves
 [[goal]]
 figure = "cells_added"
-max    = 288
+max    = 290
 
 [[goal]]
 figure = "cells_removed"

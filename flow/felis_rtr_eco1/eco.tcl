@@ -85,10 +85,15 @@ proc buffer_tree {net} {
   return $nets
 }
 
-# The net of a signal's buffer tree with a sink nearest to a point
+# The net of a signal's buffer tree with a sink nearest to a point. A port
+# with a port buffer is met only behind that buffer.
 proc nearest_tree_net {net point} {
   set best ""
-  foreach candidate [buffer_tree $net] {
+  set candidates [buffer_tree $net]
+  if {[llength $candidates] > 1 && [llength [$net getBTerms]] > 0} {
+    set candidates [lrange $candidates 1 end]
+  }
+  foreach candidate $candidates {
     foreach iterm [$candidate getITerms] {
       if {![$iterm isInputSignal]} continue
       set d [distance [center_of [$iterm getInst]] $point]
@@ -103,12 +108,31 @@ proc nearest_tree_net {net point} {
   lindex $best 1
 }
 
+# A port that the released top reads without a buffer (through an inverter
+# alone) gets one buffer beside that inverter, so that no new gate meets the
+# port itself
+set port_buffers [dict create]
+
 proc port_tree_net {port point} {
+  global port_buffers
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "no port $port"
   }
-  nearest_tree_net [$bterm getNet] $point
+  set net [$bterm getNet]
+  if {[llength [buffer_tree $net]] > 1} {
+    return [nearest_tree_net $net $point]
+  }
+  if {![dict exists $port_buffers $port]} {
+    set near $point
+    foreach iterm [$net getITerms] {
+      set near [center_of [$iterm getInst]]
+    }
+    set buffer [add_cell BUFx2_ASAP7_75t_L eco1_port_buffer_[dict size $port_buffers] $near]
+    connect $buffer A $net
+    dict set port_buffers $port [drive $buffer Y]
+  }
+  dict get $port_buffers $port
 }
 
 # The scan flop nearest to a point among those whose clock pin a leaf of
