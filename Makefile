@@ -254,10 +254,11 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The testbench and its mutants at both levels, the flow through placement
-# with its checks and the partition's equivalence, and sign-off's early run
-# on each placed level. Each sign-off run has its own folder, since a run
-# empties its folder first.
+# The testbench and its mutants at both levels, the ECO's patched bench, the
+# flow through placement with its checks and the partition's equivalence,
+# and sign-off's early run on each placed level. The ECO's mutants, layout
+# and checks run in make signoff, which keeps CI near 20 minutes. Each
+# sign-off run has its own folder, since a run empties its folder first.
 ci: tools-check ci-function ci-flow ci-early ci-routed
 
 # Both levels routed, with the project's own target scripts and their bad
@@ -267,7 +268,7 @@ ci-routed: project-checks
 ci-function: $(ECO1_DESIGN)
 	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
 	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
-	signoff run signoff/felis_rtr_eco1.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/felis_rtr_eco1.function
+	signoff run signoff/felis_rtr_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/felis_rtr_eco1.function
 
 ci-early: early-port early-top
 
