@@ -309,20 +309,22 @@ about 40 to about 60 cells.
      - The bound is also given from the first read with COPY_BUSY = 0 after
        a write of CONFIG with ENABLE set or a core reset with ENABLE set in
        CONFIG (*Felis-RTR interface*, 9.5).
-     - ``link_copy`` runs that poll COPY_BUSY after an enabling write and
-       after a core reset, and check LINK_UP at the stated read and at
-       every read after it, with the STATUS read assertion
-       ``a_status_bound``
-     - open
+     - ``link_down`` run, which clears and sets ENABLE and polls
+       COPY_BUSY after each enabling write, and ``reset_core`` run, which
+       polls it after each core reset of the minimum length; both check
+       LINK_UP at the stated read and at every read after it. The bench's
+       STATUS monitor holds every read of every run to the bounds.
+     - passed r14
    * - E2
      - Release 1.0 and release 1.1 could not be told apart. On a release 1.0
        chip with traffic flowing, ID is the same and STATUS bits 5:2 read
        0000, which release 1.1 returns only while no link is up.
      - Low
      - ID reads 0x46455202 in release 1.1 (*Felis-RTR interface*, 9.2).
-     - ``regs`` run on the patched RTL, which reads 0x46455202. The
-       testbench of release 1.0 keeps 0x46455201.
-     - open
+     - ``regs`` run, and the first reads after the power-up reset in
+       every run, on the patched RTL, which read 0x46455202. The testbench
+       of release 1.0 keeps 0x46455201.
+     - passed r14
    * - E3
      - The synchronizer wrapper named in the plan, ``rtr_sync``, has no
        clear. A clear added to it would also change the synchronizer of the
@@ -333,9 +335,11 @@ about 40 to about 60 cells.
      - The four new synchronizers use a wrapper of their own,
        ``rtr_sync_clear``, with a synchronous clear while ``ahb_hresetn`` is
        low. ``rtr_sync`` stays as released (*Felis-RTR interface*, 8.2).
-     - ``link_reset`` run, a fabric reset of the minimum length from a
-       random start state with a read in the first cycle after it
-     - open
+     - ``reset_fabric`` run, six fabric resets of the minimum length
+       with a peer dropped across the reset's last edges and a read of
+       STATUS in the first cycle after each, and ``reset_both`` run from
+       a random start state, with the same first read
+     - passed r14
    * - E4
      - The branches from the taps could not be buffered along the way as
        first planned. Over a partition the top has only M7, which runs north to
@@ -343,10 +347,11 @@ about 40 to about 60 cells.
        between a pair. The channel holds no cells, which leaves about
        170 um unbuffered.
      - Low
-     - Each branch runs through the channel unbuffered (about 190 ps),
+     - Each branch runs through the channel unbuffered (planned at about
+       190 ps; r14 measured 193 to 217 um of wire and 25 to 39 ps),
        with a buffer at the tap and another where it enters the center,
        and its slew is checked against the limit.
      - Sign-off ``electrical`` check in the ECO top's own sign-off
        configuration, and the flat timing run with the ECO top and the
        released partition
-     - open
+     - passed r14
