@@ -18,6 +18,25 @@ felis_rtr,setup_slack_ns,0.040393
 felis_rtr,synth_cells,26502
 felis_rtr,timed_endpoints,33214
 felis_rtr,wire_length_um,362227
+felis_rtr_eco1,bench_cycles,2543
+felis_rtr_eco1,bench_latency_cycles,6
+felis_rtr_eco1,bench_long_count_flits,1.05268e+06
+felis_rtr_eco1,bench_throughput_gbps,1280
+felis_rtr_eco1,bench_window_end_ns,2240
+felis_rtr_eco1,bench_window_start_ns,240
+felis_rtr_eco1,cell_area_um2,5144.36
+felis_rtr_eco1,core_area_um2,43057.1
+felis_rtr_eco1,die_area_um2,43273.4
+felis_rtr_eco1,excepted_endpoints,284
+felis_rtr_eco1,exceptions,5
+felis_rtr_eco1,hold_slack_ns,0.007214
+felis_rtr_eco1,max_delays_ns,11
+felis_rtr_eco1,period_ns,1
+felis_rtr_eco1,power_mw,129.588
+felis_rtr_eco1,setup_slack_ns,0.040288
+felis_rtr_eco1,synth_cells,26375
+felis_rtr_eco1,timed_endpoints,33262
+felis_rtr_eco1,wire_length_um,365700
 rtr_port,bench_cycles,2543
 rtr_port,bench_latency_cycles,6
 rtr_port,bench_long_count_flits,1.05268e+06
