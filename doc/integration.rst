@@ -14,19 +14,23 @@ Felis-RTR is delivered as the routed top level ``felis_rtr``, which holds
 four placements of the hardened partition ``rtr_port``. ``make handoff``
 builds both levels if needed and collects their views in
 ``build/handoff``, together with the constraints of each mode and corner
-and a check of those constraints. None of the files is committed. The
-table lists the views of the set and the build file that each one comes from.
+and a check of those constraints. None of the files is committed. The set
+is that of release 1.1: the top level after ECO 1 (``build/felis_rtr_eco1``)
+with the partition of release 1.0, and the listing names the release.
+``make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP=build/felis_rtr`` builds the
+set of release 1.0. The table lists the views of the set and the build file
+that each one comes from.
 
 .. table:: Hand-off views in ``build/handoff``
 
    ============================  ===============================  ==========================================
    View                          File                             Source, under ``build/`` 
    ============================  ===============================  ==========================================
-   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr/final.gds``
-   Top netlist                   ``felis_rtr.v``                  ``felis_rtr/final.v``
-   Top abstract                  ``felis_rtr.lef``                ``felis_rtr/views/felis_rtr.lef``
-   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr/views/felis_rtr_CORNER.lib``
-   Top parasitics                ``felis_rtr.spef``               ``felis_rtr/final.spef``
+   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr_eco1/final.gds``
+   Top netlist                   ``felis_rtr.v``                  ``felis_rtr_eco1/final.v``
+   Top abstract                  ``felis_rtr.lef``                ``felis_rtr_eco1/views/felis_rtr.lef``
+   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr_eco1/views/felis_rtr_CORNER.lib``
+   Top parasitics                ``felis_rtr.spef``               ``felis_rtr_eco1/final.spef``
    Top constraints               ``felis_rtr_MODE_CORNER.sdc``    written by OpenSTA
    Partition GDS                 ``rtr_port.gds``                 ``rtr_port/final.gds``
    Partition netlist             ``rtr_port.v``                   ``rtr_port/final.v``
@@ -64,7 +68,8 @@ driving cells and loads of the project's constraints.
 reads the routed netlist and SPEF with the delivered SDC alone, and its
 worst setup and hold slack must agree with those of the session that read
 the project's constraints within 0.1 ps. All 12 delivered SDC files (two
-levels, two modes and three corners) agree in setup and hold in run r13,
+levels, two modes and three corners) agree in setup and hold in runs r13
+and r15,
 and ``timing_check.tsv`` lists their slacks. ``make test-handoff-check``
 changes the hold budget of one partition port in the delivered SDC, and the
 check must then fail.
@@ -81,9 +86,13 @@ partition's published clock latency is given in section 2.3 and written by
 ``make final-port`` to ``rtr_port/reports/clock_latency_CORNER.txt``. Its
 port budgets are given in section 2.2 and held in its delivered SDC.
 
-The figures in this document come from run r13, the sign-off of both
-levels, unless a table names another run. Each table that holds run figures
-names its run in its title.
+The figures in this document come from run r13, the sign-off of release
+1.0, unless a table names another run. Each table that holds run figures
+names its run in its title. ECO 1 keeps the top's ports, pins, outline, grid
+and bumps, and the partition is unchanged, so the tables of pins, bumps and
+partition figures hold for release 1.1 too. The ECO top's own figures,
+clock arrival and drop among them, are in ``runs/r14_eco1.rst`` and
+``runs/r15_release_1_1.rst``.
 
 2 Partition
 ===========

@@ -38,6 +38,12 @@ routed.
    r13   dd1473c   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
    r13   dd1473c   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
    r13   dd1473c   both        flat timing   +31.7      0         +14.1      --        --     --
+   r14   e6999b8   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
+   r14   e6999b8   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
+   r15   b66127f   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
+   r15   b66127f   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
+   r15   b66127f   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
+   r15   b66127f   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -48,4 +54,8 @@ their adjusted capacity, along the north edge. The first r10 row is the first
 flat run with the 360 ps link budget, the second the flat run after the
 budget of 385 ps, on the layouts that r11 signs off. (3) No gcell edge short
 of real tracks at the end of global routing, and no violation after detailed
-routing.
+routing. (4) Only the ECO's new and opened nets were routed globally, by an
+incremental route that reports no overflow figure, and detailed routing
+ended with no violation. The ECO top is
+``felis_rtr`` after ECO 1 (``build/felis_rtr_eco1``), and its flat rows time
+it with the released partition.
