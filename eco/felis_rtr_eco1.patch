@@ -14,9 +14,11 @@ diff -ruN a/design.json b/design.json
    "inc": [],
 @@ -67,7 +68,7 @@
        "+test=link_down",
-       "+test=reset_core",
-       "+test=reset_fabric",
+-      "+test=reset_core",
+-      "+test=reset_fabric",
 -      "+test=reset_both",
++      "+test=reset_core +verilator+rand+reset+2",
++      "+test=reset_fabric +verilator+rand+reset+2",
 +      "+test=reset_both +verilator+rand+reset+2",
        "+test=regs",
        "+test=long_count"
