@@ -337,8 +337,8 @@ about 40 to about 60 cells.
        low. ``rtr_sync`` stays as released (*Felis-RTR interface*, 8.2).
      - ``reset_fabric`` run, six fabric resets of the minimum length
        with a peer dropped across the reset's last edges and a read of
-       STATUS in the first cycle after each, and ``reset_both`` run from
-       a random start state, with the same first read
+       STATUS in the first cycle after each; ``reset_core``,
+       ``reset_fabric`` and ``reset_both`` each start from a random state
      - passed r14
    * - E4
      - The branches from the taps could not be buffered along the way as
