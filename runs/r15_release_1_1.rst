@@ -105,5 +105,12 @@ report gave the figures of ``runs/r14_eco1.rst``, section 3, unchanged.
 
 Flat timing at the typical corner, netlist simulations with delays, and the
 scan capture cycle were not run. The ECO's layout and its own checks are not
-part of CI. CI on this commit is recorded in the table of runs once it has
-run.
+part of CI.
+
+``.ci/run`` on a clean clone of commit 7656549, which adds documents and
+records to b66127f, with an empty HOME, exited 0 in 23 minutes 5 seconds.
+
+After this run ``reset_core`` and ``reset_fabric`` of the ECO's bench were
+given a random start state, as ``reset_both`` had, and the release was
+signed off again from a clean clone in run r16, whose figures the README
+gives.
