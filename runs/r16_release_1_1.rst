@@ -63,3 +63,6 @@ Flat timing at the typical corner, netlist simulations with delays, and the
 scan capture cycle were not run. The ECO's layout, mutants and own checks
 run in ``make signoff`` only, not in CI; CI runs the ECO configuration's
 lock, design and bench checks on the patched copy.
+
+``.ci/run`` on a clean clone of commit 894212b, which adds documents and
+records to 660f838, with an empty HOME, exited 0 in 23 minutes 16 seconds.
