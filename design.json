@@ -65,7 +65,7 @@
       "+test=local_ready",
       "+test=rings",
       "+test=link_down",
-      "+test=reset_core",
+      "+test=reset_core +seed=15",
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=regs",

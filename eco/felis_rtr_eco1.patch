@@ -12,12 +12,14 @@ diff -ruN a/design.json b/design.json
      "rtl/rtr_xbar.sv"
    ],
    "inc": [],
-@@ -67,7 +68,7 @@
+@@ -65,9 +66,9 @@
+       "+test=local_ready",
+       "+test=rings",
        "+test=link_down",
--      "+test=reset_core",
+-      "+test=reset_core +seed=15",
 -      "+test=reset_fabric",
 -      "+test=reset_both",
-+      "+test=reset_core +verilator+rand+reset+2",
++      "+test=reset_core +seed=15 +verilator+rand+reset+2",
 +      "+test=reset_fabric +verilator+rand+reset+2",
 +      "+test=reset_both +verilator+rand+reset+2",
        "+test=regs",
@@ -528,7 +530,7 @@ diff -ruN a/rtl/rtr_sync_clear.sv b/rtl/rtr_sync_clear.sv
 diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
 --- a/tb/felis_rtr_tb.sv
 +++ b/tb/felis_rtr_tb.sv
-@@ -283,6 +283,10 @@
+@@ -301,6 +301,10 @@
    bit          outputs_valid = 1'b0;
    bit          fabric_armed = 1'b0;
  
@@ -539,7 +541,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    // Scoreboard
    typedef struct {
      int           in_port;
-@@ -797,6 +801,12 @@
+@@ -816,6 +820,12 @@
          up_settle = $realtime + (COPY_FABRIC_MAX + 6) * fabric_ns + 4 * period_ns;
        up_prev_target = 1'b0;
      end
@@ -551,8 +553,8 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
 +    end
    endfunction
  
-   function automatic void check_core_outputs(longint e);
-@@ -1420,6 +1430,88 @@
+   // The core logic leaves reset after edge B+5 and asks the register block
+@@ -1499,6 +1509,88 @@
    end
  
    // ==========================================================================
@@ -641,7 +643,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    // Register access tasks
    // ==========================================================================
  
-@@ -1802,24 +1894,42 @@
+@@ -1881,24 +1973,42 @@
      up_settle        = candidate_settle;
    endtask
  
@@ -698,7 +700,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    endtask
  
    // Both resets from time zero, then the configuration
-@@ -1830,6 +1940,7 @@
+@@ -1909,6 +2019,7 @@
        begin
          repeat (fabric_length - 1) @(posedge clk_fabric);
          @(negedge clk_fabric);
@@ -706,7 +708,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
          fab_reset_want = 1'b0;
          fabric_armed   = 1'b1;
        end
-@@ -1838,12 +1949,217 @@
+@@ -1917,12 +2028,217 @@
          rst_core_n = 1'b1;
        end
      join
@@ -924,7 +926,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    // Runs
    // ==========================================================================
  
-@@ -1895,7 +2211,19 @@
+@@ -1967,7 +2283,19 @@
      for (int p = 0; p < 5; p++) window_port[p] = 0;
      $display("FIGURE window_start_ns %0.1f", $realtime);
      window_on = 1'b1;
@@ -945,7 +947,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
      window_on = 1'b0;
      $display("FIGURE window_end_ns %0.1f", $realtime);
      gbps = real'(window_flits) * 256.0 / (real'(window) * period_ns);
-@@ -2316,6 +2644,18 @@
+@@ -2388,6 +2716,18 @@
      peer_up[P_YP]    = 1'b1;
      cycles(100);
      drain("link_down credit excess");
@@ -964,7 +966,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    endtask
  
    // Counter and status reads run back to back across a core reset
-@@ -2366,6 +2706,12 @@
+@@ -2501,6 +2841,12 @@
        end
      join
      drain("reset_core");
@@ -977,7 +979,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    endtask
  
    task automatic run_reset_fabric();
-@@ -2411,6 +2757,9 @@
+@@ -2546,6 +2892,9 @@
        cycles(100);
        drain($sformatf("reset_fabric step %0d", k));
      end
@@ -987,7 +989,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
    endtask
  
    task automatic run_reset_both();
-@@ -2461,8 +2810,10 @@
+@@ -2596,8 +2945,10 @@
        cycles(40);
        // Both resets give CONFIG 0, closed ports and counters 0
        expect_read(ADDR_CONFIG, 32'h0, "CONFIG after both resets");
@@ -998,7 +1000,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
        cycles(20);
        drain($sformatf("reset_both step %0d", k));
      end
-@@ -2485,7 +2836,7 @@
+@@ -2620,7 +2971,7 @@
      // Identity, reset values and the first configuration
      expect_read(ADDR_ID, ID_VALUE, "ID");
      expect_read(ADDR_CONFIG, cfg_big, "CONFIG");
@@ -1007,7 +1009,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
      check_counters("regs start");
  
      // Accepted write, then the copy flag until it lands
-@@ -2500,7 +2851,8 @@
+@@ -2635,7 +2986,8 @@
        reg_read(ADDR_STATUS, data, error, waits);
        polls++;
      end
@@ -1017,7 +1019,7 @@ diff -ruN a/tb/felis_rtr_tb.sv b/tb/felis_rtr_tb.sv
      if (!ok($realtime - written <= (COPY_FABRIC_MAX + 4) * fabric_ns)) fail("copy_busy", $sformatf(
          "COPY_BUSY cleared %0.1f ns after the write, the copy lands within %0d fabric cycles",
          $realtime - written, COPY_FABRIC_MAX));
-@@ -2662,10 +3014,27 @@
+@@ -2797,10 +3149,27 @@
      return 1;
    endfunction
  
