@@ -1,0 +1,130 @@
+# ============================================================================
+# regress.mk
+# Seed regression of both benches, and the reopen check's design faults
+# ============================================================================
+
+# Every bench run of the released bench (design.json) and of ECO 1's patched
+# bench repeats at each seed of REGRESS_SEEDS: in Verilator, built as
+# sign-off builds the bench, from the run's own start state and from a
+# random one, and in poppy's four states from X. A few seeds of each run of
+# the patched bench go on the routed netlists of release 1.1, the ECO top
+# with the released partition. Each part prints one line a run and fails on
+# any failed seed or any run that did not start or end.
+
+REGRESS               := $(BUILD)/regress
+REGRESS_SEEDS         := tests/cases/regress_seeds.txt
+REGRESS_NETLIST_SEEDS := tests/cases/regress_netlist_seeds.txt
+REGRESS_FAULT_SEEDS   := tests/cases/regress_fault_seeds.txt
+REGRESS_JOBS          := 8
+REGRESS_BUILD_JOBS    := 4
+REGRESS_PY            = $(PYTHON) tools/regress.py --jobs $(REGRESS_JOBS)
+
+REGRESS_MACROS := tb/macros/fakeregfile_64x64.sv tb/macros/ICGx1_ASAP7_75t_L.sv
+
+# The bench as sign-off builds it (random-capable start state, -O1), with
+# the RTL's assertions on
+REGRESS_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                    --top-module felis_rtr_tb -j $(REGRESS_BUILD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# $(call regress_files,DESIGN): the bench's sources, macros first
+regress_files = $(REGRESS_MACROS) $$($(PYTHON) scripts/design_files.py $(1)) \
+                $$($(PYTHON) scripts/design_files.py --bench $(1))
+
+# $(call regress_build,FOLDER,DESIGN)
+define regress_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	$(REGRESS_VERILATOR) --Mdir $(1)/obj -o bench $(call regress_files,$(2)) > $(1)/build.log 2>&1 \
+	  || (tail -20 $(1)/build.log; exit 1)
+	printf '%s\n' $(call regress_files,$(2)) > $(1)/files.f
+endef
+
+REGRESS_RELEASE_SOURCES := $(TOP_RTL) $(shell $(PYTHON) scripts/design_files.py --bench design.json) \
+                           design.json $(REGRESS_MACROS) tools/regress.mk
+
+$(REGRESS)/release/obj/bench: $(call stamp,$(REGRESS_RELEASE_SOURCES))
+	$(call regress_build,$(REGRESS)/release,design.json)
+
+$(REGRESS)/eco1/obj/bench: $(ECO1_DESIGN) $(call stamp,$(REGRESS_MACROS) tools/regress.mk)
+	$(call regress_build,$(REGRESS)/eco1,$(ECO1_DESIGN))
+
+# $(call regress_rtl,LABEL,DESIGN)
+define regress_rtl
+	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator --binary $(REGRESS)/$(1)/obj/bench \
+	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator --report $(REGRESS)/$(1)/verilator.txt
+	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator-random --binary $(REGRESS)/$(1)/obj/bench \
+	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator-random --report $(REGRESS)/$(1)/verilator-random.txt
+	$(REGRESS_PY) --design $(2) --label $(1) --mode poppy --files $(REGRESS)/$(1)/files.f --poppy $(POPPY) \
+	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/poppy --report $(REGRESS)/$(1)/poppy.txt
+endef
+
+# The routed netlists of release 1.1, with the cell models of the netlist
+# runs and the patched bench
+REGRESS_NETLISTS = $(CELL_MODELS) tb/macros/fakeregfile_64x64.sv $(ECO1)/final.v $(PORT_NETLIST)
+
+$(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(ECO1_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(REGRESS_NETLISTS) $(ECO1_SRC)/rtl/rtr_pkg.sv \
+	  $$($(PYTHON) scripts/design_files.py --bench $(ECO1_DESIGN)) > $@
+
+.PHONY: regress regress-release regress-eco1 regress-netlist test-regress test-reopen
+
+regress: regress-release regress-eco1 regress-netlist test-regress test-reopen
+	@cat $(REGRESS)/release/*.txt $(REGRESS)/eco1/*.txt $(REGRESS)/netlist/*.txt | grep "^regress "
+
+regress-release: $(REGRESS)/release/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
+	$(call regress_rtl,release,design.json)
+
+regress-eco1: $(REGRESS)/eco1/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
+	$(call regress_rtl,eco1,$(ECO1_DESIGN))
+
+regress-netlist: $(REGRESS)/netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
+	$(REGRESS_PY) --design $(ECO1_DESIGN) --label netlist --mode poppy-netlist --files $< --poppy $(POPPY) \
+	  --poppy-args=-nospecify --timeout 1200 \
+	  --seeds $(REGRESS_NETLIST_SEEDS) --out $(REGRESS)/netlist/poppy --report $(REGRESS)/netlist/poppy.txt
+
+# ----------------------------------------------------------------------------
+# Design faults from tests/cases
+# ----------------------------------------------------------------------------
+
+# $(call regress_fault,NAME): a copy of the RTL with the fault's patch, and
+# a design file that names it
+define regress_fault
+	@rm -rf $(REGRESS)/fault/$(1) && mkdir -p $(REGRESS)/fault/$(1)
+	cp -r rtl $(REGRESS)/fault/$(1)/
+	cd $(REGRESS)/fault/$(1) && patch -s -p1 -F0 < $(CURDIR)/tests/cases/$(1).patch
+	sed 's,"rtl/,"$(REGRESS)/fault/$(1)/rtl/,' design.json > $(REGRESS)/fault/$(1)/design.json
+	printf '%s\n' $(call regress_files,$(REGRESS)/fault/$(1)/design.json) > $(REGRESS)/fault/$(1)/files.f
+endef
+
+# The regression must fail on the ports reopening late
+test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGRESS_FAULT_SEEDS))
+	$(call regress_fault,reopen_late)
+	! $(REGRESS_PY) --design $(REGRESS)/fault/reopen_late/design.json --label fault --mode poppy \
+	  --files $(REGRESS)/fault/reopen_late/files.f --poppy $(POPPY) --seeds $(REGRESS_FAULT_SEEDS) \
+	  --out $(REGRESS)/fault/reopen_late/regress --report $(REGRESS)/fault/reopen_late/regress.txt
+	grep -q "^regress fault poppy test=reset_core: 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
+	  || (echo "test-regress: reset_core did not fail on every seed"; exit 1)
+	grep -q "^regress fault poppy test=workload: [0-9]* of [0-9]* seeds passed, 0 failed" $(REGRESS)/fault/reopen_late/regress.txt \
+	  || (echo "test-regress: workload failed, which the fault does not reach"; exit 1)
+	@echo "test-regress: the regression failed on the late reopening, at every seed of reset_core"
+
+# The reopen check of reset_core at seed 15 must fail on each fault, at the
+# check itself
+# $(call reopen_fault,NAME,PATTERN)
+define reopen_fault
+	$(call regress_fault,$(1))
+	$(POPPY) sim -f $(REGRESS)/fault/$(1)/files.f --top felis_rtr_tb --seed 15 +test=reset_core +seed=15 +period_ns=1 \
+	  > $(REGRESS)/fault/$(1)/reset_core.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(REGRESS)/fault/$(1)/reset_core.log || (echo "test-reopen: $(1) passed"; exit 1)
+	grep -q "^first failure: ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log \
+	  || (grep "first failure" $(REGRESS)/fault/$(1)/reset_core.log; echo "test-reopen: $(1) failed elsewhere"; exit 1)
+	@grep -h "^first failure" $(REGRESS)/fault/$(1)/reset_core.log
+	@grep -h -m 1 "^reopen:" $(REGRESS)/fault/$(1)/reset_core.log
+endef
+
+test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class1_closed.patch \
+                          $(REGRESS_RELEASE_SOURCES))
+	$(call reopen_fault,reopen_late,xm_in_up not sampled high)
+	$(call reopen_fault,reopen_class1_closed,loc_in_ready\[1\] not sampled high)
+	@echo "test-reopen: both faults failed the reopen check"
