@@ -70,6 +70,7 @@ include tools/tools.mk
 include tb/formal/formal.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include tools/regress.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage
@@ -297,7 +298,9 @@ signoff: final-port final-top eco1-final
 	signoff run signoff/felis_rtr_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 	$(MAKE) eco1-checks
+	$(MAKE) regress
 	$(MAKE) -j 4 handoff test-handoff-check
+	$(MAKE) check-release-same test-release-same
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
             $(BUILD)/felis_rtr/views/felis_rtr_typical.lib $(BUILD)/felis_rtr/views/felis_rtr_fast.lib

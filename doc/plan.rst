@@ -716,7 +716,10 @@ checks every flit against the reference model. Its runs are selected by
    ``link_down``     a peer's up bit falls with flits in flight and rises
                      again
    ``reset_core``    core reset alone in mid-traffic at the minimum length,
-                     and an access in the first cycle after it
+                     each up bit and each class's readiness held to the
+                     reopening bound after edge B, a flit taken on every
+                     port in its first open cycle, and an access in the
+                     first cycle after it; run at seed 15
    ``reset_fabric``  fabric reset alone in mid-traffic, during a configuration
                      copy and a counter read, and an access in the first cycle
                      after it
@@ -774,10 +777,18 @@ measure:
 - each floorplan on a netlist grown past its frozen outline, which must
   stop;
 - the cell growth from synthesis to routing, the top's pin map and the
-  picture of the placed cells.
+  picture of the placed cells;
+- the seed regression: every bench run of the released and of ECO 1's
+  patched bench at 40 seeds in Verilator (from the run's own and from a
+  random start state) and in the four-state simulator, and a few seeds of
+  each run on the routed netlists of the ECO top with the released
+  partition;
+- from release 1.1.1 on, the hand-off set against release 1.1's, file by
+  file.
 
 Each script is also run on a bad input of its own, which must fail. CI
-runs the same scripts in its routed step. The SDC
+runs the same scripts in its routed step, apart from the seed regression
+and the hand-off comparison, which run in ``make signoff`` only. The SDC
 sets no limit on clock-pin slew, so the command's own limit of 60 ps at the
 typical corner is the only one, and no script of the project measures it.
 
