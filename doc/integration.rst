@@ -15,8 +15,12 @@ four placements of the hardened partition ``rtr_port``. ``make handoff``
 builds both levels if needed and collects their views in
 ``build/handoff``, together with the constraints of each mode and corner
 and a check of those constraints. None of the files is committed. The set
-is that of release 1.1: the top level after ECO 1 (``build/felis_rtr_eco1``)
-with the partition of release 1.0, and the listing names the release.
+is that of release 1.1.1: the top level after ECO 1
+(``build/felis_rtr_eco1``) with the partition of release 1.0, and the
+listing names the release. Release 1.1.1 changes the bench and its
+regression only, so its files are those of release 1.1: ``make
+check-release-same`` fails unless each file equals release 1.1's, GDS apart
+from the dates that its writer stamps (``runs/release_1_1_digests.tsv``).
 ``make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP=build/felis_rtr`` builds the
 set of release 1.0. The table lists the views of the set and the build file
 that each one comes from.
