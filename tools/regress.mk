@@ -54,8 +54,8 @@ define regress_rtl
 	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator --report $(REGRESS)/$(1)/verilator.txt
 	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator-random --binary $(REGRESS)/$(1)/obj/bench \
 	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator-random --report $(REGRESS)/$(1)/verilator-random.txt
-	$(REGRESS_PY) --design $(2) --label $(1) --mode poppy --files $(REGRESS)/$(1)/files.f --poppy $(POPPY) \
-	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/poppy --report $(REGRESS)/$(1)/poppy.txt
+	$(REGRESS_PY) --design $(2) --label $(1) --mode four-state --files $(REGRESS)/$(1)/files.f --poppy $(POPPY) \
+	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/four-state --report $(REGRESS)/$(1)/four-state.txt
 endef
 
 # The routed netlists of release 1.1, with the cell models of the netlist
@@ -67,7 +67,7 @@ $(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(ECO1_DESIGN)
 	printf '%s\n' $(REGRESS_NETLISTS) $(ECO1_SRC)/rtl/rtr_pkg.sv \
 	  $$($(PYTHON) scripts/design_files.py --bench $(ECO1_DESIGN)) > $@
 
-.PHONY: regress regress-release regress-eco1 regress-netlist test-regress test-reopen
+.PHONY: regress regress-release regress-eco1 regress-netlist test-regress test-reopen diag-reopen
 
 regress: regress-release regress-eco1 regress-netlist test-regress test-reopen
 	@cat $(REGRESS)/release/*.txt $(REGRESS)/eco1/*.txt $(REGRESS)/netlist/*.txt | grep "^regress "
@@ -79,9 +79,9 @@ regress-eco1: $(REGRESS)/eco1/obj/bench $(call stamp,tools/regress.py $(REGRESS_
 	$(call regress_rtl,eco1,$(ECO1_DESIGN))
 
 regress-netlist: $(REGRESS)/netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
-	$(REGRESS_PY) --design $(ECO1_DESIGN) --label netlist --mode poppy-netlist --files $< --poppy $(POPPY) \
+	$(REGRESS_PY) --design $(ECO1_DESIGN) --label netlist --mode four-state-netlist --files $< --poppy $(POPPY) \
 	  --poppy-args=-nospecify --timeout 1200 \
-	  --seeds $(REGRESS_NETLIST_SEEDS) --out $(REGRESS)/netlist/poppy --report $(REGRESS)/netlist/poppy.txt
+	  --seeds $(REGRESS_NETLIST_SEEDS) --out $(REGRESS)/netlist/four-state --report $(REGRESS)/netlist/four-state.txt
 
 # ----------------------------------------------------------------------------
 # Design faults from tests/cases
@@ -100,12 +100,12 @@ endef
 # The regression must fail on the ports reopening late
 test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGRESS_FAULT_SEEDS))
 	$(call regress_fault,reopen_late)
-	! $(REGRESS_PY) --design $(REGRESS)/fault/reopen_late/design.json --label fault --mode poppy \
+	! $(REGRESS_PY) --design $(REGRESS)/fault/reopen_late/design.json --label fault --mode four-state \
 	  --files $(REGRESS)/fault/reopen_late/files.f --poppy $(POPPY) --seeds $(REGRESS_FAULT_SEEDS) \
 	  --out $(REGRESS)/fault/reopen_late/regress --report $(REGRESS)/fault/reopen_late/regress.txt
-	grep -q "^regress fault poppy test=reset_core: 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
+	grep -q "^regress fault four-state test=reset_core: 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
 	  || (echo "test-regress: reset_core did not fail on every seed"; exit 1)
-	grep -q "^regress fault poppy test=workload: [0-9]* of [0-9]* seeds passed, 0 failed" $(REGRESS)/fault/reopen_late/regress.txt \
+	grep -q "^regress fault four-state test=workload: [0-9]* of [0-9]* seeds passed, 0 failed" $(REGRESS)/fault/reopen_late/regress.txt \
 	  || (echo "test-regress: workload failed, which the fault does not reach"; exit 1)
 	@echo "test-regress: the regression failed on the late reopening, at every seed of reset_core"
 
@@ -128,3 +128,23 @@ test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class
 	$(call reopen_fault,reopen_late,xm_in_up not sampled high)
 	$(call reopen_fault,reopen_class1_closed,loc_in_ready\[1\] not sampled high)
 	@echo "test-reopen: both faults failed the reopen check"
+
+# ----------------------------------------------------------------------------
+# Diagnosis of the old reopen check
+# ----------------------------------------------------------------------------
+
+# reset_core at seed 15 with the bench of release 1.1 (commit d36230a), whose
+# reopen check failed, and tb/diag/reopen_probe.sv as a second top, which
+# prints the reset, copy, readiness and queue signals at every core edge
+# from B-1 to B+90 of each core reset
+DIAG_COMMIT := d36230a
+
+diag-reopen: $(call stamp,tb/diag/reopen_probe.sv $(REGRESS_RELEASE_SOURCES))
+	@mkdir -p $(REGRESS)/diag
+	git show $(DIAG_COMMIT):tb/felis_rtr_tb.sv > $(REGRESS)/diag/felis_rtr_tb.sv
+	$(POPPY) sim $(REGRESS_MACROS) $$($(PYTHON) scripts/design_files.py design.json) model/rtr_model_pkg.sv \
+	  $(REGRESS)/diag/felis_rtr_tb.sv tb/diag/reopen_probe.sv --top felis_rtr_tb --top reopen_probe \
+	  +test=reset_core +seed=15 +period_ns=1 > $(REGRESS)/diag/reset_core_15.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(REGRESS)/diag/reset_core_15.log || (echo "diag-reopen: the old check passed"; exit 1)
+	@grep -h "^first failure" $(REGRESS)/diag/reset_core_15.log
+	@echo "diag-reopen: trace in $(REGRESS)/diag/reset_core_15.log"

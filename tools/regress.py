@@ -13,8 +13,8 @@ Each run of the design's bench (its plusargs entries) is repeated with
                     with +verilator+seed+N (the entry's own start state)
   verilator-random  the same build, started from a random state
                     (+verilator+rand+reset+2 +verilator+seed+N)
-  poppy             poppy sim in four states, from X
-  poppy-netlist     poppy sim in four states on routed netlists
+  four-state        poppy sim in four states, from X
+  four-state-netlist  poppy sim in four states on routed netlists
 
 A run passes when its log has a line BENCH PASS, no line BENCH FAIL, no
 error or failed assertion, and the simulator exits 0. A run that can't
@@ -34,7 +34,7 @@ import subprocess
 import sys
 import time
 
-MODES = ("verilator", "verilator-random", "poppy", "poppy-netlist")
+MODES = ("verilator", "verilator-random", "four-state", "four-state-netlist")
 FAIL_PATTERNS = re.compile(r"^BENCH FAIL|Assertion failed|^%Error|^\s*ERROR:|\$error|Segmentation|Aborted")
 
 
@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds a run may take")
     parser.add_argument("--period-ns", default="1", help="the first clock's period, added last as sign-off does")
     parser.add_argument("--binary", help="Verilator bench binary (verilator modes)")
-    parser.add_argument("--files", help="poppy file list (poppy modes)")
+    parser.add_argument("--files", help="poppy file list (four-state modes)")
     parser.add_argument("--poppy", default="poppy", help="poppy command")
     parser.add_argument("--poppy-args", default="", help="more poppy options")
     parser.add_argument("--only", action="append", default=[], help="runs to take, by test name (all if none)")
