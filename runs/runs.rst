@@ -48,6 +48,10 @@ routed.
    r16   660f838   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
    r16   660f838   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
    r16   660f838   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
+   r17   d8a2e95   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
+   r17   d8a2e95   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
+   r17   d8a2e95   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
+   r17   d8a2e95   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
