@@ -70,7 +70,8 @@ $(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(ECO1_DESIGN)
 .PHONY: regress regress-release regress-eco1 regress-netlist test-regress test-reopen diag-reopen
 
 regress: regress-release regress-eco1 regress-netlist test-regress test-reopen
-	@cat $(REGRESS)/release/*.txt $(REGRESS)/eco1/*.txt $(REGRESS)/netlist/*.txt | grep "^regress "
+	@cat $(foreach label,release eco1,$(foreach mode,verilator verilator-random four-state,$(REGRESS)/$(label)/$(mode).txt)) \
+	  $(REGRESS)/netlist/four-state.txt | grep "^regress "
 
 regress-release: $(REGRESS)/release/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
 	$(call regress_rtl,release,design.json)
