@@ -243,6 +243,16 @@ failures were those of section 1.2, all of the old reopen check, and its
 correction is their fix. No failure is left, so nothing stands in
 ``signoff/pending``.
 
+After this run, commit 4cecd55 named the modes by the simulator's kind
+(``four-state``, ``four-state-netlist``) and added ``make diag-reopen``, and
+``make regress`` ran again on the working build of commit a891220, from
+00:14 to 00:33 (18.9 minutes), with the same result: all 84 lines of the
+released bench, the ECO bench and the netlists passed every seed, and
+``test-regress`` and ``test-reopen`` failed as they must. Commit aa4d1c2 then
+made the summary print read only the seven reports of the run, since that
+working build still held reports under the old mode names; its command was
+run on those seven reports and printed the 84 lines.
+
 Before this run, the same regression ran on the working build of commits
 99d1a79 and 8f3beb4 with the same results, and the ECO's patched copy,
 synthesis and ECO stage, which make ran again because the bench in the
@@ -289,7 +299,15 @@ listed at d8a2e95``, its 12 SDC sessions agreed within 0.1 ps, and::
 so the GDS, LEF, netlists, SPEF, Liberty views and SDC of the set are those
 of release 1.1 (run r16), the GDS apart from the writer's dates.
 
-4 Not run
+4 CI
+====
+
+``.ci/run`` on a clean clone of commit a891220, with an empty HOME, exited 0
+in 23 minutes 41 seconds (23 minutes 16 seconds in r16), over its aim of
+20. The regression adds nothing to it; its sign-off bench runs now include
+``reset_core`` at seed 15.
+
+5 Not run
 =========
 
 - The Verilator modes of the regression were not run on a design fault,
