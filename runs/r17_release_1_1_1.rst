@@ -304,7 +304,8 @@ of release 1.1 (run r16), the GDS apart from the writer's dates.
 
 ``.ci/run`` on a clean clone of commit a891220, with an empty HOME, exited 0
 in 23 minutes 41 seconds (23 minutes 16 seconds in r16), over its aim of
-20. The regression adds nothing to it; its sign-off bench runs now include
+20, and on commit 8ed6d7d, which adds aa4d1c2 and this record, in 23 minutes
+51 seconds. The regression adds nothing to it; its sign-off bench runs now include
 ``reset_core`` at seed 15.
 
 5 Not run
