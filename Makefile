@@ -41,14 +41,6 @@ TOP_SDC  := constraints/felis_rtr_func.sdc constraints/felis_rtr_shift.sdc const
 
 FLOW_COMMON := flow/lefs.tcl flow/libraries.tcl
 
-# ECO 1 of the top level (eco/eco1.mk): its build, the patched copy of the
-# sources and the released top that it starts from
-ECO1          := $(BUILD)/felis_rtr_eco1
-ECO1_SRC      := $(BUILD)/eco1/src
-ECO1_PATCH    := eco/felis_rtr_eco1.patch
-ECO1_DESIGN   := $(ECO1_SRC)/design.json
-ECO1_RELEASED := $(BUILD)/felis_rtr
-
 # Partition views for the top level
 PORT_LEF      := $(BUILD)/rtr_port/abstract/rtr_port.lef
 PORT_SLOW_LIB := $(BUILD)/rtr_port/abstract/rtr_port_slow.lib
@@ -69,7 +61,6 @@ TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 include tools/tools.mk
 include tb/formal/formal.mk
 include flow/handoff.mk
-include eco/eco1.mk
 include tools/regress.mk
 -include model/model.mk
 
@@ -96,7 +87,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        handoff test-handoff-check eco1-checks
+        handoff test-handoff-check
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -255,21 +246,19 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The testbench and its mutants at both levels, the ECO's patched bench, the
-# flow through placement with its checks and the partition's equivalence,
-# and sign-off's early run on each placed level. The ECO's mutants, layout
-# and checks run in make signoff, which keeps CI near 20 minutes. Each
-# sign-off run has its own folder, since a run empties its folder first.
+# The testbench and its mutants at both levels, the flow through placement
+# with its checks and the partition's equivalence, and sign-off's early run
+# on each placed level. Each sign-off run has its own folder, since a run
+# empties its folder first.
 ci: tools-check ci-function ci-flow ci-early ci-routed
 
 # Both levels routed, with the project's own target scripts and their bad
 # inputs; the sign-off command's whole runs are left to make signoff
 ci-routed: project-checks
 
-ci-function: $(ECO1_DESIGN)
+ci-function:
 	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
 	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
-	signoff run signoff/felis_rtr_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/felis_rtr_eco1.function
 
 ci-early: early-port early-top
 
@@ -292,15 +281,12 @@ picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
 # the targets that the command does not measure
 SIGNOFF_FLAGS ?= --release
 
-signoff: final-port final-top eco1-final
+signoff: final-port final-top
 	signoff run signoff/rtr_port.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/felis_rtr.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/felis_rtr_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
-	$(MAKE) eco1-checks
 	$(MAKE) regress
 	$(MAKE) -j 4 handoff test-handoff-check
-	$(MAKE) check-release-same test-release-same
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
             $(BUILD)/felis_rtr/views/felis_rtr_typical.lib $(BUILD)/felis_rtr/views/felis_rtr_fast.lib

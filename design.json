@@ -21,6 +21,7 @@
     "rtl/rtr_route_config.sv",
     "rtl/rtr_sram_64x64.sv",
     "rtl/rtr_sync.sv",
+    "rtl/rtr_sync_clear.sv",
     "rtl/rtr_xbar.sv"
   ],
   "inc": [],
@@ -65,9 +66,9 @@
       "+test=local_ready",
       "+test=rings",
       "+test=link_down",
-      "+test=reset_core +seed=15",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_core +seed=15 +verilator+rand+reset+2",
+      "+test=reset_fabric +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=regs",
       "+test=long_count"
     ],

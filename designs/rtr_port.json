@@ -38,6 +38,7 @@
       "rtl/rtr_regs.sv",
       "rtl/rtr_reset_ctrl.sv",
       "rtl/rtr_sync.sv",
+      "rtl/rtr_sync_clear.sv",
       "rtl/rtr_xbar.sv",
       "model/rtr_model_pkg.sv",
       "tb/felis_rtr_tb.sv"
@@ -54,9 +55,9 @@
       "+test=local_ready",
       "+test=rings",
       "+test=link_down",
-      "+test=reset_core +seed=15",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_core +seed=15 +verilator+rand+reset+2",
+      "+test=reset_fabric +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=regs",
       "+test=long_count"
     ],

@@ -6,11 +6,8 @@
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
 
-# Release 1.1.1: the top after ECO 1 with the released partition, whose
-# layout, GDS and views are those of release 1.1. Release 1.0 is
-# HANDOFF_RELEASE=1.0 HANDOFF_TOP=$(BUILD)/felis_rtr.
-HANDOFF_RELEASE   ?= 1.1.1
-HANDOFF_TOP       ?= $(ECO1)
+HANDOFF_RELEASE   ?= 1.2
+HANDOFF_TOP       ?= $(BUILD)/felis_rtr
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 HANDOFF_LEVELS    := rtr_port felis_rtr
@@ -132,28 +129,3 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(call stamp,scripts/handoff_list.py)
 	    --source $(level)_$(mode)_$(corner).sdc:$(call handoff_dir,$(level))/final.v)))
 
 HANDOFF_TARGETS = $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/timing_check.tsv
-
-# ----------------------------------------------------------------------------
-# Same set as release 1.1
-# ----------------------------------------------------------------------------
-
-# Release 1.1.1 changes no design file, so its set must hold the files of
-# release 1.1 byte for byte, and its GDS the same records apart from the
-# writer's dates. runs/release_1_1_digests.tsv was written by
-# scripts/release_digests.py from the set of run r16.
-RELEASE_1_1_DIGESTS := runs/release_1_1_digests.tsv
-
-.PHONY: check-release-same test-release-same
-
-check-release-same: $(HANDOFF)/MANIFEST.tsv $(call stamp,scripts/release_digests.py scripts/gds_digest.py $(RELEASE_1_1_DIGESTS))
-	$(PYTHON) scripts/release_digests.py $(HANDOFF) --compare $(RELEASE_1_1_DIGESTS)
-
-# A list with one digest changed, and a GDS cut short, must each fail
-test-release-same: $(HANDOFF)/MANIFEST.tsv $(call stamp,scripts/release_digests.py scripts/gds_digest.py $(RELEASE_1_1_DIGESTS))
-	@mkdir -p $(HANDOFF_REPORTS)/bad
-	sed '0,/^rtr_port.lef\t/s/\(^rtr_port.lef\tsha256:\).\{8\}/\100000000/' $(RELEASE_1_1_DIGESTS) \
-	  > $(HANDOFF_REPORTS)/bad/release_digests.tsv
-	! $(PYTHON) scripts/release_digests.py $(HANDOFF) --compare $(HANDOFF_REPORTS)/bad/release_digests.tsv
-	head -c 4096 $(HANDOFF)/rtr_port.gds > $(HANDOFF_REPORTS)/bad/cut.gds
-	! $(PYTHON) scripts/gds_digest.py $(HANDOFF_REPORTS)/bad/cut.gds
-	@echo "test-release-same: the changed digest and the cut GDS were rejected"

@@ -159,6 +159,9 @@ module felis_rtr
   logic [4:0]            ev_out;
   logic [8:0]            ev_drop;
 
+  // Link state for STATUS
+  logic [3:0]            link_pins_up;
+
   // ==========================================================================
   // Registers, reset and configuration
   // ==========================================================================
@@ -193,12 +196,18 @@ module felis_rtr
     .cfg_dly       (cfg_dly),
     .ev_in         (ev_in),
     .ev_out        (ev_out),
-    .ev_drop       (ev_drop)
+    .ev_drop       (ev_drop),
+    .link_pins_up  (link_pins_up)
   );
 
   assign ev_in   = {inj_cnt_in, port_cnt_in};
   assign ev_out  = {loc_out_valid, port_cnt_out};
   assign ev_drop = {inj_cnt_drop, port_cnt_drop};
+
+  assign link_pins_up = {yp_in_up & yp_out_up,
+                         ym_in_up & ym_out_up,
+                         xp_in_up & xp_out_up,
+                         xm_in_up & xm_out_up};
 
   // ==========================================================================
   // Network ports

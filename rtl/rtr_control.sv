@@ -49,7 +49,10 @@ module rtr_control
   // Counter events
   input  logic [4:0]    ev_in,
   input  logic [4:0]    ev_out,
-  input  logic [8:0]    ev_drop
+  input  logic [8:0]    ev_drop,
+
+  // Both up bits of each link at the pins, -X, +X, -Y, +Y
+  input  logic [3:0]    link_pins_up
 );
 
   localparam int NUM_COUNTERS = 2 * NUM_PORTS + 1;
@@ -62,6 +65,7 @@ module rtr_control
   logic                          snapshot_request;
   logic                          snapshot_ack;
   logic [NUM_COUNTERS-1:0][31:0] snapshot;
+  logic [3:0]                    link_up;
 
   // Core reset sequence
   rtr_reset_ctrl u_reset (
@@ -95,8 +99,17 @@ module rtr_control
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot         (snapshot),
-    .core_reset       (core_reset)
+    .core_reset       (core_reset),
+    .link_up          (link_up)
   );
+
+  // Link state, core domain
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      link_up <= '0;
+    else
+      link_up <= link_pins_up;
+  end
 
   // Configuration shadow, core domain
   rtr_config_shadow u_shadow (

@@ -38,15 +38,16 @@ module rtr_regs
   input  logic                          snapshot_ack,
   input  logic [NUM_COUNTERS-1:0][31:0] snapshot,
 
-  // Core reset, core domain
-  input  logic                          core_reset
+  // Core reset and link state, core domain
+  input  logic                          core_reset,
+  input  logic [3:0]                    link_up
 );
 
   // ==========================================================================
   // Register map
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE      = 32'h4645_5201;
+  localparam logic [31:0] ID_VALUE      = 32'h4645_5202;
   localparam logic [9:0]  WORD_ID       = 10'd0;
   localparam logic [9:0]  WORD_CONFIG   = 10'd1;
   localparam logic [9:0]  WORD_STATUS   = 10'd2;
@@ -70,6 +71,7 @@ module rtr_regs
   logic        copy_wanted_seen;
   logic        snapshot_ack_seen;
   logic        core_in_reset;
+  logic [3:0]  link_up_seen;
 
   // ==========================================================================
   // Synchronizers from the core domain
@@ -97,6 +99,17 @@ module rtr_regs
     .clk (clk_fabric),
     .d   (core_reset),
     .q   (core_in_reset)
+  );
+
+  // The bus reset clears the link state, so that the first read after a
+  // fabric reset never returns a stale 1 from before it.
+  rtr_sync_clear #(
+    .WIDTH (4)
+  ) u_link_up_sync (
+    .clk   (clk_fabric),
+    .clear (!ahb_hresetn),
+    .d     (link_up),
+    .q     (link_up_seen)
   );
 
   // ==========================================================================
@@ -133,7 +146,7 @@ module rtr_regs
     if (is_config)
       read_value = {config_value.enable, 3'b000, config_value[27:0]};
     if (is_status)
-      read_value = {30'd0, copy_busy, core_in_reset};
+      read_value = {26'd0, link_up_seen, copy_busy, core_in_reset};
   end
 
   // ==========================================================================

@@ -1,136 +1,0 @@
-# ============================================================================
-# felis_rtr_eco1.toml
-# Sign-off of the top level after ECO 1
-# ============================================================================
-
-# The released top's configuration, with the patched design, the ECO's
-# layout, the new crossing, the frozen database and the ECO's own goals
-include = ["signoff/felis_rtr.limits.toml", "signoff/felis_rtr_bumps.toml"]
-design  = "build/eco1/src/design.json"
-
-[files]
-synth = "build/felis_rtr_eco1/synth/synth.v"
-def   = "build/felis_rtr_eco1/final.def"
-gds   = "build/felis_rtr_eco1/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/felis_rtr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/felis_rtr_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-# The hardened partition, four placements
-[[macro]]
-name = "rtr_port"
-lef  = "build/rtr_port/final/rtr_port.lef"
-gds  = "build/rtr_port/final.gds"
-lib  = { slow = "build/rtr_port/final/rtr_port_slow.lib", typical = "build/rtr_port/final/rtr_port_typical.lib", fast = "build/rtr_port/final/rtr_port_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
-reason = "the register block serves every beat as a single transfer and ignores burst, protection and lock, and bit 0 of htrans only tells SEQ from NONSEQ, which are served alike (interface specification, section 9.1)"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's scan_out low"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_core_n"]
-reason = "the core reset pin is asynchronous and is synchronized for assertion and release"
-
-# Configuration copy, four-phase request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.u_regs.copy_request*"]
-reason = "copy request from clk_fabric, synchronized in the core"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ctrl.u_regs.holding*"]
-reason = "the holding register is stable from the request's rise until the acknowledge is seen low again, and the core loads it on the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.u_shadow.copy_ack*", "u_ctrl.u_shadow.copy_wanted*"]
-reason = "copy acknowledge and the core's copy request after its reset, synchronized in the fabric domain"
-
-# Counter snapshot, four-phase request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.u_regs.snapshot_request*"]
-reason = "snapshot request from clk_fabric, synchronized in the core"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.u_counters.snapshot_ack*"]
-reason = "snapshot acknowledge, synchronized in the fabric domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ctrl.u_counters.snapshot*"]
-reason = "the snapshot is loaded before the acknowledge rises and held until the next request, and the fabric reads it on the synchronized acknowledge"
-
-# Core reset as the fabric domain sees it
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.u_reset.core_reset*"]
-reason = "STATUS.CORE_RESET and the ERROR rule read the core reset through a synchronizer"
-
-# Link state for STATUS, ECO 1
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctrl.link_up*"]
-reason = "each link's up state, registered in the core, goes to STATUS through a synchronizer with a clear by the bus reset"
-
-# ----------------------------------------------------------------------------
-# Frozen database
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/felis_rtr/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "ECO 1 is a functional change of the released top: new cells on free sites, and the released fan-in of the two read data bits of ID swept once the resynthesized cones drive them"
-
-# The plan's estimate (plan, section 15.5): 145 cells added and the 27
-# cells of the two released read data cones removed; no released cell moves
-[[goal]]
-figure = "cells_added"
-max    = 290
-
-[[goal]]
-figure = "cells_removed"
-max    = 27
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
