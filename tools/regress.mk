@@ -1,15 +1,14 @@
 # ============================================================================
 # regress.mk
-# Seed regression of both benches, and the reopen check's design faults
+# Seed regression of the bench, and the reopen check's design faults
 # ============================================================================
 
-# Every bench run of the released bench (design.json) and of ECO 1's patched
-# bench repeats at each seed of REGRESS_SEEDS: in Verilator, built as
+# Every run of the bench (design.json, whose runs the partition's design
+# file repeats) at each seed of REGRESS_SEEDS: in Verilator, built as
 # sign-off builds the bench, from the run's own start state and from a
-# random one, and in poppy's four states from X. A few seeds of each run of
-# the patched bench go on the routed netlists of release 1.1, the ECO top
-# with the released partition. Each part prints one line a run and fails on
-# any failed seed or any run that did not start or end.
+# random one, and in poppy's four states from X. A few seeds of each run go
+# on the routed netlists of both levels. Each part prints one line a run and
+# fails on any failed seed or any run that did not start or end.
 
 REGRESS               := $(BUILD)/regress
 REGRESS_SEEDS         := tests/cases/regress_seeds.txt
@@ -45,9 +44,6 @@ REGRESS_RELEASE_SOURCES := $(TOP_RTL) $(shell $(PYTHON) scripts/design_files.py 
 $(REGRESS)/release/obj/bench: $(call stamp,$(REGRESS_RELEASE_SOURCES))
 	$(call regress_build,$(REGRESS)/release,design.json)
 
-$(REGRESS)/eco1/obj/bench: $(ECO1_DESIGN) $(call stamp,$(REGRESS_MACROS) tools/regress.mk)
-	$(call regress_build,$(REGRESS)/eco1,$(ECO1_DESIGN))
-
 # $(call regress_rtl,LABEL,DESIGN)
 define regress_rtl
 	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator --binary $(REGRESS)/$(1)/obj/bench \
@@ -58,29 +54,26 @@ define regress_rtl
 	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/four-state --report $(REGRESS)/$(1)/four-state.txt
 endef
 
-# The routed netlists of release 1.1, with the cell models of the netlist
-# runs and the patched bench
-REGRESS_NETLISTS = $(CELL_MODELS) tb/macros/fakeregfile_64x64.sv $(ECO1)/final.v $(PORT_NETLIST)
+# The routed netlists of both levels, with the cell models of the netlist
+# runs and the bench
+REGRESS_NETLISTS = $(CELL_MODELS) tb/macros/fakeregfile_64x64.sv $(BUILD)/felis_rtr/final.v $(PORT_NETLIST)
 
-$(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(ECO1_DESIGN)
+$(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(call stamp,$(REGRESS_RELEASE_SOURCES))
 	@mkdir -p $(@D)
-	printf '%s\n' $(REGRESS_NETLISTS) $(ECO1_SRC)/rtl/rtr_pkg.sv \
-	  $$($(PYTHON) scripts/design_files.py --bench $(ECO1_DESIGN)) > $@
+	printf '%s\n' $(REGRESS_NETLISTS) rtl/rtr_pkg.sv \
+	  $$($(PYTHON) scripts/design_files.py --bench design.json) > $@
 
-.PHONY: regress regress-release regress-eco1 regress-netlist test-regress test-reopen diag-reopen
+.PHONY: regress regress-release regress-netlist test-regress test-reopen diag-reopen
 
-regress: regress-release regress-eco1 regress-netlist test-regress test-reopen
-	@cat $(foreach label,release eco1,$(foreach mode,verilator verilator-random four-state,$(REGRESS)/$(label)/$(mode).txt)) \
+regress: regress-release regress-netlist test-regress test-reopen
+	@cat $(foreach mode,verilator verilator-random four-state,$(REGRESS)/release/$(mode).txt) \
 	  $(REGRESS)/netlist/four-state.txt | grep "^regress "
 
 regress-release: $(REGRESS)/release/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
 	$(call regress_rtl,release,design.json)
 
-regress-eco1: $(REGRESS)/eco1/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
-	$(call regress_rtl,eco1,$(ECO1_DESIGN))
-
 regress-netlist: $(REGRESS)/netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
-	$(REGRESS_PY) --design $(ECO1_DESIGN) --label netlist --mode four-state-netlist --files $< --poppy $(POPPY) \
+	$(REGRESS_PY) --design design.json --label netlist --mode four-state-netlist --files $< --poppy $(POPPY) \
 	  --poppy-args=-nospecify --timeout 1200 \
 	  --seeds $(REGRESS_NETLIST_SEEDS) --out $(REGRESS)/netlist/four-state --report $(REGRESS)/netlist/four-state.txt
 

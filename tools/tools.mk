@@ -177,15 +177,14 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb $(call stamp,flow/checks.tcl)
 EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 # The stages of a level with a black box name it without declaring it, so
-# the box declarations are added to each stage, or eqcheck reads none. The
-# stages are the level's own synthesis's, or those of SYNTH (an ECO's).
-# $(call equivalence_job,FOLDER,TOP,RTL,NETLIST,CLOCKS,BLACKBOX,CONTROL_RULE,KEYS[,SYNTH])
+# the box declarations are added to each stage, or eqcheck reads none.
+# $(call equivalence_job,FOLDER,TOP,RTL,NETLIST,CLOCKS,BLACKBOX,CONTROL_RULE,KEYS)
 define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(6),--blackbox $(6)) \
 	  --remove-port scan_out -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
 	$(PYTHON) scripts/strip_ports.py --top $(2) --port scan_out $(4) $(1)/in/net.v
-	cp -r $(if $(9),$(9),$(BUILD)/$(2)/synth)/stages $(1)/in/stages
+	cp -r $(BUILD)/$(2)/synth/stages $(1)/in/stages
 	$(if $(6),for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done)
 	sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CLOCKS@|$(5)|" \
 	  -e "s|@THREADS@|$(THREADS)|" -e "s|@CONTROL_RULE@|$(7)|" tools/eqcheck_job.yaml > $(1)/job.yaml
@@ -224,17 +223,6 @@ TOP_EQ_KEYS   = "golden_x: dont_care" "budget_wall_s: 600" \
 
 $(BUILD)/felis_rtr/equiv/pass: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,$(TOP_RTL) tools/eqcheck_job.yaml)
 	$(call equivalence,felis_rtr,$(TOP_RTL),$(TOP_EQ_CLOCKS),rtr_port,off,$(TOP_EQ_KEYS))
-
-# The ECO's routed netlist against the patched RTL, with the stages of the
-# patched RTL's synthesis. The routed netlist holds the tree and the repair
-# buffers, which the released top's proof on its placed netlist did not.
-ECO1_EQ = $(ECO1)/equiv
-
-$(ECO1_EQ)/pass: $(ECO1)/final.def $(ECO1_DESIGN) $(ECO1)/synth/synth.v $(call stamp,tools/eqcheck_job.yaml)
-	$(call equivalence_job,$(@D),felis_rtr,$$($(PYTHON) scripts/design_files.py $(ECO1_DESIGN)),$(ECO1)/final.v,$(TOP_EQ_CLOCKS),rtr_port,off,$(TOP_EQ_KEYS),$(ECO1)/synth)
-	cd -P $(@D) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
-	@grep -h "Verdict: EQUIVALENT" $(@D)/eqcheck.out
-	@touch $@
 
 # Faulty copies of the top's netlist, in which the cell that drives one
 # output or one pin of a partition is replaced by its complement. Each must
