@@ -103,3 +103,9 @@ reason = "the snapshot is loaded before the acknowledge rises and held until the
 scheme = "synchroniser"
 from   = ["u_ctrl.u_reset.core_reset*"]
 reason = "STATUS.CORE_RESET and the ERROR rule read the core reset through a synchronizer"
+
+# Link state for STATUS
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.link_up*"]
+reason = "each link's up state, registered in the core, goes to STATUS through a synchronizer with a clear by the bus reset"
