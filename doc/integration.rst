@@ -15,26 +15,23 @@ four placements of the hardened partition ``rtr_port``. ``make handoff``
 builds both levels if needed and collects their views in
 ``build/handoff``, together with the constraints of each mode and corner
 and a check of those constraints. None of the files is committed. The set
-is that of release 1.1.1: the top level after ECO 1
-(``build/felis_rtr_eco1``) with the partition of release 1.0, and the
-listing names the release. Release 1.1.1 changes the bench and its
-regression only, so its files are those of release 1.1: ``make
-check-release-same`` fails unless each file equals release 1.1's, GDS apart
-from the dates that its writer stamps (``runs/release_1_1_digests.tsv``).
-``make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP=build/felis_rtr`` builds the
-set of release 1.0. The table lists the views of the set and the build file
-that each one comes from.
+is built from the top level that make synthesizes, places and routes from
+the RTL, which holds the link state of release 1.1 (section 8), and the
+listing names the release. The sets of releases 1.0 to 1.1.1 are built by
+``make signoff`` on their own commits (``cee3a81`` for 1.0 and ``d8a2e95``
+for 1.1.1, whose top is the ECO 1 database). The table lists the views of
+the set and the build file that each one comes from.
 
 .. table:: Hand-off views in ``build/handoff``
 
    ============================  ===============================  ==========================================
    View                          File                             Source, under ``build/`` 
    ============================  ===============================  ==========================================
-   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr_eco1/final.gds``
-   Top netlist                   ``felis_rtr.v``                  ``felis_rtr_eco1/final.v``
-   Top abstract                  ``felis_rtr.lef``                ``felis_rtr_eco1/views/felis_rtr.lef``
-   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr_eco1/views/felis_rtr_CORNER.lib``
-   Top parasitics                ``felis_rtr.spef``               ``felis_rtr_eco1/final.spef``
+   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr/final.gds``
+   Top netlist                   ``felis_rtr.v``                  ``felis_rtr/final.v``
+   Top abstract                  ``felis_rtr.lef``                ``felis_rtr/views/felis_rtr.lef``
+   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr/views/felis_rtr_CORNER.lib``
+   Top parasitics                ``felis_rtr.spef``               ``felis_rtr/final.spef``
    Top constraints               ``felis_rtr_MODE_CORNER.sdc``    written by OpenSTA
    Partition GDS                 ``rtr_port.gds``                 ``rtr_port/final.gds``
    Partition netlist             ``rtr_port.v``                   ``rtr_port/final.v``

@@ -778,17 +778,13 @@ measure:
   stop;
 - the cell growth from synthesis to routing, the top's pin map and the
   picture of the placed cells;
-- the seed regression: every bench run of the released and of ECO 1's
-  patched bench at 40 seeds in Verilator (from the run's own and from a
-  random start state) and in the four-state simulator, and a few seeds of
-  each run on the routed netlists of the ECO top with the released
-  partition;
-- from release 1.1.1 on, the hand-off set against release 1.1's, file by
-  file.
+- the seed regression: every bench run at 40 seeds in Verilator (from the
+  run's own and from a random start state) and in the four-state simulator,
+  and a few seeds of each run on the routed netlists of both levels.
 
 Each script is also run on a bad input of its own, which must fail. CI
-runs the same scripts in its routed step, apart from the seed regression
-and the hand-off comparison, which run in ``make signoff`` only. The SDC
+runs the same scripts in its routed step, apart from the seed regression,
+which runs in ``make signoff`` only. The SDC
 sets no limit on clock-pin slew, so the command's own limit of 60 ps at the
 typical corner is the only one, and no script of the project measures it.
 
@@ -857,120 +853,42 @@ top cells and 936 um2 of top SRAMs, 22,463 um2 in all, and
 5,187 um2 on 7,613 um2. The die width is a whole multiple of 1.728 um, so
 that the partitions' pins stay on the top's tracks.
 
-15 ECO 1: link state in STATUS
-==============================
+15 Link state in STATUS
+=======================
 
-Release 1.1 adds the state of each network link to STATUS and changes ID, as
-a functional change of the top level alone (interface specification,
-section 9.5). The partition, its GDS and its views stay those of release
-1.0. The change is made on the released top's routed database, which make
-rebuilds from the released sources, and the RTL, bench and model changes are
-one patch, ``eco/felis_rtr_eco1.patch``, that make applies to a copy.
+Release 1.1 added the state of each network link to STATUS and changed ID
+(interface specification, section 9.5). It was first made as ECO 1 on the
+routed database of release 1.0. From release 1.2 on, the change is part of
+the RTL, the bench and the reference model, and the top is synthesized,
+placed and routed from them like the rest of the design. The partition does
+not change. Release 1.1.1 is still rebuilt from its own commit, ``d8a2e95``,
+with ``make signoff``.
 
 15.1 Logic
 ----------
 
-For each link the top adds a core register, loaded at every edge of
+For each link the top has a core register, loaded at every edge of
 ``clk_core`` with ``*_in_up & *_out_up`` and cleared by the core reset, and a
 two-stage synchronizer on ``clk_fabric`` with a synchronous clear while
-``ahb_hresetn`` is low. The released ``rtr_sync`` has no clear and also
-serves the core reset pin, which the bus reset must never clear, so the new
-synchronizers use a wrapper of their own, ``rtr_sync_clear``. STATUS bits 5:2
-read the synchronizers' last stages, and ID becomes 0x46455202.
-
-The released logic of read data bits 5:2 stays as it is. It loads these
-bits with 0 on a read of STATUS, so each register takes an OR gate between
-that logic and its D pin, which adds the last stage of its synchronizer on
-such a read. A decode of the read serves the four: the data phase is idle,
-the bus is out of reset, the transfer is a word read at word address 2.
-
-ID changes bits 0 and 1 of the read data on every path into their
-registers. The released logic of these bits also holds the synthesis's own
-choice of value where the RTL reads past the end of the counter snapshot
-(counter indexes 9 to 15, which no access reaches), and the resynthesis of
-the patched RTL makes other choices there. Sign-off compares the ECO's
-netlist with that resynthesis register by register, so these two registers
-take their whole fan-in cone from it, down to registers and ports, and the
-released cone, which then drives nothing, is removed.
-``scripts/eco_cone.py`` lists both cones.
+``ahb_hresetn`` is low. ``rtr_sync`` has no clear and also serves the core
+reset pin, which the bus reset must never clear, so these synchronizers use
+a wrapper of their own, ``rtr_sync_clear``. STATUS bits 5:2 read the
+synchronizers' last stages, and ID reads 0x46455202.
 
 15.2 Crossing
 -------------
 
 Each core register feeds exactly one synchronizer's first stage, through the
-NOR gate of its clear, and nothing else in the fabric domain. The existing
+gate of its clear, and nothing else in the fabric domain. The
 ``set_max_delay -ignore_clock_latency`` of one core period between the clocks
-bounds the wire, and the ECO's sign-off configuration lists the four
+bounds the wire, and the top's sign-off configuration lists the four
 registers as a synchronizer crossing. The bounds that software sees are
 derived in the interface specification, section 9.5.
 
-15.3 Placement and routes
--------------------------
-
-The up bits are tapped on the nets between each partition's outer-edge
-``in_up`` and ``out_up`` pins and the port buffers of the die's link pins.
-These buffers stand in the rows of the die-edge gap, about 87 um up for the
-north pair and 35 um up for the south pair. Each tap is a buffer beside its
-port buffer, so that the port's own stub keeps its load, and the two taps of
-a link meet in one AND gate there, so that one branch a link runs to the
-center. Over a partition the top routes only on M7, which runs north to
-south, so each branch runs along the gap to the channel of its pair (48.0 to
-52.0 um) and along the channel to the center. The channel holds no rows, so
-that run of about 190 um (south pair) to 210 um (north pair) is unbuffered.
-The AND gate is an ``AND2x6`` for that load, and a ``BUFx4`` buffers the
-branch again 1 um inside the center at the channel's middle. Its slew at
-the slow corner is held to the limit by the sign-off electrical check.
-
-The core registers stand beside the core side of the configuration copy's
-crossing, the synchronizers beside the core reset's synchronizer of the
-register block, and the decode and read data gates beside the read data
-registers. The routed database's free sites are the fill cells' sites, so
-each new cell takes the nearest run of abutting fill cells that is wide
-enough, widest cells first, and only that fill goes. No released cell moves.
-Every new flop hangs on the leaf net of its clock that drives the scan flop
-nearest to it, and on that flop's scan enable net, so no clock buffer is
-added. The released nets that gain or lose a pin and the new nets are routed
-again on the released wiring, and the freed sites are filled again.
-
-15.4 Scan
+15.3 Scan
 ---------
 
-Each core register joins one of the four ``clk_core`` chains of the top,
-which keeps their equal shares (section 7), and the eight synchronizer flops
-join the ``clk_fabric`` chain. Every new flop is inserted ahead of the
-chain's flop nearest to it, so no chain ends on a new flop, and each first
-stage is followed in the chain by its own last stage. The scan shift
-simulation runs through every chain of the changed top.
-
-15.5 Cell estimate
-------------------
-
-The table derives the cells that the change adds. The two cones of ID's
-bits are counted in the resynthesized netlist (88 gates, shared gates once)
-and the released gates that only these two registers need in the released
-netlist (27 gates); ``scripts/eco_cone.py`` counts both. The change removes
-those 27 and no other cell.
-
-.. table:: Cells added by ECO 1
-
-   ==============================  =====  ====================================
-   Group                           Cells  Made of
-   ==============================  =====  ====================================
-   Taps in the gap                 8      one ``BUFx2`` on each up bit
-   Link gates in the gap           4      ``AND2x6``, one a link
-   Entry buffers                   4      ``BUFx4``, one a branch
-   Core registers                  8      4 scan flops, 4 clear gates
-   Synchronizers                   17     8 scan flops, 8 clear gates,
-                                          one inverter of the bus reset
-   Read decode                     7      load of a STATUS read
-   Input buffer                    1      ``ahb_hsize[1]``, which the released
-                                          top reads through an inverter alone
-   Read data gates                 8      2 for each bit of LINK_UP
-   ID's read data cones            88     from the resynthesis
-   Total                           145
-   ==============================  =====  ====================================
-
-The new paths are between neighbouring cells or cross the clocks, so hold
-repair is expected to add few buffers or none. The ECO's sign-off
-configuration sets its goals from this estimate before the first ECO run:
-at most 290 cells added, at most 27 removed and none moved.
+The core registers are stitched into the four ``clk_core`` chains of the top
+and the eight synchronizer flops into the ``clk_fabric`` chain, by the same
+rules as every other flop (section 7). No chain ends on a synchronizer's
+first stage.
