@@ -274,8 +274,13 @@ ECO 1 adds the state of each link to STATUS and changes ID, as a functional
 change of the top level alone (release 1.1). Its plan was reviewed in the
 same way, for ordinary operation, resets, link changes and scan, and for
 the timing, clock, routing and frozen-database budgets. The table holds one
-row for each finding, with the columns of section 2. Its runs are runs of
-the top-level testbench on the RTL with the ECO's patch applied.
+row for each finding, with the columns of section 2. Its runs were runs of
+the top-level testbench on the RTL with the ECO's patch applied. From
+release 1.2 on the change is part of the tracked RTL and the locked bench,
+so the same runs cover E1 to E3 at every landing. E4 concerns the routed
+database of release 1.1, on which the ECO was made. The top of release 1.2
+is placed and routed from the RTL, and its branches are ordinary nets,
+held by the same sign-off ``electrical`` check and flat timing run.
 
 The cases that were worked without finding a fault are a core reset alone,
 a fabric reset alone and a link going down and up against the bound from
@@ -355,3 +360,120 @@ about 40 to about 60 cells.
        configuration, and the flat timing run with the ECO top and the
        released partition
      - passed r14
+
+4 Review of release 1.2
+=======================
+
+Release 1.2 recovers power and area with ECO 1's function folded into the
+RTL: clock gates on the register banks that load under an enable, the scan
+chains stitched again after the clock tree, and a hold budget on the
+partition's crossbar inputs taken from the real paths (*Felis-RTR plan*,
+section 16). Its plan was reviewed for ordinary
+operation, for resets, scan shift and gate latches that start unknown, and
+for the timing, clock, hold-buffer and power budgets. The table holds one
+row for each finding, with the columns of section 2.
+
+The cases that were worked without finding a fault are the sums of the
+release 1.1.1 figures (18,102 hold buffers, of which 13,867 on shift
+paths), the 21 chains, the 12 prefetch entries of a partition, area goals
+of 3,867 and 4,989 um2 against the feedback multiplexers and shift-path
+hold buffers that go, the input and output flit register enables with a
+gate lead of 80 ps, the setup goal once the crossbar input's hold cell
+goes, the test enable on ``scan_en`` with no glitch on leaving shift, gate
+latches that start unknown and clear in the first low phase once the
+enable is known, the later-to-earlier rule for hold, and ID and STATUS
+after the fold.
+
+.. list-table:: Findings of the review of release 1.2
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - A gated bank misses its synchronous reset. A 32-bit counter holds
+       0x1234 when ``rst_core_n`` falls in mid-traffic. The ports close, the
+       load enable stays 0, the gate never opens, and the first read after
+       the reset returns 0x1234. From a random start the value stays
+       unknown. Register words under ``ahb_hresetn`` behave alike.
+     - High
+     - A bank with a reset value takes the OR of its load enable and its
+       reset as the gate's enable, or stays ungated.
+     - Four-state runs from an unknown start of each reset alone and both
+       together at the minimum length, with every counter and register
+       that has a reset value read in the first access after the reset;
+       the bench's ``reset_core``, ``reset_fabric`` and ``reset_both`` runs
+     - open
+   * - P2
+     - The crossbar hold budget was taken from the wrong shortest path. The
+       injection and select registers in the center lie about 45 um closer
+       to a partition's crossbar input than the other partition at the same
+       end, which is 15 to 25 ps less at FF, and both ends are port
+       registers whose clocks may differ by 40 ps. Taken from the partition
+       source, flat hold fails, or the top's repair hangs delay on the
+       shared crossbar output nets, on the far partitions' setup paths.
+     - Medium
+     - The budget is the shortest path over every source in all four
+       placements at FF with the early derate, less 40 ps. Any delay at the
+       top goes before the crossbar, on the short source.
+     - Flat minimum-delay report at FF and SS to every ``xb_*`` pin, one
+       path per start point; count of hold cells on the top's crossbar
+       output nets and at the partition's crossbar inputs, which must be 0
+     - open
+   * - P3
+     - The gate cannot lead its flops by only 20 ps. A 264-bit entry is
+       about 200 fF of clock load, beyond one clock gate within the slew
+       limit, so clones or a buffer level follow, and the lead is 40 to
+       80 ps at SS. An enable arriving at 880 ps then has 0 ps of slack
+       (1000 - 30 - 70 - 20) against the goal of +20 ps. The bypass push
+       enable, which follows a grant from the top, is the likely case.
+     - Medium
+     - Each gate drives at most one leaf group and is cloned. The lead is
+       measured after the clock tree, and a bank whose enable slack falls
+       below the lead, the gate's setup and 20 ps keeps its multiplexer.
+     - Clock-gating setup check of every gate at SS after the clock tree,
+       with each gate's lead to its flops
+     - open
+   * - P4
+     - The two scan order rules contradict each other. Leaves A, B and C in
+       location order arrive at 410, 450 and 420 ps. Location order needs A
+       before B, and arrival order needs B before A. A tree built for skew
+       gives no monotonic arrival along a chain, and 5% OCV reverses leaves
+       that arrive within about 30 ps.
+     - Low
+     - Location order comes first. The arrival rule only chooses between
+       orders of about equal length, and the repaired hops between leaves
+       count against the hold-buffer goal.
+     - Shift-mode hold at FF on every hop between leaves after stitching
+       again; wire length of each chain; hold buffers on shift paths
+     - open
+   * - P5
+     - The power goal counted gains that do not exist at its operating
+       point. At the workload every port moves a flit each cycle, so the
+       flit and staging registers load in nearly every cycle and their gates
+       save nothing there, and a refill and a bypass can load two VCs of
+       the prefetch in one cycle. A fixed cut of 10% rested on the prefetch
+       and the hold buffers alone.
+     - Low
+     - The goal is the estimate from the measured power split and each
+       bank's enable duty cycle in the workload run, set before the first
+       trial, and at least a 5% cut. Power at low load is reported apart.
+     - Power split at the workload of the design before any change, the
+       enable duty cycles, and the commit of the goals before the first
+       trial
+     - open
+   * - P6
+     - The plan added the top's power to the four partitions' (230 mW). The
+       sign-off command counts each hardened partition in the top's figure
+       with its own run's power, so 129.59 mW is already the whole router,
+       and the sum counted the partitions twice.
+     - Low
+     - The router's power is the top's sign-off figure, 129.59 mW in
+       release 1.1.1, of which 100.76 mW in the partitions and 40 mW in
+       the SRAMs.
+     - Goal on the top's power figure in its sign-off configuration
+     - open
