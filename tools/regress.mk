@@ -1,6 +1,6 @@
 # ============================================================================
 # regress.mk
-# Seed regression of the bench, and the reopen check's design faults
+# Seed regression, reopen faults and diagnosis runs of the bench
 # ============================================================================
 
 # Every run of the bench (design.json, whose runs the partition's design
@@ -142,3 +142,70 @@ diag-reopen: $(call stamp,tb/diag/reopen_probe.sv $(REGRESS_RELEASE_SOURCES))
 	grep -q "^BENCH FAIL" $(REGRESS)/diag/reset_core_15.log || (echo "diag-reopen: the old check passed"; exit 1)
 	@grep -h "^first failure" $(REGRESS)/diag/reset_core_15.log
 	@echo "diag-reopen: trace in $(REGRESS)/diag/reset_core_15.log"
+
+# ----------------------------------------------------------------------------
+# Duty cycle of the wide register banks
+# ----------------------------------------------------------------------------
+
+# The workload and the low-load run (long_count, in which -Y streams into +Y
+# and the other ports stay idle) on the RTL of DUTY_COMMIT, the folded design
+# before clock gating, with tb/diag/bank_duty_probe.sv as a second top. The
+# probe names that RTL's registers and signals, so it keeps to its commit.
+DUTY        := $(REGRESS)/duty
+DUTY_COMMIT := fb4d403
+DUTY_RUNS   := workload long_count
+
+duty_files = $(REGRESS_MACROS) \
+             $$($(PYTHON) scripts/design_files.py $(DUTY)/src/design.json | tr ' ' '\n' | sed 's,^,$(DUTY)/src/,') \
+             $$($(PYTHON) scripts/design_files.py --bench design.json)
+
+# $(call duty_check,LOG): the bench passed, every bank of the probe has its
+# row, some cycles were counted, and no bank changed with its enable low
+duty_check = awk '/^BENCH PASS$$/ {pass = 1} /^BENCH FAIL/ {fail = 1} \
+  /^DUTY (rtr_port|felis_rtr) / {rows++} \
+  /^DUTY hold: [0-9]+ edges checked/ {hold = 1; edges = $$3; breaks = $$6} \
+  /^DUTY end:/ {done = 1; printed = $$3; total = $$5; cycles = $$7} \
+  END { \
+    if (!pass || fail) {print "diag-duty: $(1): the bench run did not pass"; exit 1} \
+    if (!done || rows == 0 || rows != printed || printed != total) { \
+      printf "diag-duty: $(1): %d rows of %d banks\n", rows, total; exit 1} \
+    if (cycles + 0 == 0) {print "diag-duty: $(1): no cycle after reset"; exit 1} \
+    if (!hold || edges + 0 == 0 || breaks + 0 != 0) { \
+      printf "diag-duty: $(1): %d changes with the enable low\n", breaks; exit 1} \
+  }' $(1)
+
+# $(call duty_run,PROBE,RUN,LOG)
+duty_run = $(POPPY) sim $(duty_files) $(1) --top felis_rtr_tb --top bank_duty_probe +test=$(2) +period_ns=1 \
+           > $(3) 2>&1 || true
+
+.PHONY: diag-duty test-diag-duty
+
+$(DUTY)/src/design.json: $(call stamp,tools/regress.mk)
+	@rm -rf $(DUTY)/src && mkdir -p $(DUTY)/src
+	git archive $(DUTY_COMMIT) rtl design.json | tar -x -C $(DUTY)/src
+	@touch $@
+
+diag-duty: $(DUTY)/src/design.json $(call stamp,tb/diag/bank_duty_probe.sv $(REGRESS_MACROS))
+	$(call duty_run,tb/diag/bank_duty_probe.sv,workload,$(DUTY)/workload.log)
+	$(call duty_run,tb/diag/bank_duty_probe.sv,long_count,$(DUTY)/long_count.log)
+	@$(call duty_check,$(DUTY)/workload.log)
+	@$(call duty_check,$(DUTY)/long_count.log)
+	@for run in $(DUTY_RUNS); do grep "^DUTY" $(DUTY)/$$run.log > $(DUTY)/$$run.txt; \
+	  echo "diag-duty: $$run: $$(grep -h '^DUTY end' $(DUTY)/$$run.txt | cut -d' ' -f3-), table in $(DUTY)/$$run.txt"; done
+
+# The check must fail on a table cut short, on a failed bench run and on a
+# probe whose prefetch flit rows leave out the pop, each for its own reason
+# $(call duty_fault,LOG,REASON)
+duty_fault = $(call duty_check,$(1)) > $(DUTY)/fault/verdict.txt; test $$? -eq 1 && cat $(DUTY)/fault/verdict.txt \
+             && grep -q "$(2)" $(DUTY)/fault/verdict.txt
+
+test-diag-duty: $(DUTY)/src/design.json $(call stamp,tb/diag/bank_duty_probe.sv tests/cases/duty_table_short.txt \
+                tests/cases/duty_bench_fail.txt tests/cases/duty_enable_without_pop.patch)
+	@rm -rf $(DUTY)/fault && mkdir -p $(DUTY)/fault/tb/diag
+	@$(call duty_fault,tests/cases/duty_table_short.txt,3 rows of 161 banks)
+	@$(call duty_fault,tests/cases/duty_bench_fail.txt,the bench run did not pass)
+	cp tb/diag/bank_duty_probe.sv $(DUTY)/fault/tb/diag/
+	cd $(DUTY)/fault && patch -s -p1 -F0 < $(CURDIR)/tests/cases/duty_enable_without_pop.patch
+	$(call duty_run,$(DUTY)/fault/tb/diag/bank_duty_probe.sv,workload,$(DUTY)/fault/workload.log)
+	@$(call duty_fault,$(DUTY)/fault/workload.log,[1-9][0-9]* changes with the enable low)
+	@echo "test-diag-duty: the check failed on all three bad inputs"
