@@ -6,7 +6,7 @@
 FLAT         ?= $(BUILD)/flat
 FLAT_THREADS := 4
 
-# The top level that flat timing reads: the released top, or an ECO's
+# The routed top level that flat timing reads
 FLAT_TOP_BUILD ?= $(BUILD)/felis_rtr
 
 .PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock
