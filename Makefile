@@ -61,6 +61,7 @@ TOP_PORT_FAST_LIB := $(BUILD)/rtr_port/$(TOP_PORT_VIEWS)/rtr_port_fast.lib
 include tools/tools.mk
 include tb/formal/formal.mk
 include flow/handoff.mk
+include flow/power.mk
 include tools/regress.mk
 -include model/model.mk
 
@@ -85,7 +86,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-port check-top equiv-port equiv-top \
         check-floorplan test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
-        ci ci-function ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
+        ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
         handoff test-handoff-check
 
@@ -249,16 +250,26 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # The testbench and its mutants at both levels, the flow through placement
 # with its checks and the partition's equivalence, and sign-off's early run
 # on each placed level. Each sign-off run has its own folder, since a run
-# empties its folder first.
-ci: tools-check ci-function ci-flow ci-early ci-routed
+# empties its folder first. The two function checks run beside the layout,
+# which keeps CI within its 20 minutes; the layout's own stages stay in
+# order in a make of their own.
+ci: tools-check
+	$(MAKE) -j 3 --output-sync=recurse ci-function-port ci-function-top ci-layout
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow ci-early ci-routed
 
 # Both levels routed, with the project's own target scripts and their bad
 # inputs; the sign-off command's whole runs are left to make signoff
 ci-routed: project-checks
 
-ci-function:
-	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/rtr_port.function
-	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/felis_rtr.function
+ci-function: ci-function-port ci-function-top
+
+ci-function-port:
+	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rtr_port.function
+
+ci-function-top:
+	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/felis_rtr.function
 
 ci-early: early-port early-top
 
