@@ -63,6 +63,41 @@ def register_names(bank):
     return [names[0]] + [scope + name for name in names[1:]]
 
 
+INDEXED = re.compile(r"^(.+?)((?:\[\d+\])+)$")
+REGISTER_BIT = re.compile(r"^(.+?)\[(\d+)\]")
+
+
+def flattened_flops(bank, bits, duties, registers, claimed):
+    """Synthesis flattens some arrays of words into one vector, so word
+    [i][j] of a bank is the slice at its row-major index. The array's
+    sizes are taken from every row of the same name, and each bit of the
+    slice must be a register."""
+    match = INDEXED.match(bank)
+    if not match:
+        return []
+    base = match.group(1)
+    indexes = [int(index) for index in re.findall(r"\d+", match.group(2))]
+    sizes = [0] * len(indexes)
+    for other in duties:
+        other_match = INDEXED.match(other)
+        if other_match and other_match.group(1) == base:
+            other_indexes = [int(index) for index in re.findall(r"\d+", other_match.group(2))]
+            if len(other_indexes) == len(indexes):
+                sizes = [max(size, index + 1) for size, index in zip(sizes, other_indexes)]
+    word = 0
+    for index, size in zip(indexes, sizes):
+        word = word * size + index
+    wanted = set(range(word * bits, (word + 1) * bits))
+    flops = []
+    for name, pin in registers:
+        bit = REGISTER_BIT.match(name)
+        if bit and bit.group(1) == base and int(bit.group(2)) in wanted and name not in claimed:
+            flops.append((name, pin))
+    if len(flops) != bits:
+        raise EstimateError(f"bank {bank}: {len(flops)} registers of {bits} at the flattened index {word}")
+    return flops
+
+
 def read_roles(path):
     """[(instance, role, total_w, clock_pin_w)] of the power split's table."""
     rows = []
@@ -134,6 +169,8 @@ def main():
         flops = [(name, pin) for name, pin in registers
                  if name not in claimed and any(name.startswith(prefix) for prefix in prefixes)]
         if not flops:
+            flops = flattened_flops(bank, bits, duties, registers, claimed)
+        if not flops:
             print(f"power estimate: FAIL bank {bank} matches no register of {args.roles}")
             return 1
         claimed.update(name for name, _ in flops)
@@ -181,4 +218,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except EstimateError as error:
+        print(f"power estimate: FAIL {error}")
+        sys.exit(1)
