@@ -311,7 +311,8 @@ project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
-                test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top
+                test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
+                check-goals test-check-goals test-power-split test-power-estimate
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr

@@ -45,12 +45,12 @@ POWER_SEQ_LIBS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$
 # Hold-buffer classes
 # ----------------------------------------------------------------------------
 
-hold-classes-port:
+hold-classes-port: $(POWER_PORT_BUILD)/final.v
 	@mkdir -p $(POWER_PORT_OUT)
 	$(PYTHON) scripts/hold_classes.py $(POWER_PORT_BUILD)/final.v $(addprefix --lef ,$(POWER_LEFS)) \
 	  --rule partition --level rtr_port --out $(POWER_PORT_OUT)
 
-hold-classes-top:
+hold-classes-top: $(POWER_TOP_BUILD)/final.v $(POWER_BLOCK_LEF)
 	@mkdir -p $(POWER_TOP_OUT)
 	$(PYTHON) scripts/hold_classes.py $(POWER_TOP_BUILD)/final.v $(addprefix --lef ,$(POWER_LEFS) $(POWER_BLOCK_LEF)) \
 	  --rule top --level $(POWER_TOP_NAME) --out $(POWER_TOP_OUT)

@@ -109,3 +109,24 @@ reason = "STATUS.CORE_RESET and the ERROR rule read the core reset through a syn
 scheme = "synchroniser"
 from   = ["u_ctrl.link_up*"]
 reason = "each link's up state, registered in the core, goes to STATUS through a synchronizer with a clear by the bus reset"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# The router's power at the workload is the estimate from the power split of
+# run r18, within the 5% cut from release 1.1.1's 129.59 mW (123.11 mW).
+# Cell area at most 97% of release 1.1.1's 5,144.36 um2, and setup at SS
+# with 20 ps to spare (Felis-RTR plan, section 16.6).
+
+[[goal]]
+figure = "power_mw"
+max    = 108.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4989.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020

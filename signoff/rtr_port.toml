@@ -93,3 +93,18 @@ input_pct  = [0, 20]
 output_pct = [0, 20]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Cell area at most 97% of release 1.1.1's 3,987.03 um2, and setup at SS
+# with 20 ps to spare (Felis-RTR plan, section 16.6)
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 3867.4
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
