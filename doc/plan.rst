@@ -892,3 +892,252 @@ The core registers are stitched into the four ``clk_core`` chains of the top
 and the eight synchronizer flops into the ``clk_fabric`` chain, by the same
 rules as every other flop (section 7). No chain ends on a synchronizer's
 first stage.
+
+16 Release 1.2
+==============
+
+Release 1.2 keeps the function, ports, pins, outlines, floorplan, SRAMs,
+clocks, modes and port budgets of release 1.1.1, with ``PREFETCH_DEPTH`` at
+3, and is a new implementation of both levels that spends less power and
+area. Three changes are planned: clock gates on the wide register banks,
+scan chains ordered along the clock tree, and a hold budget on the
+partition's crossbar inputs taken from the real shortest paths. The
+release 1.1.1 figures that the goals refer to are those of run r17.
+
+16.1 Baseline
+-------------
+
+Run r18 took the RTL with the link state of section 15, which the rest of
+this section calls the folded RTL, through the flow of release 1.1.1 to
+routed databases and sign-off at both levels, on commit ``9121158``. Both
+levels signed off. Its figures are the "before" of every comparison of this
+release. ``make power-split-port`` and ``make power-split-top`` divide each
+level's sign-off power at the workload by the role of each cell, and the
+table gives the result. The clock pins of the registers are measured in a
+session of the routed layout in which only the clocks toggle. The top's
+figure counts each partition with the power of its own run, so it is the
+power of the whole router.
+
+.. table:: Power at the workload by role, run r18
+
+   ==================================  ====================  ====================
+   Part                                ``rtr_port`` (each)   ``felis_rtr``
+   ==================================  ====================  ====================
+   Clock network                       2.962 mW (297)        3.308 mW (206)
+   Registers, clock pins               6.601 mW (5,373)      7.633 mW (6,305)
+   Registers, data internal            0.995 mW              1.138 mW
+   Registers, switching and leakage    0.529 mW              0.573 mW
+   SRAMs                               8.516 mW (4)          8.516 mW (4)
+   Hold buffers on shift paths         0.151 mW (2,483)      0.209 mW (3,498)
+   Hold buffers at crossbar inputs     0.024 mW (145)        0 (0)
+   Other hold buffers                  0.162 mW (657)        0.394 mW (1,073)
+   Delay cells not named ``hold*``     0.010 mW (45)         0.001 mW (1)
+   Partitions                          --                    100.757 mW (4)
+   Other logic                         5.240 mW (17,850)     6.908 mW (25,158)
+   Sign-off figure                     25.189 mW             129.439 mW
+   ==================================  ====================  ====================
+
+Cell counts are in parentheses. The sign-off command's own groups are, for
+the partition and the top, clock 2.962 and 3.308 mW, sequential 8.125 and
+9.345 mW, combinational 5.587 and 7.513 mW, and macro 8.516 and 109.273 mW,
+the latter holding the four partitions at the top. The folded top draws
+129.44 mW against 129.59 mW for the ECO top of release 1.1.1.
+
+The table gives the hold buffers of run r18 by class, from
+``scripts/hold_classes.py``, which traces each buffer's chain to its ends. A
+buffer is on a shift path when every end is a scan input, and at a
+crossbar input when the partition's chain starts at an ``xb_*`` port. The
+delay cells that repair resized rather than inserted are counted with them.
+
+.. table:: Hold buffers and delay cells by class, run r18
+
+   ================  ====================  ==============  ==============
+   Class             ``rtr_port`` (each)   ``felis_rtr``   All levels
+   ================  ====================  ==============  ==============
+   Shift paths       2,486 (147.2 um2)     3,498 (211.7)   13,442
+   Crossbar inputs   187 (11.7 um2)        0               748
+   Other             657 (51.2 um2)        1,074 (75.9)    3,702
+   ================  ====================  ==============  ==============
+
+``make diag-duty`` measures the duty cycle of each wide bank's load enable
+in the workload run, over the 2,517 core cycles after the reset that the
+power figure also covers. The table gives the banks of 32 bits or more.
+
+.. table:: Load-enable duty of the wide banks in the workload run
+
+   ==========================================  =======  ==========  ===========
+   Banks                                       Bits     Level       Duty
+   ==========================================  =======  ==========  ===========
+   Prefetch flit entry 0, each of 4 VCs        256      partition   32.9-34.3%
+   Prefetch flit entry 1, each of 4 VCs        256      partition   24.6-25.9%
+   Prefetch flit entry 2, each of 4 VCs        256      partition   0%
+   Input, route, traversal, output registers   266-272  partition   85.4%
+   Injection prefetch entries 0 and 1          256      top         52.2-54.6%
+   Injection prefetch entry 2                  256      top         0%
+   Injection input, route, traversal           264-269  top         85.4%
+   Ejection entries 0 of both classes          264      top         42.0-43.4%
+   Ejection entries 1 and 2                    264      top         0%
+   Local output register                       264      top         85.4%
+   Counters 0 to 9, counter 10                 32       top         85.4%, 0%
+   Counter snapshot                            352      top         0.4%
+   Read data register                          32       top         16.6%
+   ==========================================  =======  ==========  ===========
+
+Entry 2 of each prefetch and entries 1 and 2 of each ejection class never
+load at the workload, since every port moves a flit a cycle and the first
+entries drain as fast as they fill. The registers on the flit path load in
+every cycle that carries a flit, 85.4% of the run. The route tag store of
+each queue (64 words of 14 bits, written one word at a time) has no word of
+32 bits and stays ungated.
+
+16.2 Clock gating
+-----------------
+
+Every bank of 32 bits or more that loads under an enable is clocked through
+``rtr_clock_gate``, the kit's ICG, and its feedback multiplexer is removed.
+A bank with a reset value takes its load enable OR its reset as the gate's
+enable, so that a reset clears it while nothing loads. The test enable is
+``scan_en``, so every flop shifts in ``shift``. One gate clocks at most 64
+flops, one leaf group of the tree, and is cloned for the rest of its bank.
+
+A gate's clock pin leads its flops by the gate's delay and the buffers
+below it, 40 to 80 ps at SS, and the enable must meet the gate's setup at
+that earlier edge. After the clock tree, the clock-gating setup check of
+every gate at SS is reported with the gate's lead to its flops. A bank whose
+enable slack falls below the lead, the gate's setup and 20 ps keeps its
+multiplexer. The gated branches belong to each level's tree, and its
+insertion-delay, skew, port-register arrival and published-latency figures
+count them.
+
+``make power-estimate`` gives the gain of gating from the split and the
+duties. A gated flop no longer draws its clock pin's power in the cycles in
+which its bank does not load, and the tree below its gate stops too. Half of
+the clock network's power per register is taken to lie below the leaf
+drivers, so half of it stops with the gate. Each gate costs about 0.45 uW,
+the power of the SRAM clock gates in the same run. The area saved is one
+AND-OR leg of 0.087 um2 for each flop, less 0.262 um2 for each gate.
+
+.. table:: Estimated gain of clock gating at the workload
+
+   ================  ======  =====  ===========  ===========  ======  ==========
+   Level             Flops   Gates  Clock pins   Network      Gates   Area
+   ================  ======  =====  ===========  ===========  ======  ==========
+   ``rtr_port``      4,140   68     -3.233 mW    -0.724 mW    +0.031  -344 um2
+   ``felis_rtr``     4,917   92     -3.640 mW    -0.776 mW    +0.041  -406 um2
+   ================  ======  =====  ===========  ===========  ======  ==========
+
+The gain is 3.93 mW in each partition and 4.38 mW at the top, 20.08 mW for
+the router. Most of it comes from the prefetch and ejection entries that
+load rarely or never. The flit path's registers load in 85% of the cycles
+and save little at the workload, and more at low load.
+
+16.3 Scan order
+---------------
+
+After the clock tree is built, each chain is stitched again so that
+consecutive flops share a leaf driver (a leaf buffer or a clock gate) and
+the leaves are visited in order of location. Where two leaf orders are
+about as long, the chain runs from the later-arriving leaf to the earlier
+one, so that the capturing flop's clock is not later than the launching
+flop's. A hop between leaves that still arrive in the wrong order needs hold
+repair and counts against the goal. The 21 chains, their domains, ports and
+pins stay as in section 7, and their lengths stay balanced within a level.
+
+Hold repair keeps its 15 ps margin on paths between levels, where flat
+analysis and the level's own differ, and repairs shift paths inside one
+level to the sign-off's own uncertainty and OCV, since both ends hang on the
+same tree. Shift-mode hold at FF on every hop between leaves, the wire
+length of each chain and the hold buffers on shift paths are reported.
+
+With consecutive flops on one leaf, a shift path needs no buffer. The
+estimate takes 95% of the 13,442 shift-path buffers away, which saves
+0.14 mW and 140 um2 in each partition and 0.20 mW and 201 um2 at the top,
+0.77 mW for the router.
+
+16.4 Crossbar input hold
+------------------------
+
+The partition budgets ``xb_valid``, ``xb_vc``, ``xb_flit`` and ``xb_side``
+at 720 ps for setup and 0 ps for hold, so hold repair puts delay cells at
+those input pins inside the partition, on the path to the output register
+that limits setup. The hold budget becomes the shortest real path into
+those pins at FF with the early derate, over every source (the other
+partitions' traversal registers and the top's injection and select
+registers) in all four placements, less 40 ps for the clock difference
+between two port registers (section 8). The top holds its crossbar outputs
+to that minimum, with any delay before the crossbar on the short source and
+none on the shared crossbar output nets. A flat minimum-delay report to
+every ``xb_*`` pin, one path per start point, shows it, and no hold cell
+stands at the partition's crossbar inputs or on the top's crossbar outputs.
+
+Removing the 187 cells at the crossbar inputs saves 0.024 mW and 12 um2 in
+each partition, and frees the path that sets the partition's setup slack
+(+6.6 ps in run r18).
+
+16.5 Estimates
+--------------
+
+The table sums the estimates of sections 16.2 to 16.4 for the router,
+against run r18. The gain of removing the feedback multiplexers from the
+other logic's power is not counted.
+
+.. table:: Estimated release 1.2 against run r18
+
+   ===============================  ==============  ==============  ===============
+   Figure                           Run r18         Estimate        Release 1.1.1
+   ===============================  ==============  ==============  ===============
+   Router power at the workload     129.44 mW       108.49 mW       129.59 mW
+   Partition cell area              3,987.0 um2     about 3,491     3,987.0 um2
+   Top cell area                    5,096.2 um2     about 4,489     5,144.4 um2
+   Hold buffers on shift paths      13,442          about 670       13,867
+   Hold cells at crossbar inputs    748             0               748
+   Partition setup at SS            +6.6 ps         +20 ps or more  +6.6 ps
+   ===============================  ==============  ==============  ===============
+
+The power estimate is 129.44 - 20.08 (gating) - 0.77 (shift-path buffers)
+- 0.10 (crossbar-input cells) = 108.49 mW, 83.7% of release 1.1.1's
+figure. Placed cells fall with the multiplexers, the buffers and the new
+gates, to about 20,200 in each partition and 28,100 at the top, 109,000 over
+all levels against 143,641 in run r18 and the specification's estimate of
+104,000. At synthesis the levels hold about 84,000 logic cells against
+105,120 in run r18. ``PREFETCH_DEPTH`` stays at 3, the depth nearest the
+estimate (section 13).
+
+16.6 Goals
+----------
+
+The goals were set in commit ``dbc99be``, before the first trial of any
+change. The sign-off configurations carry the level goals as ``[[goal]]``
+entries and ``make check-goals`` the flat and hold-buffer goals. Each goal
+that is not met stands in ``signoff/pending`` with its figure.
+
+.. table:: Goals of release 1.2
+
+   ====================================  =======================  ====================
+   Goal                                  Limit                    Where
+   ====================================  =======================  ====================
+   Router power at the workload          108.5 mW at most         top configuration
+   Cell area of the partition            3,867.4 um2 at most      partition
+                                                                  configuration
+   Cell area of the top                  4,989.0 um2 at most      top configuration
+   Setup at SS, each level               +20 ps at least          both configurations
+   Setup at SS, flat                     +20 ps at least          ``make check-goals``
+   Hold at SS and FF, each level         0 ps at least            sign-off timing
+   Hold at SS and FF, flat               0 ps at least            ``make check-goals``
+   Hold buffers on shift paths           3,500 at most            ``make check-goals``
+   ====================================  =======================  ====================
+
+The power limit is the estimate of section 16.5, rounded up, and lies below
+the 5% cut (123.11 mW). The area limits are 97% of release 1.1.1's figures
+(3,987.03 and 5,144.36 um2).
+
+16.7 Verification
+-----------------
+
+The bench runs unchanged on the new RTL at both levels, and in the seed
+regression. The scan shift simulation runs through every stitched chain. A
+four-state run starts the design from an unknown state with the gates'
+latches unknown, applies each reset alone and both together at their
+minimum length, and reads every counter and register with a reset value in
+the first access after the reset. Both levels' netlists are proved equal to
+the RTL. The review of this section is in the design review, section 4.
