@@ -97,7 +97,7 @@ test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGR
 	! $(REGRESS_PY) --design $(REGRESS)/fault/reopen_late/design.json --label fault --mode four-state \
 	  --files $(REGRESS)/fault/reopen_late/files.f --poppy $(POPPY) --seeds $(REGRESS_FAULT_SEEDS) \
 	  --out $(REGRESS)/fault/reopen_late/regress --report $(REGRESS)/fault/reopen_late/regress.txt
-	grep -q "^regress fault four-state test=reset_core: 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
+	grep -q "^regress fault four-state test=reset_core[,:].* 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
 	  || (echo "test-regress: reset_core did not fail on every seed"; exit 1)
 	grep -q "^regress fault four-state test=workload: [0-9]* of [0-9]* seeds passed, 0 failed" $(REGRESS)/fault/reopen_late/regress.txt \
 	  || (echo "test-regress: workload failed, which the fault does not reach"; exit 1)
