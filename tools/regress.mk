@@ -103,18 +103,19 @@ test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGR
 	  || (echo "test-regress: workload failed, which the fault does not reach"; exit 1)
 	@echo "test-regress: the regression failed on the late reopening, at every seed of reset_core"
 
-# The reopen check of reset_core at seed 15 must fail on each fault, at the
-# check itself
+# The reopen check of reset_core at seed 15 must fail on each fault. The
+# link state check of STATUS can fail first on a late reopening, so the
+# reopen check's own error is looked for anywhere in the log.
 # $(call reopen_fault,NAME,PATTERN)
 define reopen_fault
 	$(call regress_fault,$(1))
 	$(POPPY) sim -f $(REGRESS)/fault/$(1)/files.f --top felis_rtr_tb --seed 15 +test=reset_core +seed=15 +period_ns=1 \
 	  > $(REGRESS)/fault/$(1)/reset_core.log 2>&1 || true
 	grep -q "^BENCH FAIL" $(REGRESS)/fault/$(1)/reset_core.log || (echo "test-reopen: $(1) passed"; exit 1)
-	grep -q "^first failure: ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log \
-	  || (grep "first failure" $(REGRESS)/fault/$(1)/reset_core.log; echo "test-reopen: $(1) failed elsewhere"; exit 1)
+	grep -q "^ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log \
+	  || (grep "first failure" $(REGRESS)/fault/$(1)/reset_core.log; echo "test-reopen: the reopen check passed $(1)"; exit 1)
 	@grep -h "^first failure" $(REGRESS)/fault/$(1)/reset_core.log
-	@grep -h -m 1 "^reopen:" $(REGRESS)/fault/$(1)/reset_core.log
+	@grep -h -m 1 "^ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log
 endef
 
 test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class1_closed.patch \
