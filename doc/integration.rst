@@ -93,7 +93,10 @@ names its run in its title. ECO 1 keeps the top's ports, pins, outline, grid
 and bumps, and the partition is unchanged, so the tables of pins, bumps and
 partition figures hold for release 1.1 too. The ECO top's own figures,
 clock arrival and drop among them, are in ``runs/r14_eco1.rst`` and
-``runs/r15_release_1_1.rst``.
+``runs/r15_release_1_1.rst``. From run r18 on, the top is placed and routed
+from the RTL with the link state, and its figures at that run are in
+``runs/r18_baseline.rst``. The power and clock figures of this document
+will be renewed with release 1.2.
 
 2 Partition
 ===========

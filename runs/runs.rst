@@ -52,6 +52,9 @@ routed.
    r17   d8a2e95   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
    r17   d8a2e95   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
    r17   d8a2e95   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
+   r18   9121158   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
+   r18   9121158   felis_rtr   sign-off      +42.9      0         +13.0      0 (3)     0      43,273
+   r18   9121158   both        flat timing   +29.3      0         +13.8      --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -65,5 +68,6 @@ of real tracks at the end of global routing, and no violation after detailed
 routing. (4) Only the ECO's new and opened nets were routed globally, by an
 incremental route that reports no overflow figure, and detailed routing
 ended with no violation. The ECO top is
-``felis_rtr`` after ECO 1 (``build/felis_rtr_eco1``), and its flat rows time
-it with the released partition.
+``felis_rtr`` after ECO 1, and its flat rows time it with the released
+partition. From r18 on, ``felis_rtr`` is built from the RTL with the link
+state, and no ECO top remains.

@@ -5,38 +5,19 @@ felis_rtr,bench_long_count_flits,1.05268e+06
 felis_rtr,bench_throughput_gbps,1280
 felis_rtr,bench_window_end_ns,2240
 felis_rtr,bench_window_start_ns,240
-felis_rtr,cell_area_um2,5131.68
+felis_rtr,cell_area_um2,5096.18
 felis_rtr,core_area_um2,43057.1
 felis_rtr,die_area_um2,43273.4
-felis_rtr,excepted_endpoints,268
+felis_rtr,excepted_endpoints,284
 felis_rtr,exceptions,5
-felis_rtr,hold_slack_ns,0.013758
+felis_rtr,hold_slack_ns,0.012973
 felis_rtr,max_delays_ns,11
 felis_rtr,period_ns,1
-felis_rtr,power_mw,129.559
-felis_rtr,setup_slack_ns,0.040393
-felis_rtr,synth_cells,26502
-felis_rtr,timed_endpoints,33214
-felis_rtr,wire_length_um,362227
-felis_rtr_eco1,bench_cycles,2543
-felis_rtr_eco1,bench_latency_cycles,6
-felis_rtr_eco1,bench_long_count_flits,1.05268e+06
-felis_rtr_eco1,bench_throughput_gbps,1280
-felis_rtr_eco1,bench_window_end_ns,2240
-felis_rtr_eco1,bench_window_start_ns,240
-felis_rtr_eco1,cell_area_um2,5144.36
-felis_rtr_eco1,core_area_um2,43057.1
-felis_rtr_eco1,die_area_um2,43273.4
-felis_rtr_eco1,excepted_endpoints,284
-felis_rtr_eco1,exceptions,5
-felis_rtr_eco1,hold_slack_ns,0.007214
-felis_rtr_eco1,max_delays_ns,11
-felis_rtr_eco1,period_ns,1
-felis_rtr_eco1,power_mw,129.588
-felis_rtr_eco1,setup_slack_ns,0.040288
-felis_rtr_eco1,synth_cells,26375
-felis_rtr_eco1,timed_endpoints,33262
-felis_rtr_eco1,wire_length_um,365700
+felis_rtr,power_mw,129.439
+felis_rtr,setup_slack_ns,0.042894
+felis_rtr,synth_cells,26375
+felis_rtr,timed_endpoints,33246
+felis_rtr,wire_length_um,364487
 rtr_port,bench_cycles,2543
 rtr_port,bench_latency_cycles,6
 rtr_port,bench_long_count_flits,1.05268e+06
