@@ -462,10 +462,11 @@ after the fold.
      - The goal is the estimate from the measured power split and each
        bank's enable duty cycle in the workload run, set before the first
        trial, and at least a 5% cut. Power at low load is reported apart.
-     - Power split at the workload of the design before any change, the
-       enable duty cycles, and the commit of the goals before the first
-       trial
-     - open
+     - ``make power-split-port``, ``make power-split-top``, ``make
+       diag-duty`` and ``make power-estimate`` on run r18, before any
+       change; the goals in commit ``dbc99be`` (*Felis-RTR plan*, section
+       16)
+     - closed
    * - P6
      - The plan added the top's power to the four partitions' (230 mW). The
        sign-off command counts each hardened partition in the top's figure
@@ -475,5 +476,6 @@ after the fold.
      - The router's power is the top's sign-off figure, 129.59 mW in
        release 1.1.1, of which 100.76 mW in the partitions and 40 mW in
        the SRAMs.
-     - Goal on the top's power figure in its sign-off configuration
-     - open
+     - The ``power_mw`` goal of ``signoff/felis_rtr.toml``, on the top's
+       figure, which counts each partition with its own run
+     - closed
