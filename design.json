@@ -5,6 +5,7 @@
     "rtl/felis_rtr.sv",
     "rtl/rtr_alloc.sv",
     "rtl/rtr_clock_gate.sv",
+    "rtl/rtr_gated_bank.sv",
     "rtl/rtr_config_shadow.sv",
     "rtl/rtr_control.sv",
     "rtl/rtr_counters.sv",

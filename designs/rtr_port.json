@@ -3,6 +3,7 @@
   "files": [
     "rtl/rtr_pkg.sv",
     "rtl/rtr_clock_gate.sv",
+    "rtl/rtr_gated_bank.sv",
     "rtl/rtr_sram_64x64.sv",
     "rtl/rtr_route.sv",
     "rtl/rtr_route_config.sv",

@@ -476,6 +476,7 @@ module felis_rtr
   rtr_eject u_eject (
     .clk_core       (clk_core),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .xb_valid       (xb_valid[P_LOC]),
     .xb_class       (xb_vc[P_LOC][1]),
     .xb_flit        (xb_flit[P_LOC]),

@@ -11,9 +11,7 @@ module rtr_control
   input  logic          clk_core,
   input  logic          clk_fabric,
   input  logic          rst_core_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic          scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // AHB-Lite slave on clk_fabric
   input  logic          ahb_hresetn,
@@ -81,6 +79,7 @@ module rtr_control
     .NUM_COUNTERS (NUM_COUNTERS)
   ) u_regs (
     .clk_fabric       (clk_fabric),
+    .scan_en          (scan_en),
     .ahb_hresetn      (ahb_hresetn),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
@@ -128,6 +127,7 @@ module rtr_control
   ) u_counters (
     .clk_core         (clk_core),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .ev_in            (ev_in),
     .ev_out           (ev_out),
     .ev_drop          (ev_drop),

@@ -10,6 +10,7 @@ module rtr_counters
 ) (
   input  logic                         clk_core,
   input  logic                         core_reset,
+  input  logic                         scan_en,
 
   // Events, one bit a port, two bits a drop source
   input  logic [NUM_PORTS-1:0]         ev_in,
@@ -64,13 +65,24 @@ module rtr_counters
   end
 
   // Counters
-  always_ff @(posedge clk_core) begin
-    for (int index = 0; index < NUM_COUNTERS; index++) begin
-      if (core_reset)
-        count[index] <= '0;
-      else
-        count[index] <= count[index] + {28'd0, increment[index]};
-    end
+  // Each counter has its own gate, opened by a nonzero increment. The reset
+  // opens it too, or a counter without events would keep its old value.
+  for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
+    logic        count_load;
+    logic [31:0] count_next;
+
+    assign count_load = (increment[index] != 4'd0) | core_reset;
+    assign count_next = core_reset ? 32'd0 : count[index] + {28'd0, increment[index]};
+
+    rtr_gated_bank #(
+      .WIDTH (32)
+    ) u_count_bank (
+      .clk         (clk_core),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .d           (count_next),
+      .q           (count[index])
+    );
   end
 
   // Snapshot handshake
@@ -90,9 +102,14 @@ module rtr_counters
   end
 
   // Snapshot register, no reset
-  always_ff @(posedge clk_core) begin
-    if (take)
-      snapshot <= count;
-  end
+  rtr_gated_bank #(
+    .WIDTH (NUM_COUNTERS * 32)
+  ) u_snapshot_bank (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (scan_en),
+    .d           (count),
+    .q           (snapshot)
+  );
 
 endmodule

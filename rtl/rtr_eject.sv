@@ -8,6 +8,7 @@ module rtr_eject
 (
   input  logic                  clk_core,
   input  logic                  core_reset,
+  input  logic                  scan_en,
 
   // Local output of the crossbar
   input  logic                  xb_valid,
@@ -88,12 +89,23 @@ module rtr_eject
   // ==========================================================================
 
   // An arriving flit is always written at the write pointer. On the bypass the
-  // pointer stays, so that slot is simply written again later.
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < NUM_CLASS; c++) begin
-      if (arrive[c]) begin
-        entry_q[c][write_ptr_q[c]] <= {xb_side, xb_flit};
-      end
+  // pointer stays, so that slot is simply written again later. Each slot has
+  // gates of its own, opened by an arrival at that slot.
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_class
+    for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+      logic slot_load;
+
+      assign slot_load = arrive[c] & (write_ptr_q[c] == PTR_W'(s));
+
+      rtr_gated_bank #(
+        .WIDTH (ENTRY_W)
+      ) u_entry_bank (
+        .clk         (clk_core),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .d           ({xb_side, xb_flit}),
+        .q           (entry_q[c][s])
+      );
     end
   end
 
@@ -145,11 +157,15 @@ module rtr_eject
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (|send) begin
-      {loc_out_side, loc_out_flit} <= send[1] ? source[1] : source[0];
-    end
-  end
+  rtr_gated_bank #(
+    .WIDTH (ENTRY_W)
+  ) u_out_bank (
+    .clk         (clk_core),
+    .enable      (|send),
+    .test_enable (scan_en),
+    .d           (send[1] ? source[1] : source[0]),
+    .q           ({loc_out_side, loc_out_flit})
+  );
 
   // ==========================================================================
   // Assertions

@@ -73,21 +73,30 @@ module rtr_inject #(
   logic [rtr_pkg::FLIT_W-1:0] ir_flit;
   logic [rtr_pkg::SIDE_W-1:0]   ir_side;
 
+  logic         ir_load;
+
+  assign ir_load = loc_in_valid & ready_delay[loc_in_class];
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       ready_delay <= 2'b00;
       ir_valid    <= 1'b0;
     end else begin
       ready_delay <= loc_in_ready;
-      ir_valid    <= loc_in_valid & ready_delay[loc_in_class];
+      ir_valid    <= ir_load;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    ir_class <= loc_in_class;
-    ir_flit  <= loc_in_flit;
-    ir_side  <= loc_in_side;
-  end
+  // The flit fields load only with a flit that is taken
+  rtr_gated_bank #(
+    .WIDTH (1 + rtr_pkg::SIDE_W + rtr_pkg::FLIT_W)
+  ) u_ir_bank (
+    .clk         (clk_core),
+    .enable      (ir_load),
+    .test_enable (scan_en),
+    .d           ({loc_in_class, loc_in_side, loc_in_flit}),
+    .q           ({ir_class, ir_side, ir_flit})
+  );
 
   // ==========================================================================
   // Route unit
@@ -164,12 +173,19 @@ module rtr_inject #(
 
   always_ff @(posedge clk_core) begin
     release_class <= ir_class;
-    rc_class      <= ir_class;
-    rc_flit       <= ir_flit;
-    rc_side       <= ir_side;
-    rc_port       <= route_port;
-    rc_level      <= route_level;
   end
+
+  // The flit fields load with every valid input register; a flit that the
+  // route unit drops loads too, under a low rc_valid.
+  rtr_gated_bank #(
+    .WIDTH (1 + 1 + rtr_pkg::NUM_PORTS + rtr_pkg::SIDE_W + rtr_pkg::FLIT_W)
+  ) u_rc_bank (
+    .clk         (clk_core),
+    .enable      (ir_valid),
+    .test_enable (scan_en),
+    .d           ({ir_class, route_level, route_port, ir_side, ir_flit}),
+    .q           ({rc_class, rc_level, rc_port, rc_side, rc_flit})
+  );
 
   // ==========================================================================
   // Ready

@@ -9,6 +9,7 @@ module rtr_link_input
   input  logic                clk_core,
   input  logic                core_reset,
   input  logic                core_open,
+  input  logic                scan_en,
 
   // Link, receive side
   input  logic                in_valid,
@@ -79,19 +80,28 @@ module rtr_link_input
   // Input register
   // ==========================================================================
 
+  // The flit fields load only with a flit that is taken
+  logic ir_load;
+
+  assign ir_load = in_valid & up_delay2;
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       ir_valid <= 1'b0;
     end else begin
-      ir_valid <= in_valid & up_delay2;
+      ir_valid <= ir_load;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    ir_vc   <= in_vc;
-    ir_flit <= in_flit;
-    ir_side <= in_side;
-  end
+  rtr_gated_bank #(
+    .WIDTH (VC_W + SIDE_W + FLIT_W)
+  ) u_ir_bank (
+    .clk         (clk_core),
+    .enable      (ir_load),
+    .test_enable (scan_en),
+    .d           ({in_vc, in_side, in_flit}),
+    .q           ({ir_vc, ir_side, ir_flit})
+  );
 
   // ==========================================================================
   // Free slots and credit return

@@ -9,6 +9,7 @@ module rtr_link_output
   input  logic                clk_core,
   input  logic                core_reset,
   input  logic                link_up,
+  input  logic                scan_en,
 
   // Crossbar output
   input  logic                xb_valid,
@@ -59,11 +60,18 @@ module rtr_link_output
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    out_vc   <= xb_vc;
-    out_flit <= xb_flit;
-    out_side <= xb_side;
-  end
+  // The flit fields load with every crossbar valid. The crossbar input is
+  // late, so the link state is left out of the gate's enable: a flit that is
+  // dropped still loads, which the low out_valid makes harmless.
+  rtr_gated_bank #(
+    .WIDTH (VC_W + SIDE_W + FLIT_W)
+  ) u_out_bank (
+    .clk         (clk_core),
+    .enable      (xb_valid),
+    .test_enable (scan_en),
+    .d           ({xb_vc, xb_side, xb_flit}),
+    .q           ({out_vc, out_side, out_flit})
+  );
 
   // ==========================================================================
   // Credit counters

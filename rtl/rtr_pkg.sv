@@ -28,6 +28,9 @@ package rtr_pkg;
   localparam int NUM_CLASS   = 2;
   localparam int CLASS_SLOTS = 32;
 
+  // Flops clocked by one clock gate at most; a wider bank clones its gate
+  localparam int GATE_FLOPS = 64;
+
   // Configuration word, as held by the CONFIG register
   localparam int CFG_W = 29;
 

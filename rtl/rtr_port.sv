@@ -92,6 +92,7 @@ module rtr_port
     .clk_core      (clk_core),
     .core_reset    (core_reset),
     .core_open     (core_open),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_vc         (in_vc),
     .in_flit       (in_flit),
@@ -188,12 +189,19 @@ module rtr_port
 
   always_ff @(posedge clk_core) begin
     release_vc <= ir_vc;
-    rc_vc      <= ir_vc;
-    rc_flit    <= ir_flit;
-    rc_side    <= ir_side;
-    rc_port    <= route_port;
-    rc_level   <= route_level;
   end
+
+  // The flit fields load with every valid input register; a flit that the
+  // route unit drops or that finds no slot loads too, under a low rc_valid.
+  rtr_gated_bank #(
+    .WIDTH (VC_W + 1 + NUM_PORTS + SIDE_W + FLIT_W)
+  ) u_rc_bank (
+    .clk         (clk_core),
+    .enable      (ir_valid),
+    .test_enable (scan_en),
+    .d           ({ir_vc, route_level, route_port, ir_side, ir_flit}),
+    .q           ({rc_vc, rc_level, rc_port, rc_side, rc_flit})
+  );
 
   // ==========================================================================
   // Buffer, prefetch, requests and traversal
@@ -244,6 +252,7 @@ module rtr_port
     .clk_core   (clk_core),
     .core_reset (core_reset),
     .link_up    (link_up),
+    .scan_en    (scan_en),
     .xb_valid   (xb_valid),
     .xb_vc      (xb_vc),
     .xb_flit    (xb_flit),

@@ -10,6 +10,7 @@ module rtr_prefetch
 ) (
   input  logic                clk_core,
   input  logic                core_reset,
+  input  logic                scan_en,
 
   // Head leaves toward the switch traversal register
   input  logic                pop,
@@ -119,18 +120,38 @@ module rtr_prefetch
       end
     end
 
-    // Flit, straight from the SRAM read data when it lands
-    always_ff @(posedge clk_core) begin
-      if (land_here) begin
-        flit[i] <= land_flit;
-      end else if (insert_here & bypass_valid) begin
-        flit[i] <= bypass_flit;
-      end else if (pop) begin
-        if (i + 1 < DEPTH) begin
-          flit[i] <= flit[i+1];
+    // Flit, straight from the SRAM read data when it lands. The gate opens
+    // only for a new value, so the last entry, which a pop leaves alone,
+    // takes a bypass flit whenever it loads without a landing.
+    logic              flit_load;
+    logic [FLIT_W-1:0] flit_next;
+
+    if (i + 1 < DEPTH) begin : g_shift
+      assign flit_load = land_here | insert_here & bypass_valid | pop;
+
+      always_comb begin
+        if (land_here) begin
+          flit_next = land_flit;
+        end else if (insert_here & bypass_valid) begin
+          flit_next = bypass_flit;
+        end else begin
+          flit_next = flit[i+1];
         end
       end
+    end else begin : g_last
+      assign flit_load = land_here | insert_here & bypass_valid;
+      assign flit_next = land_here ? land_flit : bypass_flit;
     end
+
+    rtr_gated_bank #(
+      .WIDTH (FLIT_W)
+    ) u_flit_bank (
+      .clk         (clk_core),
+      .enable      (flit_load),
+      .test_enable (scan_en),
+      .d           (flit_next),
+      .q           (flit[i])
+    );
 
     assign entry_port[i*5 +: 5] = port[i];
   end

@@ -200,6 +200,7 @@ module rtr_queue
     ) u_prefetch (
       .clk_core      (clk_core),
       .core_reset    (core_reset),
+      .scan_en       (scan_en),
       .pop           (pop[q]),
       .bypass_valid  (bypass[q]),
       .reserve_valid (read_select[q]),
@@ -250,12 +251,16 @@ module rtr_queue
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    st_queue <= gnt_queue;
-    st_level <= entry_level[gnt_queue][0];
-    st_side  <= head_side[gnt_queue];
-    st_flit  <= head_flit[gnt_queue];
-  end
+  // The flit fields load only with a grant
+  rtr_gated_bank #(
+    .WIDTH (QUEUE_W + 1 + SIDE_W + FLIT_W)
+  ) u_st_bank (
+    .clk         (clk_core),
+    .enable      (gnt_valid),
+    .test_enable (scan_en),
+    .d           ({gnt_queue, entry_level[gnt_queue][0], head_side[gnt_queue], head_flit[gnt_queue]}),
+    .q           ({st_queue, st_level, st_side, st_flit})
+  );
 
   // ==========================================================================
   // Checks

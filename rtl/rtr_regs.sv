@@ -10,6 +10,7 @@ module rtr_regs
   parameter int NUM_COUNTERS = 2 * NUM_PORTS + 1
 ) (
   input  logic                          clk_fabric,
+  input  logic                          scan_en,
 
   // AHB-Lite slave
   input  logic                          ahb_hresetn,
@@ -185,7 +186,6 @@ module rtr_regs
       state            <= DATA_IDLE;
       ahb_hreadyout    <= 1'b1;
       ahb_hresp        <= 1'b0;
-      ahb_hrdata       <= '0;
       config_value     <= '0;
       counter_index    <= '0;
       snapshot_request <= 1'b0;
@@ -206,8 +206,6 @@ module rtr_regs
               state         <= DATA_COUNTER;
               ahb_hreadyout <= 1'b0;
               counter_index <= 4'(word - WORD_COUNTER);
-            end else begin
-              ahb_hrdata <= read_value;
             end
           end
         end
@@ -234,7 +232,6 @@ module rtr_regs
           end else if (snapshot_request & snapshot_ack_seen) begin
             state            <= DATA_IDLE;
             ahb_hreadyout    <= 1'b1;
-            ahb_hrdata       <= snapshot[counter_index];
             snapshot_request <= 1'b0;
           end else if (!snapshot_ack_seen) begin
             snapshot_request <= 1'b1;
@@ -252,6 +249,42 @@ module rtr_regs
       endcase
     end
   end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  // The word loads at the end of a read's address phase, or with the counter
+  // that its snapshot brought. The bus reset opens the gate as well, so that
+  // the word is cleared while no read loads it.
+  logic        read_taken;
+  logic        counter_taken;
+  logic        hrdata_load;
+  logic [31:0] hrdata_next;
+
+  assign read_taken    = (state == DATA_IDLE) & transfer & !refused & !ahb_hwrite & !is_counter;
+  assign counter_taken = (state == DATA_COUNTER) & !core_in_reset & snapshot_request & snapshot_ack_seen;
+  assign hrdata_load   = !ahb_hresetn | read_taken | counter_taken;
+
+  always_comb begin
+    if (!ahb_hresetn) begin
+      hrdata_next = '0;
+    end else if (counter_taken) begin
+      hrdata_next = snapshot[counter_index];
+    end else begin
+      hrdata_next = read_value;
+    end
+  end
+
+  rtr_gated_bank #(
+    .WIDTH (32)
+  ) u_hrdata_bank (
+    .clk         (clk_fabric),
+    .enable      (hrdata_load),
+    .test_enable (scan_en),
+    .d           (hrdata_next),
+    .q           (ahb_hrdata)
+  );
 
   // ==========================================================================
   // Configuration copy
