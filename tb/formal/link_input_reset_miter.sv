@@ -45,6 +45,7 @@ module link_input_reset_miter (
     .clk_core      (clk_core),
     .core_reset    (core_reset),
     .core_open     (core_open),
+    .scan_en       (1'b0),
     .in_valid      (in_valid),
     .in_vc         (in_vc),
     .in_flit       (in_flit),
@@ -68,6 +69,7 @@ module link_input_reset_miter (
     .clk_core      (clk_core),
     .core_reset    (core_reset),
     .core_open     (core_open),
+    .scan_en       (1'b0),
     .in_valid      (in_valid),
     .in_vc         (in_vc),
     .in_flit       (in_flit),
@@ -110,6 +112,10 @@ module link_input_reset_miter (
   // Outputs equal
   // ==========================================================================
 
+  // The flit fields sit behind a clock gate and keep each copy's own
+  // power-up value until the first flit, so they are compared under the
+  // valid. A change of their gate's enable shows in the valid one edge later.
+
   always_comb begin
     if (compare) begin
       assert (credit_real   == credit_mutant);
@@ -117,9 +123,9 @@ module link_input_reset_miter (
       assert (link_real     == link_mutant);
       assert (valid_real    == valid_mutant);
       assert (overflow_real == overflow_mutant);
-      assert (vc_real       == vc_mutant);
-      assert (flit_real     == flit_mutant);
-      assert (side_real     == side_mutant);
+      assert (!valid_real || vc_real   == vc_mutant);
+      assert (!valid_real || flit_real == flit_mutant);
+      assert (!valid_real || side_real == side_mutant);
     end
   end
 
