@@ -95,7 +95,7 @@ reason = "snapshot acknowledge, synchronized in the fabric domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ctrl.u_counters.snapshot*"]
+from   = ["u_ctrl.u_counters.u_snapshot_bank*"]
 reason = "the snapshot is loaded before the acknowledge rises and held until the next request, and the fabric reads it on the synchronized acknowledge"
 
 # Core reset as the fabric domain sees it
