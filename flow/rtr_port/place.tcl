@@ -36,6 +36,10 @@ proc is_register {inst} {
   regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]
 }
 
+proc is_gate {inst} {
+  regexp {^ICG} [[$inst getMaster] getName]
+}
+
 proc plain_name {inst} {
   string map {\\ ""} [$inst getName]
 }
@@ -75,10 +79,10 @@ proc fence {name side insts density} {
   return $region
 }
 
-# Input register by name
+# Input register and its clock gates by name
 set outer {}
 foreach inst [$block getInsts] {
-  if {[is_register $inst] && [regexp {^(u_input\.ir_flit|u_input\.ir_side)} [plain_name $inst]]} {
+  if {([is_register $inst] || [is_gate $inst]) && [regexp {^u_input\.u_ir_bank\.} [plain_name $inst]]} {
     lappend outer $inst
   }
 }
@@ -88,7 +92,9 @@ foreach inst [$block getInsts] {
 set inner {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
-  if {[is_register $inst] && [regexp {^u_queue\.(st_|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing))} $name]} {
+  if {[is_register $inst] && [regexp {^u_queue\.(u_st_bank\.|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing))} $name]} {
+    lappend inner $inst
+  } elseif {[is_gate $inst] && [regexp {^u_queue\.u_st_bank\.} $name]} {
     lappend inner $inst
   }
 }
