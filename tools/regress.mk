@@ -209,3 +209,71 @@ test-diag-duty: $(DUTY)/src/design.json $(call stamp,tb/diag/bank_duty_probe.sv 
 	$(call duty_run,$(DUTY)/fault/tb/diag/bank_duty_probe.sv,workload,$(DUTY)/fault/workload.log)
 	@$(call duty_fault,$(DUTY)/fault/workload.log,[1-9][0-9]* changes with the enable low)
 	@echo "test-diag-duty: the check failed on all three bad inputs"
+
+# ----------------------------------------------------------------------------
+# First reads after each reset
+# ----------------------------------------------------------------------------
+
+# tb/reset_read_tb.sv in poppy's four states from X, for each case of
+# RESET_READ_CASES at each seed of RESET_READ_SEEDS: both resets together,
+# both with the core reset ending first, the core reset alone and the bus
+# reset alone, all at minimum length. Each case reads every counter, STATUS,
+# CONFIG and ID in the first access after its resets, once from X and once
+# with every counter counting and the read data loaded.
+RESET_READ       := $(REGRESS)/reset_read
+RESET_READ_CASES := both both_core_first core fabric
+RESET_READ_SEEDS := 1 2 3
+
+# $(call reset_read_files,DESIGN)
+reset_read_files = $(REGRESS_MACROS) $$($(PYTHON) scripts/design_files.py $(1)) tb/reset_read_tb.sv
+
+# $(call reset_read_run,FOLDER,CASE,SEED): the run's log, and its verdict
+# as the line "case CASE seed SEED: PASS|FAIL ..."
+define reset_read_run
+	$(POPPY) sim -f $(1)/files.f -I tb --top reset_read_tb --seed $(3) +case=$(2) +seed=$(3) \
+	  > $(1)/$(2)_$(3).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^RESET_READ PASS $(2):" $(1)/$(2)_$(3).log \
+	   && ! grep -q "^RESET_READ FAIL" $(1)/$(2)_$(3).log; then \
+	  echo "case $(2) seed $(3): PASS $$(grep -h '^RESET_READ PASS' $(1)/$(2)_$(3).log | cut -d: -f2)"; \
+	else \
+	  echo "case $(2) seed $(3): FAIL, exit $$status, $$(grep -c '^RESET_READ FAIL' $(1)/$(2)_$(3).log) faults"; \
+	fi >> $(1)/verdicts.txt
+endef
+
+.PHONY: reset-read test-reset-read
+
+reset-read: $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh $(REGRESS_RELEASE_SOURCES))
+	@rm -rf $(RESET_READ)/rtl && mkdir -p $(RESET_READ)/rtl
+	printf '%s\n' $(call reset_read_files,design.json) > $(RESET_READ)/rtl/files.f
+	@$(foreach case,$(RESET_READ_CASES),$(foreach seed,$(RESET_READ_SEEDS),$(call reset_read_run,$(RESET_READ)/rtl,$(case),$(seed));))
+	@cat $(RESET_READ)/rtl/verdicts.txt
+	@runs=$$(( $(words $(RESET_READ_CASES)) * $(words $(RESET_READ_SEEDS)) )); \
+	  test $$(grep -c ": PASS" $(RESET_READ)/rtl/verdicts.txt) -eq $$runs -a $$(wc -l < $(RESET_READ)/rtl/verdicts.txt) -eq $$runs \
+	  || (echo "reset-read: a case failed or did not run"; exit 1)
+	@echo "reset-read: every case passed at every seed"
+
+# Each bad input gates a bank with a reset value on its load alone. The
+# counters must fail the first counter read in every case, and the read
+# data must fail its reset value in every case with a bus reset.
+# $(call reset_read_fault,PATCH,CASES,PATTERN)
+define reset_read_fault
+	@rm -rf $(RESET_READ)/$(1) && mkdir -p $(RESET_READ)/$(1)
+	cp -r rtl $(RESET_READ)/$(1)/
+	cd $(RESET_READ)/$(1) && patch -s -p1 -F0 < $(CURDIR)/tests/cases/$(1).patch
+	sed 's,"rtl/,"$(RESET_READ)/$(1)/rtl/,' design.json > $(RESET_READ)/$(1)/design.json
+	printf '%s\n' $(call reset_read_files,$(RESET_READ)/$(1)/design.json) > $(RESET_READ)/$(1)/files.f
+	@$(foreach case,$(2),$(call reset_read_run,$(RESET_READ)/$(1),$(case),1);)
+	@cat $(RESET_READ)/$(1)/verdicts.txt
+	@for case in $(2); do \
+	  grep -q "^case $$case seed 1: FAIL" $(RESET_READ)/$(1)/verdicts.txt \
+	    || { echo "test-reset-read: $(1) passed case $$case"; exit 1; }; \
+	  grep -q "^RESET_READ FAIL $$case, .*$(3)" $(RESET_READ)/$(1)/$${case}_1.log \
+	    || { echo "test-reset-read: $(1) failed case $$case elsewhere"; exit 1; }; \
+	done
+endef
+
+test-reset-read: $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh tests/cases/reset_read_counter_load_only.patch \
+                              tests/cases/reset_read_hrdata_load_only.patch $(REGRESS_RELEASE_SOURCES))
+	$(call reset_read_fault,reset_read_counter_load_only,$(RESET_READ_CASES),first read of counter)
+	$(call reset_read_fault,reset_read_hrdata_load_only,both both_core_first fabric,ahb_hrdata is .* in the last fabric reset cycle)
+	@echo "test-reset-read: both bad inputs failed the check"
