@@ -288,6 +288,66 @@ handshake through ``rtr_sync``. The counters are read through a snapshot
 handshake. Each side of a handshake is cleared by either reset, through a
 synchronizer. The timing of the crossings is given in section 11.1.
 
+6.4 Clock gating
+----------------
+
+Every register bank of 32 bits or more that loads under an enable is
+clocked through ``rtr_gated_bank``, which splits the bank into slices of
+``GATE_FLOPS`` (64) flops and gives each slice its own ``rtr_clock_gate``
+with the bank's enable. No gate then clocks more than one leaf group, and
+no bank keeps a feedback mux. The test enable of every gate is ``scan_en``,
+so every flop shifts in the ``shift`` mode. A bank with a reset value opens
+its gates on the OR of its load and its reset, so that a reset clears it in
+a cycle in which nothing loads. The flit fields of the pipeline registers
+load with their valid, and a flit that is dropped after it has loaded is
+harmless because its valid is low. The partition holds the banks below.
+
+.. table:: Gated banks of each partition
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Input register             ``rtr_link_input``   266    5      a flit taken at the link pins
+   Route register             ``rtr_port``         272    5      ``ir_valid``
+   Prefetch flits, 12         ``rtr_prefetch``     3,072  48     landing, bypass or pop
+                                                                 (the last entry takes no pop)
+   Traversal register         ``rtr_queue``        267    5      ``gnt_valid``
+   Output register            ``rtr_link_output``  266    5      ``xb_valid``
+   =========================  ===================  =====  =====  ==================================
+
+The partition's 4,143 gated flops take 68 gates, and its SRAMs 8 more. The
+top holds the banks in the next table.
+
+.. table:: Gated banks of the top level
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Injection input register   ``rtr_inject``       265    5      a flit taken at the local port
+   Injection route register   ``rtr_inject``       271    5      ``ir_valid``
+   Injection prefetch, 6      ``rtr_prefetch``     1,536  24     landing, bypass or pop
+   Injection traversal        ``rtr_queue``        266    5      ``gnt_valid``
+   Ejection slots, 6          ``rtr_eject``        1,584  30     an arrival at that slot
+   Local output register      ``rtr_eject``        264    5      a send
+   Counters, 11               ``rtr_counters``     352    11     a nonzero increment, or the core
+                                                                 reset
+   Counter snapshot           ``rtr_counters``     352    6      a snapshot taken
+   Read data                  ``rtr_regs``         32     1      a read or counter taken, or the bus
+                                                                 reset (``clk_fabric``)
+   =========================  ===================  =====  =====  ==================================
+
+The top's 4,922 gated flops take 92 gates, and its SRAMs 8 more. The side,
+port and level fields of the prefetch entries (14 bits an entry, under two
+enables), the route fields of buffered flits (14 bits a word), the
+configuration, holding and shadow registers (29 bits) and the allocator's
+registers stay ungated.
+
+A gate's clock pin leads its flops by the gate's own delay and any buffer
+below it, so its enable must meet the gate's setup at that earlier edge.
+After the clock tree, the enable slack at every gate is reported at SS with
+the gate's lead, and a gate must keep 20 ps beyond the lead and its setup. A
+bank whose gate misses that keeps its feedback mux.
+
 7 Scan
 ======
 
