@@ -342,11 +342,8 @@ enables), the route fields of buffered flits (14 bits a word), the
 configuration, holding and shadow registers (29 bits) and the allocator's
 registers stay ungated.
 
-A gate's clock pin leads its flops by the gate's own delay and any buffer
-below it, so its enable must meet the gate's setup at that earlier edge.
-After the clock tree, the enable slack at every gate is reported at SS with
-the gate's lead, and a gate must keep 20 ps beyond the lead and its setup. A
-bank whose gate misses that keeps its feedback mux.
+Section 16.2 gives the setup rule of the gates' enables, which
+``make gate-setup-port`` and ``make gate-setup-top`` check after the tree.
 
 7 Scan
 ======
