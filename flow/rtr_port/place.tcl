@@ -20,14 +20,19 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # ----------------------------------------------------------------------------
 
 # Two fences follow the data flow: the input register along the outer
-# edge, beside the link pins, and the traversal registers, the prefetch
-# state and the request logic along the inner edge, beside the grant,
-# request and traversal pins. The prefetch heads stay free: held at the
-# inner edge with their select, all four of them cross the SRAM column ahead of the select,
-# and 1,463 nets then needed the 902 tracks across it. Each fence is sized
-# to its cells at the guide density. The placer closes a fence to all other
-# cells, so the fences hold only for global placement and legalization and
-# are removed before repair.
+# edge, beside the link pins, and the traversal and output registers, the
+# prefetch state and the request logic along the inner edge, beside the
+# grant, request, traversal and crossbar pins. The prefetch heads stay
+# free: held at the inner edge with their select, all four of them cross
+# the SRAM column ahead of the select, and 1,463 nets then needed the 902
+# tracks across it. Each fence is sized to its cells at the guide density.
+# The placer closes a fence to all other cells, so the fences hold only for
+# global placement and legalization and are removed before repair.
+#
+# The output register's clock gates open on the crossbar valid, which
+# arrives 720 ps into the cycle, so the register and its gates are kept
+# beside the crossbar pins. Spread along the partition, each gate needed a
+# deeper tree below it, and its lead then cost the enable its setup margin.
 set guide_density 0.60
 
 set block [ord::get_db_block]
@@ -87,14 +92,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Traversal registers and prefetch state by name, and the gates that
-# drive the request and traversal pins
+# Traversal and output registers and prefetch state by name, the clock
+# gates of both registers, and the gates that drive the request and
+# traversal pins
 set inner {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
-  if {[is_register $inst] && [regexp {^u_queue\.(u_st_bank\.|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing))} $name]} {
+  if {[is_register $inst] && [regexp {^(u_output\.u_out_bank\.|u_queue\.(u_st_bank\.|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing)))} $name]} {
     lappend inner $inst
-  } elseif {[is_gate $inst] && [regexp {^u_queue\.u_st_bank\.} $name]} {
+  } elseif {[is_gate $inst] && [regexp {^(u_output\.u_out_bank\.|u_queue\.u_st_bank\.)} $name]} {
     lappend inner $inst
   }
 }
