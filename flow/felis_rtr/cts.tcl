@@ -139,6 +139,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate of a gated bank clocks up to 64 flops through the branch that
+# the tree builds below it, and its clock pin leads those flops by its own
+# delay and that branch. The RTL's ICGx1 is sized up to ICGx4, 0.04 um2
+# more, which drives the branch with a sharper edge. In a trial on the
+# partition it took 6 ps off the lead of the output register's gates and
+# 10 ps of setup slack back at their enables, which arrive late from the
+# crossbar. The SRAMs' gates drive one pin each and stay as they are.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {![string match *_bank.g_slice* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  incr sized_gates
+}
+puts "Clock gates sized to ICGx4: $sized_gates"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -223,8 +244,10 @@ detailed_placement
 # One tree a clock from the south center. The partitions' clock pins are
 # sinks with the insertion delay of their timing view, so the top's own
 # registers are delayed to meet the partitions' registers behind the pins.
-# The ICGs of the injection queue's SRAMs are sinks beside the flops, as in
-# the partition. clk_fabric reaches the register block alone.
+# The clock gates, of the gated banks and of the injection queue's SRAMs,
+# are sinks beside the flops, with the tree below each gate balanced
+# against them and no copies made, as in the partition. clk_fabric reaches
+# the register block alone.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

@@ -22,6 +22,27 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate of a gated bank clocks up to 64 flops through the branch that
+# the tree builds below it, and its clock pin leads those flops by its own
+# delay and that branch. The RTL's ICGx1 is sized up to ICGx4, 0.04 um2
+# more, which drives the branch with a sharper edge. In a trial on the
+# partition it took 6 ps off the lead of the output register's gates and
+# 10 ps of setup slack back at their enables, which arrive late from the
+# crossbar. The SRAMs' gates drive one pin each and stay as they are.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {![string match *_bank.g_slice* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  incr sized_gates
+}
+puts "Clock gates sized to ICGx4: $sized_gates"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -82,11 +103,15 @@ detailed_placement
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# One tree from the pin in the middle of the inner edge. The SRAM clocks are
-# the outputs of their ICGs, whose clock pins are sinks of this tree beside
-# the flops, and the time through each ICG is balanced against the flops, so
-# no macro tree of its own is built. The skew limit is held tight because
-# the port registers must stay within 10 ps of the published latency.
+# One tree from the pin in the middle of the inner edge. The clock gates'
+# clock pins are sinks of this tree beside the free flops, and the tree
+# below each gate, to its bank's flops or to its SRAM's clock pin, is
+# balanced against them, so no macro tree of its own is built. The gates are
+# not copied: the RTL has one for every 64 flops, and in a trial the copies
+# that the tree made (306) halved the mean lead but still left the output
+# register's gates short of their setup margin, for 80 um2 of gates. The
+# skew limit is held tight because the port registers must stay within
+# 10 ps of the published latency.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
