@@ -156,6 +156,41 @@ $(BUILD)/felis_rtr/views/felis_rtr_%.lib: $(BUILD)/felis_rtr/final.def $(BUILD)/
 $(BUILD)/felis_rtr/views/felis_rtr.lef: $(BUILD)/felis_rtr/views/felis_rtr_slow.lib
 
 # ----------------------------------------------------------------------------
+# Clock-gating setup after the tree
+# ----------------------------------------------------------------------------
+
+# flow/gate_setup.tcl on a level's tree or routed database; a stamp marks a
+# pass, so that a failing report stays beside it without passing later.
+.PHONY: gate-setup-port gate-setup-top test-gate-setup
+gate-setup-port: $(BUILD)/rtr_port/reports/gate_setup_6_cts.ok
+gate-setup-top:  $(BUILD)/felis_rtr/reports/gate_setup_6_cts.ok
+
+$(BUILD)/rtr_port/reports/gate_setup_%.ok: $(BUILD)/rtr_port/%.odb $(call stamp,flow/gate_setup.tcl flow/corners.tcl)
+	$(call layout,rtr_port,flow/gate_setup.tcl,gate_setup_$*,GATE_STAGE=$*)
+	@grep -h "^gate setup" $(@:.ok=.txt)
+	@touch $@
+
+$(BUILD)/felis_rtr/reports/gate_setup_%.ok: $(BUILD)/felis_rtr/%.odb $(call stamp,flow/gate_setup.tcl $(TOP_FLOW))
+	$(call layout,felis_rtr,flow/gate_setup.tcl,gate_setup_$*,GATE_STAGE=$* $(TOP_LAYOUT))
+	@grep -h "^gate setup" $(@:.ok=.txt)
+	@touch $@
+
+# A grant 900 ps late must fail the partition's check and name the head
+# prefetch entry of each VC, whose gates open on the grant's pop
+test-gate-setup: $(BUILD)/rtr_port/6_cts.odb $(call stamp,flow/gate_setup.tcl tests/cases/gate_setup_late_grant.sdc)
+	! LEVEL=rtr_port BUILD_DIR=$(BUILD)/rtr_port GATE_STAGE=6_cts GATE_REPORT=gate_setup_late_grant \
+	  GATE_EXTRA_SDC=tests/cases/gate_setup_late_grant.sdc $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	  -log $(BUILD)/rtr_port/logs/gate_setup_late_grant.log flow/gate_setup.tcl \
+	  > $(BUILD)/rtr_port/logs/gate_setup_late_grant.out 2>&1
+	for vc in 0 1 2 3; do \
+	  grep -q "^keeps its mux: u_queue.g_prefetch\[$$vc\].u_prefetch.g_entry\[0\].u_flit_bank$$" \
+	    $(BUILD)/rtr_port/reports/gate_setup_late_grant.txt \
+	    || { echo "test-gate-setup: the head entry of VC $$vc was not named"; exit 1; }; \
+	done
+	@grep -h "^gate setup" $(BUILD)/rtr_port/reports/gate_setup_late_grant.txt
+	@echo "test-gate-setup: the late grant failed the head prefetch entries' gates"
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
