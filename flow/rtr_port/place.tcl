@@ -30,8 +30,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # global placement and legalization and are removed before repair.
 #
 # The output register's clock gates open on the crossbar valid, which
-# arrives 720 ps into the cycle, so the register and its gates are kept
-# beside the crossbar pins. Spread along the partition, each gate needed a
+# arrives 720 ps into the cycle, so the register, its credit counters and
+# its gates are kept beside the crossbar pins. Spread along the partition, each gate needed a
 # deeper tree below it, and its lead then cost the enable its setup margin.
 set guide_density 0.60
 
@@ -92,13 +92,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Traversal and output registers and prefetch state by name, the clock
-# gates of both registers, and the gates that drive the request and
-# traversal pins
+# Traversal registers, the output register with its credit counters, and
+# prefetch state by name, the clock gates of both registers, and the gates
+# that drive the request and traversal pins
 set inner {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
-  if {[is_register $inst] && [regexp {^(u_output\.u_out_bank\.|u_queue\.(u_st_bank\.|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing)))} $name]} {
+  if {[is_register $inst] && [regexp {^(u_output\.|u_queue\.(u_st_bank\.|g_prefetch\[\d\]\.u_prefetch\.(entry_|port|side|landing)))} $name]} {
     lappend inner $inst
   } elseif {[is_gate $inst] && [regexp {^(u_output\.u_out_bank\.|u_queue\.u_st_bank\.)} $name]} {
     lappend inner $inst
