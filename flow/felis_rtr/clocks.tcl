@@ -35,7 +35,9 @@ proc spread_of {times} {
   list [llength $times] [lindex $sorted 0] [lindex $sorted end] $mean
 }
 
-# Top registers that a partition pin reaches or that reach one
+# Top registers that a partition pin reaches or that reach one. A clock
+# gate whose enable a partition pin reaches is left out: its clock pin leads
+# its flops by design, and its enable has a check of its own after the tree.
 proc boundary_registers {} {
   set blocks [get_cells -filter "ref_name == rtr_port" *]
   set outputs [get_pins -of_objects $blocks -filter "direction == output"]
@@ -44,6 +46,7 @@ proc boundary_registers {} {
   foreach cell [concat [get_fanout -from $outputs -endpoints_only -only_cells] \
                        [get_fanin -to $inputs -startpoints_only -only_cells]] {
     if {[get_property $cell is_macro]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
     if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock"]] == 0} continue
     dict set found [get_full_name $cell] $cell
   }
