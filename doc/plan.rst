@@ -311,12 +311,14 @@ harmless because its valid is low. The partition holds the banks below.
    Route register             ``rtr_port``         272    5      ``ir_valid``
    Prefetch flits, 12         ``rtr_prefetch``     3,072  48     landing, bypass or pop
                                                                  (the last entry takes no pop)
-   Traversal register         ``rtr_queue``        267    5      ``gnt_valid``
+   Traversal register         ``rtr_queue``        266    5      ``gnt_valid``
    Output register            ``rtr_link_output``  266    5      ``xb_valid``
    =========================  ===================  =====  =====  ==================================
 
-The partition's 4,143 gated flops take 68 gates, and its SRAMs 8 more. The
-top holds the banks in the next table.
+The bits are the flops of the synthesized netlist. The partition's
+traversal register has no flop for bit 0 of the queue number, which the
+routed level replaces and nothing reads. The partition's 4,142 gated flops take 68 gates, and its
+SRAMs 8 more. The top holds the banks in the next table.
 
 .. table:: Gated banks of the top level
 
