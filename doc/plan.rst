@@ -830,7 +830,7 @@ measure:
 - utilization of each placed level against its outline;
 - the bump feed points against the routed top's M9 straps;
 - the top's equivalence proof with the partition as a black box;
-- proofs that the partition's surviving mutants 17, 94 and 98 are
+- proofs that the partition's surviving mutants 19, 93 and 96 are
   equivalent, and a run in which the RTL assertion ``a_bypass_order`` must
   fire on the top's surviving mutant 96;
 - each floorplan on a netlist grown past its frozen outline, which must

@@ -33,9 +33,9 @@ endef
 
 # Sign-off mutants of the partition that no port-level bench can kill
 proofs:
-	$(call link_input_proof,rtr_port_17,link_input_owed,tb/formal/mutants/owed_cap_17.patch,PASS)
-	$(call link_input_proof,rtr_port_94,link_input_reset,tb/formal/mutants/in_up_reset_94.patch,PASS)
-	$(call link_input_proof,rtr_port_98,link_input_reset,tb/formal/mutants/up_delay1_reset_98.patch,PASS)
+	$(call link_input_proof,rtr_port_19,link_input_owed,tb/formal/mutants/owed_cap_19.patch,PASS)
+	$(call link_input_proof,rtr_port_93,link_input_reset,tb/formal/mutants/in_up_reset_93.patch,PASS)
+	$(call link_input_proof,rtr_port_96,link_input_reset,tb/formal/mutants/up_delay1_reset_96.patch,PASS)
 
 # Changes that the ports can see, which each miter must catch
 test-proofs:
