@@ -52,6 +52,8 @@ routed.
    r17   d8a2e95   felis_rtr   sign-off      +40.4      0         +13.8      0 (3)     0      43,273
    r17   d8a2e95   ECO top     sign-off      +40.3      0         +7.2       -- (4)    0      43,273
    r17   d8a2e95   both, ECO   flat timing   +31.7      0         +8.6       --        --     --
+   r19   be27609   rtr_port    route, GDS    +15.7      0         +13.4      0 (5)     0      8,211
+   r19   be27609   felis_rtr   route         +29.6      0         +13.8      0 (5)     0      43,273
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -66,4 +68,6 @@ routing. (4) Only the ECO's new and opened nets were routed globally, by an
 incremental route that reports no overflow figure, and detailed routing
 ended with no violation. The ECO top is
 ``felis_rtr`` after ECO 1 (``build/felis_rtr_eco1``), and its flat rows time
-it with the released partition.
+it with the released partition. (5) No overflow left at the end of global
+routing and no violation after detailed routing; the slack is the sign-off
+command's slack check alone, on the clock-gated RTL (record r19).
