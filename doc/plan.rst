@@ -288,6 +288,65 @@ handshake through ``rtr_sync``. The counters are read through a snapshot
 handshake. Each side of a handshake is cleared by either reset, through a
 synchronizer. The timing of the crossings is given in section 11.1.
 
+6.4 Clock gating
+----------------
+
+Every register bank of 32 bits or more that loads under an enable is
+clocked through ``rtr_gated_bank``, which splits the bank into slices of
+``GATE_FLOPS`` (64) flops and gives each slice its own ``rtr_clock_gate``
+with the bank's enable. No gate then clocks more than one leaf group, and
+no bank keeps a feedback mux. The test enable of every gate is ``scan_en``,
+so every flop shifts in the ``shift`` mode. A bank with a reset value opens
+its gates on the OR of its load and its reset, so that a reset clears it in
+a cycle in which nothing loads. The flit fields of the pipeline registers
+load with their valid, and a flit that is dropped after it has loaded is
+harmless because its valid is low. The partition holds the banks below.
+
+.. table:: Gated banks of each partition
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Input register             ``rtr_link_input``   266    5      a flit taken at the link pins
+   Route register             ``rtr_port``         272    5      ``ir_valid``
+   Prefetch flits, 12         ``rtr_prefetch``     3,072  48     landing, bypass or pop
+                                                                 (the last entry takes no pop)
+   Traversal register         ``rtr_queue``        266    5      ``gnt_valid``
+   Output register            ``rtr_link_output``  266    5      ``xb_valid``
+   =========================  ===================  =====  =====  ==================================
+
+The bits are the flops of the synthesized netlist. The partition's
+traversal register has no flop for bit 0 of the queue number, which the
+routed level replaces and nothing reads. The partition's 4,142 gated flops take 68 gates, and its
+SRAMs 8 more. The top holds the banks in the next table.
+
+.. table:: Gated banks of the top level
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Injection input register   ``rtr_inject``       265    5      a flit taken at the local port
+   Injection route register   ``rtr_inject``       271    5      ``ir_valid``
+   Injection prefetch, 6      ``rtr_prefetch``     1,536  24     landing, bypass or pop
+   Injection traversal        ``rtr_queue``        266    5      ``gnt_valid``
+   Ejection slots, 6          ``rtr_eject``        1,584  30     an arrival at that slot
+   Local output register      ``rtr_eject``        264    5      a send
+   Counters, 11               ``rtr_counters``     352    11     a nonzero increment, or the core
+                                                                 reset
+   Counter snapshot           ``rtr_counters``     352    6      a snapshot taken
+   Read data                  ``rtr_regs``         32     1      a read or counter taken, or the bus
+                                                                 reset (``clk_fabric``)
+   =========================  ===================  =====  =====  ==================================
+
+The top's 4,922 gated flops take 92 gates, and its SRAMs 8 more. The side,
+port and level fields of the prefetch entries (14 bits an entry, under two
+enables), the route fields of buffered flits (14 bits a word), the
+configuration, holding and shadow registers (29 bits) and the allocator's
+registers stay ungated.
+
+Section 16.2 gives the setup rule of the gates' enables, which
+``make gate-setup-port`` and ``make gate-setup-top`` check after the tree.
+
 7 Scan
 ======
 
@@ -771,7 +830,7 @@ measure:
 - utilization of each placed level against its outline;
 - the bump feed points against the routed top's M9 straps;
 - the top's equivalence proof with the partition as a black box;
-- proofs that the partition's surviving mutants 17, 94 and 98 are
+- proofs that the partition's surviving mutants 19, 93 and 96 are
   equivalent, and a run in which the RTL assertion ``a_bypass_order`` must
   fire on the top's surviving mutant 96;
 - each floorplan on a netlist grown past its frozen outline, which must

@@ -55,6 +55,8 @@ routed.
    r18   9121158   rtr_port    sign-off      +6.6       0         +13.9      0 (3)     0      8,211
    r18   9121158   felis_rtr   sign-off      +42.9      0         +13.0      0 (3)     0      43,273
    r18   9121158   both        flat timing   +29.3      0         +13.8      --        --     --
+   r19   be27609   rtr_port    route, GDS    +15.7      0         +13.4      0 (5)     0      8,211
+   r19   be27609   felis_rtr   route         +29.6      0         +13.8      0 (5)     0      43,273
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -70,4 +72,6 @@ incremental route that reports no overflow figure, and detailed routing
 ended with no violation. The ECO top is
 ``felis_rtr`` after ECO 1, and its flat rows time it with the released
 partition. From r18 on, ``felis_rtr`` is built from the RTL with the link
-state, and no ECO top remains.
+state, and no ECO top remains. (5) No overflow left at the end of global
+routing and no violation after detailed routing; the slack is the sign-off
+command's slack check alone, on the clock-gated RTL (record r19).
