@@ -9,7 +9,7 @@ FLAT_THREADS := 4
 # The routed top level that flat timing reads
 FLAT_TOP_BUILD ?= $(BUILD)/felis_rtr
 
-.PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock
+.PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock xbar-hold-report
 
 # $(call flat_session,SCRIPT,LOG,FOLDER,SETTINGS) runs one script in its own
 # laypnr session, with FOLDER as BUILD_DIR
@@ -62,6 +62,20 @@ $(FLAT)/reports/%_shift_summary.txt: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstr
 flat-timing: $(FLAT_SUMMARIES)
 	@cat $^
 	@for summary in $^; do grep -q "^FLAT PASS" $$summary && ! grep -q "^FLAT FAIL" $$summary || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Crossbar input hold
+# ----------------------------------------------------------------------------
+
+# Shortest paths into the partitions' crossbar inputs from every source, one
+# corner a session, in the functional mode
+XBAR_HOLD_REPORTS = $(FLAT)/reports/xbar_hold_fast.tsv $(FLAT)/reports/xbar_hold_slow.tsv
+
+$(FLAT)/reports/xbar_hold_%.tsv: $(FLAT_INPUTS) $(call stamp,flow/xbar_hold.tcl)
+	$(call flat_session,flow/xbar_hold.tcl,xbar_hold_$*,$(FLAT),$(FLAT_LEVELS) VIEW_CORNER=$*)
+	@grep -h "^xbar hold\|^XBAR HOLD" $(FLAT)/logs/xbar_hold_$*.log
+
+xbar-hold-report: $(XBAR_HOLD_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Flat clock figures
