@@ -88,7 +88,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        handoff test-handoff-check
+        handoff test-handoff-check check-xbar-hold test-xbar-hold
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -227,6 +227,48 @@ pin-map: $(BUILD)/felis_rtr/final.def
 test-pin-map:
 	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_bad.def
 
+# No hold cell behind the partition's crossbar inputs or on the top's
+# crossbar nets, and the shortest flat path into those inputs against the
+# partition's hold budget
+XBAR_HOLD_LEFS = $(addprefix --lef ,$(CELL_LEFS) $(TOP_PORT_LEF))
+
+check-xbar-hold: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def $(XBAR_HOLD_REPORTS) \
+                 $(call stamp,scripts/check_xbar_hold.py)
+	$(PYTHON) scripts/check_xbar_hold.py --port-def $(BUILD)/rtr_port/final.def --top-def $(BUILD)/felis_rtr/final.def \
+	  $(XBAR_HOLD_LEFS) --sdc constraints/rtr_port.sdc $(addprefix --report ,$(XBAR_HOLD_REPORTS))
+
+# The check must pass its good case and fail each bad one for its own fault
+XBAR_HOLD_CASE = $(PYTHON) scripts/check_xbar_hold.py --pins 4 --sdc constraints/rtr_port.sdc \
+                 $(addprefix --lef ,$(CELL_LEFS) tests/cases/xbar_hold_rtr_port.lef)
+XBAR_HOLD_PORT = --port-def tests/cases/xbar_hold_port.def
+XBAR_HOLD_TOP  = --top-def tests/cases/xbar_hold_top.def
+XBAR_HOLD_FAST = --report tests/cases/xbar_hold_report.tsv
+
+# $(call xbar_hold_rejects,NAME,PATTERN,ARGUMENTS)
+define xbar_hold_rejects
+	@output=$$($(XBAR_HOLD_CASE) $(3)); status=$$?; \
+	if [ $$status -ne 1 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-xbar-hold: $(1) was not rejected for its fault (exit $$status)"; exit 1; fi; \
+	echo "test-xbar-hold: $(1) rejected"
+endef
+
+test-xbar-hold:
+	@mkdir -p $(BUILD)
+	$(XBAR_HOLD_CASE) $(XBAR_HOLD_PORT) $(XBAR_HOLD_TOP) $(XBAR_HOLD_FAST) > $(BUILD)/xbar_hold_good.log \
+	  || (cat $(BUILD)/xbar_hold_good.log; exit 1)
+	$(call xbar_hold_rejects,port_input,FAIL 1 hold cells behind the partition's crossbar inputs,\
+	  --port-def tests/cases/xbar_hold_port_input.def $(XBAR_HOLD_TOP) $(XBAR_HOLD_FAST))
+	$(call xbar_hold_rejects,port_cone,FAIL 1 hold cells behind the partition's crossbar inputs,\
+	  --port-def tests/cases/xbar_hold_port_cone.def $(XBAR_HOLD_TOP) $(XBAR_HOLD_FAST))
+	$(call xbar_hold_rejects,top_crossbar,FAIL 1 hold cells on the top's crossbar nets,\
+	  $(XBAR_HOLD_PORT) --top-def tests/cases/xbar_hold_top_crossbar.def $(XBAR_HOLD_FAST))
+	$(call xbar_hold_rejects,short,FAIL fast u_port_ym/xb_flit.0.: shortest path 68.0 ps,\
+	  $(XBAR_HOLD_PORT) $(XBAR_HOLD_TOP) --report tests/cases/xbar_hold_report_short.tsv)
+	$(call xbar_hold_rejects,missing,FAIL .*no shortest path to u_port_yp xb_side,\
+	  $(XBAR_HOLD_PORT) $(XBAR_HOLD_TOP) --report tests/cases/xbar_hold_report_missing.tsv)
+	$(call xbar_hold_rejects,fault,FAIL .*xb_flit.1. has no arrival,\
+	  $(XBAR_HOLD_PORT) $(XBAR_HOLD_TOP) --report tests/cases/xbar_hold_report_fault.tsv)
+
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
@@ -307,7 +349,7 @@ views-top: $(TOP_VIEWS)
 # Views, layouts and SDC of both levels for integration, with the SDC check
 handoff: $(HANDOFF_TARGETS)
 
-project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
+project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-port scan-sim-top xsim-port xsim-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
