@@ -86,7 +86,19 @@ set scan_outputs [get_ports {scan_out[*]}]
 #                    and its select fanout 410 in the top: 720 ps
 #   scan pins        20% of the period
 #
-# In shift every port takes 20% of the 10 ns period.
+# In shift every port takes 20% of the 10 ns period, and the crossbar
+# inputs keep their hold budget.
+#
+# The crossbar inputs take a hold budget in place of the 0 ps of the other
+# inputs, so that hold repair puts no delay cell on their setup paths. It is
+# the shortest flat path into these pins at the fast corner with the early
+# derate, over every source in all four placements, less 40 ps for the
+# clock difference between two partitions' port registers (two spreads and
+# two errors of 10 ps). The top holds the paths from its injection and
+# select registers, which lie nearest the crossbar, at 70 ps at least, and
+# the shortest path from another partition measured 73.5 ps in run r18, so
+# 70 - 40 = 30 ps.
+set xbar_hold_budget 30
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
@@ -115,3 +127,7 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -max 200 $scan_outputs
   set_output_delay {*}$outside -min 0   $scan_outputs
 }
+
+# The crossbar's sources launch in shift as they do in func, and the output
+# registers' data pins keep their hold check there.
+set_input_delay {*}$outside -min $xbar_hold_budget $xbar_inputs

@@ -64,10 +64,20 @@ input_ns  = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# The crossbar inputs' hold budget is the shortest flat path into them
+# less the clock difference between two partitions, as
+# constraints/rtr_port.sdc derives it, in both modes.
 [[timing.port]]
 name      = ["xb_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.72]
+input_ns  = [0.03, 0.72]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["xb_*"]
+modes     = ["shift"]
+input_pct = [0.3, 20]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
