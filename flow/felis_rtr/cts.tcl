@@ -14,6 +14,7 @@ source $platform/setRC.tcl
 source flow/dont_use.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
+source flow/felis_rtr/crossbar.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -330,7 +331,7 @@ if {$best_cell ne ""} {
 
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 10
-repair_hold 15
+repair_crossbar_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -17,6 +17,7 @@ set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
+source flow/felis_rtr/crossbar.tcl
 set published [read_published_latency build/rtr_port/reports/clock_latency.txt]
 
 # Shift paths keep their hold check, as in the tree's session
@@ -53,7 +54,7 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 5
-repair_hold 15
+repair_crossbar_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -122,7 +123,7 @@ foreach block [get_cells -filter "ref_name == rtr_port" *] {
 
 global_route -start_incremental
 detailed_placement
-repair_hold 10
+repair_crossbar_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \

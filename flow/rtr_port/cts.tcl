@@ -14,6 +14,7 @@ read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
 source flow/reports.tcl
+source flow/rtr_port/hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -140,7 +141,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 10
-repair_hold 15
+repair_partition_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

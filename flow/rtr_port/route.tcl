@@ -16,6 +16,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
 source flow/reports.tcl
+source flow/rtr_port/hold.tcl
 
 # Shift paths keep their hold check, as in the tree's session
 unset_case_analysis [get_ports scan_en]
@@ -49,7 +50,7 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 5
-repair_hold 15
+repair_partition_hold 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -73,13 +74,13 @@ detailed_route \
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
 
-# Extracted wires move the short paths from the crossbar inputs by about
-# 12 ps against the global route, which takes most of the hold margin. Hold
-# is repaired once more on them, and the nets it touched are routed again.
+# Extracted wires move the short paths by about 12 ps against the global
+# route, so hold is repaired once more on them, and the nets it touched are
+# routed again.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
-repair_hold 10
+repair_partition_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
