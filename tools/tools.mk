@@ -81,12 +81,14 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tc
 	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
 	@grep -h "^Chain\|^Scan" $(BUILD)/$*/logs/5_stitch.log
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
+                      $(call stamp,flow/%/hold.tcl)
 	$(call layout,$*,flow/$*/cts.tcl,6_cts)
 	@grep -h "^cts " $(BUILD)/$*/logs/6_cts.log
 
 # Global route stops the stage on overflow; its database comes first
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
+                        $(call stamp,flow/%/hold.tcl)
 	$(call layout,$*,flow/$*/route.tcl,7_route)
 	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
 
@@ -117,7 +119,8 @@ test-floorplan-outline: $(BUILD)/rtr_port/synth/synth.v $(BUILD)/felis_rtr/synth
 
 # The top reads the partition's view of each corner
 TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
-TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl
+TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl \
+             flow/felis_rtr/crossbar.tcl
 
 $(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/felis_rtr/cts.tcl) $(call stamp,$(TOP_FLOW)) \
                               $(BUILD)/rtr_port/reports/clock_latency.txt
