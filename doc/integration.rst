@@ -150,9 +150,12 @@ The partition's port budgets are input and output delays counted from the
 mean clock arrival at its registers. They follow from the top's floorplan
 (*Felis-RTR plan*, section 11.2). One set of constraints serves every corner,
 so each budget is the same at the slow, typical and fast corner. The minimum
-delay of every port is 0 ps, so the partition holds its inputs for hold as
-if the top added no delay. The table gives the budgets of the functional
-mode.
+delay of every port but the crossbar inputs is 0 ps, so the partition holds
+those inputs for hold as if the top added no delay. The crossbar inputs
+take 30 ps in both modes and have no hold cell, so the top must hold every
+path into them at 70 ps at least at the fast corner, counted from the
+launching register's clock pin (*Felis-RTR plan*, section 11.4). The table
+gives the budgets of the functional mode.
 
 .. table:: Partition port budgets in the functional mode, every corner
 
@@ -165,7 +168,7 @@ mode.
    ``in_up``)
    Top inputs (reset, open, index,         in         250 ps      0 ps
    configuration, grant)
-   Crossbar input (``xb_*``)               in         720 ps      0 ps
+   Crossbar input (``xb_*``)               in         720 ps      30 ps
    Top outputs (request, traversal,        out        820 ps      0 ps
    credit counts, counters)
    Scan                                    both       200 ps      0 ps

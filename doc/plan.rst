@@ -627,10 +627,10 @@ crossings (160 ps) and the 5 x 5 crossbar of 266 bits with its select fanout,
 and the destination partition 250 ps for the input buffer, the OR input and
 setup. The input delay of ``xb_*`` is therefore 150 + 570 = 720 ps.
 
-The minimum input delay of the partition inputs is 0 ps. The partition
-pads its inputs for hold as if the top added no delay. The top pads the
-crossbar's short paths for the clock difference of section 9. Both count
-against the 10% limit on hold buffers.
+The minimum input delay of the partition inputs is 0 ps, but for the
+crossbar inputs, whose hold budget section 11.4 derives. The partition pads
+its other inputs for hold as if the top added no delay. Hold buffers of
+both levels count against the 10% limit.
 
 11.3 Allocation cycle
 ---------------------
@@ -662,6 +662,76 @@ another 2 x 0.05 x 450 = 45 ps. The path then needs about
 (945 - 45) / 1.05 = 857 ps before derating, 43 ps below the estimate. The
 allocator is therefore timed with OCV at the first synthesis, and SLVT on the
 path's critical cells, within the 32% limit, is the reserve.
+
+11.4 Crossbar input hold
+------------------------
+
+The crossbar inputs (``xb_valid``, ``xb_vc``, ``xb_flit``, ``xb_side``)
+feed the output register, and the path from them is the partition's
+setup-critical path. A delay cell that hold repair puts at one of these
+pins costs that path its setup slack (+6.6 ps in release 1.1.1, set by a
+delay cell at ``xb_flit[141]`` that drives 11.5 fF with a 216 ps slew). The
+crossbar inputs therefore take a hold budget in place of the 0 ps of the
+other inputs, and neither level puts a hold cell on the crossbar.
+
+The budget is the shortest flat path into these pins at the fast corner
+with the early derate, over every source in all four placements, less 40 ps
+for the clock difference between two partitions' port registers (two
+spreads and two errors of 10 ps, section 9). A path is counted from the
+launching register's clock pin to the buffer at the partition pin. The
+sources are the traversal registers of the other three partitions and the
+injection and select registers in the center. The table gives the shortest
+path from each kind of source on the routed databases of run r18, the
+release 1.1.1 flow on the folded RTL.
+
+.. table:: Shortest flat paths into the crossbar inputs (run r18)
+
+   =======================  ========  ========  =================================
+   Source                   FF (ps)   SS (ps)   Shortest at FF
+   =======================  ========  ========  =================================
+   Another partition's ST   73.5      135.2     ``u_port_xm`` to ``u_port_ym``
+                                                ``xb_flit[18]``
+   Injection ST register    75.0      142.4     ``u_port_yp`` ``xb_flit[225]``
+   Crossbar select          97.0      185.5     ``u_port_ym`` ``xb_flit[27]``
+   =======================  ========  ========  =================================
+
+Note that the injection register is not the only near source. The crossbar
+gates of a west partition's output are placed near the west pair, so the
+other partition of that pair reaches it as soon as the injection register
+does. The top holds every path from its injection and select registers to
+the partition pins at 70 ps at least at the fast corner, with any delay on
+the source's side of the crossbar, and the partitions' own paths measured
+73.5 ps. The budget is then 70 - 40 = 30 ps. It holds in both modes,
+because the output registers' data pins keep their hold check in shift.
+
+The partition's own analysis needs 13.7 ps of budget on its worst crossbar
+input (``xb_vc[0]``, whose pin buffer drives the output register directly)
+once the delay cells of run r18 are taken out and the wires estimated from
+the placement, and 28.7 ps with the 15 ps hold-repair margin. That margin pays for the difference between a level's
+own analysis and the flat one. On these inputs the budget already holds
+the clock difference, and the partition's analysis read 8.9 to 26.6 ps
+(median 16.3 ps) more pessimistic than the flat one on each of the 1,068
+inputs at the fast corner. The partition therefore repairs its crossbar
+inputs to the budget alone, without the margin, and the budget leaves
+16 ps over its worst need.
+
+The top's hold repair keeps the crossbar's nets and cells, from the
+sources' own nets to the partition pins, as they are. Delay that the
+partition's timing view asks for then goes on a source's own net, never on
+a net that several sources share, which lies on the other sources' setup
+paths. The 70 ps floor on the center's sources stands only for its own
+repair. A minimum delay that ends at a partition pin is counted on top of
+the view's hold time there, and one that ends inside the logic cuts every
+other path through that pin, so the floor is set pin by pin less the
+view's hold time at the fast corner and taken back after the repair. The
+flat report checks it on the assembled design.
+
+``make xbar-hold-report`` writes the shortest path from every source to
+every crossbar input of the routed design at both corners, and
+``make check-xbar-hold`` fails on a hold cell behind a partition's crossbar
+input or on the top's crossbar nets, on a shortest path under
+30 + 40 = 70 ps, and on an arrival under 30 ps after the capturing
+partition's mean register clock.
 
 12 Verification plan
 ====================
