@@ -421,8 +421,10 @@ after the fold.
        placements at FF with the early derate, less 40 ps. Any delay at the
        top goes before the crossbar, on the short source.
      - Flat minimum-delay report at FF and SS to every ``xb_*`` pin, one
-       path per start point; count of hold cells on the top's crossbar
-       output nets and at the partition's crossbar inputs, which must be 0
+       path per start point (``make xbar-hold-report``); count of hold
+       cells on the top's crossbar nets and at the partition's crossbar
+       inputs, which must be 0, and the shortest path against the budget
+       (``make check-xbar-hold``)
      - open
    * - P3
      - The gate cannot lead its flops by only 20 ps. A 264-bit entry is
