@@ -35,7 +35,7 @@ source, counted from the launching register's clock pin:
    Crossbar select          97.0      185.5     ``u_port_ym/xb_flit[27]``
    =======================  ========  ========  ===============================
 
-The injection register is not alone in the lead: the crossbar gates of the
+The injection register is not the only near source: the crossbar gates of the
 west partitions' outputs stand near the west pair, so ``u_port_xm``
 reaches ``u_port_ym`` 1.5 ps sooner.
 
