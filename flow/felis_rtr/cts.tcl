@@ -12,6 +12,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
 

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
 set published [read_published_latency build/rtr_port/reports/clock_latency.txt]

@@ -13,6 +13,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 
 # Shift paths keep their hold check, as in the tree's session
