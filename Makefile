@@ -88,7 +88,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        handoff test-handoff-check
+        handoff test-handoff-check check-restitch test-check-restitch scan-hops-port scan-hops-top
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -227,6 +227,28 @@ pin-map: $(BUILD)/felis_rtr/final.def
 test-pin-map:
 	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_bad.def
 
+# Chains stitched again along the tree against the placed stitch: count,
+# ports, clocks, lengths and one run per leaf. The check must pass its good
+# case and fail its bad ones.
+check-restitch: $(BUILD)/rtr_port/6_cts.odb $(BUILD)/felis_rtr/6_cts.odb
+	$(PYTHON) scripts/check_restitch.py --plan flow/rtr_port/scan.tcl \
+	  $(BUILD)/rtr_port/5_stitch.def $(BUILD)/rtr_port/6_cts.def
+	$(PYTHON) scripts/check_restitch.py --plan flow/felis_rtr/scan.tcl --lef $(TOP_PORT_LEF) \
+	  $(BUILD)/felis_rtr/5_stitch.def $(BUILD)/felis_rtr/6_cts.def
+
+RESTITCH_CASE = $(PYTHON) scripts/check_restitch.py --plan tests/cases/restitch_plan.tcl
+
+test-check-restitch:
+	$(RESTITCH_CASE) tests/cases/restitch_placed.def tests/cases/restitch_good.def
+	$(RESTITCH_CASE) --expect-fail ports,lengths,leaves,clocks,flops,synchronizer \
+	  tests/cases/restitch_placed.def tests/cases/restitch_bad.def
+	$(RESTITCH_CASE) --expect-fail leaves tests/cases/restitch_placed.def tests/cases/restitch_placed.def
+
+# Shift hold at the fast corner of every hop between clock leaves, chain
+# wire and hold cells on shift paths, on each routed level
+scan-hops-port: $(BUILD)/rtr_port/reports/scan_summary.txt
+scan-hops-top:  $(BUILD)/felis_rtr/reports/scan_summary.txt
+
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
@@ -234,7 +256,7 @@ test-check-floorplan:
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
-ci-flow: check-port check-top test-check-floorplan test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port
+ci-flow: check-port check-top test-check-floorplan test-check-restitch test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
@@ -308,6 +330,7 @@ views-top: $(TOP_VIEWS)
 handoff: $(HANDOFF_TARGETS)
 
 project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim-top \
+                check-restitch scan-hops-port scan-hops-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
