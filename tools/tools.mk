@@ -81,12 +81,18 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tc
 	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
 	@grep -h "^Chain\|^Scan" $(BUILD)/$*/logs/5_stitch.log
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
+# The tree's stage stitches the chains again along its leaves and repairs
+# hold by path class
+SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
+                      $(call stamp,$(SCAN_FLOW)) $(call stamp,flow/%/scan.tcl)
 	$(call layout,$*,flow/$*/cts.tcl,6_cts)
-	@grep -h "^cts " $(BUILD)/$*/logs/6_cts.log
+	@grep -h "^cts \|^Restitch" $(BUILD)/$*/logs/6_cts.log
 
 # Global route stops the stage on overflow; its database comes first
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
+                        $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl)
 	$(call layout,$*,flow/$*/route.tcl,7_route)
 	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
 
@@ -120,18 +126,30 @@ TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
 TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/felis_rtr/clocks.tcl
 
 $(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/felis_rtr/cts.tcl) $(call stamp,$(TOP_FLOW)) \
-                              $(BUILD)/rtr_port/reports/clock_latency.txt
+                              $(call stamp,$(SCAN_FLOW) flow/felis_rtr/scan.tcl) $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/cts.tcl,6_cts,$(TOP_LAYOUT))
-	@grep -h "^cts \|^Port buffers\|worst arrival" $(BUILD)/felis_rtr/logs/6_cts.log
+	@grep -h "^cts \|^Port buffers\|worst arrival\|^Restitch" $(BUILD)/felis_rtr/logs/6_cts.log
 
 $(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb $(call stamp,flow/felis_rtr/route.tcl) $(call stamp,$(TOP_FLOW)) \
-                                $(BUILD)/rtr_port/reports/clock_latency.txt
+                                $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl) $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/route.tcl,7_route,$(TOP_LAYOUT))
 	@grep -h "^groute \|^route \|^Router\|worst arrival" $(BUILD)/felis_rtr/logs/7_route.log
 
 $(BUILD)/felis_rtr/final.def: $(BUILD)/felis_rtr/7_route.odb $(call stamp,flow/felis_rtr/final.tcl)
 	$(call layout,felis_rtr,flow/felis_rtr/final.tcl,8_final,$(TOP_LAYOUT))
 	@grep -h "^Final:" $(BUILD)/felis_rtr/logs/8_final.log
+
+# Shift hold of the hops between clock leaves, chain wire and hold cells on
+# shift paths, on each routed level
+SCAN_HOPS = flow/scan_hops.tcl flow/scan_chains.tcl
+
+$(BUILD)/rtr_port/reports/scan_summary.txt: $(BUILD)/rtr_port/7_route.odb $(call stamp,$(SCAN_HOPS) flow/rtr_port/scan.tcl)
+	$(call layout,rtr_port,flow/scan_hops.tcl,scan_hops)
+	@grep -h "^Scan " $(BUILD)/rtr_port/logs/scan_hops.log
+
+$(BUILD)/felis_rtr/reports/scan_summary.txt: $(BUILD)/felis_rtr/7_route.odb $(call stamp,$(SCAN_HOPS) flow/felis_rtr/scan.tcl)
+	$(call layout,felis_rtr,flow/scan_hops.tcl,scan_hops,$(TOP_LAYOUT))
+	@grep -h "^Scan " $(BUILD)/felis_rtr/logs/scan_hops.log
 
 # Routed views and clock-pin latency, one corner a session
 $(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb $(call stamp,flow/rtr_port/final_view.tcl)
