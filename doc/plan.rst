@@ -310,8 +310,27 @@ stage of a synchronizer. Clock gates take their test enable from ``scan_en``.
 
 The partition declares ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` in
 its RTL, with the outputs tied low until the chains are stitched. The chains
-are stitched by location after the first global placement. ``scan_en`` enters
-at the west channel mouth and is distributed by a buffer tree.
+are stitched by location after the first global placement, which gives the
+placement checks and the equivalence proof complete chains. ``scan_en``
+enters at the west channel mouth and is distributed by a buffer tree.
+
+Once the clock tree is built, each chain is stitched again along it. The
+flops of one leaf driver (a leaf buffer or a clock gate) run together, so
+that only the hops between leaves see skew, and the leaves follow location
+within a horizontal band of the level, one band a chain. A chain keeps its
+ports, port buffers, clock and exact length. Location comes first, because a
+tree built for skew gives no monotonic arrival along a chain. Of two leaf
+orders about equally long, the one that runs from the later leaf to the
+earlier is taken, so that the capturing clock is not the later one. Each
+picosecond by which a capturing leaf arrives later is priced as 0.2 um of
+wire.
+
+Hold repair keeps its margin (15 ps after the tree and at global route,
+10 ps on extracted wires) on every path between levels, the scan ports
+among them, because flat timing and the level's own differ there. The hops
+between two flops of one level hang on the level's own tree, which sign-off
+times the same way, so they are repaired to the constraints' 10 ps
+uncertainty and 5% derates with no margin.
 
 8 Floorplan
 ===========
@@ -759,6 +778,11 @@ measure:
 
 - a scan shift simulation through every chain of both routed netlists, in
   which every SRAM clock must run;
+- the chains stitched along the tree against the placed stitch (count,
+  ports, clocks, lengths, one run a leaf, no end on a synchronizer's first
+  stage), and a report of the shift hold at the fast corner of every hop
+  between clock leaves, the wire of each chain and the hold cells on shift
+  paths;
 - a short four-state simulation in which no control output is unknown after
   reset, at both levels;
 - flat timing across both levels at both corners and in both modes, with
