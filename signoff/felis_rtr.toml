@@ -55,7 +55,7 @@ reason = "the register block serves every beat as a single transfer and ignores 
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's scan_out low"
+reason = "scan flops are swapped in after the floorplan, stitched after placement and again after the clock tree; the RTL ties the top's scan_out low"
 
 # ----------------------------------------------------------------------------
 # Crossings

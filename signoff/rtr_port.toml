@@ -39,7 +39,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan, stitched after placement and again after the clock tree; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Port budgets
