@@ -71,7 +71,7 @@ proc cell_area {inst} {
 set listing [open $reports/scan_hops.txt w]
 puts $listing "# Hold slack at the fast corner in shift, extracted wires, of every hop"
 puts $listing "# between clock leaves; the capture leaf's arrival less the launch leaf's"
-puts $listing [format "%-5s %-6s %-9s %9s %6s  %-s" chain hop slack_ps arrival_ps cells "launch -> capture"]
+puts $listing [format "%-5s %-6s %9s %9s %6s  %s" chain hop slack_ps arrival_ps cells "launch -> capture"]
 
 set classes {port_in hop_between_leaves hop_in_leaf port_out}
 foreach class $classes {
