@@ -129,33 +129,18 @@ proc clock_leaf {flop} {
   return ""
 }
 
-# Mean of the early and late rising arrival at a clock pin, in ps
-proc clock_arrival {pin corner} {
+# Early and late rising arrival at a clock pin, in ps
+proc clock_window {pin corner} {
   with_output_to_variable text [list report_arrival -digits 3 -scene $corner $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clock arrival at [get_full_name $pin]"
   }
+  list $early $late
+}
+
+proc clock_arrival {pin corner} {
+  lassign [clock_window $pin $corner] early late
   expr {($early + $late) / 2}
-}
-
-# Where a chain starts and ends: its head net's driver and its tail pin
-proc head_point {net} {
-  foreach bterm [$net getBTerms] {
-    return [object_center $bterm]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [object_center [$iterm getInst]]
-    }
-  }
-  error "the head net [$net getName] has no driver"
-}
-
-proc tail_point {tail} {
-  if {[string match {*dbBTerm*} $tail]} {
-    return [object_center $tail]
-  }
-  object_center [$tail getInst]
 }
 
 proc manhattan {from to} {

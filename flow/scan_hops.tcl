@@ -39,9 +39,9 @@ proc fast_hold_slack {pin} {
   return $slack
 }
 
-# Cells that repair added on the shift path alone into an SI pin or a kept
-# tail: each buffer, delay cell or inverter back from the pin that drives
-# nothing else, short of a port buffer
+# Hold cells on the shift path alone into an SI pin or a kept tail: back
+# from the pin through buffers, delay cells and inverters that drive
+# nothing else, short of a port buffer, the cells that hold repair named
 proc added_cells {net} {
   set cells {}
   while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
@@ -52,7 +52,9 @@ proc added_cells {net} {
       }
     }
     if {$driver eq "" || ![scan_passes $driver] || [$driver isDoNotTouch]} break
-    lappend cells $driver
+    if {[string match hold* [$driver getName]]} {
+      lappend cells $driver
+    }
     set net [[cell_input $driver] getNet]
   }
   return $cells
@@ -89,7 +91,7 @@ foreach chain_set $scan_chains {
     set flops [dict get $chain flops]
 
     set length 0
-    set here [head_point [dict get $chain head]]
+    set here [object_center [$block findBTerm "scan_in\[$index\]"]]
     set previous ""
     set leaves [dict create]
     set hops 0
@@ -130,7 +132,7 @@ foreach chain_set $scan_chains {
 
     # The tail: the last QN into the kept port buffer or the port
     set tail [dict get $chain tail]
-    set end [tail_point $tail]
+    set end [object_center [$block findBTerm "scan_out\[$index\]"]]
     set length [expr {$length + [manhattan $here $end]}]
     set added [added_cells [$tail getNet]]
     set slack [fast_hold_slack [get_ports "scan_out\\\[$index\\\]"]]
@@ -153,13 +155,13 @@ close $listing
 # ----------------------------------------------------------------------------
 
 set report [open $reports/scan_summary.txt w]
-puts $report "# Chains of $level, routed; wire is the pin-to-pin Manhattan length"
+puts $report "# Chains of $level, routed; wire is the Manhattan length from the scan_in pin through the flops to the scan_out pin"
 foreach line $summary {
   puts $report $line
   puts "Scan $line"
 }
 puts $report ""
-puts $report "# Shift paths by class: hold cells that repair added, and the worst hold slack at the fast corner"
+puts $report "# Shift paths by class: hold cells on them alone, and the worst hold slack at the fast corner"
 puts $report [format "%-20s %7s %7s %10s %10s" class paths cells area_um2 worst_ps]
 set total_cells 0
 set total_area 0.0

@@ -15,70 +15,122 @@ source flow/$::env(LEVEL)/scan.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Each picosecond by which a hop's capturing leaf arrives after its
-# launching leaf is priced as this much wire (um), so that of two leaf
+# Each picosecond by which a hop's capturing clock can arrive after its
+# launching clock is priced as this much wire (um), so that of two leaf
 # orders about equally long the one that runs from the later leaf to the
-# earlier one is taken.
+# earlier one is taken. The arrivals are those that hold sees at the fast
+# corner: the capture's late one against the launch's early one, less the
+# pessimism of the tree that both share.
 set arrival_price 0.2
 
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
 
-# Cost of the hop from node a to node b: wire in um, and the price of a
-# later capturing clock
-proc hop_cost {points arrivals a b} {
-  global arrival_price
-  set cost [manhattan [lindex $points $a] [lindex $points $b]]
-  set launch  [lindex $arrivals $a]
-  set capture [lindex $arrivals $b]
-  if {$launch ne "" && $capture ne "" && $capture > $launch} {
-    set cost [expr {$cost + $arrival_price * ($capture - $launch)}]
+# The cell that drives a tree cell's clock input, or "" at the clock port
+proc clock_parent {inst} {
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
   }
-  return $cost
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The tree above a leaf: each cell from the leaf up with the early and late
+# arrival at its output
+proc leaf_ancestry {leaf} {
+  global windows
+  set ancestry {}
+  for {set inst $leaf} {$inst ne ""} {set inst [clock_parent $inst]} {
+    if {![dict exists $windows $inst]} {
+      set output [cell_output $inst]
+      dict set windows $inst [clock_window [get_pins "[$inst getName]/[[$output getMTerm] getName]"] fast]
+    }
+    lappend ancestry $inst
+  }
+  return $ancestry
+}
+
+# How much later the capturing leaf's clock can arrive than the launching
+# leaf's at the fast corner, after the common tree's pessimism is taken back
+proc hold_risk {launch capture} {
+  global ancestry_of window_of windows
+  set common [dict create]
+  foreach inst [dict get $ancestry_of $launch] {
+    dict set common $inst 1
+  }
+  set credit 0.0
+  foreach inst [dict get $ancestry_of $capture] {
+    if {[dict exists $common $inst]} {
+      lassign [dict get $windows $inst] early late
+      set credit [expr {$late - $early}]
+      break
+    }
+  }
+  expr {[lindex [dict get $window_of $capture] 1] - [lindex [dict get $window_of $launch] 0] - $credit}
 }
 
 # Order of the nodes 1 .. n-2 of an open path whose first and last nodes
-# stay, by segment reversal until no reversal gains. Points are in um.
-# Reversing a segment changes the price of its own hops by the arrival
-# difference of its ends alone, since the prices of a hop and its reverse
-# differ by the hop's arrival difference.
-proc shorten_path {points arrivals} {
-  global arrival_price
+# stay, by segment reversal until no reversal gains. Costs are directed,
+# costs(a)(b) for the hop from a to b; the running sums of the route's hops
+# forward and backward price a reversed segment at once.
+proc shorten_path {costs} {
+  set count [llength $costs]
   set route {}
-  for {set k 0} {$k < [llength $points]} {incr k} {
+  for {set k 0} {$k < $count} {incr k} {
     lappend route $k
   }
-  set last [expr {[llength $route] - 2}]
+  set last [expr {$count - 2}]
   set improved 1
   while {$improved} {
     set improved 0
-    for {set i 1} {$i < $last} {incr i} {
+    set forward  {0.0}
+    set backward {0.0}
+    for {set k 0} {$k < $count - 1} {incr k} {
+      set a [lindex $route $k]
+      set b [lindex $route [expr {$k + 1}]]
+      lappend forward  [expr {[lindex $forward end] + [lindex $costs $a $b]}]
+      lappend backward [expr {[lindex $backward end] + [lindex $costs $b $a]}]
+    }
+    for {set i 1} {$i < $last && !$improved} {incr i} {
       set before [lindex $route [expr {$i - 1}]]
       set first  [lindex $route $i]
       for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
         set end   [lindex $route $j]
         set after [lindex $route [expr {$j + 1}]]
-        set inner 0.0
-        set launch  [lindex $arrivals $first]
-        set capture [lindex $arrivals $end]
-        if {$launch ne "" && $capture ne ""} {
-          set inner [expr {$arrival_price * ($capture - $launch)}]
-        }
-        set gain [expr {[hop_cost $points $arrivals $before $first] + [hop_cost $points $arrivals $end $after] \
-                        - [hop_cost $points $arrivals $before $end] - [hop_cost $points $arrivals $first $after] \
-                        + $inner}]
-        if {$gain > 1e-6} {
+        set now [expr {[lindex $costs $before $first] + [lindex $forward $j] - [lindex $forward $i] \
+                       + [lindex $costs $end $after]}]
+        set reversed [expr {[lindex $costs $before $end] + [lindex $backward $j] - [lindex $backward $i] \
+                            + [lindex $costs $first $after]}]
+        if {$now - $reversed > 1e-6} {
           set route [concat [lrange $route 0 [expr {$i - 1}]] \
                             [lreverse [lrange $route $i $j]] \
                             [lrange $route [expr {$j + 1}] end]]
-          set first [lindex $route $i]
           set improved 1
+          break
         }
       }
     }
   }
   lrange $route 1 end-1
+}
+
+# Wire between points, in um
+proc wire_costs {points} {
+  set costs {}
+  foreach from $points {
+    set row {}
+    foreach to $points {
+      lappend row [manhattan $from $to]
+    }
+    lappend costs $row
+  }
+  return $costs
 }
 
 # Nearest neighbour from a start point, as the first order of the flops of
@@ -109,29 +161,29 @@ proc nearest_order {start entries} {
 proc order_leaf {entries entry exit} {
   set entries [nearest_order $entry $entries]
   set points [list $entry]
-  set arrivals [list ""]
   foreach item $entries {
     lappend points [lrange $item 1 2]
-    lappend arrivals ""
   }
   lappend points $exit
-  lappend arrivals ""
   set order {}
-  foreach k [shorten_path $points $arrivals] {
+  foreach k [shorten_path [wire_costs $points]] {
     lappend order [lindex $entries [expr {$k - 1}]]
   }
   return $order
 }
 
-# Figures of one chain: flops, leaves, hops between leaves, those whose
-# capturing leaf arrives later, and the pin-to-pin wire length in um
-proc chain_figures {flops start end leaf_of arrival_of} {
-  global dbu
+# Figures of one chain from its scan_in to its scan_out pin: flops,
+# leaves, hops between leaves, those whose capturing leaf arrives later on
+# the mean, the sum of the hops' hold risk in ps, and the pin-to-pin wire
+# in um
+proc chain_figures {index flops} {
+  global block dbu leaf_of window_of
   set leaves [dict create]
   set hops 0
   set later 0
+  set risk 0.0
   set length 0
-  set here $start
+  set here [object_center [$block findBTerm "scan_in\[$index\]"]]
   set previous ""
   foreach flop $flops {
     set point [object_center $flop]
@@ -141,14 +193,15 @@ proc chain_figures {flops start end leaf_of arrival_of} {
     dict set leaves $leaf 1
     if {$previous ne "" && $leaf ne $previous} {
       incr hops
-      if {[dict get $arrival_of $leaf] > [dict get $arrival_of $previous]} {
+      if {[tcl::mathop::+ {*}[dict get $window_of $leaf]] > [tcl::mathop::+ {*}[dict get $window_of $previous]]} {
         incr later
       }
+      set risk [expr {$risk + max(0.0, [hold_risk $previous $leaf])}]
     }
     set previous $leaf
   }
-  set length [expr {$length + [manhattan $here $end]}]
-  list [llength $flops] [dict size $leaves] $hops $later [format %.1f [expr {double($length) / $dbu}]]
+  set length [expr {$length + [manhattan $here [object_center [$block findBTerm "scan_out\[$index\]"]]]}]
+  list [llength $flops] [dict size $leaves] $hops $later [format %.0f $risk] [format %.1f [expr {double($length) / $dbu}]]
 }
 
 # A port buffer at the tail is kept from repair, and is freed only while
@@ -162,7 +215,7 @@ proc tail_kept {tail} {
 # ----------------------------------------------------------------------------
 
 set report [open $build/reports/scan_restitch.txt w]
-puts $report [format "%-6s %-11s %-9s %6s %6s %6s %6s %9s" chain clock order flops leaves hops later wire_um]
+puts $report [format "%-6s %-11s %-9s %6s %6s %6s %6s %8s %9s" chain clock order flops leaves hops later risk_ps wire_um]
 
 set restitched 0
 foreach chain_set $scan_chains {
@@ -177,10 +230,13 @@ foreach chain_set $scan_chains {
   }
   set total [llength $flops]
 
-  # Leaves and their arrival at the fast corner, which sets hold
-  set leaf_of    [dict create]
-  set arrival_of [dict create]
-  set members    [dict create]
+  # Leaves, their clock at the fast corner, which sets hold, and the tree
+  # above each
+  set leaf_of     [dict create]
+  set window_of   [dict create]
+  set ancestry_of [dict create]
+  set windows     [dict create]
+  set members     [dict create]
   foreach flop $flops {
     set leaf [clock_leaf $flop]
     if {$leaf eq ""} {
@@ -189,16 +245,16 @@ foreach chain_set $scan_chains {
     dict set leaf_of $flop $leaf
     lassign [object_center $flop] x y
     dict lappend members $leaf [list $flop [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    if {![dict exists $arrival_of $leaf]} {
-      dict set arrival_of $leaf [clock_arrival [get_pins "[$flop getName]/CLK"] fast]
+    if {![dict exists $window_of $leaf]} {
+      dict set window_of $leaf [clock_window [get_pins "[$flop getName]/CLK"] fast]
+      dict set ancestry_of $leaf [leaf_ancestry $leaf]
     }
   }
 
   for {set k 0} {$k < $count} {incr k} {
-    set chain [lindex $chains $k]
-    set figures [chain_figures [dict get $chain flops] [head_point [dict get $chain head]] \
-                   [tail_point [dict get $chain tail]] $leaf_of $arrival_of]
-    puts $report [format "%-6d %-11s %-9s %6d %6d %6d %6d %9s" [expr {$first + $k}] $clock placement {*}$figures]
+    set index [expr {$first + $k}]
+    set figures [chain_figures $index [dict get [lindex $chains $k] flops]]
+    puts $report [format "%-6d %-11s %-9s %6d %6d %6d %6d %8s %9s" $index $clock placement {*}$figures]
   }
 
   # --------------------------------------------------------------------------
@@ -251,8 +307,9 @@ foreach chain_set $scan_chains {
   set orders {}
   for {set k 0} {$k < $count} {incr k} {
     set chain [lindex $chains $k]
-    set start [head_point [dict get $chain head]]
-    set end   [tail_point [dict get $chain tail]]
+    set index [expr {$first + $k}]
+    set start [object_center [$block findBTerm "scan_in\[$index\]"]]
+    set end   [object_center [$block findBTerm "scan_out\[$index\]"]]
     set start_um [list [expr {double([lindex $start 0]) / $dbu}] [expr {double([lindex $start 1]) / $dbu}]]
     set end_um   [list [expr {double([lindex $end 0]) / $dbu}] [expr {double([lindex $end 1]) / $dbu}]]
 
@@ -275,15 +332,25 @@ foreach chain_set $scan_chains {
     set centers [concat [lsort -real -increasing -index 1 [lrange $centers 0 [expr {$half - 1}]]] \
                         [lsort -real -decreasing -index 1 [lrange $centers $half end]]]
 
-    set points   [list $start_um]
-    set arrivals [list ""]
+    set points [list $start_um]
+    set nodes  [list ""]
     foreach center $centers {
       lappend points [lrange $center 1 2]
-      lappend arrivals [dict get $arrival_of [lindex $center 0 0]]
+      lappend nodes [lindex $center 0 0]
     }
     lappend points $end_um
-    lappend arrivals ""
-    set route [shorten_path $points $arrivals]
+    lappend nodes ""
+    set costs [wire_costs $points]
+    for {set a 1} {$a < [llength $nodes] - 1} {incr a} {
+      for {set b 1} {$b < [llength $nodes] - 1} {incr b} {
+        if {$a == $b} continue
+        set risk [hold_risk [lindex $nodes $a] [lindex $nodes $b]]
+        if {$risk > 0} {
+          lset costs $a $b [expr {[lindex $costs $a $b] + $arrival_price * $risk}]
+        }
+      }
+    }
+    set route [shorten_path $costs]
 
     # Flops of each leaf from the chain's entry toward the next leaf
     set order {}
@@ -339,12 +406,12 @@ foreach chain_set $scan_chains {
     [dict get $chain tail] connect $net
     incr restitched
 
-    set chain [dict replace $chain flops [lindex $orders $k]]
-    set figures [chain_figures [dict get $chain flops] [head_point [dict get $chain head]] \
-                   [tail_point [dict get $chain tail]] $leaf_of $arrival_of]
-    puts $report [format "%-6d %-11s %-9s %6d %6d %6d %6d %9s" [expr {$first + $k}] $clock leaves {*}$figures]
-    puts "Restitched chain [expr {$first + $k}]: [lindex $figures 0] flops on [lindex $figures 1] leaves,\
-          [lindex $figures 2] hops between leaves ([lindex $figures 3] to a later leaf), [lindex $figures 4] um"
+    set index [expr {$first + $k}]
+    set figures [chain_figures $index [lindex $orders $k]]
+    puts $report [format "%-6d %-11s %-9s %6d %6d %6d %6d %8s %9s" $index $clock leaves {*}$figures]
+    puts "Restitched chain $index: [lindex $figures 0] flops on [lindex $figures 1] leaves,\
+          [lindex $figures 2] hops between leaves ([lindex $figures 3] to a later leaf, hold risk\
+          [lindex $figures 4] ps), [lindex $figures 5] um"
   }
 
   foreach inst $freed {
