@@ -8,17 +8,31 @@ source flow/scan_chains.tcl
 # The delay cells stay barred for repair and buffering, where they are
 # slow, and are freed for hold repair alone: for a given delay they take
 # about half the area of the buffers that it would chain otherwise.
-#
-# The margin covers the paths between levels, where flat timing and the
-# level's own differ. Shift hops between two flops of the level hang on one
-# tree that sign-off times the same way, so they are held out of the first
-# pass and repaired to the constraints' own uncertainty and derates alone.
 proc repair_hold {margin} {
-  set hops [scan_hop_pins [ord::get_db_block]]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
-  set_false_path -hold -to $hops
   repair_timing -hold -hold_margin $margin
-  unset_path_exceptions -hold -to $hops
-  repair_timing -hold -hold_margin 0
+  set_dont_use [get_lib_cells HB*xp67_ASAP7*]
+}
+
+# The margin of repair_hold covers the paths between levels, the scan
+# ports among them, where flat timing and the level's own differ. Shift
+# hops between two flops of the level hang on one tree that sign-off times
+# the same way, so they take no margin and are repaired to the constraints'
+# own uncertainty and derates, on extracted wires alone. Estimated wires
+# price the tree's branches above extraction, and setup repair pads hold as
+# well, so the hops are held out of every repair on estimated wires.
+proc hold_out_scan_hops {} {
+  set_false_path -hold -to [scan_hop_pins [ord::get_db_block]]
+}
+
+proc release_scan_hops {} {
+  unset_path_exceptions -hold -to [scan_hop_pins [ord::get_db_block]]
+}
+
+# Only the hops that miss hold get a cell. By default repair also pads ends
+# that meet hold narrowly, which would give back the margin.
+proc repair_scan_hops {} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+  repair_timing -hold -hold_margin 0 -hold_missed_only
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }

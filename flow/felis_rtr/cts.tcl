@@ -336,8 +336,10 @@ if {$best_cell ne ""} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+hold_out_scan_hops
 repair_timing -setup -setup_margin 10
 repair_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -53,8 +53,10 @@ if {$groute_wns < -50} {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+hold_out_scan_hops
 repair_timing -setup -setup_margin 5
 repair_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -123,7 +125,10 @@ foreach block [get_cells -filter "ref_name == rtr_port" *] {
 
 global_route -start_incremental
 detailed_placement
+hold_out_scan_hops
 repair_hold 10
+release_scan_hops
+repair_scan_hops
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \

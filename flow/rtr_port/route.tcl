@@ -49,8 +49,10 @@ if {$groute_wns < -50} {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+hold_out_scan_hops
 repair_timing -setup -setup_margin 5
 repair_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -80,7 +82,10 @@ detailed_route \
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
+hold_out_scan_hops
 repair_hold 10
+release_scan_hops
+repair_scan_hops
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
