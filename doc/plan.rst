@@ -321,16 +321,20 @@ within a horizontal band of the level, one band a chain. A chain keeps its
 ports, port buffers, clock and exact length. Location comes first, because a
 tree built for skew gives no monotonic arrival along a chain. Of two leaf
 orders about equally long, the one that runs from the later leaf to the
-earlier is taken, so that the capturing clock is not the later one. Each
-picosecond by which a capturing leaf arrives later is priced as 0.2 um of
-wire.
+earlier is taken, so that the capturing clock is not the later one. The
+arrivals are those that hold sees at the fast corner: the capturing leaf's
+late arrival against the launching leaf's early one, less the pessimism of
+the tree above both. Each picosecond of that difference is priced as
+0.2 um of wire.
 
 Hold repair keeps its margin (15 ps after the tree and at global route,
 10 ps on extracted wires) on every path between levels, the scan ports
 among them, because flat timing and the level's own differ there. The hops
 between two flops of one level hang on the level's own tree, which sign-off
-times the same way, so they are repaired to the constraints' 10 ps
-uncertainty and 5% derates with no margin.
+times the same way, so they take no margin beyond the constraints' 10 ps
+uncertainty and 5% derates. They are held out of every repair on estimated
+wires, which price the tree's branches above extraction, and on extracted
+wires only the hops that miss hold get a cell.
 
 8 Floorplan
 ===========
