@@ -16,7 +16,7 @@ between leaves, 630 on hops inside one leaf, which only the margin asked
 for, and 9 behind the scan inputs), and the top 3,498. This run stitches the chains again after the
 tree and repairs the shift hops inside a level without a margin. The flow
 of both levels was run from placement (``make route-port THREADS=4``, then
-``make route-top``) on the files of commit 6c5e9de, which placed the
+``make route-top``) on the files of commit 0b6738b, which placed the
 partition exactly as r18 (same DEF hash after placement and stitching).
 
 1 Change
