@@ -3,11 +3,8 @@
 # Scan chains stitched again along the clock tree's leaves
 # ============================================================================
 
-# Sourced by each level's cts.tcl once the tree is built and timed, before
-# repair. Each chain keeps its ports, its port buffers, its clock and its
-# length, and takes its flops anew: leaf by leaf, the leaves in order of
-# location, so that consecutive flops share a leaf driver and only the
-# hops between leaves see skew.
+# Runs in the tree stage's session on the built and timed tree, before
+# repair, which must see the new order.
 
 source flow/scan_chains.tcl
 source flow/$::env(LEVEL)/scan.tcl
