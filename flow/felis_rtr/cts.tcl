@@ -12,6 +12,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
 source flow/felis_rtr/crossbar.tcl
@@ -275,6 +276,12 @@ clock_balance $build cts_tree $published
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -353,8 +360,10 @@ if {$best_cell ne ""} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+hold_out_scan_hops
 repair_timing -setup -setup_margin 10
 repair_crossbar_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -13,6 +13,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/rtr_port/hold.tcl
 
@@ -142,6 +143,12 @@ report_clock_skew -digits 1
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -165,8 +172,10 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+hold_out_scan_hops
 repair_timing -setup -setup_margin 10
 repair_partition_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
