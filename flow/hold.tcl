@@ -14,13 +14,21 @@ proc repair_hold {margin} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 
-# The margin of repair_hold covers the paths between levels, the scan
-# ports among them, where flat timing and the level's own differ. Shift
-# hops between two flops of the level hang on one tree that sign-off times
-# the same way, so they take no margin and are repaired to the constraints'
-# own uncertainty and derates, on extracted wires alone. Estimated wires
-# price the tree's branches above extraction, and setup repair pads hold as
-# well, so the hops are held out of every repair on estimated wires.
+# Hold repair by path class, at every level:
+#   functional paths and scan ports  15 ps margin, 10 ps on extracted wires
+#   partition crossbar inputs        their 30 ps budget, no margin
+#                                    (flow/rtr_port/hold.tcl)
+#   top crossbar nets                kept, short center sources floored
+#                                    before the crossbar
+#                                    (flow/felis_rtr/crossbar.tcl)
+#   shift hops inside a level        no margin, extracted wires only
+#
+# The margin covers the paths between levels, where flat timing and the
+# level's own differ. Shift hops between two flops of the level hang on one
+# tree that sign-off times the same way, so they take only the constraints'
+# own uncertainty and derates. Estimated wires price the tree's branches
+# above extraction, and setup repair pads hold as well, so the hops are held
+# out of every repair on estimated wires.
 proc hold_out_scan_hops {} {
   set_false_path -hold -to [scan_hop_pins [ord::get_db_block]]
 }

@@ -10,7 +10,12 @@
 # the fast corner, the budget plus those 40 ps, counted from the register's
 # clock pin.
 set crossbar_floor   70
-set crossbar_sources {u_inject.u_queue.st_* u_alloc.xb_select*}
+
+# The injection traversal register is a gated bank, so its flit fields are
+# named after the bank's slices and only its valid keeps the st_ name. A
+# pattern that matches no register stops the stage, so that a renamed
+# source cannot leave its paths unfloored.
+set crossbar_sources {u_inject.u_queue.st_* u_inject.u_queue.u_st_bank.*bits* u_alloc.xb_select*}
 
 proc crossbar_driver {net} {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -105,28 +110,51 @@ proc set_crossbar_floor {sources inputs} {
   return $short
 }
 
-# Hold repair with the crossbar's nets and cells kept as they are, so that
-# any delay goes on a source's own side, and then the floor on the center's
+# The crossbar's nets and cells are kept from every hold repair of the
+# top, so that any delay goes on a source's own side
+proc keep_crossbar {} {
+  global crossbar_nets crossbar_cells
+  lassign [crossbar_logic] inputs crossbar_nets crossbar_cells
+  set_dont_touch [get_nets $crossbar_nets]
+  set_dont_touch [get_cells $crossbar_cells]
+  return $inputs
+}
+
+proc free_crossbar {} {
+  global crossbar_nets crossbar_cells
+  unset_dont_touch [get_nets $crossbar_nets]
+  unset_dont_touch [get_cells $crossbar_cells]
+}
+
+proc crossbar_source_registers {} {
+  global crossbar_sources
+  set sources {}
+  foreach pattern $crossbar_sources {
+    set matched [get_cells -quiet $pattern]
+    if {![llength $matched]} {
+      error "crossbar: no register matches $pattern"
+    }
+    lappend sources {*}$matched
+  }
+  return $sources
+}
+
+# Hold repair with the crossbar kept, and then the floor on the center's
 # sources. The floor's repair takes no margin, since the floor already
 # holds the 40 ps of clock difference and its whole path lies in this level.
 # It runs only where an input is short, because a repair also pads the ends
 # that meet hold narrowly.
 proc repair_crossbar_hold {margin} {
-  global crossbar_sources
-  lassign [crossbar_logic] inputs nets cells
-  set sources [get_cells -quiet $crossbar_sources]
-  if {![llength $sources]} {
-    error "crossbar: no register matches $crossbar_sources"
-  }
-  puts "Crossbar hold: [llength $nets] nets and [llength $cells] cells kept, [llength $sources] sources in the center"
+  global crossbar_nets crossbar_cells
+  set inputs  [keep_crossbar]
+  set sources [crossbar_source_registers]
+  puts "Crossbar hold: [llength $crossbar_nets] nets and [llength $crossbar_cells] cells kept,\
+        [llength $sources] sources in the center"
 
-  set_dont_touch [get_nets $nets]
-  set_dont_touch [get_cells $cells]
   repair_hold $margin
   if {[set_crossbar_floor $sources $inputs]} {
     repair_hold 0
   }
   unset_path_exceptions -hold -from $sources -to $inputs
-  unset_dont_touch [get_nets $nets]
-  unset_dont_touch [get_cells $cells]
+  free_crossbar
 }

@@ -129,7 +129,9 @@ detailed_placement
 hold_out_scan_hops
 repair_crossbar_hold 10
 release_scan_hops
+keep_crossbar
 repair_scan_hops
+free_crossbar
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
