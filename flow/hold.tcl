@@ -8,9 +8,16 @@ source flow/scan_chains.tcl
 # The delay cells stay barred for repair and buffering, where they are
 # slow, and are freed for hold repair alone: for a given delay they take
 # about half the area of the buffers that it would chain otherwise.
+#
+# Only ends under the margin get a cell. By default repair also pads ends
+# that meet the margin narrowly (RSZ-9495), against coupling that no limit
+# of this design asks for. In the first integrated layout that padding put a
+# delay cell on the top's link input ym_out_up, whose hold slack was then
+# +34.9 ps at FF and its setup slack -0.3 ps at SS, and 39 delay cells
+# behind the partition's crossbar inputs.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 
@@ -35,12 +42,4 @@ proc hold_out_scan_hops {} {
 
 proc release_scan_hops {} {
   unset_path_exceptions -hold -to [scan_hop_pins [ord::get_db_block]]
-}
-
-# Only the hops that miss hold get a cell. By default repair also pads ends
-# that meet hold narrowly, which would give back the margin.
-proc repair_scan_hops {} {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin 0 -hold_missed_only
-  set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }

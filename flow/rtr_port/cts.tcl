@@ -173,8 +173,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 hold_out_scan_hops
+hold_out_crossbar_inputs
 repair_timing -setup -setup_margin 10
-repair_partition_hold 15
+repair_hold 15
+release_crossbar_inputs
+repair_hold 0
 release_scan_hops
 detailed_placement
 check_placement -verbose

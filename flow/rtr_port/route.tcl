@@ -51,8 +51,11 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 hold_out_scan_hops
+hold_out_crossbar_inputs
 repair_timing -setup -setup_margin 5
-repair_partition_hold 15
+repair_hold 15
+release_crossbar_inputs
+repair_hold 0
 release_scan_hops
 detailed_placement
 check_placement -verbose
@@ -84,9 +87,11 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
 hold_out_scan_hops
-repair_partition_hold 10
+hold_out_crossbar_inputs
+repair_hold 10
+release_crossbar_inputs
 release_scan_hops
-repair_scan_hops
+repair_hold 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
