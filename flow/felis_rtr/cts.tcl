@@ -360,8 +360,10 @@ if {$best_cell ne ""} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+# Setup is repaired to 30 ps here and to 25 ps at global route, above the
+# release's +20 ps at sign-off, as in the partition.
 hold_out_scan_hops
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 repair_crossbar_hold 15
 release_scan_hops
 detailed_placement

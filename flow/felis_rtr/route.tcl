@@ -55,7 +55,7 @@ if {$groute_wns < -50} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 hold_out_scan_hops
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_crossbar_hold 15
 release_scan_hops
 detailed_placement

@@ -172,9 +172,12 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
+# Setup is repaired to 30 ps here and to 25 ps at global route, above the
+# release's +20 ps at sign-off. With 10 and 5 ps the partition signed off at
+# +19.1 ps, on output paths that met the repair's margin and were left alone.
 hold_out_scan_hops
 hold_out_crossbar_inputs
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 repair_hold 15
 release_crossbar_inputs
 repair_hold 0

@@ -52,7 +52,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 hold_out_scan_hops
 hold_out_crossbar_inputs
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_hold 15
 release_crossbar_inputs
 repair_hold 0
