@@ -43,3 +43,10 @@ proc hold_out_scan_hops {} {
 proc release_scan_hops {} {
   unset_path_exceptions -hold -to [scan_hop_pins [ord::get_db_block]]
 }
+
+# The classes without a margin are repaired last, on extracted wires, to
+# 1 ps. On one routed partition sign-off's own extraction read the hold of
+# the thinnest shift hops 0.4 to 0.5 ps below this flow's (into
+# u_queue.g_prefetch[1].u_prefetch.g_entry[1] bit 63: +0.21 ps here,
+# -0.18 ps at sign-off), so a repair to 0 ps left hops that sign-off fails.
+set extraction_allowance 1

@@ -130,7 +130,7 @@ hold_out_scan_hops
 repair_crossbar_hold 10
 release_scan_hops
 keep_crossbar
-repair_hold 0
+repair_hold $extraction_allowance
 free_crossbar
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt

@@ -91,7 +91,7 @@ hold_out_crossbar_inputs
 repair_hold 10
 release_crossbar_inputs
 release_scan_hops
-repair_hold 0
+repair_hold $extraction_allowance
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
