@@ -131,6 +131,10 @@ test-power-split: test-hold-classes
 	$(call must_fail,power_split_figure,gives no figure power_mw,$(POWER_CASE) $(POWER_GOOD) --signoff-report tests/cases/power_split_figure.json --out $(POWER_TEST)/figure)
 	$(call must_fail,power_split_stale,is not the layout,$(POWER_CASE) $(POWER_GOOD) --signoff-report tests/cases/power_split_stale.json --out $(POWER_TEST)/stale)
 	$(call must_fail,power_split_toggle,off the clock network switch,$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_toggle.tsv --out $(POWER_TEST)/toggle)
+	$(call must_fail,power_split_cold,draw no clock power,$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_cold.tsv --out $(POWER_TEST)/cold)
+	$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_stopped.tsv --out $(POWER_TEST)/stopped > $(POWER_TEST)/stopped.log
+	grep -q "^power split: PASS" $(POWER_TEST)/stopped.log
+	@echo "$@: a register behind a gate that the session stops may draw no clock power"
 	$(call must_fail,power_split_missing,lacks 1 instances,$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_missing.tsv --out $(POWER_TEST)/missing)
 	@if $(MAKE) --no-print-directory power-session-missing > $(POWER_TEST)/session_missing.out 2>&1; then \
 	  echo "$@: the session ran on a folder without a layout"; exit 1; fi

@@ -199,9 +199,9 @@ def clock_network(netlist, masters, kinds, clock_pins, roots):
     """Instances whose output drives a clock net, found from the clock
     source ports through every cell that is no register, block or macro;
     a clock gate passes the clock from its clock pin only. Also the
-    registers whose clock pin the clocks reach, and the clock gates and
-    cells behind a clock gate, whose clock a session with the workload's
-    duties may stop."""
+    registers whose clock pin the clocks reach, the clock gates and cells
+    behind a clock gate, whose clock a session with the workload's duties
+    may stop, and the leaf driver of each register behind a clock gate."""
     ports = netlist.port_bits()
     for root in roots:
         if root not in ports:
@@ -209,10 +209,11 @@ def clock_network(netlist, masters, kinds, clock_pins, roots):
     cells = set()
     clocked = set()
     gated = set()
+    gated_leaves = {}
     seen = set()
-    stack = [(root, False) for root in roots]
+    stack = [(root, False, None) for root in roots]
     while stack:
-        net, behind_gate = stack.pop()
+        net, behind_gate, driver = stack.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -224,6 +225,8 @@ def clock_network(netlist, masters, kinds, clock_pins, roots):
             if kind == "register":
                 if pin in clock_pins.get(master, ()):
                     clocked.add(instance)
+                    if behind_gate:
+                        gated_leaves[instance] = driver
                 continue
             if kind == "clock_gate" and pin not in clock_pins.get(master, ()):
                 continue
@@ -232,8 +235,8 @@ def clock_network(netlist, masters, kinds, clock_pins, roots):
                 gated.add(instance)
             for out_pin, out_net in netlist.pins[instance].items():
                 if masters[master].pins.get(out_pin) == "output":
-                    stack.append((out_net, behind_gate or kind == "clock_gate"))
-    return cells, clocked, gated
+                    stack.append((out_net, behind_gate or kind == "clock_gate", instance))
+    return cells, clocked, gated, gated_leaves
 
 
 # ----------------------------------------------------------------------------
@@ -351,7 +354,7 @@ def split(arguments):
     # ------------------------------------------------------------------
 
     roots = [source for _, sources in clocks.values() for source in sources]
-    clock_cells, clocked, gated = clock_network(netlist, masters, kinds, clock_pins, roots)
+    clock_cells, clocked, gated, gated_leaves = clock_network(netlist, masters, kinds, clock_pins, roots)
     registers = {name for name, master in netlist.instances.items() if kinds.get(master) == "register"}
     if not registers:
         raise SplitError(f"the netlist {arguments.netlist} holds no register that the Liberty files describe")
@@ -368,7 +371,11 @@ def split(arguments):
     still = sorted(clock_cells - toggling - gated)
     if still:
         raise SplitError(f"{len(still)} cells of the clock network switch nothing in the session, such as {still[0]}")
-    cold = sorted(name for name in clocked if session[name][1] <= 0)
+    # A register behind a clock gate draws no clock power where its leaf
+    # switches nothing, because its bank never loads in the workload; one
+    # whose leaf switches must draw some
+    stopped = {name for name, leaf in gated_leaves.items() if leaf not in toggling}
+    cold = sorted(name for name in clocked - stopped if session[name][1] <= 0)
     if cold:
         raise SplitError(f"{len(cold)} clocked registers draw no clock power in the session, such as {cold[0]}")
 
