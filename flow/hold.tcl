@@ -5,19 +5,16 @@
 
 source flow/scan_chains.tcl
 
+# The router's own hold repair command, repair_hold_cells, which repairs
+# only ends under the margin and pads none that meet it
+source $::env(HOLD_REPAIR)
+
 # The delay cells stay barred for repair and buffering, where they are
 # slow, and are freed for hold repair alone: for a given delay they take
 # about half the area of the buffers that it would chain otherwise.
-#
-# Only ends under the margin get a cell. By default repair also pads ends
-# that meet the margin narrowly (RSZ-9495), against coupling that no limit
-# of this design asks for. In the first integrated layout that padding put a
-# delay cell on the top's link input ym_out_up, whose hold slack was then
-# +34.9 ps at FF and its setup slack -0.3 ps at SS, and 39 delay cells
-# behind the partition's crossbar inputs.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_hold_cells $margin
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 
