@@ -97,23 +97,23 @@ gives the layouts against run r18.
 
 .. table:: Layouts, r18 against r19
 
-   ===================================  ===========  ===========  ===========  ===========
-   Figure                               port r18     port r19     top r18      top r19
-   ===================================  ===========  ===========  ===========  ===========
-   Setup at SS, sign-off                +6.6 ps      +15.7 ps     +40.4 ps     +29.6 ps
-   Hold at FF, sign-off                 +13.9 ps     +13.4 ps     +13.8 ps     +13.8 ps
-   Cells, routed                        26,850       27,107       36,241       33,011
-   Cell area, routed                    3,987.0 um2  3,855.3 um2  5,096.2 um2  4,776.4 um2
-   Clock buffers made by the tree       289          348          188          470
-   Hold buffers, shift paths            2,486        4,412        3,498        5,635
-   Hold buffers, crossbar inputs        187          490          0            0
-   Hold buffers, other                  657          1,345        1,074        1,557
-   Hold buffers, share of cell area     5.20%        10.44%       5.64%        9.48%
-   Published latency, SS and FF         166.5, 102.1 187.3, 115.3 --           --
-   Register spread in the partition     7.9 ps       14.9 ps      --           --
-   Arrival difference, routed, SS/FF    --           --           15.8, 16.6   29.2, 26.1
-   Flat insertion, routed, SS           --           --           277.7 ps     329.9 ps
-   ===================================  ===========  ===========  ===========  ===========
+   ====================================  =============  =============  =============  =============
+   Figure                                port r18       port r19       top r18        top r19
+   ====================================  =============  =============  =============  =============
+   Setup at SS, sign-off                 +6.6 ps        +15.7 ps       +40.4 ps       +29.6 ps
+   Hold at FF, sign-off                  +13.9 ps       +13.4 ps       +13.8 ps       +13.8 ps
+   Cells, routed                         26,850         27,107         36,241         33,011
+   Cell area, routed                     3,987.0 um2    3,855.3 um2    5,096.2 um2    4,776.4 um2
+   Clock buffers made by the tree        289            348            188            470
+   Hold buffers, shift paths             2,486          4,412          3,498          5,635
+   Hold buffers, crossbar inputs         187            490            0              0
+   Hold buffers, other                   657            1,345          1,074          1,557
+   Hold buffers, share of cell area      5.20%          10.44%         5.64%          9.48%
+   Published latency, SS and FF          166.5, 102.1   187.3, 115.3   --             --
+   Register spread in the partition      7.9 ps         14.9 ps        --             --
+   Arrival difference, routed, SS/FF     --             --             15.8, 16.6     29.2, 26.1
+   Flat insertion, routed, SS            --             --             277.7 ps       329.9 ps
+   ====================================  =============  =============  =============  =============
 
 Both levels route with no violation left. The sign-off command's electrical
 checks pass at both levels, its slack check passes with the figures above.

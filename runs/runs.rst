@@ -57,6 +57,15 @@ routed.
    r18   9121158   both        flat timing   +29.3      0         +13.8      --        --     --
    r19   be27609   rtr_port    route, GDS    +15.7      0         +13.4      0 (5)     0      8,211
    r19   be27609   felis_rtr   route         +29.6      0         +13.8      0 (5)     0      43,273
+   r20   f7f0004   rtr_port    route, GDS    +21.5      0         +14.0      0 (5)     0      8,211
+   r20   f7f0004   felis_rtr   route, GDS    +32.4      0         +13.5      0 (5)     0      43,273
+   r20   f7f0004   both        flat timing   +15.9      0         +14.1      --        --     --
+   r21   0b6738b   rtr_port    route         +17.8      0         +0.3       0 (5)     0      8,211
+   r21   0b6738b   felis_rtr   route         +44.1      0         +0.9       0 (5)     0      43,273
+   r21   0b6738b   both        flat timing   +26.8      0         +0.5       --        --     --
+   r22   d060db2   rtr_port    route, GDS    +32.2      0         +0.7       0 (5)     0      8,211
+   r22   d060db2   felis_rtr   route, GDS    +65.4      0         +0.8       0 (5)     0      43,273
+   r22   d060db2   both        flat timing   +47.8      0         +1.3       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -72,6 +81,8 @@ incremental route that reports no overflow figure, and detailed routing
 ended with no violation. The ECO top is
 ``felis_rtr`` after ECO 1, and its flat rows time it with the released
 partition. From r18 on, ``felis_rtr`` is built from the RTL with the link
-state, and no ECO top remains. (5) No overflow left at the end of global
-routing and no violation after detailed routing; the slack is the sign-off
-command's slack check alone, on the clock-gated RTL (record r19).
+state, and no ECO top remains. (5) No gcell edge short of real tracks at the end
+of global routing and no violation after detailed routing. The slack is the
+sign-off command's slack check alone, not a whole sign-off run. Runs r19 to
+r21 each took one change of release 1.2 alone (records r19 to r21), and r22
+takes all three together on the clock-gated RTL (record r22).

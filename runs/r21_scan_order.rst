@@ -1,12 +1,13 @@
 .. ============================================================================
-.. scan_order.rst
-.. Scan chains along the clock tree, hold margins by path class
+.. r21_scan_order.rst
+.. Run r21: scan chains along the clock tree
 .. ============================================================================
 
-=================================================================
-Scan order: chains along the clock tree, hold margins by class
-=================================================================
+====================================================================
+Run r21: scan chains along the clock tree, hold margins by class
+====================================================================
 
+Run r21 is the scan-order change of release 1.2 alone, on the folded RTL.
 Run r18 (release 1.1.1 flow on the folded RTL) stitched the chains by
 location after global placement, before the clock tree existed. Of the
 partition's 5,369 shift hops between two of its own flops, 2,179 ran between
@@ -69,7 +70,7 @@ the price stays at 0.2.
 3 Results
 =========
 
-The table compares r18 with trial 3. Stage figures are laypnr's own, at SS
+The table compares r18 with trial 3. Stage figures are the router's own, at SS
 for setup and FF for hold. After the tree and at global route the hops are
 not yet repaired, so hold there is the hops' and may be negative. Sign-off
 figures come from ``signoff run ... --only slack,electrical -j 4`` into
@@ -78,21 +79,21 @@ figures from ``make flat-timing``.
 
 .. table:: Before and after (ps, um, um2)
 
-   ====================================  ===========  ===========  ===========  ===========
-   Figure                                r18 port     trial port   r18 top      trial top
-   ====================================  ===========  ===========  ===========  ===========
-   Setup / hold, after the tree          +5.9 / +15.0 +15.3 / -0.1 +40.5 / +14.9 +39.2 / -6.6
-   Setup / hold, global route            -10.9 / +8.0 -4.5 / -0.3  +35.3 / +12.8 +34.6 / -10.7
-   Setup / hold, routed                  +10.2 / +14.3 +21.3 / +0.5 +38.7 / +13.8 +40.6 / +0.7
-   Sign-off setup SS / hold FF           +6.6 / +13.9 +17.8 / +0.27 not run      +44.1 / +0.88
-   Flat setup SS / hold FF (both)        not run      +26.8 / +0.5 not run      +26.8 / +0.5
-   Hold cells on shift paths             2,486        9            3,498        10
-   All hold cells (hold*)                3,285        1,111        4,571        1,214
-   Cell area                             3,987.0      3,841.0      5,096.2      4,890.9
-   Hops between leaves                   2,179        248          3,023        208
-   Chain wire, scan pin to scan pin      12,165       6,812        26,516       9,466
-   Worst shift hop hold, FF              +14.3        +0.46        +13.8        +0.72
-   ====================================  ===========  ===========  ===========  ===========
+   ====================================  ==============  ==============  ==============  ==============
+   Figure                                r18 port        trial port      r18 top         trial top
+   ====================================  ==============  ==============  ==============  ==============
+   Setup / hold, after the tree          +5.9 / +15.0    +15.3 / -0.1    +40.5 / +14.9   +39.2 / -6.6
+   Setup / hold, global route            -10.9 / +8.0    -4.5 / -0.3     +35.3 / +12.8   +34.6 / -10.7
+   Setup / hold, routed                  +10.2 / +14.3   +21.3 / +0.5    +38.7 / +13.8   +40.6 / +0.7
+   Sign-off setup SS / hold FF           +6.6 / +13.9    +17.8 / +0.27   not run         +44.1 / +0.88
+   Flat setup SS / hold FF (both)        not run         +26.8 / +0.5    not run         +26.8 / +0.5
+   Hold cells on shift paths             2,486           9               3,498           10
+   All hold cells (hold*)                3,285           1,111           4,571           1,214
+   Cell area                             3,987.0         3,841.0         5,096.2         4,890.9
+   Hops between leaves                   2,179           248             3,023           208
+   Chain wire, scan pin to scan pin      12,165          6,812           26,516          9,466
+   Worst shift hop hold, FF              +14.3           +0.46           +13.8           +0.72
+   ====================================  ==============  ==============  ==============  ==============
 
 Hold cells on shift paths and cell area are counted by
 ``scripts/hold_classes.py`` on the routed netlists (hold* cells and delay
@@ -129,7 +130,7 @@ runs, every chain and SRAM clock), ``flat-clock`` and
   would fail them.
 - The top's sign-off slack and flat timing were not run on r18, whose build
   holds the partition's sign-off only, so the top's before column is
-  laypnr's own.
+  the router's own.
 - Not run: whole sign-off runs, equivalence of the routed netlists (the
   proof reads ``5_stitch.v``, before the second stitch, which changes only
   SI pins and the drivers of ``scan_out``), the seed regression, power, DRC

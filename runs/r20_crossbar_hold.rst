@@ -1,13 +1,14 @@
 .. ============================================================================
-.. crossbar_hold.rst
-.. Crossbar input hold budget, trial on the folded RTL
+.. r20_crossbar_hold.rst
+.. Run r20: crossbar input hold budget on the folded RTL
 .. ============================================================================
 
-=====================================================
-Crossbar input hold budget: measurement and one trial
-=====================================================
+===========================================================
+Run r20: crossbar input hold budget, measurement and trial
+===========================================================
 
-In run r18 (the release 1.1.1 flow on the folded RTL) the partition budgets
+Run r20 is the crossbar change of release 1.2 alone, on the folded RTL. In
+run r18 (the release 1.1.1 flow on the folded RTL) the partition budgets
 its crossbar inputs at 0 ps of hold, so its hold repair puts delay cells at
 those pins, on the path to the output register that sets its setup slack.
 This record gives the flat measurement that the new budget rests on, the
