@@ -393,7 +393,9 @@ between two flops of one level hang on the level's own tree, which sign-off
 times the same way, so they take no margin beyond the constraints' 10 ps
 uncertainty and 5% derates. They are held out of every repair on estimated
 wires, which price the tree's branches above extraction, and on extracted
-wires only the hops that miss hold get a cell.
+wires only the hops under 1 ps get a cell. That 1 ps covers sign-off's own
+extraction, which read the thinnest hops 0.4 to 0.5 ps below the flow's
+(record r22).
 
 8 Floorplan
 ===========
@@ -1298,3 +1300,51 @@ latches unknown, applies each reset alone and both together at their
 minimum length, and reads every counter and register with a reset value in
 the first access after the reset. Both levels' netlists are proved equal to
 the RTL. The review of this section is in the design review, section 4.
+
+16.8 Results
+------------
+
+The three changes were each tried alone, on the folded RTL or the gated
+one (runs r19 to r21), and then merged in that order into one design (run
+r22, commit ``d060db2``). Hold repair follows one scheme at both levels:
+functional paths and scan ports keep the margin of 15 ps, 10 ps on
+extracted wires, the partition's crossbar inputs are repaired to their
+30 ps budget and the shift hops inside a level to 1 ps on extracted wires,
+both held out of setup repair and of the repair with a margin, and the
+top keeps its crossbar nets and floors its center sources at 70 ps. The
+crossbar floor names the injection traversal register by its gated bank,
+``u_inject.u_queue.u_st_bank``.
+
+Three changes of the flow decided the result. The router's hold repair
+padded ends that met their margin narrowly, which put 39 delay cells behind
+the partition's crossbar inputs and one on a top link input whose setup
+slack then fell to -0.3 ps, so no repair pads an end that meets its margin.
+Setup repair aimed at 10 and 5 ps left the partition at +19.1 ps, so it
+aims at 30 ps after the tree and 25 ps at global route. Shift hops repaired
+to 0 ps failed hold at sign-off by up to 0.24 ps, so they are repaired to
+1 ps. The table gives run r22 against its goals and run r18.
+
+.. table:: Release 1.2 in run r22
+
+   ====================================  ==============  ==============  ==============
+   Goal                                  Limit           Run r18         Run r22
+   ====================================  ==============  ==============  ==============
+   Router power at the workload          108.5 mW        129.44 mW       105.86 mW
+   Cell area of the partition            3,867.4 um2     3,987.0 um2     3,519.7 um2
+   Cell area of the top                  4,989.0 um2     5,096.2 um2     4,393.5 um2
+   Setup at SS, partition and top        +20 ps          +6.6, +42.9 ps  +32.2, +65.4 ps
+   Setup at SS, flat                     +20 ps          +29.3 ps        +47.8 ps
+   Hold at FF, partition, top and flat   0 ps            +13.9, +13.0,   +0.71, +0.81,
+                                                         +13.8 ps        +1.3 ps
+   Hold buffers on shift paths           3,500           13,442          68
+   ====================================  ==============  ==============  ==============
+
+The power came out 2.6 mW below the estimate of section 16.5. Each
+partition draws 20.61 mW against 25.19 mW, of which 3.25 mW at the
+registers' clock pins and 0.63 mW in the clock network, against 3.23 and
+0.72 mW estimated. The trees hold more buffers than before, 348 against 289
+in the partition and 356 against 198 at the top, below gates that leads of
+26 to 84 ps put in front of their flops, and every gate meets its enable's
+setup with 20 ps to spare (41.6 ps at the partition's output register).
+The hold cells fell to 1.72% and 2.01% of each level's cell area. The whole
+sign-off run of both levels has not been made on run r22.
