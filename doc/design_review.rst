@@ -405,9 +405,12 @@ after the fold.
        reset as the gate's enable, or stays ungated.
      - Four-state runs from an unknown start of each reset alone and both
        together at the minimum length, with every counter and register
-       that has a reset value read in the first access after the reset;
-       the bench's ``reset_core``, ``reset_fabric`` and ``reset_both`` runs
-     - open
+       that has a reset value read in the first access after the reset
+       (``make reset-read``, 12 runs, and ``test-reset-read`` on two
+       banks gated on their load alone); the bench's ``reset_core``,
+       ``reset_fabric`` and ``reset_both`` runs in the sign-off command's
+       bench check, run r22
+     - closed
    * - P2
      - The crossbar hold budget was taken from the wrong shortest path. The
        injection and select registers in the center lie about 45 um closer
@@ -424,8 +427,9 @@ after the fold.
        path per start point (``make xbar-hold-report``); count of hold
        cells on the top's crossbar nets and at the partition's crossbar
        inputs, which must be 0, and the shortest path against the budget
-       (``make check-xbar-hold``)
-     - open
+       (``make check-xbar-hold``, 0 and 0 cells and 74.4 ps at FF in run
+       r22)
+     - closed
    * - P3
      - The gate cannot lead its flops by only 20 ps. A 264-bit entry is
        about 200 fF of clock load, beyond one clock gate within the slew
@@ -438,8 +442,11 @@ after the fold.
        measured after the clock tree, and a bank whose enable slack falls
        below the lead, the gate's setup and 20 ps keeps its multiplexer.
      - Clock-gating setup check of every gate at SS after the clock tree,
-       with each gate's lead to its flops
-     - open
+       with each gate's lead to its flops (``make gate-setup-port``,
+       ``make gate-setup-top``, ``test-gate-setup``); in run r22 every gate
+       passes after the tree and routed, the worst with 41.6 ps, and no
+       bank keeps its multiplexer
+     - closed
    * - P4
      - The two scan order rules contradict each other. Leaves A, B and C in
        location order arrive at 410, 450 and 420 ps. Location order needs A
@@ -451,8 +458,11 @@ after the fold.
        orders of about equal length, and the repaired hops between leaves
        count against the hold-buffer goal.
      - Shift-mode hold at FF on every hop between leaves after stitching
-       again; wire length of each chain; hold buffers on shift paths
-     - open
+       again, wire length of each chain and hold buffers on shift paths
+       (``make check-restitch``, ``make scan-hops-port``, ``make
+       scan-hops-top``, ``make check-goals``); 68 hold cells on shift paths
+       and sign-off hold at FF of +0.71 and +0.81 ps in run r22
+     - closed
    * - P5
      - The power goal counted gains that do not exist at its operating
        point. At the workload every port moves a flit each cycle, so the
