@@ -3,8 +3,14 @@
 # Sign-off of the Felis-RTR top level
 # ============================================================================
 
-include = ["signoff/felis_rtr.limits.toml", "signoff/felis_rtr_bumps.toml"]
+include = ["signoff/felis_rtr.limits.toml", "signoff/felis_rtr_bumps.toml", "$power"]
 design  = "design.json"
+
+# The run and window that give the power activity, and the partition's
+# report whose power counts for each of its four placements
+[vars]
+power       = "signoff/power_workload.toml"
+port_report = "build/signoff/rtr_port/report.json"
 
 [files]
 synth = "build/felis_rtr/synth/synth.v"
@@ -31,12 +37,15 @@ sdc  = ["constraints/felis_rtr_shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
-# The hardened partition, four placements
+# The hardened partition, four placements. Its report is named, since a
+# search of build/signoff would take any whole run of the partition, such
+# as the workload's, over a low-load run.
 [[macro]]
-name = "rtr_port"
-lef  = "build/rtr_port/final/rtr_port.lef"
-gds  = "build/rtr_port/final.gds"
-lib  = { slow = "build/rtr_port/final/rtr_port_slow.lib", typical = "build/rtr_port/final/rtr_port_typical.lib", fast = "build/rtr_port/final/rtr_port_fast.lib" }
+name   = "rtr_port"
+lef    = "build/rtr_port/final/rtr_port.lef"
+gds    = "build/rtr_port/final.gds"
+report = "$port_report"
+lib    = { slow = "build/rtr_port/final/rtr_port_slow.lib", typical = "build/rtr_port/final/rtr_port_typical.lib", fast = "build/rtr_port/final/rtr_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -3,8 +3,14 @@
 # Sign-off of the network port partition
 # ============================================================================
 
-include = "signoff/rtr_port.limits.toml"
-design  = "designs/rtr_port.json"
+include = ["signoff/rtr_port.limits.toml", "$power"]
+design  = "$design_file"
+
+# The run and window that give the power activity, and the design file
+# whose bench instance is the copy that counts (u_port_xm)
+[vars]
+power       = "signoff/power_workload.toml"
+design_file = "designs/rtr_port.json"
 
 [files]
 synth = "build/rtr_port/synth/synth.v"
