@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # design_files.py
-# Print the RTL files, bench files or bench runs of a design JSON
+# Lists from a design JSON, or a copy for another instance
 # ============================================================================
 
 import argparse
@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description="Lists from a design JSON")
 parser.add_argument("design")
 parser.add_argument("--bench", action="store_true", help="the bench's files")
 parser.add_argument("--runs", action="store_true", help="the bench's runs, one a line")
+parser.add_argument("--instance", help="the whole design JSON with this bench instance")
 arguments = parser.parse_args()
 
 try:
@@ -20,7 +21,12 @@ try:
 except FileNotFoundError:
     sys.exit(f"design_files: {arguments.design} is missing")
 
-if arguments.runs:
+if arguments.instance:
+    if "instance" not in design["bench"]:
+        sys.exit(f"design_files: {arguments.design} has no bench instance to replace")
+    design["bench"]["instance"] = arguments.instance
+    print(json.dumps(design, indent=2))
+elif arguments.runs:
     print("\n".join(design["bench"]["plusargs"]))
 elif arguments.bench:
     print(" ".join(design["bench"]["files"]))
