@@ -312,7 +312,7 @@ project-checks: flat-timing flat-clock scan-sim-port scan-sim-top xsim-port xsim
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
-                check-goals test-check-goals test-power-split test-power-estimate
+                check-goals test-check-goals test-power-split test-power-estimate test-power-low-load
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr

@@ -197,3 +197,97 @@ test-check-goals:
 	$(call must_fail,goals_missed,FAIL  hold_buffers_shift,$(GOALS_CASE) --pending /dev/null)
 	$(call must_fail,goals_summary,2 summary lines,$(PYTHON) scripts/check_goals.py \
 	  --flat tests/cases/goals_flat_two.txt --holds tests/cases/goals_holds.tsv:4 $(GOALS) --pending /dev/null)
+
+# ----------------------------------------------------------------------------
+# Power at low load
+# ----------------------------------------------------------------------------
+
+# Both levels' sign-off power on the low-load selection of [power], on the
+# routed levels and views already in build/. The top counts every partition
+# with the power of one report, the configured copy u_port_xm, which is idle
+# in this run. The copies that stream (u_port_ym in, u_port_yp out) and
+# u_port_xp get runs of their own, and the router's power is the top's own
+# logic and the four copies.
+#
+# A run with power alone reads no GDS, and the top takes a partition report
+# only where it holds the digest of the partition's GDS, so the counted run
+# adds lvs, which reads it.
+LOW_LOAD           ?= $(BUILD)/power_low_load
+LOW_LOAD_SELECTION ?= signoff/power_low_load.toml
+LOW_LOAD_PORT      ?= $(BUILD)/signoff/rtr_port.lowload
+LOW_LOAD_TOP       ?= $(BUILD)/signoff/felis_rtr.lowload
+LOW_LOAD_COPIES     = xp ym yp
+
+LOW_LOAD_STREAMING = ym_in_valid yp_out_valid
+LOW_LOAD_IDLE      = xm_in_valid xp_in_valid yp_in_valid loc_in_valid \
+                     xm_out_valid xp_out_valid ym_out_valid loc_out_valid
+
+.PHONY: power-low-load power-low-load-port power-low-load-top power-low-load-table test-power-low-load \
+        test-power-low-load-run
+
+$(LOW_LOAD)/rtr_port_%.json: $(call stamp,designs/rtr_port.json scripts/design_files.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_files.py designs/rtr_port.json --instance dut.u_port_$* > $@
+
+power-low-load:
+	$(MAKE) power-low-load-port
+	$(MAKE) power-low-load-top
+	$(MAKE) power-low-load-table
+
+power-low-load-port: $(foreach copy,$(LOW_LOAD_COPIES),$(LOW_LOAD)/rtr_port_$(copy).json)
+	signoff run signoff/rtr_port.toml --only power,lvs -D power=$(LOW_LOAD_SELECTION) -j 4 --out $(LOW_LOAD_PORT)
+	@for copy in $(LOW_LOAD_COPIES); do \
+	  echo "signoff run signoff/rtr_port.toml --only power -D power=$(LOW_LOAD_SELECTION)" \
+	    "-D design_file=$(LOW_LOAD)/rtr_port_$$copy.json -j 4 --out $(LOW_LOAD_PORT)_$$copy"; \
+	  signoff run signoff/rtr_port.toml --only power -D power=$(LOW_LOAD_SELECTION) \
+	    -D design_file=$(LOW_LOAD)/rtr_port_$$copy.json -j 4 --out $(LOW_LOAD_PORT)_$$copy || exit 1; \
+	done
+
+power-low-load-top:
+	signoff run signoff/felis_rtr.toml --only power -D power=$(LOW_LOAD_SELECTION) \
+	  -D port_report=$(LOW_LOAD_PORT)/report.json -j 4 --out $(LOW_LOAD_TOP)
+
+power-low-load-table:
+	@mkdir -p $(LOW_LOAD)
+	$(PYTHON) scripts/low_load_power.py --selection $(LOW_LOAD_SELECTION) --counted xm \
+	  --copy xm=$(LOW_LOAD_PORT)/report.json $(foreach copy,$(LOW_LOAD_COPIES),--copy $(copy)=$(LOW_LOAD_PORT)_$(copy)/report.json) \
+	  --top $(LOW_LOAD_TOP)/report.json --top-activity $(LOW_LOAD_TOP)/activity/activity.tcl \
+	  $(addprefix --streaming ,$(LOW_LOAD_STREAMING)) $(addprefix --idle ,$(LOW_LOAD_IDLE)) \
+	  --run $(RUN) --out $(LOW_LOAD)/low_load_power.rst
+	@cat $(LOW_LOAD)/low_load_power.rst
+
+# The table must fail on a top that counts another partition report than
+# the counted copy's, on one that counts none, on a partition report of
+# another run and on a window in which the streaming port is not busy
+LOW_LOAD_CASE = $(PYTHON) scripts/low_load_power.py --selection tests/cases/low_load_selection.toml --counted xm \
+                --copy xp=tests/cases/low_load_port_idle.json --copy ym=tests/cases/low_load_port_in.json \
+                --copy yp=tests/cases/low_load_port_out.json $(addprefix --streaming ,$(LOW_LOAD_STREAMING)) \
+                $(addprefix --idle ,$(LOW_LOAD_IDLE)) --run case --out $(POWER_TEST)/low_load_power.rst
+LOW_LOAD_GOOD = --copy xm=tests/cases/low_load_port_xm.json --top tests/cases/low_load_top.json \
+                --top-activity tests/cases/low_load_activity.tcl
+
+test-power-low-load:
+	@mkdir -p $(POWER_TEST)
+	$(LOW_LOAD_CASE) $(LOW_LOAD_GOOD) > $(POWER_TEST)/low_load_good.log
+	grep -q "router 79.00 mW = 25.00 + 12.00 + 15.00 + 15.00 + 12.00" $(POWER_TEST)/low_load_good.log
+	@echo "test-power-low-load: the good case passes"
+	$(call must_fail,low_load_top_stale,counts each rtr_port with 25.19 mW,$(LOW_LOAD_CASE) --copy xm=tests/cases/low_load_port_xm.json \
+	  --top tests/cases/low_load_top_stale.json --top-activity tests/cases/low_load_activity.tcl)
+	$(call must_fail,low_load_top_liberty,counts no partition with a run of its own,$(LOW_LOAD_CASE) \
+	  --copy xm=tests/cases/low_load_port_xm.json --top tests/cases/low_load_top_liberty.json \
+	  --top-activity tests/cases/low_load_activity.tcl)
+	$(call must_fail,low_load_port_workload,was not run on test=long_count,$(LOW_LOAD_CASE) \
+	  --copy xm=tests/cases/low_load_port_workload.json --top tests/cases/low_load_top.json \
+	  --top-activity tests/cases/low_load_activity.tcl)
+	$(call must_fail,low_load_activity_busy,not in steady streaming,$(LOW_LOAD_CASE) --copy xm=tests/cases/low_load_port_xm.json \
+	  --top tests/cases/low_load_top.json --top-activity tests/cases/low_load_activity_busy.tcl)
+
+# The targets must stop on a selection whose run is not in the bench. This
+# starts the partition's sign-off, so it is left out of CI.
+test-power-low-load-run:
+	@mkdir -p $(POWER_TEST)
+	@if $(MAKE) --no-print-directory power-low-load-port LOW_LOAD_SELECTION=tests/cases/low_load_missing_run.toml \
+	    LOW_LOAD_PORT=$(POWER_TEST)/low_load_missing_run > $(POWER_TEST)/low_load_missing_run.out 2>&1; then \
+	  echo "$@: the partition's low-load run passed on a run that is not in the bench"; exit 1; fi
+	@grep -h "power.workload is plusargs, or one of the bench's runs" $(POWER_TEST)/low_load_missing_run.out
+	@echo "$@: low_load_missing_run rejected"
