@@ -409,6 +409,9 @@ The flat sum of the two drops on ``VDD`` is 1.95%.
 5 Power
 =======
 
+5.1 Workload
+------------
+
 Power is taken from the sign-off report of each level, on the ``workload``
 run of the testbench (all five ports busy at one flit a cycle for
 2,543.23 ns), in the functional mode at the typical corner. The activity
@@ -436,6 +439,51 @@ the power of each level.
 The top's own column is the top's total less four partitions, and the
 router's column adds four partitions to it. Leakage is
 0.58 mW in the report of each level.
+
+5.2 Low load
+------------
+
+At low load one port streams and the others are idle. The ``long_count``
+run of the testbench sends one flit a cycle in at the -Y link and out at
+the +Y link for about 1,050 us. Both levels count its activity from 20,000
+to 120,000 ns (``signoff/power_low_load.toml``). In an RTL simulation of the
+run the stream lasts from 0.1 us to 1,052.8 us, and the register bus is
+idle between those times, so the window of 100,000 cycles lies well inside
+it. In the top's activity over the window ``ym_in_valid`` and
+``yp_out_valid`` are high in every cycle, and the valid of every other port
+stays low.
+
+The top's report counts all four partitions with the power of one partition
+report, and that report counts the copy that the partition's design file
+names, ``u_port_xm``. At the workload every port carries the same traffic.
+At low load the copies differ: ``u_port_ym`` takes the stream in,
+``u_port_yp`` sends it out, and ``u_port_xm`` and ``u_port_xp`` are idle.
+The top's figure therefore holds four idle partitions. The partition is
+also run with each other copy named, and the router's power is the top's
+own logic (its figure less four times ``u_port_xm``) with the four copies
+added. ``make power-low-load`` runs both levels and this sum. The table
+gives the figures of run r18 at both loads. At the workload every partition
+is counted at ``u_port_xm``'s figure, as the top's report counts it.
+
+.. table:: Power at the workload and at low load, typical corner (run r18)
+
+   ========================================  ==========  ==========
+   Item                                      Workload    Low load
+   ========================================  ==========  ==========
+   Partition ``u_port_xm``                   25.19 mW    20.75 mW
+   Partition ``u_port_xp``                   25.19 mW    20.75 mW
+   Partition ``u_port_ym``                   25.19 mW    24.07 mW
+   Partition ``u_port_yp``                   25.19 mW    22.63 mW
+   Top's own logic                           28.68 mW    23.53 mW
+   Top's sign-off figure                     129.44 mW   106.54 mW
+   Router                                    129.44 mW   111.74 mW
+   ========================================  ==========  ==========
+
+At low load the router draws 86% of its power at the workload. The 20
+SRAMs count 42.6 mW at both loads, of which 40 mW is the 2 mW estimate of
+each. Only the SRAM clocks are gated, so an idle partition still draws
+2.96 mW in its clock tree and 7.37 mW in its registers, against 2.96 and
+8.12 mW at the workload.
 
 6 SRAM
 ======

@@ -98,4 +98,71 @@ reopen error to be the first. Commit ``aaaddf4`` looks for it anywhere in
 the log. On that commit, over the same build, ``test-regress``,
 ``test-reopen``, ``handoff`` and ``test-handoff-check`` passed.
 
-No power figure at low load was taken for the baseline.
+5 Power at low load
+===================
+
+The three steps of ``make power-low-load`` ran one after the other on
+commit ``e0fc3ad`` (``power-low-load-port``, ``power-low-load-top`` and
+``power-low-load-table RUN=r18``), over the routed levels of run r18, whose
+netlists, DEF, GDS and partition views were linked file by file into the
+build folder. They ran the partition's sign-off power check four times on
+``long_count`` between 20,000 and 120,000 ns, once for each copy, and then
+the top's with the counted copy's report.
+
+.. table:: Low-load runs on the r18 build
+
+   ===============================  ===========  ===========  ============
+   Run (``build/signoff/``)         Power        Power check  Simulation
+   ===============================  ===========  ===========  ============
+   ``rtr_port.lowload``, u_port_xm  20.75 mW     794 s        490 s
+   ``rtr_port.lowload_xp``          20.75 mW     890 s        558 s
+   ``rtr_port.lowload_ym``          24.07 mW     837 s        532 s
+   ``rtr_port.lowload_yp``          22.63 mW     752 s        494 s
+   ``felis_rtr.lowload``            106.54 mW    388 s        174 s
+   ===============================  ===========  ===========  ============
+
+The router draws 111.74 mW at low load, the top's own 23.53 mW and the
+four copies. ``doc/integration.rst`` (section 5.2) gives the figures beside
+the workload's. The simulation runs the whole 1,053 us of ``long_count``
+whatever the window, because the window only bounds the counting, so a
+shorter window would not have shortened it. The window was chosen from an
+RTL simulation of ``long_count`` in Verilator with a probe that counted the
+valid cycles of each port and the bus transfers in steps of 10 us. The
+stream ran from 0.1 us to 1,052.8 us with every cycle valid, and the bus
+moved only in the first and the last step. In the top's activity over the
+window both streaming valids are high throughout and the others never
+rise, which ``scripts/low_load_power.py`` checks.
+
+Three things did not work as first planned:
+
+- A window passed through ``[vars]`` reaches the command as text, which it
+  takes for the name of a FIGURE line. ``signoff validate`` accepts it, and
+  the run then fails: ``power.from_ns must be a time within the run's 2543
+  ns, or the name of a FIGURE that the run prints`` (``-D power_from=100``
+  on the workload). The ``[power]`` selection is therefore a file of its
+  own, included by a ``[vars]`` entry.
+- A partition run with ``--only power`` reads no GDS, so its report holds no
+  digest of it, and the top takes a partition report only where it holds
+  the digest of the partition's GDS. The reports of the three copies run so
+  list no GDS among their inputs. With the report of ``u_port_ym`` named,
+  the top's power check still passed, at 23.53 mW, the top's own logic
+  alone, with only a note that the power of ``rtr_port`` is what Liberty
+  states (``felis_rtr.lowload_nogds``). ``scripts/low_load_power.py``
+  rejects that report. The counted copy's run adds ``lvs``, which reads the
+  GDS. The top's report then notes ``each rtr_port counts with the 20.75 mW
+  of its own run`` and lists that report with its digest among its inputs.
+- The top counts all four copies with one report's figure, so at low load
+  its own figure, 106.54 mW, holds four idle partitions. The router's power
+  is the sum above.
+
+The defaults still give the sign-off figures. With the changed
+configurations the partition's power check gave 25.19 mW
+(``rtr_port.workload``) and the top's 129.44 mW with run r18's partition
+report named (``felis_rtr.workload``), both equal to run r18's to the last
+digit. ``test-power-low-load`` rejected its four bad inputs, and
+``test-power-low-load-run`` stopped on a run that the bench lacks::
+
+    error run: power.workload is plusargs, or one of the bench's runs: test=workload, ...
+    test-power-low-load-run: low_load_missing_run rejected
+
+The IR drop was not taken at low load.
