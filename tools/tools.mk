@@ -56,13 +56,14 @@ $(BUILD)/felis_rtr/synth/synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,$(TOP_SD
 # ----------------------------------------------------------------------------
 
 # $(call layout,LEVEL,SCRIPT,LOG[,SETTINGS]) runs one script of flow/ in its
-# own session; SETTINGS are more environment words. HOLD_REPAIR names the
-# router's own hold repair command, which flow/hold.tcl reads.
-HOLD_REPAIR := tools/hold_repair.tcl
+# own session; SETTINGS are more environment words. REPAIR_COMMANDS holds
+# the repair commands that take the router's own options, which the
+# placement stages and flow/hold.tcl read.
+REPAIR_COMMANDS := tools/repair_commands.tcl
 
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" HOLD_REPAIR=$(HOLD_REPAIR) $(4) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" REPAIR_COMMANDS=$(REPAIR_COMMANDS) $(4) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/logs/$(3).log $(2) \
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
@@ -76,7 +77,7 @@ $(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb $(call stamp,flow/scan_swap.tc
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb $(call stamp,flow/%/pdn.tcl)
 	$(call layout,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl)
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl $(REPAIR_COMMANDS))
 	$(call layout,$*,flow/$*/place.tcl,4_place)
 	@grep -h "^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
 
@@ -86,7 +87,7 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tc
 
 # The tree's stage stitches the chains again along its leaves and repairs
 # hold by path class
-SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(HOLD_REPAIR)
+SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(REPAIR_COMMANDS)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
                       $(call stamp,$(SCAN_FLOW)) $(call stamp,flow/%/scan.tcl flow/%/hold.tcl)
@@ -95,7 +96,7 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(cal
 
 # Global route stops the stage on overflow; its database comes first
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
-                        $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl flow/%/hold.tcl $(HOLD_REPAIR))
+                        $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl flow/%/hold.tcl $(REPAIR_COMMANDS))
 	$(call layout,$*,flow/$*/route.tcl,7_route)
 	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
 
@@ -135,7 +136,7 @@ $(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/
 	@grep -h "^cts \|^Port buffers\|worst arrival\|^Restitch" $(BUILD)/felis_rtr/logs/6_cts.log
 
 $(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb $(call stamp,flow/felis_rtr/route.tcl) $(call stamp,$(TOP_FLOW)) \
-                                $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl $(HOLD_REPAIR)) \
+                                $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl $(REPAIR_COMMANDS)) \
                                 $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/route.tcl,7_route,$(TOP_LAYOUT))
 	@grep -h "^groute \|^route \|^Router\|worst arrival" $(BUILD)/felis_rtr/logs/7_route.log

@@ -1,6 +1,6 @@
 # ============================================================================
-# hold_repair.tcl
-# Hold repair command of laypnr
+# repair_commands.tcl
+# Repair commands with laypnr's own options
 # ============================================================================
 
 # laypnr also pads ends that meet the hold margin narrowly (RSZ-9495),
@@ -11,4 +11,11 @@
 # 39 delay cells behind the partition's crossbar inputs.
 proc repair_hold_cells {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Ports under set_case_analysis (scan_en in the functional mode) keep all
+# their loads unless -case_ports is given (RSZ-9702), and scan_en needs its
+# buffer tree for shift.
+proc repair_design_ports {args} {
+  repair_design {*}$args -case_ports
 }
