@@ -7,7 +7,7 @@ source flow/scan_chains.tcl
 
 # The router's own hold repair command, repair_hold_cells, which repairs
 # only ends under the margin and pads none that meet it
-source $::env(HOLD_REPAIR)
+source $::env(REPAIR_COMMANDS)
 
 # The delay cells stay barred for repair and buffering, where they are
 # slow, and are freed for hold repair alone: for a given delay they take

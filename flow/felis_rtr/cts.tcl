@@ -293,7 +293,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 
 # The crossbar and the partitions' inner edges crowd the center, so repair
 # works from a global route, as in the partition.
@@ -359,7 +359,7 @@ if {$best_cell ne ""} {
   global_route -start_incremental
 }
 
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 # Setup is repaired to 30 ps here and to 25 ps at global route, above the
 # release's +20 ps at sign-off, as in the partition.
 hold_out_scan_hops

@@ -11,6 +11,7 @@ read_db $build/3_pdn.odb
 read_sdc constraints/felis_rtr_func.sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(REPAIR_COMMANDS)
 
 # The top routes on M2 to M7, clocks from M4 up; M8 and M9 carry power
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -46,9 +47,9 @@ write_db  $build/4_1_global.odb
 # ----------------------------------------------------------------------------
 
 # scan_en is constant by case analysis in the functional mode, but it still
-# needs its buffer tree for shift, hence -case_ports.
+# needs its buffer tree for shift, which repair_design_ports gives it.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

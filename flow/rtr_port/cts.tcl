@@ -160,7 +160,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 
 # Over the SRAMs only M5 and M6 are free, and the wide flit paths that cross
 # them east to west take detours there that placement estimates do not see
@@ -171,7 +171,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 # Setup is repaired to 30 ps here and to 25 ps at global route, above the
 # release's +20 ps at sign-off. With 10 and 5 ps the partition signed off at
 # +19.1 ps, on output paths that met the repair's margin and were left alone.

@@ -11,6 +11,7 @@ read_db $build/3_pdn.odb
 read_sdc constraints/rtr_port_func.sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(REPAIR_COMMANDS)
 
 # The partition routes on M2 to M6, clocks from M4 up
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -129,7 +130,7 @@ write_db  $build/4_1_global.odb
 # ----------------------------------------------------------------------------
 
 # scan_en is constant by case analysis in the functional mode, but it still
-# needs its buffer tree for shift, hence -case_ports.
+# needs its buffer tree for shift, which repair_design_ports gives it.
 detailed_placement
 foreach region $fences {
   foreach group [$region getGroups] {
@@ -139,7 +140,7 @@ foreach region $fences {
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

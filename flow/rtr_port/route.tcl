@@ -49,7 +49,7 @@ if {$groute_wns < -50} {
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 hold_out_scan_hops
 hold_out_crossbar_inputs
 repair_timing -setup -setup_margin 25
