@@ -12,10 +12,10 @@ FLAT_TOP_BUILD ?= $(BUILD)/felis_rtr
 .PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock xbar-hold-report
 
 # $(call flat_session,SCRIPT,LOG,FOLDER,SETTINGS) runs one script in its own
-# laypnr session, with FOLDER as BUILD_DIR
+# laypnr session, with FOLDER as BUILD_DIR and the router's own commands
 define flat_session
 	@mkdir -p $(3)/logs
-	BUILD_DIR=$(3) $(4) $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(3)/logs/$(2).log $(1) \
+	BUILD_DIR=$(3) ROUTER_COMMANDS=$(ROUTER_COMMANDS) $(4) $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(3)/logs/$(2).log $(1) \
 	  > $(3)/logs/$(2).out 2>&1 || (tail -30 $(3)/logs/$(2).log; exit 1)
 endef
 
@@ -42,7 +42,7 @@ FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(FLAT_TOP_BUILD)
 FLAT_TOP    = TOP_BUILD=$(FLAT_TOP_BUILD) BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
 FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(FLAT_TOP_BUILD)/final.spef \
               $(BUILD)/rtr_port/reports/clock_latency.txt \
-              $(call stamp,flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC))
+              $(call stamp,flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC) $(ROUTER_COMMANDS))
 
 FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/reports/$(corner)_$(mode)_summary.txt))
 

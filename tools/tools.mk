@@ -58,12 +58,17 @@ $(BUILD)/felis_rtr/synth/synth.v: $(call stamp,$(TOP_RTL)) $(call stamp,$(TOP_SD
 # $(call layout,LEVEL,SCRIPT,LOG[,SETTINGS]) runs one script of flow/ in its
 # own session; SETTINGS are more environment words. REPAIR_COMMANDS holds
 # the repair commands that take the router's own options, which the
-# placement stages and flow/hold.tcl read.
+# placement stages and flow/hold.tcl read. ROUTER_COMMANDS holds the other
+# commands with its own options: seeded placement, the bounded clock tree,
+# trials, extraction for timing, linking from Liberty and path points.
 REPAIR_COMMANDS := tools/repair_commands.tcl
+ROUTER_COMMANDS := tools/router_commands.tcl
+TOOL_HOOKS      := $(REPAIR_COMMANDS) $(ROUTER_COMMANDS)
 
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" REPAIR_COMMANDS=$(REPAIR_COMMANDS) $(4) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" REPAIR_COMMANDS=$(REPAIR_COMMANDS) \
+	  ROUTER_COMMANDS=$(ROUTER_COMMANDS) $(4) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/logs/$(3).log $(2) \
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
@@ -77,7 +82,7 @@ $(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb $(call stamp,flow/scan_swap.tc
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb $(call stamp,flow/%/pdn.tcl)
 	$(call layout,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl $(REPAIR_COMMANDS))
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl $(TOOL_HOOKS))
 	$(call layout,$*,flow/$*/place.tcl,4_place)
 	@grep -h "^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
 
@@ -87,7 +92,7 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tc
 
 # The tree's stage stitches the chains again along its leaves and repairs
 # hold by path class
-SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(REPAIR_COMMANDS)
+SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(TOOL_HOOKS)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
                       $(call stamp,$(SCAN_FLOW)) $(call stamp,flow/%/scan.tcl flow/%/hold.tcl)
@@ -96,7 +101,7 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(cal
 
 # Global route stops the stage on overflow; its database comes first
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
-                        $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl flow/%/hold.tcl $(REPAIR_COMMANDS))
+                        $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl flow/%/hold.tcl $(TOOL_HOOKS))
 	$(call layout,$*,flow/$*/route.tcl,7_route)
 	@grep -h "^groute \|^route \|^Router" $(BUILD)/$*/logs/7_route.log
 
@@ -136,7 +141,7 @@ $(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/
 	@grep -h "^cts \|^Port buffers\|worst arrival\|^Restitch" $(BUILD)/felis_rtr/logs/6_cts.log
 
 $(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb $(call stamp,flow/felis_rtr/route.tcl) $(call stamp,$(TOP_FLOW)) \
-                                $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl $(REPAIR_COMMANDS)) \
+                                $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl $(TOOL_HOOKS)) \
                                 $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/route.tcl,7_route,$(TOP_LAYOUT))
 	@grep -h "^groute \|^route \|^Router\|worst arrival" $(BUILD)/felis_rtr/logs/7_route.log
@@ -147,7 +152,7 @@ $(BUILD)/felis_rtr/final.def: $(BUILD)/felis_rtr/7_route.odb $(call stamp,flow/f
 
 # Shift hold of the hops between clock leaves, chain wire and hold cells on
 # shift paths, on each routed level
-SCAN_HOPS = flow/scan_hops.tcl flow/scan_chains.tcl
+SCAN_HOPS = flow/scan_hops.tcl flow/scan_chains.tcl $(ROUTER_COMMANDS)
 
 $(BUILD)/rtr_port/reports/scan_summary.txt: $(BUILD)/rtr_port/7_route.odb $(call stamp,$(SCAN_HOPS) flow/rtr_port/scan.tcl)
 	$(call layout,rtr_port,flow/scan_hops.tcl,scan_hops)
@@ -158,7 +163,7 @@ $(BUILD)/felis_rtr/reports/scan_summary.txt: $(BUILD)/felis_rtr/7_route.odb $(ca
 	@grep -h "^Scan " $(BUILD)/felis_rtr/logs/scan_hops.log
 
 # Routed views and clock-pin latency, one corner a session
-$(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb $(call stamp,flow/rtr_port/final_view.tcl)
+$(BUILD)/rtr_port/final/rtr_port_%.lib: $(BUILD)/rtr_port/7_route.odb $(call stamp,flow/rtr_port/final_view.tcl $(ROUTER_COMMANDS))
 	@mkdir -p $(@D)
 	$(call layout,rtr_port,flow/rtr_port/final_view.tcl,8_view_$*,VIEW_CORNER=$*)
 
@@ -173,7 +178,7 @@ $(BUILD)/rtr_port/abstract/rtr_port_%.lib: $(BUILD)/rtr_port/5_stitch.odb $(call
 # Top-level abstract and timing views, one corner a session, each with the
 # partition's view of its own corner
 $(BUILD)/felis_rtr/views/felis_rtr_%.lib: $(BUILD)/felis_rtr/final.def $(BUILD)/rtr_port/final/rtr_port_%.lib \
-                                          $(call stamp,flow/felis_rtr/final_view.tcl)
+                                          $(call stamp,flow/felis_rtr/final_view.tcl $(ROUTER_COMMANDS))
 	@mkdir -p $(@D)
 	$(call layout,felis_rtr,flow/felis_rtr/final_view.tcl,9_view_$*,VIEW_CORNER=$* BLOCK_LIBS=$(BUILD)/rtr_port/final/rtr_port_$*.lib)
 
@@ -189,20 +194,20 @@ $(BUILD)/felis_rtr/views/felis_rtr.lef: $(BUILD)/felis_rtr/views/felis_rtr_slow.
 gate-setup-port: $(BUILD)/rtr_port/reports/gate_setup_6_cts.ok
 gate-setup-top:  $(BUILD)/felis_rtr/reports/gate_setup_6_cts.ok
 
-$(BUILD)/rtr_port/reports/gate_setup_%.ok: $(BUILD)/rtr_port/%.odb $(call stamp,flow/gate_setup.tcl flow/corners.tcl)
+$(BUILD)/rtr_port/reports/gate_setup_%.ok: $(BUILD)/rtr_port/%.odb $(call stamp,flow/gate_setup.tcl flow/corners.tcl $(ROUTER_COMMANDS))
 	$(call layout,rtr_port,flow/gate_setup.tcl,gate_setup_$*,GATE_STAGE=$*)
 	@grep -h "^gate setup" $(@:.ok=.txt)
 	@touch $@
 
-$(BUILD)/felis_rtr/reports/gate_setup_%.ok: $(BUILD)/felis_rtr/%.odb $(call stamp,flow/gate_setup.tcl $(TOP_FLOW))
+$(BUILD)/felis_rtr/reports/gate_setup_%.ok: $(BUILD)/felis_rtr/%.odb $(call stamp,flow/gate_setup.tcl $(TOP_FLOW) $(ROUTER_COMMANDS))
 	$(call layout,felis_rtr,flow/gate_setup.tcl,gate_setup_$*,GATE_STAGE=$* $(TOP_LAYOUT))
 	@grep -h "^gate setup" $(@:.ok=.txt)
 	@touch $@
 
 # A grant 900 ps late must fail the partition's check and name the head
 # prefetch entry of each VC, whose gates open on the grant's pop
-test-gate-setup: $(BUILD)/rtr_port/6_cts.odb $(call stamp,flow/gate_setup.tcl tests/cases/gate_setup_late_grant.sdc)
-	! LEVEL=rtr_port BUILD_DIR=$(BUILD)/rtr_port GATE_STAGE=6_cts GATE_REPORT=gate_setup_late_grant \
+test-gate-setup: $(BUILD)/rtr_port/6_cts.odb $(call stamp,flow/gate_setup.tcl tests/cases/gate_setup_late_grant.sdc $(ROUTER_COMMANDS))
+	! LEVEL=rtr_port BUILD_DIR=$(BUILD)/rtr_port GATE_STAGE=6_cts GATE_REPORT=gate_setup_late_grant ROUTER_COMMANDS=$(ROUTER_COMMANDS) \
 	  GATE_EXTRA_SDC=tests/cases/gate_setup_late_grant.sdc $(LAYPNR) -threads $(THREADS) -no_splash -exit \
 	  -log $(BUILD)/rtr_port/logs/gate_setup_late_grant.log flow/gate_setup.tcl \
 	  > $(BUILD)/rtr_port/logs/gate_setup_late_grant.out 2>&1
