@@ -14,9 +14,10 @@ file mkdir $build/reports
 # The partition is read as its routed netlist, so no block view is linked
 set ::env(BLOCK_LIBS) {}
 source flow/libraries.tcl
+source $::env(ROUTER_COMMANDS)
 read_verilog $port_build/final.v
 read_verilog $top_build/final.v
-link_design -no_black_boxes felis_rtr
+link_timing_netlist felis_rtr
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -25,6 +25,7 @@ if {$level eq "felis_rtr"} {
 } else {
   source flow/corners.tcl
 }
+source $::env(ROUTER_COMMANDS)
 read_db $build/$stage.odb
 
 set ::clock_tree_built 1
@@ -38,7 +39,7 @@ source $platform/setRC.tcl
 # The placed tree is priced as the clock tree stage prices it, the routed
 # one from its extraction
 if {$stage eq "7_route"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -106,7 +107,7 @@ foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
   }
   set clock_time [slow_arrival $clock_pin]
 
-  with_output_to_variable text [list report_checks -to $enable_pin -path_delay max -corner slow -digits 3]
+  with_output_to_variable text [list report_checks -to $enable_pin -path_delay max -scenes slow -digits 3]
   set have_slack [regexp {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]
   set have_setup [regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup]
   if {$clock_time eq "" || [llength $sink_times] == 0 || !$have_slack || !$have_setup} {

@@ -15,13 +15,14 @@ if {$level eq "felis_rtr"} {
 }
 source flow/scan_chains.tcl
 source flow/$level/scan.tcl
+source $::env(ROUTER_COMMANDS)
 
 read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -32,7 +33,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Hold slack at the fast corner of the one path into a pin
 proc fast_hold_slack {pin} {
-  with_output_to_variable text [list report_checks -path_delay min -to $pin -corner fast -format end -digits 2]
+  with_output_to_variable text [list report_checks -path_delay min -to $pin -scenes fast -format end -digits 2]
   if {![regexp {\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
     error "no hold check at [get_full_name $pin]"
   }

@@ -12,9 +12,10 @@ file mkdir $build/reports
 
 set ::env(BLOCK_LIBS) {}
 source flow/libraries.tcl
+source $::env(ROUTER_COMMANDS)
 read_verilog $port_build/final.v
 read_verilog $top_build/final.v
-link_design -no_black_boxes felis_rtr
+link_timing_netlist felis_rtr
 
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == rtr_port" *] {get_full_name $cell}]]
 if {![llength $partitions]} {
@@ -166,11 +167,12 @@ foreach partition $partitions {
     foreach end $ends {
       dict incr per_endpoint [get_full_name [$end pin]]
       set leaf ""
-      foreach point [$end points] {
-        set name [get_full_name [$point pin]]
+      foreach point [path_points $end] {
+        lassign $point point_pin point_arrival
+        set name [get_full_name $point_pin]
         if {[dict exists $leaves $name]} {
           set leaf $name
-          set arrival [expr {[$point arrival] * 1e12}]
+          set arrival [expr {$point_arrival * 1e12}]
           break
         }
       }
@@ -178,7 +180,7 @@ foreach partition $partitions {
         lappend faults "$partition $group: a path to [get_full_name [$end pin]] crosses no input buffer"
         continue
       }
-      set start_cell [[$end startpoint] instance]
+      set start_cell [[path_startpoint $end] instance]
       set start [get_full_name $start_cell]
       set key [list [dict get $leaves $leaf] $start]
       if {![dict exists $shortest $key] || $arrival < [lindex [dict get $shortest $key] 0]} {

@@ -96,7 +96,7 @@ proc crossbar_logic {} {
 proc set_crossbar_floor {sources inputs} {
   global crossbar_floor
   set values [dict create]
-  foreach end [find_timing_paths -path_delay min -corner fast -from $sources -to $inputs \
+  foreach end [find_timing_paths -path_delay min -scenes fast -from $sources -to $inputs \
                  -group_path_count [llength $inputs] -endpoint_path_count 1] {
     set hold [expr {[$end margin] * 1e12}]
     dict lappend values [expr {int(ceil($crossbar_floor - $hold))}] [get_full_name [$end pin]]

@@ -12,6 +12,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
 source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
@@ -250,10 +251,9 @@ detailed_placement
 # are sinks beside the flops, with the tree below each gate balanced
 # against them and no copies made, as in the partition. clk_fabric reaches
 # the register block alone.
-clock_tree_synthesis \
+build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
@@ -269,7 +269,7 @@ estimate_parasitics -placement
 set published [read_published_latency build/rtr_port/reports/clock_latency.txt]
 file delete $build/reports/cts_latency.txt
 foreach corner {slow fast} {
-  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  report_clock_latency -digits 1 -scenes $corner >> $build/reports/cts_latency.txt
   puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
 }
 clock_balance $build cts_tree $published
@@ -339,11 +339,11 @@ proc worst_difference {build stage published} {
 set best_cell ""
 set best [worst_difference $build cts_groute $published]
 foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-  begin_trial
-  global_route -start_incremental
-  delay_partition_pins $cell
-  set worst [worst_difference $build cts_trial $published]
-  end_trial -undo
+  run_and_undo {
+    global_route -start_incremental
+    delay_partition_pins $cell
+    set worst [worst_difference $build cts_trial $published]
+  }
   puts [format "Partition pin delay %-18s worst arrival difference %6.1f" $cell $worst]
   if {$worst < $best} {
     set best $worst

@@ -11,6 +11,7 @@ set view  $::env(VIEW_CORNER)
 file mkdir $build/views
 
 source flow/libraries.tcl
+source $::env(ROUTER_COMMANDS)
 read_db $build/final.odb
 
 set sdc_views 1
@@ -18,7 +19,7 @@ set ::clock_tree_built 1
 read_sdc constraints/felis_rtr_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name felis_rtr_$view $build/views/felis_rtr_$view.lib
 

@@ -12,6 +12,7 @@ read_sdc constraints/felis_rtr_func.sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
 source $::env(REPAIR_COMMANDS)
+source $::env(ROUTER_COMMANDS)
 
 # The top routes on M2 to M7, clocks from M4 up; M8 and M9 carry power
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
 
 # A density a little above the 52% of the center leaves room for the
 # clock tree, hold buffers and repair near where they are needed.
-global_placement -timing_driven -routability_driven -density 0.65 -random_seed 1
+global_placement_seeded 1 -timing_driven -routability_driven -density 0.65
 
 write_db  $build/4_1_global.odb
 

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
 source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
@@ -43,7 +44,7 @@ clock_balance $build groute $published
 write_db $build/7_1_groute.odb
 
 # A miss this large points at placement or the tree, not at repair
-set groute_wns [worst_slack -max -corner slow]
+set groute_wns [worst_slack -max -scene slow]
 if {$groute_wns < -50} {
   error "setup at global route is [format %.1f $groute_wns] ps, beyond what repair should take on"
 }
@@ -83,7 +84,7 @@ detailed_route \
 
 # Hold is repaired once more on extracted wires, which move the short
 # paths against the global route, and the nets it touched are routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 clock_balance $build droute $published
 
@@ -159,7 +160,7 @@ check_placement -verbose
 write_db  $build/7_route.odb
 write_def $build/7_route.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build route
 clock_balance $build route $published
 report_clock_skew -digits 1

@@ -13,6 +13,7 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
 source flow/hold.tcl
 source flow/reports.tcl
 source flow/rtr_port/hold.tcl
@@ -114,10 +115,9 @@ detailed_placement
 # register's gates short of their setup margin, for 80 um2 of gates. The
 # skew limit is held tight because the port registers must stay within
 # 10 ps of the published latency.
-clock_tree_synthesis \
+build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
@@ -132,8 +132,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name == rclk || name == wclk"]
 foreach corner {slow fast} {
-  report_clock_latency -digits 1 -corner $corner
-  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  report_clock_latency -digits 1 -scenes $corner
+  report_clock_latency -digits 1 -scenes $corner >> $build/reports/cts_latency.txt
   puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
   foreach pin $sram_pins {
     report_arrival -digits 1 -scene $corner $pin >> $build/reports/cts_latency.txt

@@ -12,6 +12,7 @@ set view  $::env(VIEW_CORNER)
 file mkdir $build/final $build/reports
 
 source flow/libraries.tcl
+source $::env(ROUTER_COMMANDS)
 read_db $build/7_route.odb
 
 set sdc_views 1
@@ -19,7 +20,7 @@ set ::clock_tree_built 1
 read_sdc constraints/rtr_port_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name rtr_port_$view $build/final/rtr_port_$view.lib
 

@@ -12,6 +12,7 @@ read_sdc constraints/rtr_port_func.sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
 source $::env(REPAIR_COMMANDS)
+source $::env(ROUTER_COMMANDS)
 
 # The partition routes on M2 to M6, clocks from M4 up
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -121,7 +122,7 @@ set fences [list [fence link_side outer $outer $guide_density] [fence inner_edge
 
 # A density a little above the 55% of the outline leaves room for the
 # clock tree, hold buffers and repair near where they are needed.
-global_placement -timing_driven -routability_driven -density 0.65 -random_seed 1
+global_placement_seeded 1 -timing_driven -routability_driven -density 0.65
 
 write_db  $build/4_1_global.odb
 

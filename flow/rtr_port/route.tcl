@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
 source flow/hold.tcl
 source flow/reports.tcl
 source flow/rtr_port/hold.tcl
@@ -39,7 +40,7 @@ stage_reports $build groute
 write_db $build/7_1_groute.odb
 
 # A miss this large points at placement or the tree, not at repair
-set groute_wns [worst_slack -max -corner slow]
+set groute_wns [worst_slack -max -scene slow]
 if {$groute_wns < -50} {
   error "setup at global route is [format %.1f $groute_wns] ps, beyond what repair should take on"
 }
@@ -83,7 +84,7 @@ detailed_route \
 # Extracted wires move the short paths by about 12 ps against the global
 # route, so hold is repaired once more on them, and the nets it touched are
 # routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
 hold_out_scan_hops
@@ -121,6 +122,6 @@ check_placement -verbose
 write_db  $build/7_route.odb
 write_def $build/7_route.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build route
 report_clock_skew -digits 1
