@@ -125,10 +125,14 @@ define outline_test
 endef
 
 .PHONY: test-floorplan-outline
+# The added BUFx4 (0.102 um2 each) must exceed each level's room below its
+# planned utilization. With the gated banks the partition has about 350 um2
+# below 55% and the top about 1,860 um2 below 52%, so 5,000 (510 um2) and
+# 25,000 (2,550 um2) are added.
 test-floorplan-outline: $(BUILD)/rtr_port/synth/synth.v $(BUILD)/felis_rtr/synth/synth.v $(PORT_VIEWS)
-	$(call outline_test,rtr_port,1000)
+	$(call outline_test,rtr_port,5000)
 	cp $(BUILD)/rtr_port/reports/outline.txt $(OUTLINE_TEST)/rtr_port/reports/outline.txt
-	$(call outline_test,felis_rtr,1000)
+	$(call outline_test,felis_rtr,25000)
 
 # The top reads the partition's view of each corner
 TOP_LAYOUT = BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS)"
