@@ -288,6 +288,65 @@ handshake through ``rtr_sync``. The counters are read through a snapshot
 handshake. Each side of a handshake is cleared by either reset, through a
 synchronizer. The timing of the crossings is given in section 11.1.
 
+6.4 Clock gating
+----------------
+
+Every register bank of 32 bits or more that loads under an enable is
+clocked through ``rtr_gated_bank``, which splits the bank into slices of
+``GATE_FLOPS`` (64) flops and gives each slice its own ``rtr_clock_gate``
+with the bank's enable. No gate then clocks more than one leaf group, and
+no bank keeps a feedback mux. The test enable of every gate is ``scan_en``,
+so every flop shifts in the ``shift`` mode. A bank with a reset value opens
+its gates on the OR of its load and its reset, so that a reset clears it in
+a cycle in which nothing loads. The flit fields of the pipeline registers
+load with their valid, and a flit that is dropped after it has loaded is
+harmless because its valid is low. The partition holds the banks below.
+
+.. table:: Gated banks of each partition
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Input register             ``rtr_link_input``   266    5      a flit taken at the link pins
+   Route register             ``rtr_port``         272    5      ``ir_valid``
+   Prefetch flits, 12         ``rtr_prefetch``     3,072  48     landing, bypass or pop
+                                                                 (the last entry takes no pop)
+   Traversal register         ``rtr_queue``        266    5      ``gnt_valid``
+   Output register            ``rtr_link_output``  266    5      ``xb_valid``
+   =========================  ===================  =====  =====  ==================================
+
+The bits are the flops of the synthesized netlist. The partition's
+traversal register has no flop for bit 0 of the queue number, which the
+routed level replaces and nothing reads. The partition's 4,142 gated flops take 68 gates, and its
+SRAMs 8 more. The top holds the banks in the next table.
+
+.. table:: Gated banks of the top level
+
+   =========================  ===================  =====  =====  ==================================
+   Bank                       Module               Bits   Gates  Enable
+   =========================  ===================  =====  =====  ==================================
+   Injection input register   ``rtr_inject``       265    5      a flit taken at the local port
+   Injection route register   ``rtr_inject``       271    5      ``ir_valid``
+   Injection prefetch, 6      ``rtr_prefetch``     1,536  24     landing, bypass or pop
+   Injection traversal        ``rtr_queue``        266    5      ``gnt_valid``
+   Ejection slots, 6          ``rtr_eject``        1,584  30     an arrival at that slot
+   Local output register      ``rtr_eject``        264    5      a send
+   Counters, 11               ``rtr_counters``     352    11     a nonzero increment, or the core
+                                                                 reset
+   Counter snapshot           ``rtr_counters``     352    6      a snapshot taken
+   Read data                  ``rtr_regs``         32     1      a read or counter taken, or the bus
+                                                                 reset (``clk_fabric``)
+   =========================  ===================  =====  =====  ==================================
+
+The top's 4,922 gated flops take 92 gates, and its SRAMs 8 more. The side,
+port and level fields of the prefetch entries (14 bits an entry, under two
+enables), the route fields of buffered flits (14 bits a word), the
+configuration, holding and shadow registers (29 bits) and the allocator's
+registers stay ungated.
+
+Section 16.2 gives the setup rule of the gates' enables, which
+``make gate-setup-port`` and ``make gate-setup-top`` check after the tree.
+
 7 Scan
 ======
 
@@ -310,8 +369,33 @@ stage of a synchronizer. Clock gates take their test enable from ``scan_en``.
 
 The partition declares ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` in
 its RTL, with the outputs tied low until the chains are stitched. The chains
-are stitched by location after the first global placement. ``scan_en`` enters
-at the west channel mouth and is distributed by a buffer tree.
+are stitched by location after the first global placement, which gives the
+placement checks and the equivalence proof complete chains. ``scan_en``
+enters at the west channel mouth and is distributed by a buffer tree.
+
+Once the clock tree is built, each chain is stitched again along it. The
+flops of one leaf driver (a leaf buffer or a clock gate) run together, so
+that only the hops between leaves see skew, and the leaves follow location
+within a horizontal band of the level, one band a chain. A chain keeps its
+ports, port buffers, clock and exact length. Location comes first, because a
+tree built for skew gives no monotonic arrival along a chain. Of two leaf
+orders about equally long, the one that runs from the later leaf to the
+earlier is taken, so that the capturing clock is not the later one. The
+arrivals are those that hold sees at the fast corner: the capturing leaf's
+late arrival against the launching leaf's early one, less the pessimism of
+the tree above both. Each picosecond of that difference is priced as
+0.2 um of wire.
+
+Hold repair keeps its margin (15 ps after the tree and at global route,
+10 ps on extracted wires) on every path between levels, the scan ports
+among them, because flat timing and the level's own differ there. The hops
+between two flops of one level hang on the level's own tree, which sign-off
+times the same way, so they take no margin beyond the constraints' 10 ps
+uncertainty and 5% derates. They are held out of every repair on estimated
+wires, which price the tree's branches above extraction, and on extracted
+wires only the hops under 1 ps get a cell. That 1 ps covers sign-off's own
+extraction, which read the thinnest hops 0.4 to 0.5 ps below the flow's
+(record r22).
 
 8 Floorplan
 ===========
@@ -627,10 +711,10 @@ crossings (160 ps) and the 5 x 5 crossbar of 266 bits with its select fanout,
 and the destination partition 250 ps for the input buffer, the OR input and
 setup. The input delay of ``xb_*`` is therefore 150 + 570 = 720 ps.
 
-The minimum input delay of the partition inputs is 0 ps. The partition
-pads its inputs for hold as if the top added no delay. The top pads the
-crossbar's short paths for the clock difference of section 9. Both count
-against the 10% limit on hold buffers.
+The minimum input delay of the partition inputs is 0 ps, but for the
+crossbar inputs, whose hold budget section 11.4 derives. The partition pads
+its other inputs for hold as if the top added no delay. Hold buffers of
+both levels count against the 10% limit.
 
 11.3 Allocation cycle
 ---------------------
@@ -662,6 +746,76 @@ another 2 x 0.05 x 450 = 45 ps. The path then needs about
 (945 - 45) / 1.05 = 857 ps before derating, 43 ps below the estimate. The
 allocator is therefore timed with OCV at the first synthesis, and SLVT on the
 path's critical cells, within the 32% limit, is the reserve.
+
+11.4 Crossbar input hold
+------------------------
+
+The crossbar inputs (``xb_valid``, ``xb_vc``, ``xb_flit``, ``xb_side``)
+feed the output register, and the path from them is the partition's
+setup-critical path. A delay cell that hold repair puts at one of these
+pins costs that path its setup slack (+6.6 ps in release 1.1.1, set by a
+delay cell at ``xb_flit[141]`` that drives 11.5 fF with a 216 ps slew). The
+crossbar inputs therefore take a hold budget in place of the 0 ps of the
+other inputs, and neither level puts a hold cell on the crossbar.
+
+The budget is the shortest flat path into these pins at the fast corner
+with the early derate, over every source in all four placements, less 40 ps
+for the clock difference between two partitions' port registers (two
+spreads and two errors of 10 ps, section 9). A path is counted from the
+launching register's clock pin to the buffer at the partition pin. The
+sources are the traversal registers of the other three partitions and the
+injection and select registers in the center. The table gives the shortest
+path from each kind of source on the routed databases of run r18, the
+release 1.1.1 flow on the folded RTL.
+
+.. table:: Shortest flat paths into the crossbar inputs (run r18)
+
+   =======================  ========  ========  =================================
+   Source                   FF (ps)   SS (ps)   Shortest at FF
+   =======================  ========  ========  =================================
+   Another partition's ST   73.5      135.2     ``u_port_xm`` to ``u_port_ym``
+                                                ``xb_flit[18]``
+   Injection ST register    75.0      142.4     ``u_port_yp`` ``xb_flit[225]``
+   Crossbar select          97.0      185.5     ``u_port_ym`` ``xb_flit[27]``
+   =======================  ========  ========  =================================
+
+Note that the injection register is not the only near source. The crossbar
+gates of a west partition's output are placed near the west pair, so the
+other partition of that pair reaches it as soon as the injection register
+does. The top holds every path from its injection and select registers to
+the partition pins at 70 ps at least at the fast corner, with any delay on
+the source's side of the crossbar, and the partitions' own paths measured
+73.5 ps. The budget is then 70 - 40 = 30 ps. It holds in both modes,
+because the output registers' data pins keep their hold check in shift.
+
+The partition's own analysis needs 13.7 ps of budget on its worst crossbar
+input (``xb_vc[0]``, whose pin buffer drives the output register directly)
+once the delay cells of run r18 are taken out and the wires estimated from
+the placement, and 28.7 ps with the 15 ps hold-repair margin. That margin pays for the difference between a level's
+own analysis and the flat one. On these inputs the budget already holds
+the clock difference, and the partition's analysis read 8.9 to 26.6 ps
+(median 16.3 ps) more pessimistic than the flat one on each of the 1,068
+inputs at the fast corner. The partition therefore repairs its crossbar
+inputs to the budget alone, without the margin, and the budget leaves
+16 ps over its worst need.
+
+The top's hold repair keeps the crossbar's nets and cells, from the
+sources' own nets to the partition pins, as they are. Delay that the
+partition's timing view asks for then goes on a source's own net, never on
+a net that several sources share, which lies on the other sources' setup
+paths. The 70 ps floor on the center's sources stands only for its own
+repair. A minimum delay that ends at a partition pin is counted on top of
+the view's hold time there, and one that ends inside the logic cuts every
+other path through that pin, so the floor is set pin by pin less the
+view's hold time at the fast corner and taken back after the repair. The
+flat report checks it on the assembled design.
+
+``make xbar-hold-report`` writes the shortest path from every source to
+every crossbar input of the routed design at both corners, and
+``make check-xbar-hold`` fails on a hold cell behind a partition's crossbar
+input or on the top's crossbar nets, on a shortest path under
+30 + 40 = 70 ps, and on an arrival under 30 ps after the capturing
+partition's mean register clock.
 
 12 Verification plan
 ====================
@@ -759,6 +913,11 @@ measure:
 
 - a scan shift simulation through every chain of both routed netlists, in
   which every SRAM clock must run;
+- the chains stitched along the tree against the placed stitch (count,
+  ports, clocks, lengths, one run a leaf, no end on a synchronizer's first
+  stage), and a report of the shift hold at the fast corner of every hop
+  between clock leaves, the wire of each chain and the hold cells on shift
+  paths;
 - a short four-state simulation in which no control output is unknown after
   reset, at both levels;
 - flat timing across both levels at both corners and in both modes, with
@@ -771,7 +930,7 @@ measure:
 - utilization of each placed level against its outline;
 - the bump feed points against the routed top's M9 straps;
 - the top's equivalence proof with the partition as a black box;
-- proofs that the partition's surviving mutants 17, 94 and 98 are
+- proofs that the partition's surviving mutants 19, 93 and 96 are
   equivalent, and a run in which the RTL assertion ``a_bypass_order`` must
   fire on the top's surviving mutant 96;
 - each floorplan on a netlist grown past its frozen outline, which must
@@ -1141,3 +1300,51 @@ latches unknown, applies each reset alone and both together at their
 minimum length, and reads every counter and register with a reset value in
 the first access after the reset. Both levels' netlists are proved equal to
 the RTL. The review of this section is in the design review, section 4.
+
+16.8 Results
+------------
+
+The three changes were each tried alone, on the folded RTL or the gated
+one (runs r19 to r21), and then merged in that order into one design (run
+r22, commit ``d060db2``). Hold repair follows one scheme at both levels:
+functional paths and scan ports keep the margin of 15 ps, 10 ps on
+extracted wires, the partition's crossbar inputs are repaired to their
+30 ps budget and the shift hops inside a level to 1 ps on extracted wires,
+both held out of setup repair and of the repair with a margin, and the
+top keeps its crossbar nets and floors its center sources at 70 ps. The
+crossbar floor names the injection traversal register by its gated bank,
+``u_inject.u_queue.u_st_bank``.
+
+Three changes of the flow decided the result. The router's hold repair
+padded ends that met their margin narrowly, which put 39 delay cells behind
+the partition's crossbar inputs and one on a top link input whose setup
+slack then fell to -0.3 ps, so no repair pads an end that meets its margin.
+Setup repair aimed at 10 and 5 ps left the partition at +19.1 ps, so it
+aims at 30 ps after the tree and 25 ps at global route. Shift hops repaired
+to 0 ps failed hold at sign-off by up to 0.24 ps, so they are repaired to
+1 ps. The table gives run r22 against its goals and run r18.
+
+.. table:: Release 1.2 in run r22
+
+   ====================================  ==============  ==============  ==============
+   Goal                                  Limit           Run r18         Run r22
+   ====================================  ==============  ==============  ==============
+   Router power at the workload          108.5 mW        129.44 mW       105.86 mW
+   Cell area of the partition            3,867.4 um2     3,987.0 um2     3,519.7 um2
+   Cell area of the top                  4,989.0 um2     5,096.2 um2     4,393.5 um2
+   Setup at SS, partition and top        +20 ps          +6.6, +42.9 ps  +32.2, +65.4 ps
+   Setup at SS, flat                     +20 ps          +29.3 ps        +47.8 ps
+   Hold at FF, partition, top and flat   0 ps            +13.9, +13.0,   +0.71, +0.81,
+                                                         +13.8 ps        +1.3 ps
+   Hold buffers on shift paths           3,500           13,442          68
+   ====================================  ==============  ==============  ==============
+
+The power came out 2.6 mW below the estimate of section 16.5. Each
+partition draws 20.61 mW against 25.19 mW, of which 3.25 mW at the
+registers' clock pins and 0.63 mW in the clock network, against 3.23 and
+0.72 mW estimated. The trees hold more buffers than before, 348 against 289
+in the partition and 356 against 198 at the top, below gates that leads of
+26 to 84 ps put in front of their flops, and every gate meets its enable's
+setup with 20 ps to spare (41.6 ps at the partition's output register).
+The hold cells fell to 1.72% and 2.01% of each level's cell area. The whole
+sign-off run of both levels has not been made on run r22.

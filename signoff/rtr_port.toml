@@ -3,8 +3,14 @@
 # Sign-off of the network port partition
 # ============================================================================
 
-include = "signoff/rtr_port.limits.toml"
-design  = "designs/rtr_port.json"
+include = ["signoff/rtr_port.limits.toml", "$power"]
+design  = "$design_file"
+
+# The run and window that give the power activity, and the design file
+# whose bench instance is the copy that counts (u_port_xm)
+[vars]
+power       = "signoff/power_workload.toml"
+design_file = "designs/rtr_port.json"
 
 [files]
 synth = "build/rtr_port/synth/synth.v"
@@ -39,7 +45,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan, stitched after placement and again after the clock tree; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -64,10 +70,20 @@ input_ns  = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# The crossbar inputs' hold budget is the shortest flat path into them
+# less the clock difference between two partitions, as
+# constraints/rtr_port.sdc derives it, in both modes.
 [[timing.port]]
 name      = ["xb_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.72]
+input_ns  = [0.03, 0.72]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["xb_*"]
+modes     = ["shift"]
+input_pct = [0.3, 20]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 

@@ -12,8 +12,11 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
+source flow/felis_rtr/crossbar.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -139,6 +142,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate of a gated bank clocks up to 64 flops through the branch that
+# the tree builds below it, and its clock pin leads those flops by its own
+# delay and that branch. The RTL's ICGx1 is sized up to ICGx4, 0.04 um2
+# more, which drives the branch with a sharper edge. In a trial on the
+# partition it took 6 ps off the lead of the output register's gates and
+# 10 ps of setup slack back at their enables, which arrive late from the
+# crossbar. The SRAMs' gates drive one pin each and stay as they are.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {![string match *_bank.g_slice* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  incr sized_gates
+}
+puts "Clock gates sized to ICGx4: $sized_gates"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -223,12 +247,13 @@ detailed_placement
 # One tree a clock from the south center. The partitions' clock pins are
 # sinks with the insertion delay of their timing view, so the top's own
 # registers are delayed to meet the partitions' registers behind the pins.
-# The ICGs of the injection queue's SRAMs are sinks beside the flops, as in
-# the partition. clk_fabric reaches the register block alone.
-clock_tree_synthesis \
+# The clock gates, of the gated banks and of the injection queue's SRAMs,
+# are sinks beside the flops, with the tree below each gate balanced
+# against them and no copies made, as in the partition. clk_fabric reaches
+# the register block alone.
+build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
@@ -244,11 +269,17 @@ estimate_parasitics -placement
 set published [read_published_latency build/rtr_port/reports/clock_latency.txt]
 file delete $build/reports/cts_latency.txt
 foreach corner {slow fast} {
-  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  report_clock_latency -digits 1 -scenes $corner >> $build/reports/cts_latency.txt
   puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
 }
 clock_balance $build cts_tree $published
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -262,7 +293,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 
 # The crossbar and the partitions' inner edges crowd the center, so repair
 # works from a global route, as in the partition.
@@ -308,11 +339,11 @@ proc worst_difference {build stage published} {
 set best_cell ""
 set best [worst_difference $build cts_groute $published]
 foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-  begin_trial
-  global_route -start_incremental
-  delay_partition_pins $cell
-  set worst [worst_difference $build cts_trial $published]
-  end_trial -undo
+  run_and_undo {
+    global_route -start_incremental
+    delay_partition_pins $cell
+    set worst [worst_difference $build cts_trial $published]
+  }
   puts [format "Partition pin delay %-18s worst arrival difference %6.1f" $cell $worst]
   if {$worst < $best} {
     set best $worst
@@ -328,9 +359,13 @@ if {$best_cell ne ""} {
   global_route -start_incremental
 }
 
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
-repair_timing -setup -setup_margin 10
-repair_hold 15
+repair_design_ports -slew_margin 10 -cap_margin 10
+# Setup is repaired to 30 ps here and to 25 ps at global route, above the
+# release's +20 ps at sign-off, as in the partition.
+hold_out_scan_hops
+repair_timing -setup -setup_margin 30
+repair_crossbar_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

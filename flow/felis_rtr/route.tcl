@@ -15,8 +15,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
+source flow/hold.tcl
 source flow/reports.tcl
 source flow/felis_rtr/clocks.tcl
+source flow/felis_rtr/crossbar.tcl
 set published [read_published_latency build/rtr_port/reports/clock_latency.txt]
 
 # Shift paths keep their hold check, as in the tree's session
@@ -41,7 +44,7 @@ clock_balance $build groute $published
 write_db $build/7_1_groute.odb
 
 # A miss this large points at placement or the tree, not at repair
-set groute_wns [worst_slack -max -corner slow]
+set groute_wns [worst_slack -max -scene slow]
 if {$groute_wns < -50} {
   error "setup at global route is [format %.1f $groute_wns] ps, beyond what repair should take on"
 }
@@ -51,9 +54,11 @@ if {$groute_wns < -50} {
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
-repair_timing -setup -setup_margin 5
-repair_hold 15
+repair_design_ports -slew_margin 10 -cap_margin 10
+hold_out_scan_hops
+repair_timing -setup -setup_margin 25
+repair_crossbar_hold 15
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -79,7 +84,7 @@ detailed_route \
 
 # Hold is repaired once more on extracted wires, which move the short
 # paths against the global route, and the nets it touched are routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 clock_balance $build droute $published
 
@@ -122,7 +127,12 @@ foreach block [get_cells -filter "ref_name == rtr_port" *] {
 
 global_route -start_incremental
 detailed_placement
-repair_hold 10
+hold_out_scan_hops
+repair_crossbar_hold 10
+release_scan_hops
+keep_crossbar
+repair_hold $extraction_allowance
+free_crossbar
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
@@ -150,7 +160,7 @@ check_placement -verbose
 write_db  $build/7_route.odb
 write_def $build/7_route.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build route
 clock_balance $build route $published
 report_clock_skew -digits 1

@@ -13,13 +13,37 @@ read_db $build/5_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
+source flow/hold.tcl
 source flow/reports.tcl
+source flow/rtr_port/hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # The tree is routed on M5 and M6, so its wires are priced at M5 and not at
 # the platform's average clock wire, which is almost three times as resistive.
 set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate of a gated bank clocks up to 64 flops through the branch that
+# the tree builds below it, and its clock pin leads those flops by its own
+# delay and that branch. The RTL's ICGx1 is sized up to ICGx4, 0.04 um2
+# more, which drives the branch with a sharper edge. In a trial on the
+# partition it took 6 ps off the lead of the output register's gates and
+# 10 ps of setup slack back at their enables, which arrive late from the
+# crossbar. The SRAMs' gates drive one pin each and stay as they are.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {![string match *_bank.g_slice* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  incr sized_gates
+}
+puts "Clock gates sized to ICGx4: $sized_gates"
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -82,15 +106,18 @@ detailed_placement
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# One tree from the pin in the middle of the inner edge. The SRAM clocks are
-# the outputs of their ICGs, whose clock pins are sinks of this tree beside
-# the flops, and the time through each ICG is balanced against the flops, so
-# no macro tree of its own is built. The skew limit is held tight because
-# the port registers must stay within 10 ps of the published latency.
-clock_tree_synthesis \
+# One tree from the pin in the middle of the inner edge. The clock gates'
+# clock pins are sinks of this tree beside the free flops, and the tree
+# below each gate, to its bank's flops or to its SRAM's clock pin, is
+# balanced against them, so no macro tree of its own is built. The gates are
+# not copied: the RTL has one for every 64 flops, and in a trial the copies
+# that the tree made (306) halved the mean lead but still left the output
+# register's gates short of their setup margin, for 80 um2 of gates. The
+# skew limit is held tight because the port registers must stay within
+# 10 ps of the published latency.
+build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
@@ -105,8 +132,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name == rclk || name == wclk"]
 foreach corner {slow fast} {
-  report_clock_latency -digits 1 -corner $corner
-  report_clock_latency -digits 1 -corner $corner >> $build/reports/cts_latency.txt
+  report_clock_latency -digits 1 -scenes $corner
+  report_clock_latency -digits 1 -scenes $corner >> $build/reports/cts_latency.txt
   puts "Mean clock arrival $corner: [format %.1f [mean_clock_arrival clk_core $corner]] ps"
   foreach pin $sram_pins {
     report_arrival -digits 1 -scene $corner $pin >> $build/reports/cts_latency.txt
@@ -114,6 +141,12 @@ foreach corner {slow fast} {
 }
 report_clock_skew -digits 1
 report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -127,7 +160,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_ports -slew_margin 10 -cap_margin 10
 
 # Over the SRAMs only M5 and M6 are free, and the wide flit paths that cross
 # them east to west take detours there that placement estimates do not see
@@ -138,9 +171,17 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
-repair_timing -setup -setup_margin 10
+repair_design_ports -slew_margin 10 -cap_margin 10
+# Setup is repaired to 30 ps here and to 25 ps at global route, above the
+# release's +20 ps at sign-off. With 10 and 5 ps the partition signed off at
+# +19.1 ps, on output paths that met the repair's margin and were left alone.
+hold_out_scan_hops
+hold_out_crossbar_inputs
+repair_timing -setup -setup_margin 30
 repair_hold 15
+release_crossbar_inputs
+repair_hold 0
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

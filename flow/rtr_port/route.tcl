@@ -15,7 +15,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
+source $::env(ROUTER_COMMANDS)
+source flow/hold.tcl
 source flow/reports.tcl
+source flow/rtr_port/hold.tcl
 
 # Shift paths keep their hold check, as in the tree's session
 unset_case_analysis [get_ports scan_en]
@@ -37,7 +40,7 @@ stage_reports $build groute
 write_db $build/7_1_groute.odb
 
 # A miss this large points at placement or the tree, not at repair
-set groute_wns [worst_slack -max -corner slow]
+set groute_wns [worst_slack -max -scene slow]
 if {$groute_wns < -50} {
   error "setup at global route is [format %.1f $groute_wns] ps, beyond what repair should take on"
 }
@@ -47,9 +50,14 @@ if {$groute_wns < -50} {
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
-repair_timing -setup -setup_margin 5
+repair_design_ports -slew_margin 10 -cap_margin 10
+hold_out_scan_hops
+hold_out_crossbar_inputs
+repair_timing -setup -setup_margin 25
 repair_hold 15
+release_crossbar_inputs
+repair_hold 0
+release_scan_hops
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
@@ -73,13 +81,18 @@ detailed_route \
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
 
-# Extracted wires move the short paths from the crossbar inputs by about
-# 12 ps against the global route, which takes most of the hold margin. Hold
-# is repaired once more on them, and the nets it touched are routed again.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Extracted wires move the short paths by about 12 ps against the global
+# route, so hold is repaired once more on them, and the nets it touched are
+# routed again.
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build droute
 global_route -start_incremental
+hold_out_scan_hops
+hold_out_crossbar_inputs
 repair_hold 10
+release_crossbar_inputs
+release_scan_hops
+repair_hold $extraction_allowance
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 detailed_route \
@@ -109,6 +122,6 @@ check_placement -verbose
 write_db  $build/7_route.odb
 write_def $build/7_route.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports $build route
 report_clock_skew -digits 1
