@@ -89,7 +89,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
-        scan-hops-port scan-hops-top
+        scan-hops-port scan-hops-top gate-setup-routed
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -373,12 +373,16 @@ views-top: $(TOP_VIEWS)
 handoff: $(HANDOFF_TARGETS)
 
 project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-port scan-sim-top xsim-port xsim-top \
+                gate-setup-port gate-setup-top gate-setup-routed test-gate-setup reset-read test-reset-read \
                 check-restitch scan-hops-port scan-hops-top \
                 check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load
+
+# Clock-gating setup of every gate on the routed levels too
+gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok
 
 clean:
 	rm -rf $(BUILD)/rtr_port $(BUILD)/felis_rtr
