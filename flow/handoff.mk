@@ -116,9 +116,20 @@ test-handoff-check: $(HANDOFF_REPORTS)/rtr_port_func_slow_check.tsv
 # Listing
 # ----------------------------------------------------------------------------
 
+# The partition's published clock latency of each corner, with a header
+HANDOFF_LATENCY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rtr_port_latency_$(corner).tsv)
+
+$(HANDOFF)/rtr_port_latency_%.tsv: $(BUILD)/rtr_port/final/rtr_port_%.lib
+	@mkdir -p $(@D)
+	printf 'corner\tpublished_ps\twith_bufx4_ps\tregisters\tregister_min_ps\tregister_max_ps\tport_registers\tport_min_ps\tport_max_ps\tsram_pins\tsram_min_ps\tsram_max_ps\n' > $@.part
+	awk -v 'OFS=\t' 'NF == 12 && $$1 == "$*" { $$1 = $$1; print; lines++ } END { exit lines != 1 }' \
+	  $(BUILD)/rtr_port/reports/clock_latency_$*.txt >> $@.part
+	mv $@.part $@
+
 HANDOFF_SDCS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
-HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(pair)))) $(HANDOFF_SDCS)
+HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(pair)))) $(HANDOFF_SDCS) \
+                $(HANDOFF_LATENCY)
 
 # The listing does not wait for the check, so that a set whose SDC check
 # fails is still listed
@@ -126,6 +137,7 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(call stamp,scripts/handoff_list.py)
 	$(PYTHON) scripts/handoff_list.py --folder $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
 	  $(foreach pair,$(HANDOFF_COPIES),--source $(pair)) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    --source $(level)_$(mode)_$(corner).sdc:$(call handoff_dir,$(level))/final.v)))
+	    --source $(level)_$(mode)_$(corner).sdc:$(call handoff_dir,$(level))/final.v))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--source rtr_port_latency_$(corner).tsv:$(BUILD)/rtr_port/reports/clock_latency_$(corner).txt)
 
 HANDOFF_TARGETS = $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/timing_check.tsv

@@ -46,6 +46,8 @@ def describe(name):
         for corner in CORNERS:
             if stem == f"{level}_{corner}" and suffix == ".lib":
                 return level, "liberty", corner, "-"
+            if level == "rtr_port" and stem == f"{level}_latency_{corner}" and suffix == ".tsv":
+                return level, "latency", corner, "-"
             for mode in MODES:
                 if stem == f"{level}_{mode}_{corner}" and suffix == ".sdc":
                     return level, "sdc", corner, mode
@@ -59,6 +61,7 @@ NOTES = {
     "netlist":   "routed netlist without taps and fill",
     "spef":      "extracted once; ASAP7 has one RC rule set, so it serves every corner",
     "liberty":   "timing view of the routed level; " + SRAM_NOTE,
+    "latency":   "published clock latency, the mean arrival at the registers from the clock pin, and the spread of all, port and SRAM clock pins",
     "sdc":       "written by sta from the routed netlist and SPEF; port delays against the register clock pin nearest the mean clock arrival at its corner",
 }
 
@@ -103,6 +106,7 @@ def main():
     expected = {f"{level}{suffix}" for level in LEVELS for suffix in (".gds", ".lef", ".v", ".spef")}
     expected |= {f"{level}_{corner}.lib" for level in LEVELS for corner in CORNERS}
     expected |= {f"{level}_{mode}_{corner}.sdc" for level in LEVELS for mode in MODES for corner in CORNERS}
+    expected |= {f"rtr_port_latency_{corner}.tsv" for corner in CORNERS}
     for name in sorted(expected - {row[0] for row in rows}):
         faults.append(f"{name}: not listed")
     if faults:
