@@ -1346,5 +1346,7 @@ registers' clock pins and 0.63 mW in the clock network, against 3.23 and
 in the partition and 356 against 198 at the top, below gates that leads of
 26 to 84 ps put in front of their flops, and every gate meets its enable's
 setup with 20 ps to spare (41.6 ps at the partition's output register).
-The hold cells fell to 1.72% and 2.01% of each level's cell area. The whole
-sign-off run of both levels has not been made on run r22.
+The hold cells fell to 1.72% and 2.01% of each level's cell area. Whole
+sign-off runs of both levels then rebuilt this layout byte for byte and
+passed with these figures, with ``--record`` (run r23) and with
+``--release`` (run r24).

@@ -229,18 +229,21 @@ the top. ``make reset-read`` passed its 12 runs, and ``test-reset-read``,
 5 Not run or open
 =================
 
-- No whole sign-off run of either level: drc, lvs at the top, ir, sdc,
-  equivalence of the netlists, gatesim, crossings and the rest of the
-  command's checks were not run. The partition's ``sdc`` check, which holds
-  the crossbar budget of 30 ps to the published ``input_ns``, was not run
-  on it either.
+- No whole sign-off run of either level was made on ``d060db2``. One was
+  made afterwards on a clean clone of commit ``45c6133``, the three changes
+  and the low-load measurement merged, by ``make signoff
+  SIGNOFF_FLAGS=--record`` (47 min 10 s, exit 0). Both levels signed off
+  with the figures above (``SIGNOFF PASS rtr_port``, 27 passed, and
+  ``SIGNOFF PASS felis_rtr``, 28 passed, the lock check not applicable in
+  that clone), and the project's checks, the seed regression and the
+  hand-off set passed. Runs r23 and r24 repeat it on later commits.
 - Hold at FF ends at +0.71 ps and +0.81 ps on shift hops by design, and
   flat hold at +1.3 ps; the 1 ps that repair keeps covers the 0.4 to 0.5 ps
   seen between the flow's extraction and sign-off's.
-- ``make regress``, ``make handoff`` and CI were not run. CI runs both
-  function checks beside the layout; their times here add to 15 min 57 s
-  one after the other, and the layout part was not timed.
-- Power at low load was not measured.
+- CI was not run on ``d060db2``. CI runs both function checks beside the
+  layout; their times here add to 15 min 57 s one after the other.
+- Power at low load was measured afterwards on this layout (``make
+  power-low-load``, ``doc/integration.rst``, section 5.2).
 - The top's equivalence proof still reads the placed netlist, before the
   second stitch, which changes only SI pins and the drivers of
   ``scan_out``.

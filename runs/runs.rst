@@ -66,6 +66,12 @@ routed.
    r22   d060db2   rtr_port    route, GDS    +32.2      0         +0.7       0 (5)     0      8,211
    r22   d060db2   felis_rtr   route, GDS    +65.4      0         +0.8       0 (5)     0      43,273
    r22   d060db2   both        flat timing   +47.8      0         +1.3       --        --     --
+   r23   b8203dd   rtr_port    sign-off      +32.2      0         +0.7       0 (3)     0      8,211
+   r23   b8203dd   felis_rtr   sign-off      +65.4      0         +0.8       0 (3)     0      43,273
+   r23   b8203dd   both        flat timing   +47.8      0         +1.3       --        --     --
+   r24   fc77473   rtr_port    sign-off      +32.2      0         +0.7       0 (3)     0      8,211
+   r24   fc77473   felis_rtr   sign-off      +65.4      0         +0.8       0 (3)     0      43,273
+   r24   fc77473   both        flat timing   +47.8      0         +1.3       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -85,4 +91,7 @@ state, and no ECO top remains. (5) No gcell edge short of real tracks at the end
 of global routing and no violation after detailed routing. The slack is the
 sign-off command's slack check alone, not a whole sign-off run. Runs r19 to
 r21 each took one change of release 1.2 alone (records r19 to r21), and r22
-takes all three together on the clock-gated RTL (record r22).
+takes all three together on the clock-gated RTL (record r22). Run r23
+records the figures of release 1.2 with whole sign-off runs, and run r24
+signs it off with ``--release`` from a clean clone; both rebuilt run r22's
+layout byte for byte.
