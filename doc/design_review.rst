@@ -409,7 +409,7 @@ after the fold.
        (``make reset-read``, 12 runs, and ``test-reset-read`` on two
        banks gated on their load alone); the bench's ``reset_core``,
        ``reset_fabric`` and ``reset_both`` runs in the sign-off command's
-       bench check, run r22
+       bench check, runs r22 and r24
      - closed
    * - P2
      - The crossbar hold budget was taken from the wrong shortest path. The
@@ -428,7 +428,7 @@ after the fold.
        cells on the top's crossbar nets and at the partition's crossbar
        inputs, which must be 0, and the shortest path against the budget
        (``make check-xbar-hold``, 0 and 0 cells and 74.4 ps at FF in run
-       r22)
+       r22, and in the project checks of run r24)
      - closed
    * - P3
      - The gate cannot lead its flops by only 20 ps. A 264-bit entry is
@@ -443,9 +443,10 @@ after the fold.
        below the lead, the gate's setup and 20 ps keeps its multiplexer.
      - Clock-gating setup check of every gate at SS after the clock tree,
        with each gate's lead to its flops (``make gate-setup-port``,
-       ``make gate-setup-top``, ``test-gate-setup``); in run r22 every gate
-       passes after the tree and routed, the worst with 41.6 ps, and no
-       bank keeps its multiplexer
+       ``make gate-setup-top``, ``test-gate-setup``, in the project
+       checks); in runs r22 and r24 every gate passes, the worst with
+       30.8 ps after the tree and 41.6 ps routed, and no bank keeps its
+       multiplexer
      - closed
    * - P4
      - The two scan order rules contradict each other. Leaves A, B and C in
@@ -461,7 +462,7 @@ after the fold.
        again, wire length of each chain and hold buffers on shift paths
        (``make check-restitch``, ``make scan-hops-port``, ``make
        scan-hops-top``, ``make check-goals``); 68 hold cells on shift paths
-       and sign-off hold at FF of +0.71 and +0.81 ps in run r22
+       and sign-off hold at FF of +0.71 and +0.81 ps in runs r22 and r24
      - closed
    * - P5
      - The power goal counted gains that do not exist at its operating
