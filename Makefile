@@ -88,6 +88,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
+        setup-classes test-setup-classes \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
         scan-hops-port scan-hops-top gate-setup-routed
 
@@ -227,6 +228,19 @@ pin-map: $(BUILD)/felis_rtr/final.def
 
 test-pin-map:
 	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_bad.def
+
+# Setup endpoints under 30 ps by class, at each stage of both levels
+SETUP_STAGES := cts groute groute_repair droute
+
+setup-classes: $(BUILD)/rtr_port/7_route.odb $(BUILD)/felis_rtr/7_route.odb
+	@for level in rtr_port felis_rtr; do for stage in $(SETUP_STAGES); do \
+	  echo "$$level $$stage"; \
+	  $(PYTHON) scripts/setup_classes.py --level $$level $(BUILD)/$$level/reports/$${stage}_endpoints.tsv || exit 1; \
+	done; done
+
+test-setup-classes:
+	! $(PYTHON) scripts/setup_classes.py --level rtr_port tests/cases/setup_classes_columns.tsv
+	! $(PYTHON) scripts/setup_classes.py --level rtr_port tests/cases/setup_classes_unparsed.tsv
 
 # No hold cell behind the partition's crossbar inputs or on the top's
 # crossbar nets, and the shortest flat path into those inputs against the
@@ -379,7 +393,8 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
-                check-goals test-check-goals test-power-split test-power-estimate test-power-low-load
+                check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
+                setup-classes test-setup-classes
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok
