@@ -13,7 +13,7 @@ if {$sdc_mode eq "shift"} {
   set core_period   10000
   set fabric_period 10000
 } else {
-  set core_period   1000
+  set core_period   909
   set fabric_period 2000
 }
 

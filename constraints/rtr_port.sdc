@@ -12,7 +12,7 @@
 if {$sdc_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1000
+  set core_period 909
 }
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -69,21 +69,22 @@ set scan_outputs [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # The budgets follow from the top floorplan, a strip of about 400 x 100 um
-# with the partitions at its ends. Each path between a partition's inner
-# edge and the top's center crosses about a quarter of the strip, 100 um,
-# which costs about 80 ps at the slow corner with the platform's average
-# wire RC and a BUFx4 driver. A register launches in about 90 ps (SDFHx1,
-# LVT). Each boundary path has 1000 - 30 = 970 ps.
+# with the partitions at its ends, and from the paths measured after the
+# clock tree at 909 ps (run r25). Each boundary path has 909 - 30 = 879 ps.
+# The partition keeps the share that its own paths took at 1.0 ns, and the
+# top, whose paths through the partition pins had 37 ps (requests) to 244 ps
+# (crossbar) of slack at 909 ps, gives up the 91 ps.
 #
 #   link pins        the top's 350 ps plus its port buffer in the rows at
 #                    the die edge (27 ps at SS) and two short stubs:
 #                    350 + 30 + 5 = 385 ps
 #   top outputs      launch 90 + pin buffer 40 + margin 20 in the
-#                    partition: 1000 - 30 - 150 = 820 ps
+#                    partition, 137 ps measured: 909 - 30 - 150 = 729 ps
 #   top inputs       launch 90 + crossing 80 + fanout at the pin 80 in
 #                    the top: 250 ps
-#   crossbar inputs  source partition 150 + two crossings 160 + crossbar
-#                    and its select fanout 410 in the top: 720 ps
+#   crossbar inputs  the partition's input buffer, OR input and setup,
+#                    250 ps, so 879 - 250 = 629 ps; the top's latest
+#                    arrival, from the crossbar select, was about 510 ps
 #   scan pins        20% of the period
 #
 # In shift every port takes 20% of the 10 ns period, and the crossbar
@@ -117,14 +118,14 @@ if {$sdc_mode eq "shift"} {
 
   set_input_delay  {*}$outside -max 250 $top_inputs
   set_input_delay  {*}$outside -min 0   $top_inputs
-  set_input_delay  {*}$outside -max 720 $xbar_inputs
+  set_input_delay  {*}$outside -max 629 $xbar_inputs
   set_input_delay  {*}$outside -min 0   $xbar_inputs
-  set_output_delay {*}$outside -max 820 $top_outputs
+  set_output_delay {*}$outside -max 729 $top_outputs
   set_output_delay {*}$outside -min 0   $top_outputs
 
-  set_input_delay  {*}$outside -max 200 $scan_inputs
+  set_input_delay  {*}$outside -max [expr {0.2 * $core_period}] $scan_inputs
   set_input_delay  {*}$outside -min 0   $scan_inputs
-  set_output_delay {*}$outside -max 200 $scan_outputs
+  set_output_delay {*}$outside -max [expr {0.2 * $core_period}] $scan_outputs
   set_output_delay {*}$outside -min 0   $scan_outputs
 }
 

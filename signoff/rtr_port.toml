@@ -76,7 +76,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["xb_*"]
 modes     = ["func"]
-input_ns  = [0.03, 0.72]
+input_ns  = [0.03, 0.629]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
@@ -90,7 +90,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["req_*", "st_*", "cred_count*", "cnt_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.82]
+output_ns = [0.0, 0.729]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
