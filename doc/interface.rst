@@ -15,22 +15,35 @@ named.
 1 Clocks and modes
 ==================
 
-The router runs on two clocks, which are asynchronous to each other.
+The router runs on two clocks, which are asynchronous to each other. It is
+made in two speed grades, which differ only in the period of ``clk_core`` in
+the ``func`` mode. Release 1.2 is the 1.0 GHz grade and release 1.3 the
+1.1 GHz grade. A router of release 1.3 also runs with ``clk_core`` at
+1.0 ns. The table gives the periods of both grades in the ``func`` mode and
+the period in the ``shift`` mode, which is the same in both.
 
 .. table:: Clocks
 
-   ==============  =========  =================================================
-   Port            Period     Use
-   ==============  =========  =================================================
-   ``clk_core``    1.0 ns     links, local port, allocator, buffers, counters
-   ``clk_fabric``  2.0 ns     AHB-Lite register block
-   ==============  =========  =================================================
+   ==============  ========  ========  =========  =============================
+   Port            1.0 GHz   1.1 GHz   ``shift``  Use
+   ==============  ========  ========  =========  =============================
+   ``clk_core``    1.0 ns    0.909 ns  10.0 ns    links, local port, allocator,
+                                                  buffers, counters
+   ``clk_fabric``  2.0 ns    2.0 ns    10.0 ns    AHB-Lite register block
+   ==============  ========  ========  =========  =============================
 
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10.0 ns. In the
-``func`` mode ``scan_en`` is 0 and the scan chains are inert. ``scan_in`` and
-``scan_out`` carry 21 chains: bits 3 to 0 belong to ``u_port_xm``, 7 to 4 to
-``u_port_ym``, 11 to 8 to ``u_port_xp``, 15 to 12 to ``u_port_yp``, 19 to 16
-to the top level's core domain and bit 20 to its fabric domain.
+Every port moves one flit a cycle, so the router moves 5 x 256 bits in each
+cycle of ``clk_core``. That is 1,280 Gb/s at 1.0 GHz and 1,408 Gb/s at
+1.1 GHz. The function, the cycle behavior at every port and the pins are the
+same in both grades, and every bound in this document that is counted in
+cycles holds in both. Times that follow from the period of ``clk_core`` are
+given for each grade.
+
+In the ``shift`` mode ``scan_en`` is 1. In the ``func`` mode ``scan_en`` is 0
+and the scan chains are inert. ``scan_in`` and ``scan_out`` carry 21 chains:
+bits 3 to 0 belong to ``u_port_xm``, 7 to 4 to ``u_port_ym``, 11 to 8 to
+``u_port_xp``, 15 to 12 to ``u_port_yp``, 19 to 16 to the top level's core
+domain and bit 20 to its fabric domain.
 
 2 Ports
 =======
@@ -371,7 +384,8 @@ The table gives the effect of the reset at the edges after *A*.
    A+5          last edge at which a flit promised before is taken
    A+6          the core logic is reset: every flit inside is lost, every
                 credit counter is zero, the counters read 0, the
-                configuration has its enable bit clear
+                configuration has its enable bit clear, and the core's
+                request for a copy of the configuration is raised
    ===========  ==============================================================
 
 The core logic is in reset from edge A+6 until edge B+5. While it is in
@@ -379,13 +393,35 @@ reset no port takes a transfer,
 ``*_out_valid``, ``loc_out_valid`` and ``*_in_credit`` are low, and an AHB
 access that needs the core domain ends with ERROR. Let *B* be the first edge
 at which the pin is sampled high again. The core logic leaves reset after
-edge B+5, then asks the register block for a full copy of the
-configuration, and keeps every port closed until a copy with the enable bit
-set has arrived.
+edge B+5. Its request for a full copy of the configuration stays high until
+a copy lands after the reset, and every port stays closed until a copy with
+the enable bit set has arrived.
+
+With ENABLE set in CONFIG, and no write or fabric reset under way, the copy
+after the reset opens the ports within a bound that depends on the grade.
+As for LINK_UP (9.5), the last stage of the register block's synchronizer
+holds the request after the fourth rising edge of ``clk_fabric`` after edge
+B+6 at the latest. The copy starts at the fifth and lands within 16 more cycles of ``clk_fabric``
+(9.4), at an edge *k* of ``clk_core``. The ports open at edge *k+1*, and
+every ``*_in_up`` and both bits of ``loc_in_ready`` rise at edge *k+2*.
+Edge *k* is therefore at most 21 periods of ``clk_fabric`` (42 ns) after
+edge B+6, and the ports are open after edge B+8+*N*, where *N* is the number
+of whole core periods in 42 ns.
 
 The minimum length of a core reset is 16 cycles of ``clk_core``. That
 covers the synchronizer, the sequence above and the fabric side's view of
-the reset through its own synchronizer.
+the reset through its own synchronizer. The table gives the minimum length
+and the bound on reopening at each grade.
+
+.. table:: Core reset at each grade
+
+   =============================================  ==========  ==========
+   Figure                                         1.0 GHz     1.1 GHz
+   =============================================  ==========  ==========
+   Minimum length of a core reset, 16 cycles      16.0 ns     14.544 ns
+   Whole core periods in 42 ns (*N*)              42          46
+   Ports open with ENABLE set, after edge         B+50        B+54
+   =============================================  ==========  ==========
 
 LINK_UP in STATUS (9.5) follows the up bits through the reset. Every
 ``*_in_up`` is low after edge A+3, so by the bound from the pins LINK_UP
@@ -567,17 +603,18 @@ low (8.2). The address phase of a read begins at one rising edge of
 ``clk_fabric`` and ends at the next, at which the address is sampled. The
 read returns the value that the last stage holds between these two edges.
 The bounds below are counted in cycles of ``clk_fabric`` and hold in the
-``func`` mode, with the periods of section 1.
+``func`` mode of both grades, with the periods of section 1.
 
 A change of ``*_in_up & *_out_up`` is launched at an edge of ``clk_core``
 and taken by the core register at the next edge. The path from that
-register to the first stage has a maximum delay of one core period (1 ns),
-so the new value is at the first stage's input within 2 ns of the launching
-edge. One period of ``clk_fabric`` is 2 ns, so this is before the second
-rising edge of ``clk_fabric`` after the launching edge. That second edge can
-leave the first stage metastable and resolve to the old value, so the first
-stage holds the new value after the third edge at the latest, and the last
-stage after the fourth. Every read whose address phase begins at or after
+register to the first stage has a maximum delay of one core period, so the
+new value is at the first stage's input within two core periods of the
+launching edge. In both grades that is no more than one period of
+``clk_fabric`` (2.0 ns), which places it before the second rising edge of
+``clk_fabric`` after the launching edge. That second edge can leave the
+first stage metastable and resolve to the old value, so the first stage
+holds the new value after the third edge at the latest, and the last stage
+after the fourth. Every read whose address phase begins at or after
 the fourth rising edge of ``clk_fabric`` after the launching edge returns
 the new value. A read that begins earlier may return either value.
 
@@ -591,11 +628,18 @@ events:
 
 After the event, software reads STATUS until COPY_BUSY reads 0. After a
 core reset these reads start once ``rst_core_n`` has been released, because
-an earlier read can return COPY_BUSY from before the reset. The first read
-with COPY_BUSY = 0 is read 1. With one read in each cycle of ``clk_fabric``,
-LINK_UP of the link may still read 0 in reads 1 to 3. Every read whose
-address phase begins 3 or more cycles of ``clk_fabric`` after that of read 1
-returns 1.
+an earlier read can return COPY_BUSY from before the reset. The core's
+request for a copy is high from edge A+6 (8.1), and the release of a reset
+of the minimum length comes at least 9 core periods after that edge (9.0 ns
+at 1.0 GHz, 8.181 ns at 1.1 GHz). The request reaches the last stage of its
+synchronizer within one core period and three periods of ``clk_fabric``
+(7.0 ns and 6.909 ns), so every read that begins after the release returns
+COPY_BUSY = 1 until the copy has landed.
+
+The first read with COPY_BUSY = 0 is read 1. With one read in each cycle of
+``clk_fabric``, LINK_UP of the link may still read 0 in reads 1 to 3. Every
+read whose address phase begins 3 or more cycles of ``clk_fabric`` after
+that of read 1 returns 1.
 
 The copy lands at an edge *k* of ``clk_core`` (9.4). At that edge the
 shadow takes ENABLE and the acknowledge of the copy rises, and after a core
@@ -605,9 +649,23 @@ open at edge *k+1*, ``*_in_up`` rises at edge *k+2* and the core register
 takes 1 at edge *k+3*. Let the address phase of read 1 begin at edge *n* of
 ``clk_fabric``. The synchronizer that ended COPY_BUSY took the change of
 edge *k* into its first stage at a rising edge of ``clk_fabric`` after edge
-*k* and no later than edge *n-1*, so edge *n+1* comes more than 4 ns after
-edge *k*. The core register's new value is at the first stage of LINK_UP
-within 4 ns of edge *k* (three core cycles and the crossing delay), which is
-before edge *n+1*. As in the bound from the pins, edge *n+1* can be missed,
-so the first stage holds 1 after edge *n+2* and the last stage after edge
-*n+3*.
+*k* and no later than edge *n-1*, so edge *n+1* comes more than two periods
+of ``clk_fabric`` (4.0 ns) after edge *k*. The core register's new value is
+at the first stage of LINK_UP within four core periods of edge *k* (three
+core cycles and the crossing delay). In both grades that is no more than
+4.0 ns, which is before edge *n+1*. As in the bound from the pins, edge *n+1*
+can be missed, so the first stage holds 1 after edge *n+2* and the last
+stage after edge *n+3*.
+
+The table gives the times of ``clk_core`` in both bounds at each grade,
+with the time of ``clk_fabric`` that each must not exceed.
+
+.. table:: Core times in the LINK_UP bounds
+
+   ========================================  ========  =========  ==========
+   Time                                      1.0 GHz   1.1 GHz    Limit
+   ========================================  ========  =========  ==========
+   Crossing delay, one core period           1.0 ns    0.909 ns   --
+   Pins to first stage, two core periods     2.0 ns    1.818 ns   2.0 ns
+   Copy to first stage, four core periods    4.0 ns    3.636 ns   4.0 ns
+   ========================================  ========  =========  ==========
