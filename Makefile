@@ -88,7 +88,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        setup-classes test-setup-classes \
+        setup-classes test-setup-classes leakage-estimate test-leakage-estimate \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
         scan-hops-port scan-hops-top gate-setup-routed
 
@@ -237,6 +237,18 @@ setup-classes: $(BUILD)/rtr_port/7_route.odb $(BUILD)/felis_rtr/7_route.odb
 	  echo "$$level $$stage"; \
 	  $(PYTHON) scripts/setup_classes.py --level $$level $(BUILD)/$$level/reports/$${stage}_endpoints.tsv || exit 1; \
 	done; done
+
+# Cell leakage of both routed levels at TT, LVT and SLVT apart, for the
+# power allowance of the plan
+LEAKAGE_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+
+leakage-estimate: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def
+	$(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- \
+	  rtr_port=$(BUILD)/rtr_port/final.def felis_rtr=$(BUILD)/felis_rtr/final.def
+
+test-leakage-estimate:
+	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_no_components.def
+	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_unknown_cell.def
 
 test-setup-classes:
 	! $(PYTHON) scripts/setup_classes.py --level rtr_port tests/cases/setup_classes_columns.tsv
@@ -394,7 +406,7 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
-                setup-classes test-setup-classes
+                setup-classes test-setup-classes test-leakage-estimate
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok

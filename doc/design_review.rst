@@ -492,3 +492,76 @@ after the fold.
      - The ``power_mw`` goal of ``signoff/felis_rtr.toml``, on the top's
        figure, which counts each partition with its own run
      - closed
+
+5 Review of release 1.3
+=======================
+
+Release 1.3 moves ``clk_core`` from 1,000 to 909 ps (*Felis-RTR plan*,
+section 17). Its plan was reviewed against the requirements, the earlier
+sections, the design's own budgets and the locked limits, for the faults
+that the shorter period causes at the budgets, the clock crossing, scan
+shift and the goals. The table holds one row for each finding, with the
+columns of section 2.
+
+The cases that were worked without finding a fault are the boundary path
+of 879 ps, 529 and 379 ps inside the die for a link and the local port, 644
+ps for allocation, the crossing bound at 909 ps, the holding register to
+the shadow (two core periods after launch), LINK_UP from the pins (1.82 ns,
+under one fabric period of 2 ns) and from the copy (3.64 ns, under 4 ns),
+COPY_BUSY reads after a minimum core reset (8.18 ns available against 6.91
+ns needed), a 16-cycle core reset of 14.5 ns against the fabric side, copy
+and snapshot bounds counted in fabric cycles, the testbench's reopen bound
+from its own periods (B+55 at 0.909 ns), its clock for the power check
+within 1% of the constraints', throughput of 1,408 Gb/s against the goal of
+1,401 and the specification's 1,274, the locked 1.0 ns as the longest
+period, 20% of 909 ps for the scan and reset ports, the port-register
+arrival check at 5% of 909 ps (45.5 ps) against 14 to 17 ps of skew, IR
+drop at about 1.1 times the power, and scan shift at 10 ns with the
+crossbar hold budget in shift.
+
+.. list-table:: Findings of the review of release 1.3
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The power goal left no room for the fixes. Its binding half was an
+       estimate of the unchanged layout at 909 ps, about 5 x 8.52 + 1.1 x
+       63.3 = 112.2 mW, to come from a run that stops at global route,
+       while sign-off's power needs the final netlist with extracted wires.
+       Every fix adds power: 8% more area at 3.4 uW per um2, scaled by 1.1,
+       costs 5.6 mW, which gives about 117.8 mW, over both 112.2 mW and the
+       cap of 116.4 mW. The cap also scaled the SRAMs' fixed 42.6 mW.
+     - Medium
+     - Run r25 measures the power of release 1.2's routed and extracted
+       layouts at 909 ps with the sign-off command's power check. The goal
+       is that figure plus an allowance itemized before the first trial
+       (added area at the measured density, SLVT leakage, banks that keep
+       their multiplexer), and at most 116.4 mW. The area goal drops to 5%
+       over release 1.2, set together with the power goal.
+     - Run r25 (111.82 mW at 909 ps), the allowance in the plan's section
+       17.5 (115.5 mW), the ``power_mw`` goal of the top's configuration
+     - open
+   * - S2
+     - A second clock gate fails at 909 ps, and the planned cure cannot
+       serve it. The top's ``u_eject.u_out_bank`` gates had +83.9 ps of
+       enable slack at 1.0 GHz and -7.0 ps at 909 ps on the same layout.
+       The enable takes ``loc_out_ready``, a die input at 500 ps, so a
+       registered enable would add a cycle at the local port. Every gate
+       under 111 ps at 1.0 GHz fails alike, and the power estimate counted
+       every gate as kept.
+     - Low
+     - Before the first trial, every gate of both levels under 111 ps in
+       release 1.2 is listed with its cure, an enable whose late term
+       passes at most one gate before the ICG, or the multiplexer kept and
+       counted in the power estimate (the plan's section 17.4).
+     - The clock-gating setup check of every gate at SS after the tree and
+       routed, at 909 ps, with each gate's lead (``make gate-setup-port
+       gate-setup-top gate-setup-routed``); run r25 on release 1.2's
+       layouts (-7.1 and -8.4 ps at ``u_eject.u_out_bank``)
+     - open

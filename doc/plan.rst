@@ -1350,3 +1350,260 @@ The hold cells fell to 1.72% and 2.01% of each level's cell area. Whole
 sign-off runs of both levels then rebuilt this layout byte for byte and
 passed with these figures, with ``--record`` (run r23) and with
 ``--release`` (run r24).
+
+17 Release 1.3
+==============
+
+Release 1.3 is the 1.1 GHz grade of the router. Both levels close with
+``clk_core`` at 909 ps in ``func``, so that five ports move 5 x 256 bits x
+1.1 GHz = 1,408 Gb/s. The function, the cycle behavior at every die port,
+the die's pins, the outlines, the 20 SRAMs, ``PREFETCH_DEPTH`` at 3,
+``clk_fabric`` at 2.0 ns, shift at 10 ns, the specification's port delays,
+uncertainty, derates and every locked limit stay. Hold and the clock
+targets do not depend on the period, so a part built from release 1.3 also
+runs at 1.0 GHz. Release 1.2 stays buildable from commit ``fc77473``.
+
+17.1 Baseline
+-------------
+
+Run r25 measured two things at 909 ps. First, the routed and extracted
+layouts of release 1.2 (run r24) were timed and their power measured with
+the workload at 0.909 ns, with the release 1.2 port budgets. Second, the
+release 1.2 RTL and flow went through the clock tree and global route at
+909 ps, once with the release 1.2 budgets and once with the budgets of
+section 17.2 (commit ``f50ef25``), and on to routing and the sign-off
+command's slack check.
+
+.. table:: Release 1.2 layouts at 909 ps (run r25)
+
+   ===================================  =====================  =====================
+   Figure                               ``rtr_port``           ``felis_rtr``
+   ===================================  =====================  =====================
+   Setup at SS                          -58.8 ps               -25.6 ps
+   Setup at TT and FF                   -25.4 and -6.1 ps      +86.8 and +140.1 ps
+   Hold at FF                           +0.71 ps               +0.81 ps
+   Partition's minimum period           918.1 ps               --
+   Flat setup at SS, flat hold at FF    --                     -43.2 ps, +1.3 ps
+   Gates below 20 ps, tree and routed   10 and 6               4 and 4
+   Power at the workload at 0.909 ns    21.75 mW               111.82 mW (router)
+   ===================================  =====================  =====================
+
+The partition misses on its register-driven outputs, which the release
+1.2 budgets leave with 909 - 30 - 820 = 59 ps, and on the crossbar inputs.
+The top misses on the link inputs into the partition's ``out_up`` pin and
+on the partition's own minimum period, both inside the partition. The
+top's run counted each partition at zero, since the partition had no whole
+run at 909 ps, so the router's figure is the top's 24.82 mW plus four times
+21.75 mW. The estimate of the architecture, 112.2 mW, was 0.4 mW high.
+
+17.2 Budgets at 909 ps
+----------------------
+
+Every budget that derives from the period moves with it. The table gives
+them at both grades. The partition keeps the share of each boundary path
+that its own paths took at 1.0 ns, and the top gives up the 91 ps, since
+its paths through the partition's pins had 37 ps (requests into the
+allocator) to 244 ps (crossbar select into the crossbar inputs) of slack at
+909 ps after the tree. The register-driven outputs took 137 ps in the
+partition after the tree, within its 150 ps.
+
+.. table:: Budgets of both grades, slow corner
+
+   =========================================  ===========  ===========
+   Budget                                     1.0 ns       909 ps
+   =========================================  ===========  ===========
+   Partition boundary path                    970 ps       879 ps
+   Output delay of ``req_*``, ``st_*``,       820 ps       729 ps
+   ``cred_count``, ``cnt_*``
+   Input delay of ``xb_*``                    720 ps       629 ps
+   Input delay of ``gnt_*``, ``core_*``,      250 ps       250 ps
+   ``cfg_*``
+   Link path inside the die                   620 ps       529 ps
+   Local port path inside the die             470 ps       379 ps
+   Left for allocation (section 11.3)         735 ps       644 ps
+   Crossing bound between the clocks          1,000 ps     909 ps
+   Scan and reset ports, 20% of the period    200 ps       181.8 ps
+   Clock-gate enable, latest arrival          950 - lead   859 - lead
+                                              - setup      - setup
+   =========================================  ===========  ===========
+
+The crossbar input hold budget of 30 ps does not depend on the period, but
+faster sources shorten the shortest paths, so ``make check-xbar-hold``
+measures it again on the new layout.
+
+17.3 Classes of the baseline
+----------------------------
+
+``make setup-classes`` sorts the endpoints of each stage into the classes of
+the architecture. The table gives each class on the release 1.2 layouts at
+909 ps, in the partition's flow with the release 1.2 budgets, and in both
+levels' flow with the budgets of section 17.2, after the tree.
+
+.. table:: Setup by class at 909 ps, WNS in ps and failing endpoints (run r25)
+
+   ==========================  =================  =================  =================
+   Class                       Release 1.2        Flow, release 1.2  Flow, new budgets
+                               layouts            budgets            (failing, WNS)
+   ==========================  =================  =================  =================
+   Partition: allocation       -69.4, 76          -84.9, 76          0, +6.6
+   Partition: traversal        -71.5, 287         -72.4, 288         0, +14.3
+   Partition: grant fan-out    -27.0, 33          0                  0, +28.5
+   Partition: link             -27.9, 15          -9.2, 11           0, over +30
+   Partition: clock gates      -49.4, 5           -62.2, 5           0, over +30
+   Partition: other            -72.8, 7           -84.2, 8           0, +5.4
+   Top: local port             -33.5, 251         --                 0, over +30
+   Top: link                   -31.1, 4           --                 0, over +30
+   Top: clock gates            -8.4, 4            --                 0, over +30
+   Top: allocation, traversal  0                  --                 0, over +30
+   ==========================  =================  =================  =================
+
+The worst path of each failing class, read by its parts:
+
+* Partition outputs (allocation, traversal, counters): launch 76 to 86 ps,
+  two cells of 48 to 53 ps (the output inverter of the QN-only scan flop and
+  the port buffer), 2 ps of wire. Only the budget fails them.
+* Grant fan-out: ``gnt_vc[0]`` to the credit counter ``u_input.g_vc[0].owed``,
+  588 ps of logic in 14 cells and 10 ps of wire.
+* Link: ``out_up`` to the same counters, 450 ps in 15 cells.
+* Partition gates: ``xb_valid`` to the output register's gates, 57 ps in two
+  cells, late only because the crossbar input arrives at 720 ps.
+* Top local port: the injection register to the route computation bank,
+  ``u_inject.u_ir_bank`` to ``u_inject.u_rc_bank``, 798 ps in 26 cells.
+* Top gates: ``loc_out_ready[1]`` to ``u_eject.u_out_bank``, 208 ps in 8 cells.
+
+With the new budgets the flow's repair closes every class after the tree.
+On the routed baseline the sign-off command's slack check read setup of
++26.0 ps in the partition and +40.9 ps at the top, and +36.3 ps flat, but
+the partition failed hold at FF by 0.24 ps on one shift hop, which the flow
+had repaired to 1 ps on its own extraction. The classes are fixed as
+follows.
+
+.. table:: Planned fix of each class
+
+   ==========================  ============================================  ==========================================
+   Class                       Fix                                           Reason
+   ==========================  ============================================  ==========================================
+   Partition outputs           Budgets of section 17.2                       Only the 59 ps share failed them
+   Crossbar inputs and the     Budgets of section 17.2                       The enable is the crossbar valid itself,
+   output register's gates                                                   with no gate before the ICG
+   Grant fan-out, link inputs  Repair after the tree, SLVT within 32%        Closed by repair after the tree; a miss
+   (credit counters)                                                         would take credit availability from
+                                                                             registered state
+   Top local port              Repair after the tree                         Closed by repair with 30 ps or more
+   Link outputs                Repair at global route                        The output register at the inner edge
+                                                                             drives ``out_flit`` 163 um over the SRAM
+                                                                             column; a fresh global route can detour
+   Clock-gate enables          Section 17.4                                  Two banks had less than 111 ps in 1.2
+   Shift-hop hold              Repair on extracted wires to 3 ps             Sign-off read 1.24 ps below the flow
+   ==========================  ============================================  ==========================================
+
+17.4 Clock gates
+----------------
+
+A gate that had less than 20 + 91 = 111 ps of enable slack at 1.0 GHz fails
+the rule of section 16.2 at 909 ps on the same layout. The table lists
+every such gate of run r24, with its slack at 909 ps on that layout and its
+cure. The rule stays: a bank whose gates fall below 20 ps after the tree
+keeps its multiplexer.
+
+.. table:: Gates under 111 ps in release 1.2 (run r24)
+
+   =================================================  =====  ==============  ==============  ==============================================
+   Bank                                               Gates  1.0 ns, tree    909 ps, tree    Cure
+                                                             and routed      and routed
+   =================================================  =====  ==============  ==============  ==============================================
+   ``u_output.u_out_bank`` (partition)                5      +30.8, +41.6    -60.2, -49.4    None needed: the enable is ``xb_valid`` itself,
+                                                                                             and the crossbar budget keeps its 250 ps
+   ``u_queue.g_prefetch[2].u_prefetch.g_entry[0]``    4      +81.9, over     -9.1, over      Enable built for both cases of the pop, the
+   ``.u_flit_bank`` (partition)                              111             20              pop selecting last
+   ``u_queue.g_prefetch[3].u_prefetch.g_entry[0]``    1      +110.3, over    +19.3, over     As above
+   ``.u_flit_bank`` (partition)                              111             20
+   ``u_queue.g_prefetch[3].u_prefetch.g_entry[2]``    1      over 111,       over 20,        As above
+   ``.u_flit_bank`` (partition)                              +110.4          +19.4
+   ``u_eject.u_out_bank`` (top)                       4      +83.9, +82.6    -7.1, -8.4      Enable as the OR of the two classes'
+                                                                                             candidates, ``loc_out_ready`` passing one
+                                                                                             gate
+   =================================================  =====  ==============  ==============  ==============================================
+
+The prefetch entries' enable followed the pop, which decodes the grant from
+the top, through the insert and landing multiplexers. Each entry's enable
+is now the pop ORed with the load that the entry takes without a pop (the
+last entry: a multiplexer that the pop selects), both from registered state
+and the bypass request before its room check. The grant still passes its
+decode and that one gate. ``u_eject.u_out_bank`` opened on ``|send``, which
+takes ``loc_out_ready`` through the candidate and alternation logic. One
+class sends whenever either can, so ``|send`` equals the OR of the
+candidates, in which ``loc_out_ready``, a die input at 500 ps, passes one
+AND-OR gate. It cannot come from a register without a cycle more at the
+local port. No bank is planned to keep its multiplexer, so the power
+estimate counts none.
+
+17.5 Estimates
+--------------
+
+The release 1.2 logic drew 69.22 mW at 909 ps in run r25 (111.82 mW less
+five SRAMs at 8.52 mW) over 18,472 um2 of cell area (4 x 3,519.7 + 4,393.5),
+3.75 uW per um2. The power goal is run r25's figure plus an allowance for
+what the fixes may add. ``scripts/leakage_estimate.py`` gives the SLVT
+leakage from the typical Liberty files, 0.0146 uW more for each cell moved
+from LVT to SLVT.
+
+.. table:: Power allowance at the workload, 909 ps
+
+   =====================================================  ===========
+   Item                                                   Power
+   =====================================================  ===========
+   Run r25, release 1.2 layouts at 909 ps                 111.82 mW
+   Cell area up to the goal, 5% over release 1.2 at each  +3.46 mW
+   level (923.6 um2 at 3.75 uW per um2)
+   SLVT up to 20% of cells at each level (12,440 cells    +0.18 mW
+   more than in run r24, at 0.0146 uW each)
+   Banks that keep their multiplexer                      0
+   Goal                                                   115.5 mW
+   =====================================================  ===========
+
+The goal lies below 116.4 mW, release 1.2's energy per cycle at 1.1 GHz.
+The routed baseline at 909 ps came out at 3,564.1 um2 (+1.3%) in the
+partition and 4,458.7 um2 (+1.5%) at the top, with 13.3% and 9.0% of its
+cells in SLVT and 22,052 and 27,140 placed cells. From its area and SLVT,
+release 1.3 is estimated at about 112.8 mW, 3,560 um2 and 4,480 um2, 14%
+and 9% SLVT, and about 115,000 placed cells over all levels.
+
+17.6 Goals
+----------
+
+The goals were set in the commit that added this section, before the first
+trial. The sign-off configurations carry the level goals as ``[[goal]]``
+entries, and ``make check-goals`` the flat goals. A goal that is missed
+after three different, well-founded attempts stands in ``signoff/pending``
+with its best figure and cause.
+
+.. table:: Goals of release 1.3
+
+   ====================================  =======================  ====================
+   Goal                                  Limit                    Where
+   ====================================  =======================  ====================
+   Period of ``clk_core`` in ``func``    0.909 ns at most         both configurations
+   Setup at SS, each level               +10 ps at least          both configurations
+   Setup at SS, flat                     +10 ps at least          ``make check-goals``
+   Hold at SS and FF, each level         0 ps at least            sign-off timing
+   Hold at SS and FF, flat               0 ps at least            ``make check-goals``
+   Cell area of the partition            3,695.7 um2 at most      partition
+                                                                  configuration
+   Cell area of the top                  4,613.2 um2 at most      top configuration
+   Router power at the workload          115.5 mW at most         top configuration
+   Throughput at the workload            1,401 Gb/s at least      top configuration
+   Hold buffers on shift paths           3,500 at most            ``make check-goals``
+   ====================================  =======================  ====================
+
+17.7 Verification
+-----------------
+
+The locked testbench runs unchanged at both core periods, 0.909 and 1.0 ns
+with ``clk_fabric`` at 2.0 ns, in the seed regression (``make regress``) and
+on the routed netlists. The sign-off command runs it at the period of the
+design file, 0.909 ns. Its period-dependent bounds follow its own periods,
+and the interface datasheet states them for both grades. Both levels'
+netlists are proved equal to the RTL, and the scan shift, four-state and
+first-read checks of release 1.2 run on the new layout. The review of this
+section is in the design review, section 5.

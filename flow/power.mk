@@ -180,13 +180,13 @@ test-power-estimate:
 	grep -q "route_store (2 words of 1) left out" $(POWER_TEST)/estimate_good.log
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2 that the project's own scripts measure
+# Goals that the project's own scripts measure
 # ----------------------------------------------------------------------------
 
 # Flat setup and hold over both corners and modes, and the hold buffers on
 # shift paths of all levels, the partition counted four times. A miss
 # passes only while signoff/pending lists its key.
-GOALS = --flat-setup-min-ps 20 --flat-hold-min-ps 0 --shift-holds-max 3500
+GOALS = --flat-setup-min-ps 10 --flat-hold-min-ps 0 --shift-holds-max 3500
 
 check-goals: $(FLAT_SUMMARIES) hold-classes-port hold-classes-top $(call stamp,scripts/check_goals.py signoff/pending)
 	$(PYTHON) scripts/check_goals.py $(addprefix --flat ,$(FLAT_SUMMARIES)) \

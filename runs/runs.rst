@@ -72,6 +72,12 @@ routed.
    r24   fc77473   rtr_port    sign-off      +32.2      0         +0.7       0 (3)     0      8,211
    r24   fc77473   felis_rtr   sign-off      +65.4      0         +0.8       0 (3)     0      43,273
    r24   fc77473   both        flat timing   +47.8      0         +1.3       --        --     --
+   r25   fc77473   rtr_port    909 ps (6)    -58.8      --        +0.7       --        --     8,211
+   r25   fc77473   felis_rtr   909 ps (6)    -25.6      --        +0.8       --        --     43,273
+   r25   fc77473   both        flat 909 ps   -43.2      -5,902    +1.3       --        --     --
+   r25   f50ef25   rtr_port    route (7)     +26.0      0         -0.24      --        --     8,211
+   r25   f50ef25   felis_rtr   route (7)     +40.9      0         +0.6       --        --     43,273
+   r25   f50ef25   both        flat timing   +36.3      0         +1.1       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -94,4 +100,7 @@ r21 each took one change of release 1.2 alone (records r19 to r21), and r22
 takes all three together on the clock-gated RTL (record r22). Run r23
 records the figures of release 1.2 with whole sign-off runs, and run r24
 signs it off with ``--release`` from a clean clone; both rebuilt run r22's
-layout byte for byte.
+layout byte for byte. (6) Run r24's layouts timed with ``clk_core`` at 909 ps and the
+release 1.2 port budgets. (7) The release 1.2 RTL and flow at 909 ps with
+the budgets of the plan's section 17.2; the sign-off command's slack check
+alone, and no DRC.

@@ -120,22 +120,31 @@ from   = ["u_ctrl.link_up*"]
 reason = "each link's up state, registered in the core, goes to STATUS through a synchronizer with a clear by the bus reset"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
 
-# The router's power at the workload is the estimate from the power split of
-# run r18, within the 5% cut from release 1.1.1's 129.59 mW (123.11 mW).
-# Cell area at most 97% of release 1.1.1's 5,144.36 um2, and setup at SS
-# with 20 ps to spare (Felis-RTR plan, section 16.6).
+# The 1.1 GHz grade, with 10 ps to spare at SS, and its throughput at the
+# workload. The router's power is run r25's 111.82 mW at 909 ps plus the
+# allowance for added area and SLVT, below release 1.2's energy per cycle
+# at 1.1 GHz (116.4 mW), and cell area at most 5% over release 1.2's
+# 4,393.5 um2 (Felis-RTR plan, sections 17.5 and 17.6).
 
 [[goal]]
-figure = "power_mw"
-max    = 108.5
-
-[[goal]]
-figure = "cell_area_um2"
-max    = 4989.0
+figure = "period_ns"
+max    = 0.909
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.020
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 115.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4613.2
+
+[[goal]]
+figure = "bench_throughput_gbps"
+min    = 1401

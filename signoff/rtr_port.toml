@@ -111,16 +111,20 @@ driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
 
-# Cell area at most 97% of release 1.1.1's 3,987.03 um2, and setup at SS
-# with 20 ps to spare (Felis-RTR plan, section 16.6)
+# The 1.1 GHz grade, with 10 ps to spare at SS, and cell area at most 5%
+# over release 1.2's 3,519.7 um2 (Felis-RTR plan, section 17.6)
 
 [[goal]]
-figure = "cell_area_um2"
-max    = 3867.4
+figure = "period_ns"
+max    = 0.909
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.020
+min    = 0.010
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 3695.7
