@@ -157,11 +157,13 @@ module rtr_eject
     end
   end
 
+  // One class sends whenever either can, so the gate's enable is the OR of
+  // the candidates, and loc_out_ready, a late die input, passes one gate.
   rtr_gated_bank #(
     .WIDTH (ENTRY_W)
   ) u_out_bank (
     .clk         (clk_core),
-    .enable      (|send),
+    .enable      (|candidate),
     .test_enable (scan_en),
     .d           (send[1] ? source[1] : source[0]),
     .q           ({loc_out_side, loc_out_flit})

@@ -18,6 +18,7 @@ module rtr_prefetch
   // New entry: a bypass brings its flit along, a refill read only reserves
   // the entry and its flit lands from the SRAM one edge later
   input  logic                bypass_valid,
+  input  logic                bypass_open,
   input  logic                reserve_valid,
   input  logic [SIDE_W-1:0]          insert_side,
   input  logic [4:0]          insert_port,
@@ -77,14 +78,17 @@ module rtr_prefetch
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic shifted_valid;
     logic below_valid;
+    logic below_held;
     logic insert_here;
     logic land_here;
 
     assign shifted_valid = pop ? valid_ext[i+1] : valid_ext[i];
     if (i == 0) begin : g_head
       assign below_valid = 1'b1;
+      assign below_held  = 1'b1;
     end else begin : g_body
       assign below_valid = pop ? valid_ext[i] : valid_ext[i-1];
+      assign below_held  = valid_ext[i-1];
     end
     assign insert_here = insert & !shifted_valid & below_valid;
     assign land_here   = landing & (pop ? last_ext[i+1] : last_ext[i]);
@@ -123,11 +127,20 @@ module rtr_prefetch
     // Flit, straight from the SRAM read data when it lands. The gate opens
     // only for a new value, so the last entry, which a pop leaves alone,
     // takes a bypass flit whenever it loads without a landing.
+    //
+    // The pop follows the grant from the top, late in the cycle, so the
+    // gate's enable is built from the cases with and without a pop, each
+    // from registered state and the bypass request (bypass_open, the bypass
+    // before the room check), and the pop only selects between them.
     logic              flit_load;
     logic [FLIT_W-1:0] flit_next;
+    logic              load_held;
+
+    assign load_held = landing & last_ext[i]
+                     | bypass_open & !valid_ext[DEPTH-1] & !valid_ext[i] & below_held;
 
     if (i + 1 < DEPTH) begin : g_shift
-      assign flit_load = land_here | insert_here & bypass_valid | pop;
+      assign flit_load = pop | load_held;
 
       always_comb begin
         if (land_here) begin
@@ -139,7 +152,7 @@ module rtr_prefetch
         end
       end
     end else begin : g_last
-      assign flit_load = land_here | insert_here & bypass_valid;
+      assign flit_load = pop ? bypass_open & below_valid : load_held;
       assign flit_next = land_here ? land_flit : bypass_flit;
     end
 

@@ -66,6 +66,7 @@ module rtr_queue
   logic [QUEUES-1:0]                pop;
   logic [QUEUES-1:0]                room;
   logic [QUEUES-1:0]                bypass;
+  logic [QUEUES-1:0]                bypass_open;
   logic [QUEUES-1:0]                landing;
   logic [QUEUES-1:0]                head_ready;
   logic [QUEUES-1:0]                last_free;
@@ -99,7 +100,8 @@ module rtr_queue
   logic [5:0]                 write_address;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_bypass
-    assign bypass[q] = push_valid & (push_queue == QUEUE_W'(q)) & !stored[q] & !landing[q] & room[q];
+    assign bypass_open[q] = push_valid & (push_queue == QUEUE_W'(q)) & !stored[q] & !landing[q];
+    assign bypass[q]      = bypass_open[q] & room[q];
   end
 
   assign sram_write    = push_valid & !(|bypass);
@@ -203,6 +205,7 @@ module rtr_queue
       .scan_en       (scan_en),
       .pop           (pop[q]),
       .bypass_valid  (bypass[q]),
+      .bypass_open   (bypass_open[q]),
       .reserve_valid (read_select[q]),
       .insert_side   (insert_side),
       .insert_port   (insert_port),
