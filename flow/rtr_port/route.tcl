@@ -39,12 +39,6 @@ estimate_parasitics -global_routing
 stage_reports $build groute
 write_db $build/7_1_groute.odb
 
-# A miss this large points at placement or the tree, not at repair
-set groute_wns [worst_slack -max -scene slow]
-if {$groute_wns < -50} {
-  error "setup at global route is [format %.1f $groute_wns] ps, beyond what repair should take on"
-}
-
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
@@ -65,6 +59,12 @@ global_route -end_incremental -congestion_report_file $build/reports/groute_cong
 estimate_parasitics -global_routing
 stage_reports $build groute_repair
 write_db $build/7_2_repair.odb
+
+# A miss left after repair points at placement or the tree
+set repair_wns [worst_slack -max -scene slow]
+if {$repair_wns < -20} {
+  error "setup after repair at global route is [format %.1f $repair_wns] ps, beyond what detailed routing recovers"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
