@@ -116,9 +116,8 @@ module rtr_link_input
 
   // A credit is driven in the cycle after give, so it also needs the link to
   // be up in that cycle; in_up and peer_up load core_open and out_up next.
-  logic link_stays_up;
-
-  assign link_stays_up = core_open & out_up;
+  // out_up comes from the neighbour late in the cycle, so owed is computed
+  // for both outcomes of give from registered state and out_up selects.
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     logic [4:0] free;
@@ -126,17 +125,27 @@ module rtr_link_input
     logic       take;
     logic       freed_pop;
     logic       freed_drop;
+    logic       give_ready;
     logic       give;
     logic [4:0] free_next;
-    logic [4:0] owed_next;
+    logic [4:0] owed_kept;
+    logic [4:0] owed_given;
+    logic [4:0] owed_if_kept;
+    logic [4:0] owed_if_given;
 
     assign room[v]    = free != 5'd0;
     assign take       = ir_valid & (ir_vc == 2'(v)) & room[v];
     assign freed_pop  = pop_valid & (pop_vc == 2'(v));
     assign freed_drop = release_valid & (release_vc == 2'(v));
-    assign give       = link_up & link_stays_up & (owed != 5'd0);
+    assign give_ready = link_up & core_open & (owed != 5'd0);
+    assign give       = give_ready & out_up;
     assign free_next  = free - {4'd0, take} + {4'd0, freed_pop} + {4'd0, freed_drop};
-    assign owed_next  = owed - {4'd0, give} + {4'd0, freed_pop} + {4'd0, freed_drop};
+
+    // Owed after this edge without and with a credit given
+    assign owed_kept     = owed + {4'd0, freed_pop} + {4'd0, freed_drop};
+    assign owed_given    = owed - 5'd1 + {4'd0, freed_pop} + {4'd0, freed_drop};
+    assign owed_if_kept  = (link_up & (owed_kept <= free_next)) ? owed_kept : free_next;
+    assign owed_if_given = (link_up & (owed_given <= free_next)) ? owed_given : free_next;
 
     always_ff @(posedge clk_core) begin
       if (core_reset) begin
@@ -146,11 +155,7 @@ module rtr_link_input
       end else begin
         free         <= free_next;
         in_credit[v] <= give;
-        if (link_up & (owed_next <= free_next)) begin
-          owed <= owed_next;
-        end else begin
-          owed <= free_next;
-        end
+        owed         <= give ? owed_if_given : owed_if_kept;
       end
     end
 
