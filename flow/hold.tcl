@@ -42,8 +42,8 @@ proc release_scan_hops {} {
 }
 
 # The classes without a margin are repaired last, on extracted wires, to
-# 1 ps. On one routed partition sign-off's own extraction read the hold of
-# the thinnest shift hops 0.4 to 0.5 ps below this flow's (into
-# u_queue.g_prefetch[1].u_prefetch.g_entry[1] bit 63: +0.21 ps here,
-# -0.18 ps at sign-off), so a repair to 0 ps left hops that sign-off fails.
-set extraction_allowance 1
+# 3 ps. Sign-off's own extraction read the hold of the thinnest shift hops
+# up to 1.24 ps below this flow's (run r25, into
+# u_queue.g_prefetch[1].u_prefetch.g_entry[2] bit 5: -0.24 ps at sign-off
+# after a repair to 1 ps here).
+set extraction_allowance 3
