@@ -78,8 +78,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 #   link pins        the top's 350 ps plus its port buffer in the rows at
 #                    the die edge (27 ps at SS) and two short stubs:
 #                    350 + 30 + 5 = 385 ps
-#   top outputs      launch 90 + pin buffer 40 + margin 20 in the
-#                    partition, 137 ps measured: 909 - 30 - 150 = 729 ps
+#   top outputs      launch, output inverter and pin buffer, 144 to 157
+#                    ps after the tree at 909 ps, with 20 ps of margin
+#                    in the partition: 909 - 30 - 170 = 709 ps
 #   top inputs       launch 90 + crossing 80 + fanout at the pin 80 in
 #                    the top: 250 ps
 #   crossbar inputs  the partition's input buffer, OR input and setup,
@@ -120,7 +121,7 @@ if {$sdc_mode eq "shift"} {
   set_input_delay  {*}$outside -min 0   $top_inputs
   set_input_delay  {*}$outside -max 629 $xbar_inputs
   set_input_delay  {*}$outside -min 0   $xbar_inputs
-  set_output_delay {*}$outside -max 729 $top_outputs
+  set_output_delay {*}$outside -max 709 $top_outputs
   set_output_delay {*}$outside -min 0   $top_outputs
 
   set_input_delay  {*}$outside -max [expr {0.2 * $core_period}] $scan_inputs

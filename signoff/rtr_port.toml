@@ -90,7 +90,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["req_*", "st_*", "cred_count*", "cnt_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.729]
+output_ns = [0.0, 0.709]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
