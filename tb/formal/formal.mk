@@ -90,3 +90,51 @@ test-assertion-mutants:
 	$(call assertion_bench,assertion_bad,tests/cases/assertion_mutant_bad.patch)
 	cd $(FORMAL)/assertion_bad && $(STALL_RUN) || true
 	! $(BYPASS_ORDER_FIRED) $(FORMAL)/assertion_bad/stall_stream.log
+
+# ----------------------------------------------------------------------------
+# Equivalence with release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.3 moved late terms of three modules to the last gate, for timing
+# at 909 ps, without changing their function. Each is proved equal to its
+# release 1.2 source, taken from the history, the prefetch at every depth
+# behind the queue's bypass, whose room check its new input leaves out.
+RELEASE_BASE  := fc77473
+RELEASE_EQUIV := $(FORMAL)/release_equiv
+
+.PHONY: equiv-release test-equiv-release
+
+# $(call release_source,FILE,MODULE): FILE of release 1.2 with its module renamed
+define release_source
+	@mkdir -p $(RELEASE_EQUIV)
+	git show $(RELEASE_BASE):rtl/$(1).sv | sed 's/^module $(1)$$/module $(2)/' > $(RELEASE_EQUIV)/$(2).sv
+endef
+
+# $(call prefetch_equiv,PREFETCH_SOURCE)
+define prefetch_equiv
+	for depth in 1 2 3; do \
+	  tb/formal/release_equiv.sh prefetch_pair "$(RELEASE_EQUIV)/rtr_prefetch_release.sv tb/formal/prefetch_release_wrap.sv" \
+	    "$(1) tb/formal/prefetch_wrap.sv" "-G DEPTH=$$depth" > $(RELEASE_EQUIV)/prefetch_$$depth.log 2>&1 \
+	    || { grep -h "ERROR" $(RELEASE_EQUIV)/prefetch_$$depth.log; exit 1; }; \
+	  echo "release equivalence rtr_prefetch depth $$depth: PASS"; \
+	done
+endef
+
+equiv-release:
+	$(call release_source,rtr_link_input,rtr_link_input)
+	$(call release_source,rtr_eject,rtr_eject)
+	$(call release_source,rtr_prefetch,rtr_prefetch_release)
+	for module in rtr_link_input rtr_eject; do \
+	  tb/formal/release_equiv.sh $$module $(RELEASE_EQUIV)/$$module.sv rtl/$$module.sv > $(RELEASE_EQUIV)/$$module.log 2>&1 \
+	    || { grep -h "ERROR" $(RELEASE_EQUIV)/$$module.log; exit 1; }; \
+	  echo "release equivalence $$module: PASS"; \
+	done
+	$(call prefetch_equiv,rtl/rtr_prefetch.sv)
+
+# A prefetch whose shifting entries no longer open on the pop must fail
+test-equiv-release:
+	$(call release_source,rtr_prefetch,rtr_prefetch_release)
+	cp rtl/rtr_prefetch.sv $(RELEASE_EQUIV)/rtr_prefetch_bad.sv
+	patch -s -F0 $(RELEASE_EQUIV)/rtr_prefetch_bad.sv tests/cases/equiv_release_prefetch_bad.patch
+	! ( $(call prefetch_equiv,$(RELEASE_EQUIV)/rtr_prefetch_bad.sv) )
+	@echo "test-equiv-release: the prefetch without the pop in its enable was rejected"
