@@ -36,6 +36,12 @@ $(STAMPS)/%.sha256:
 PORT_RTL := $(shell $(PYTHON) scripts/design_files.py designs/rtr_port.json)
 TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py design.json)
 
+# Core period of every bench run, the first clock's as sign-off takes it
+CORE_PERIOD_NS := $(shell $(PYTHON) scripts/design_files.py --period design.json)
+ifeq ($(CORE_PERIOD_NS),)
+$(error design.json gives no core period for the bench runs)
+endif
+
 PORT_SDC := constraints/rtr_port_func.sdc constraints/rtr_port_shift.sdc constraints/rtr_port.sdc
 TOP_SDC  := constraints/felis_rtr_func.sdc constraints/felis_rtr_shift.sdc constraints/felis_rtr.sdc
 
@@ -90,7 +96,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
         setup-classes test-setup-classes leakage-estimate test-leakage-estimate \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
-        scan-hops-port scan-hops-top gate-setup-routed
+        scan-hops-port scan-hops-top gate-setup-routed test-design-period
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -317,6 +323,21 @@ test-check-restitch:
 # wire and hold cells on shift paths, on each routed level
 scan-hops-port: $(BUILD)/rtr_port/reports/scan_summary.txt
 scan-hops-top:  $(BUILD)/felis_rtr/reports/scan_summary.txt
+
+# The period reader must stop on a design without a clock and on a period
+# written as text
+# $(call period_refused,DESIGN,MESSAGE)
+define period_refused
+	@output=$$($(PYTHON) scripts/design_files.py --period $(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-design-period: $(1) was not refused for its fault"; exit 1; fi; \
+	printf '%s\n' "$$output"
+endef
+
+test-design-period:
+	$(call period_refused,tests/cases/design_period_no_clock.json,lists no clock)
+	$(call period_refused,tests/cases/design_period_text.json,has no numeric period_ns)
+	@echo "test-design-period: both bad design files were refused"
 
 # The floorplan check must fail on its kept bad input
 test-check-floorplan:
