@@ -4,11 +4,12 @@
 # ============================================================================
 
 # Every run of the bench (design.json, whose runs the partition's design
-# file repeats) at each seed of REGRESS_SEEDS: in Verilator, built as
-# sign-off builds the bench, from the run's own start state and from a
-# random one, and in poppy's four states from X. A few seeds of each run go
-# on the routed netlists of both levels. Each part prints one line a run and
-# fails on any failed seed or any run that did not start or end.
+# file repeats) at each seed of REGRESS_SEEDS and each core period of
+# REGRESS_PERIODS: in Verilator, built as sign-off builds the bench, from the
+# run's own start state and from a random one, and in poppy's four states
+# from X. A few seeds of each run go on the routed netlists of both levels,
+# at both periods too. Each part prints one line a run and fails on any
+# failed seed or any run that did not start or end.
 
 REGRESS               := $(BUILD)/regress
 REGRESS_SEEDS         := tests/cases/regress_seeds.txt
@@ -44,14 +45,27 @@ REGRESS_RELEASE_SOURCES := $(TOP_RTL) $(shell $(PYTHON) scripts/design_files.py 
 $(REGRESS)/release/obj/bench: $(call stamp,$(REGRESS_RELEASE_SOURCES))
 	$(call regress_build,$(REGRESS)/release,design.json)
 
-# $(call regress_rtl,LABEL,DESIGN)
+# Core periods: the design's own and the 1.0 GHz grade, which a layout
+# closed at the shorter period also serves. clk_fabric stays at the bench's
+# 2.0 ns in both.
+REGRESS_PERIODS := $(sort $(CORE_PERIOD_NS) 1.0)
+
+# $(call regress_rtl,LABEL,DESIGN,PERIOD): all three modes of one period
+# from the one build. Each mode runs even after an earlier one failed, and
+# the recipe fails at the end.
 define regress_rtl
-	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator --binary $(REGRESS)/$(1)/obj/bench \
-	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator --report $(REGRESS)/$(1)/verilator.txt
-	$(REGRESS_PY) --design $(2) --label $(1) --mode verilator-random --binary $(REGRESS)/$(1)/obj/bench \
-	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/verilator-random --report $(REGRESS)/$(1)/verilator-random.txt
-	$(REGRESS_PY) --design $(2) --label $(1) --mode four-state --files $(REGRESS)/$(1)/files.f --poppy $(POPPY) \
-	  --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/four-state --report $(REGRESS)/$(1)/four-state.txt
+	@mkdir -p $(REGRESS)/$(1)
+	status=0; start=$$(date +%s); \
+	for mode in verilator verilator-random; do \
+	  $(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode $$mode --binary $(REGRESS)/release/obj/bench \
+	    --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/$$mode --report $(REGRESS)/$(1)/$$mode.txt || status=1; \
+	done; \
+	$(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode four-state --files $(REGRESS)/release/files.f \
+	  --poppy $(POPPY) --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/four-state \
+	  --report $(REGRESS)/$(1)/four-state.txt || status=1; \
+	verdict=passed; [ $$status -eq 0 ] || verdict=FAILED; \
+	echo "regress $(1): three modes $$verdict in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 endef
 
 # The routed netlists of both levels, with the cell models of the netlist
@@ -63,19 +77,27 @@ $(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(call stamp,$(REGRESS_RELEASE_S
 	printf '%s\n' $(REGRESS_NETLISTS) rtl/rtr_pkg.sv \
 	  $$($(PYTHON) scripts/design_files.py --bench design.json) > $@
 
-.PHONY: regress regress-release regress-netlist test-regress test-reopen diag-reopen
+REGRESS_MODES   := verilator verilator-random four-state
+REGRESS_REPORTS  = $(foreach period,$(REGRESS_PERIODS),\
+                     $(foreach mode,$(REGRESS_MODES),$(REGRESS)/release-$(period)/$(mode).txt) \
+                     $(REGRESS)/netlist-$(period)/four-state.txt)
 
-regress: regress-release regress-netlist test-regress test-reopen
-	@cat $(foreach mode,verilator verilator-random four-state,$(REGRESS)/release/$(mode).txt) \
-	  $(REGRESS)/netlist/four-state.txt | grep "^regress "
+.PHONY: regress regress-release regress-netlist test-regress test-reopen test-regress-period diag-reopen
 
-regress-release: $(REGRESS)/release/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
-	$(call regress_rtl,release,design.json)
+regress: regress-release regress-netlist test-regress test-reopen test-regress-period test-design-period
+	@cat $(REGRESS_REPORTS) | grep "^regress "
 
-regress-netlist: $(REGRESS)/netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
-	$(REGRESS_PY) --design design.json --label netlist --mode four-state-netlist --files $< --poppy $(POPPY) \
-	  --poppy-args=-nospecify --timeout 1200 \
-	  --seeds $(REGRESS_NETLIST_SEEDS) --out $(REGRESS)/netlist/four-state --report $(REGRESS)/netlist/four-state.txt
+regress-release: $(addprefix regress-release-,$(REGRESS_PERIODS))
+regress-netlist: $(addprefix regress-netlist-,$(REGRESS_PERIODS))
+
+# One period alone, such as make regress-release-1.0
+regress-release-%: $(REGRESS)/release/obj/bench $(call stamp,tools/regress.py $(REGRESS_SEEDS))
+	$(call regress_rtl,release-$*,design.json,$*)
+
+regress-netlist-%: $(REGRESS)/netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
+	$(REGRESS_PY) --design design.json --label netlist-$* --period-ns $* --mode four-state-netlist --files $< \
+	  --poppy $(POPPY) --poppy-args=-nospecify --timeout 1200 --seeds $(REGRESS_NETLIST_SEEDS) \
+	  --out $(REGRESS)/netlist-$*/four-state --report $(REGRESS)/netlist-$*/four-state.txt
 
 # ----------------------------------------------------------------------------
 # Design faults from tests/cases
@@ -95,8 +117,8 @@ endef
 test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGRESS_FAULT_SEEDS))
 	$(call regress_fault,reopen_late)
 	! $(REGRESS_PY) --design $(REGRESS)/fault/reopen_late/design.json --label fault --mode four-state \
-	  --files $(REGRESS)/fault/reopen_late/files.f --poppy $(POPPY) --seeds $(REGRESS_FAULT_SEEDS) \
-	  --out $(REGRESS)/fault/reopen_late/regress --report $(REGRESS)/fault/reopen_late/regress.txt
+	  --period-ns $(CORE_PERIOD_NS) --files $(REGRESS)/fault/reopen_late/files.f --poppy $(POPPY) \
+	  --seeds $(REGRESS_FAULT_SEEDS) --out $(REGRESS)/fault/reopen_late/regress --report $(REGRESS)/fault/reopen_late/regress.txt
 	grep -q "^regress fault four-state test=reset_core[,:].* 0 of" $(REGRESS)/fault/reopen_late/regress.txt \
 	  || (echo "test-regress: reset_core did not fail on every seed"; exit 1)
 	grep -q "^regress fault four-state test=workload: [0-9]* of [0-9]* seeds passed, 0 failed" $(REGRESS)/fault/reopen_late/regress.txt \
@@ -109,8 +131,8 @@ test-regress: $(call stamp,tools/regress.py tests/cases/reopen_late.patch $(REGR
 # $(call reopen_fault,NAME,PATTERN)
 define reopen_fault
 	$(call regress_fault,$(1))
-	$(POPPY) sim -f $(REGRESS)/fault/$(1)/files.f --top felis_rtr_tb --seed 15 +test=reset_core +seed=15 +period_ns=1 \
-	  > $(REGRESS)/fault/$(1)/reset_core.log 2>&1 || true
+	$(POPPY) sim -f $(REGRESS)/fault/$(1)/files.f --top felis_rtr_tb --seed 15 +test=reset_core +seed=15 \
+	  +period_ns=$(CORE_PERIOD_NS) > $(REGRESS)/fault/$(1)/reset_core.log 2>&1 || true
 	grep -q "^BENCH FAIL" $(REGRESS)/fault/$(1)/reset_core.log || (echo "test-reopen: $(1) passed"; exit 1)
 	grep -q "^ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log \
 	  || (grep "first failure" $(REGRESS)/fault/$(1)/reset_core.log; echo "test-reopen: the reopen check passed $(1)"; exit 1)
@@ -124,6 +146,36 @@ test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class
 	$(call reopen_fault,reopen_class1_closed,loc_in_ready\[1\] not sampled high)
 	@echo "test-reopen: both faults failed the reopen check"
 
+# The regression must refuse a period that is not a positive number of ns,
+# and fail every run whose bench started at another core period than the
+# one it added. The bad design file's run carries a period of its own,
+# which the bench takes before the one added last.
+REGRESS_PERIOD_TEST := $(REGRESS)/period_test
+REGRESS_PERIOD_CASE  = $(REGRESS_PY) --label period --mode four-state --files $(REGRESS_PERIOD_TEST)/files.f \
+                       --poppy $(POPPY) --seeds $(REGRESS_FAULT_SEEDS) --out $(REGRESS_PERIOD_TEST)/runs \
+                       --report $(REGRESS_PERIOD_TEST)/report.txt
+
+# $(call regress_period_refused,PERIOD,MESSAGE)
+define regress_period_refused
+	@output=$$($(REGRESS_PERIOD_CASE) --design design.json --period-ns $(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-regress-period: the period $(1) was not refused"; exit 1; fi; \
+	printf '%s\n' "$$output" | tail -1
+endef
+
+test-regress-period: $(call stamp,tools/regress.py tests/cases/regress_period_override.json $(REGRESS_FAULT_SEEDS) \
+                                  $(REGRESS_RELEASE_SOURCES))
+	@rm -rf $(REGRESS_PERIOD_TEST) && mkdir -p $(REGRESS_PERIOD_TEST)
+	$(call regress_period_refused,0,is not a positive time)
+	$(call regress_period_refused,0.909ns,is not a number of ns)
+	printf '%s\n' $(call regress_files,design.json) > $(REGRESS_PERIOD_TEST)/files.f
+	! $(REGRESS_PERIOD_CASE) --design tests/cases/regress_period_override.json --period-ns $(CORE_PERIOD_NS)
+	grep -q "^regress period four-state test=regs,period_ns=1.1: 0 of" $(REGRESS_PERIOD_TEST)/report.txt
+	awk -F '\t' '$$5 == "FAIL" {failed++; if ($$7 ~ /^ran at a core period of 1.100 ns, not /) wrong++} \
+	  END {exit !(failed > 0 && failed == wrong)}' $(REGRESS_PERIOD_TEST)/report.txt \
+	  || { echo "test-regress-period: a run failed for another reason"; exit 1; }
+	@echo "test-regress-period: both bad periods were refused, and every run at the wrong period failed"
+
 # ----------------------------------------------------------------------------
 # Diagnosis of the old reopen check
 # ----------------------------------------------------------------------------
@@ -134,12 +186,16 @@ test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class
 # from B-1 to B+90 of each core reset
 DIAG_COMMIT := d36230a
 
+# The run keeps the 1.0 ns of the failure that record r17 traces, since the
+# old check passes this seed at the design's 0.909 ns
+DIAG_PERIOD_NS := 1.0
+
 diag-reopen: $(call stamp,tb/diag/reopen_probe.sv $(REGRESS_RELEASE_SOURCES))
 	@mkdir -p $(REGRESS)/diag
 	git show $(DIAG_COMMIT):tb/felis_rtr_tb.sv > $(REGRESS)/diag/felis_rtr_tb.sv
 	$(POPPY) sim $(REGRESS_MACROS) $$($(PYTHON) scripts/design_files.py design.json) model/rtr_model_pkg.sv \
 	  $(REGRESS)/diag/felis_rtr_tb.sv tb/diag/reopen_probe.sv --top felis_rtr_tb --top reopen_probe \
-	  +test=reset_core +seed=15 +period_ns=1 > $(REGRESS)/diag/reset_core_15.log 2>&1 || true
+	  +test=reset_core +seed=15 +period_ns=$(DIAG_PERIOD_NS) > $(REGRESS)/diag/reset_core_15.log 2>&1 || true
 	grep -q "^BENCH FAIL" $(REGRESS)/diag/reset_core_15.log || (echo "diag-reopen: the old check passed"; exit 1)
 	@grep -h "^first failure" $(REGRESS)/diag/reset_core_15.log
 	@echo "diag-reopen: trace in $(REGRESS)/diag/reset_core_15.log"
@@ -176,8 +232,8 @@ duty_check = awk '/^BENCH PASS$$/ {pass = 1} /^BENCH FAIL/ {fail = 1} \
   }' $(1)
 
 # $(call duty_run,PROBE,RUN,LOG)
-duty_run = $(POPPY) sim $(duty_files) $(1) --top felis_rtr_tb --top bank_duty_probe +test=$(2) +period_ns=1 \
-           > $(3) 2>&1 || true
+duty_run = $(POPPY) sim $(duty_files) $(1) --top felis_rtr_tb --top bank_duty_probe +test=$(2) \
+           +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1 || true
 
 .PHONY: diag-duty test-diag-duty
 

@@ -16,9 +16,11 @@ Each run of the design's bench (its plusargs entries) is repeated with
   four-state        poppy sim in four states, from X
   four-state-netlist  poppy sim in four states on routed netlists
 
-A run passes when its log has a line BENCH PASS, no line BENCH FAIL, no
-error or failed assertion, and the simulator exits 0. A run that can't
-start, crashes, times out or prints neither verdict fails. The script prints
+Every run takes +period_ns=(--period-ns) last, as sign-off adds the first
+clock's period. A run passes when its log has a line BENCH PASS, no line
+BENCH FAIL, no error or failed assertion, the bench's own start line gives
+that core period, and the simulator exits 0. A run that can't start,
+crashes, times out or prints neither verdict fails. The script prints
 one line a bench run with the seeds passed and failed, writes the same with
 each seed's verdict and first failure to --report, and exits 1 on any
 failure.
@@ -27,6 +29,7 @@ failure.
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import re
 import shlex
@@ -36,6 +39,7 @@ import time
 
 MODES = ("verilator", "verilator-random", "four-state", "four-state-netlist")
 FAIL_PATTERNS = re.compile(r"^BENCH FAIL|Assertion failed|^%Error|^\s*ERROR:|\$error|Segmentation|Aborted")
+START_LINE = re.compile(r"^felis_rtr_tb: test \S+ seed -?\d+ core ([0-9.]+) ns")
 
 
 def read_seeds(path):
@@ -58,6 +62,17 @@ def read_seeds(path):
     return seeds
 
 
+def period(text):
+    """A core period in ns, kept as written for the plusarg."""
+    try:
+        value = float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"period {text!r} is not a number of ns")
+    if not math.isfinite(value) or value <= 0:
+        raise argparse.ArgumentTypeError(f"period {text} ns is not a positive time")
+    return text
+
+
 def run_name(entry):
     """The run's name as sign-off gives it: its plusargs without '+'."""
     return ",".join(word.lstrip("+") for word in entry.split())
@@ -68,7 +83,7 @@ def seed_free(entry):
     return [word for word in entry.split() if not word.startswith("+seed=")]
 
 
-def judge(log_path, returncode):
+def judge(log_path, returncode, period_ns):
     """Verdict and a short reason from a run's log."""
     try:
         with open(log_path, errors="replace") as source:
@@ -88,6 +103,14 @@ def judge(log_path, returncode):
         return False, f"exit {returncode}" + (f": {lines[-1].strip()}" if lines else "")
     if not passed:
         return False, "no verdict: " + (lines[-1].strip() if lines else "empty log")
+
+    # The bench takes the first +period_ns it finds, so a run entry that
+    # carries its own would win over the one added last
+    started = [match.group(1) for match in map(START_LINE.match, lines) if match]
+    if not started:
+        return False, "no start line with the core period"
+    if abs(float(started[0]) - float(period_ns)) > 0.0005:
+        return False, f"ran at a core period of {started[0]} ns, not {period_ns} ns"
     return True, ""
 
 
@@ -101,7 +124,8 @@ def main():
     parser.add_argument("--report", required=True, help="report file, rewritten")
     parser.add_argument("--jobs", type=int, required=True, help="runs side by side")
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds a run may take")
-    parser.add_argument("--period-ns", default="1", help="the first clock's period, added last as sign-off does")
+    parser.add_argument("--period-ns", required=True, type=period,
+                        help="core period in ns, added last to every run as sign-off adds the first clock's")
     parser.add_argument("--binary", help="Verilator bench binary (verilator modes)")
     parser.add_argument("--files", help="poppy file list (four-state modes)")
     parser.add_argument("--poppy", default="poppy", help="poppy command")
@@ -151,7 +175,7 @@ def main():
         try:
             with open(log_path, "w") as log:
                 result = subprocess.run(cmd, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-            passed, reason = judge(log_path, result.returncode)
+            passed, reason = judge(log_path, result.returncode, arguments.period_ns)
         except subprocess.TimeoutExpired:
             passed, reason = False, f"timed out after {arguments.timeout:.0f} s"
         except OSError as error:
@@ -159,6 +183,7 @@ def main():
         return name, seed, passed, reason, time.monotonic() - start
 
     jobs = [(entry, seed) for entry in entries for seed in seeds]
+    began = time.monotonic()
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for name, seed, passed, reason, seconds in pool.map(lambda job: one(*job), jobs):
@@ -182,6 +207,10 @@ def main():
         for seed, ok, reason, seconds in outcome:
             details.append(f"{arguments.label}\t{arguments.mode}\t{name}\t{seed}\t{'pass' if ok else 'FAIL'}\t"
                            f"{seconds:.1f}\t{reason}")
+
+    good = sum(ok for outcome in results.values() for _, ok, _, _ in outcome)
+    lines.append(f"regress {arguments.label} {arguments.mode}: {good} of {len(jobs)} runs passed "
+                 f"at {arguments.period_ns} ns in {time.monotonic() - began:.0f} s")
 
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")

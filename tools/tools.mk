@@ -328,7 +328,7 @@ sim:
 	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
 	@$(PYTHON) scripts/design_files.py --runs design.json | while read run; do \
 	  name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
-	  $(POPPY) sim -f $(BUILD)/sim/files.f --top felis_rtr_tb --seed 1 $$run +period_ns=1 \
+	  $(POPPY) sim -f $(BUILD)/sim/files.f --top felis_rtr_tb --seed 1 $$run +period_ns=$(CORE_PERIOD_NS) \
 	    > $(BUILD)/sim/$$name.log 2>&1 || { echo "$$run: FAIL"; tail -5 $(BUILD)/sim/$$name.log; exit 1; }; \
 	  echo "$$run: $$(tail -1 $(BUILD)/sim/$$name.log)"; \
 	done
