@@ -347,7 +347,7 @@ test-check-floorplan:
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
 ci-flow: check-port check-top test-check-floorplan test-check-restitch test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port \
-         equiv-release test-equiv-release
+         equiv-release test-equiv-release route-config test-route-config
 
 # Sign-off's early run on each placed level
 early-port: $(BUILD)/rtr_port/5_stitch.odb
@@ -428,7 +428,8 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
-                setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release
+                setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release \
+                route-config test-route-config
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok

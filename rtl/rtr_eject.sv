@@ -173,6 +173,19 @@ module rtr_eject
   // Assertions
   // ==========================================================================
 
+  // The output register holds its flit between sends. The flops feed only
+  // this check, so synthesis removes them.
+  logic               sent;
+  logic [ENTRY_W-1:0] out_before;
+
+  always_ff @(posedge clk_core) begin
+    sent       <= |send;
+    out_before <= {loc_out_side, loc_out_flit};
+  end
+
+  a_out_held: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
+    sent || {loc_out_side, loc_out_flit} === out_before);
+
   for (genvar c = 0; c < NUM_CLASS; c++) begin : g_check
     a_no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       !store[c] || free_q[c] != 3'd0);

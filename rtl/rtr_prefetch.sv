@@ -154,6 +154,17 @@ module rtr_prefetch
     end else begin : g_last
       assign flit_load = pop ? bypass_open & below_valid : load_held;
       assign flit_next = land_here ? land_flit : bypass_flit;
+
+      // The last entry's gates open only for a flit that the entry then
+      // holds. The flop feeds only this check, so synthesis removes it.
+      logic loaded;
+
+      always_ff @(posedge clk_core) begin
+        loaded <= flit_load & !core_reset;
+      end
+
+      a_last_load_held: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
+        !loaded || entry_valid[i]);
     end
 
     rtr_gated_bank #(

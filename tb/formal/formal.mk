@@ -33,9 +33,8 @@ endef
 
 # Sign-off mutants of the partition that no port-level bench can kill
 proofs:
-	$(call link_input_proof,rtr_port_19,link_input_owed,tb/formal/mutants/owed_cap_19.patch,PASS)
-	$(call link_input_proof,rtr_port_93,link_input_reset,tb/formal/mutants/in_up_reset_93.patch,PASS)
-	$(call link_input_proof,rtr_port_96,link_input_reset,tb/formal/mutants/up_delay1_reset_96.patch,PASS)
+	$(call link_input_proof,rtr_port_94,link_input_reset,tb/formal/mutants/in_up_reset_94.patch,PASS)
+	$(call link_input_proof,rtr_port_97,link_input_reset,tb/formal/mutants/up_delay1_reset_97.patch,PASS)
 
 # Changes that the ports can see, which each miter must catch
 test-proofs:
@@ -71,10 +70,19 @@ endef
 
 STALL_RUN          = obj/bench +test=stall_stream > stall_stream.log 2>&1
 BYPASS_ORDER_FIRED = grep -q 'Assertion failed in .*\.u_port_xp\.u_queue\.g_prefetch\[1\]\.u_prefetch\.a_bypass_order'
+LOCAL_RUN          = obj/bench +test=local_ready > local_ready.log 2>&1
+# The prefetch patch reaches every instance, so the run goes on past each
+# failure until that of the drawn instance shows
+STALL_RUN_ALL      = obj/bench +test=stall_stream +verilator+error+limit+100000 > stall_stream.log 2>&1
+LAST_LOAD_FIRED    = grep -q 'Assertion failed in .*\.u_port_xm\.u_queue\.g_prefetch\[1\]\.u_prefetch\..*a_last_load_held'
+OUT_HELD_FIRED     = grep -q 'Assertion failed in .*\.u_eject\.a_out_held'
 
-# Sign-off runs its mutants on a netlist, which has no assertions. Survivor
-# 96 of the top must fire the bypass order assertion of its own queue, and
-# the RTL must pass the same run with assertions on.
+# Sign-off runs its mutants on a netlist, which has no assertions. Each
+# survivor below must fire an RTL assertion of its own instance, and the RTL
+# must pass the same run with assertions on: the top's 96 of release 1.2
+# the bypass order of its queue, the partition's 11 (its last prefetch entry
+# loading with the entry empty) the last entry's load check, and the top's
+# 11 (the local output register loading in every cycle) its hold check.
 assertion-mutants:
 	$(call assertion_bench,assertion_rtl,)
 	cd $(FORMAL)/assertion_rtl && $(STALL_RUN)
@@ -84,6 +92,17 @@ assertion-mutants:
 	cd $(FORMAL)/felis_rtr_96 && $(STALL_RUN) || true
 	$(BYPASS_ORDER_FIRED) $(FORMAL)/felis_rtr_96/stall_stream.log
 	@echo "assertion mutant felis_rtr_96: a_bypass_order fired, RTL passed"
+	cd $(FORMAL)/assertion_rtl && $(LOCAL_RUN)
+	grep -q '^BENCH PASS' $(FORMAL)/assertion_rtl/local_ready.log
+	! grep -q 'Assertion failed' $(FORMAL)/assertion_rtl/local_ready.log
+	$(call assertion_bench,rtr_port_11,tb/formal/mutants/rtr_port_11.patch)
+	cd $(FORMAL)/rtr_port_11 && $(STALL_RUN_ALL) || true
+	$(LAST_LOAD_FIRED) $(FORMAL)/rtr_port_11/stall_stream.log
+	@echo "assertion mutant rtr_port_11: a_last_load_held fired, RTL passed"
+	$(call assertion_bench,felis_rtr_11,tb/formal/mutants/felis_rtr_11.patch)
+	cd $(FORMAL)/felis_rtr_11 && $(LOCAL_RUN) || true
+	$(OUT_HELD_FIRED) $(FORMAL)/felis_rtr_11/local_ready.log
+	@echo "assertion mutant felis_rtr_11: a_out_held fired, RTL passed"
 
 # A mutant that turns the bypass off keeps the order, so the check must fail
 test-assertion-mutants:
@@ -138,3 +157,35 @@ test-equiv-release:
 	patch -s -F0 $(RELEASE_EQUIV)/rtr_prefetch_bad.sv tests/cases/equiv_release_prefetch_bad.patch
 	! ( $(call prefetch_equiv,$(RELEASE_EQUIV)/rtr_prefetch_bad.sv) )
 	@echo "test-equiv-release: the prefetch without the pop in its enable was rejected"
+
+# ----------------------------------------------------------------------------
+# Route constants
+# ----------------------------------------------------------------------------
+
+# Every configuration of the route constants against their definitions. The
+# bench's configurations leave the top's survivor 7 (bit 3 of the torus
+# height stuck at 1) unseen, and this run must fail on it.
+ROUTE_CONFIG_RUN = $(FORMAL)/route_config
+
+.PHONY: route-config test-route-config
+
+# $(call route_config_bench,FOLDER,SOURCE)
+define route_config_bench
+	@rm -rf $(1) && mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module route_config_tb --Mdir $(1)/obj -o bench \
+	  rtl/rtr_pkg.sv $(2) tb/route_config_tb.sv > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+	$(1)/obj/bench > $(1)/run.log 2>&1 || true
+	@grep -h "^ROUTE CONFIG" $(1)/run.log || echo "route config: no verdict in $(1)/run.log"
+endef
+
+route-config:
+	$(call route_config_bench,$(ROUTE_CONFIG_RUN)/rtl,rtl/rtr_route_config.sv)
+	grep -q "^ROUTE CONFIG PASS" $(ROUTE_CONFIG_RUN)/rtl/run.log
+
+test-route-config:
+	@rm -rf $(ROUTE_CONFIG_RUN)/felis_rtr_7_source && mkdir -p $(ROUTE_CONFIG_RUN)/felis_rtr_7_source/rtl
+	cp rtl/rtr_route_config.sv $(ROUTE_CONFIG_RUN)/felis_rtr_7_source/rtl/
+	cd $(ROUTE_CONFIG_RUN)/felis_rtr_7_source && patch -s -p1 -F0 < $(CURDIR)/tb/formal/mutants/felis_rtr_7.patch
+	$(call route_config_bench,$(ROUTE_CONFIG_RUN)/felis_rtr_7,$(ROUTE_CONFIG_RUN)/felis_rtr_7_source/rtl/rtr_route_config.sv)
+	grep -q "^ROUTE CONFIG FAIL" $(ROUTE_CONFIG_RUN)/felis_rtr_7/run.log
+	@echo "test-route-config: survivor 7 of the top failed the route constants"
