@@ -6,7 +6,7 @@
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
 
-HANDOFF_RELEASE   ?= 1.2
+HANDOFF_RELEASE   ?= 1.3
 HANDOFF_TOP       ?= $(BUILD)/felis_rtr
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
