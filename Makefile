@@ -94,7 +94,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        setup-classes test-setup-classes leakage-estimate test-leakage-estimate \
+        setup-classes test-setup-classes leakage-estimate test-leakage-estimate setup-classes-routed \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
         scan-hops-port scan-hops-top gate-setup-routed test-design-period
 
@@ -255,6 +255,19 @@ leakage-estimate: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def
 test-leakage-estimate:
 	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_no_components.def
 	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_unknown_cell.def
+
+# Setup by class on each routed level with its extraction
+$(BUILD)/rtr_port/reports/routed_endpoints.tsv: $(BUILD)/rtr_port/final.spef $(call stamp,flow/routed_endpoints.tcl flow/reports.tcl)
+	$(call layout,rtr_port,flow/routed_endpoints.tcl,routed_endpoints)
+
+$(BUILD)/felis_rtr/reports/routed_endpoints.tsv: $(BUILD)/felis_rtr/final.spef $(call stamp,flow/routed_endpoints.tcl flow/reports.tcl)
+	$(call layout,felis_rtr,flow/routed_endpoints.tcl,routed_endpoints,$(TOP_LAYOUT))
+
+setup-classes-routed: $(BUILD)/rtr_port/reports/routed_endpoints.tsv $(BUILD)/felis_rtr/reports/routed_endpoints.tsv
+	@for level in rtr_port felis_rtr; do \
+	  echo "$$level routed"; \
+	  $(PYTHON) scripts/setup_classes.py --level $$level $(BUILD)/$$level/reports/routed_endpoints.tsv || exit 1; \
+	done
 
 test-setup-classes:
 	! $(PYTHON) scripts/setup_classes.py --level rtr_port tests/cases/setup_classes_columns.tsv

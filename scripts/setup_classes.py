@@ -9,7 +9,7 @@ import re
 import sys
 
 # First match wins. Each rule is (class, field, pattern), where field is
-# "start", "end" or "either".
+# "start", "end" or "either", and a class may have several rules.
 PORT_RULES = [
     ("clock-gate enables",  "end",    r"u_icg/ENA$"),
     ("SRAM read and refill", "either", r"u_sram[./]"),
@@ -24,8 +24,9 @@ TOP_RULES = [
     ("clock-gate enables",  "end",    r"u_icg/ENA$"),
     ("SRAM read and refill", "either", r"u_sram[./]"),
     ("grant fan-out",       "end",    r"^u_port_\w+/gnt_"),
+    ("traversal",           "end",    r"^u_port_\w+/xb_"),
     ("allocation",          "either", r"^(u_port_\w+/(req_|cred_count)|u_alloc[./])"),
-    ("traversal",           "either", r"^(u_port_\w+/(st_|xb_)|u_xbar[./])"),
+    ("traversal",           "either", r"^(u_port_\w+/st_|u_xbar[./])"),
     ("link inputs and outputs", "either", r"^[xy][mp]_"),
     ("local port",          "either", r"^(loc_|u_inject[./]|u_eject[./])"),
     ("other partition paths", "either", r"^u_port_"),
