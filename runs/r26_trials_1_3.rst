@@ -58,16 +58,16 @@ ps. The top's paths through them, timed with the partition's views, had
 
 .. table:: Setup at SS by stage in the flow, each trial against run r25
 
-   ============  ==========  =========  =========  =========  =========  =========
-   Level         Stage       r25        Trial 1    Trial 2    Trial 3    Goal
-   ============  ==========  =========  =========  =========  =========  =========
-   ``rtr_port``  tree        +5.4 ps    -1.7 ps    -6.5 ps    +17.3 ps   --
-   ``rtr_port``  global      -25.5 ps   -118.1 ps  -7.3 ps    +1.5 ps    --
-   ``rtr_port``  repaired    +6.7 ps    -2.7 ps    -7.5 ps    +25.9 ps   --
-   ``rtr_port``  routed      +9.9 ps    +1.0 ps    -3.3 ps    +27.2 ps   --
-   ``felis_rtr`` tree        +37.4 ps   +19.0 ps   +34.5 ps   +14.4 ps   --
-   ``felis_rtr`` routed      +40.1 ps   +27.6 ps   +47.3 ps   +28.4 ps   --
-   ============  ==========  =========  =========  =========  =========  =========
+   ==============  ==========  =========  =========  =========  =========
+   Level           Stage       r25        Trial 1    Trial 2    Trial 3
+   ==============  ==========  =========  =========  =========  =========
+   ``rtr_port``    tree        +5.4 ps    -1.7 ps    -6.5 ps    +17.3 ps
+   ``rtr_port``    global      -25.5 ps   -118.1 ps  -7.3 ps    +1.5 ps
+   ``rtr_port``    repaired    +6.7 ps    -2.7 ps    -7.5 ps    +25.9 ps
+   ``rtr_port``    routed      +9.9 ps    +1.0 ps    -3.3 ps    +27.2 ps
+   ``felis_rtr``   tree        +37.4 ps   +19.0 ps   +34.5 ps   +14.4 ps
+   ``felis_rtr``   routed      +40.1 ps   +27.6 ps   +47.3 ps   +28.4 ps
+   ==============  ==========  =========  =========  =========  =========
 
 The flow's figures use its own extraction and the constraints' uncertainty.
 
@@ -125,7 +125,7 @@ project's own, which must fail on it:
    97              reset, which ``core_open`` covers               93 and 96)
    felis_rtr 7     Bit 3 of the torus height stuck at 1; the       ``make route-config`` over
                    bench's configurations never show it            19,992 configurations
-   felis_rtr 11    The local output register loads in every       ``a_out_held`` fires in
+   felis_rtr 11    The local output register loads in every        ``a_out_held`` fires in
                    cycle (changed logic); valid stays low          ``make assertion-mutants``
    ==============  ==============================================  ==============================
 
