@@ -545,8 +545,9 @@ crossbar hold budget in shift.
        their multiplexer), and at most 116.4 mW. The area goal drops to 5%
        over release 1.2, set together with the power goal.
      - Run r25 (111.82 mW at 909 ps), the allowance in the plan's section
-       17.5 (115.5 mW), the ``power_mw`` goal of the top's configuration
-     - open
+       17.5 (115.5 mW, commit ``611280d``), the ``power_mw`` goal of the
+       top's configuration, met at 112.60 mW in runs r27 and r28
+     - closed
    * - S2
      - A second clock gate fails at 909 ps, and the planned cure cannot
        serve it. The top's ``u_eject.u_out_bank`` gates had +83.9 ps of
@@ -563,5 +564,8 @@ crossbar hold budget in shift.
      - The clock-gating setup check of every gate at SS after the tree and
        routed, at 909 ps, with each gate's lead (``make gate-setup-port
        gate-setup-top gate-setup-routed``); run r25 on release 1.2's
-       layouts (-7.1 and -8.4 ps at ``u_eject.u_out_bank``)
-     - open
+       layouts (-7.1 and -8.4 ps at ``u_eject.u_out_bank``); runs r27 and
+       r28, every gate at 20 ps or more after the tree and routed, with the
+       enables of the plan's section 17.4 and no bank keeping its
+       multiplexer; ``make equiv-release`` for the changed enables
+     - closed

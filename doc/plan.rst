@@ -930,9 +930,11 @@ measure:
 - utilization of each placed level against its outline;
 - the bump feed points against the routed top's M9 straps;
 - the top's equivalence proof with the partition as a black box;
-- proofs that the partition's surviving mutants 19, 93 and 96 are
-  equivalent, and a run in which the RTL assertion ``a_bypass_order`` must
-  fire on the top's surviving mutant 96;
+- proofs that the partition's surviving mutants 94 and 97 are
+  equivalent, runs in which RTL assertions must fire on the partition's
+  surviving mutant 11 and the top's 11 (and on release 1.2's 96), and a
+  run of the route constants over every configuration that must fail on
+  the top's survivor 7;
 - each floorplan on a netlist grown past its frozen outline, which must
   stop;
 - the cell growth from synthesis to routing, the top's pin map and the
@@ -1607,3 +1609,41 @@ and the interface datasheet states them for both grades. Both levels'
 netlists are proved equal to the RTL, and the scan shift, four-state and
 first-read checks of release 1.2 run on the new layout. The review of this
 section is in the design review, section 5.
+
+17.8 Results
+------------
+
+Three trials took the baseline to release 1.3 (record r26). The clock-gate
+enables took their late terms last, the route stage of the partition
+repairs at global route before it judges, the link input computes its
+credit count for both values of ``out_up`` and lets the pin select, hold
+on extracted wires is repaired to 3 ps, and the partition's outputs toward
+the top have 170 ps. Each change of the RTL is proved equal to release 1.2
+(``make equiv-release``). Run r27 recorded the figures with whole sign-off
+runs on commit ``0aebe37``, and run r28 signed off with ``--release``. The
+table gives run r27 against the goals and the baseline.
+
+.. table:: Release 1.3 in run r27
+
+   ====================================  ==============  ==============  ==============
+   Goal                                  Limit           Run r25         Run r27
+   ====================================  ==============  ==============  ==============
+   Period of ``clk_core``, each level    0.909 ns        0.909 ns        0.909 ns
+   Setup at SS, partition and top        +10 ps          +26.0, +40.9    +46.5, +28.7
+                                                         ps              ps
+   Setup at SS, flat                     +10 ps          +36.3 ps        +24.0 ps
+   Hold at FF, partition, top and flat   0 ps            -0.24, +0.63,   +2.23, +2.64,
+                                                         +1.1 ps         +3.1 ps
+   Cell area of the partition            3,695.7 um2     3,564.1 um2     3,553.8 um2
+   Cell area of the top                  4,613.2 um2     4,458.7 um2     4,470.2 um2
+   Router power at the workload          115.5 mW        111.82 mW (1)   112.60 mW
+   Throughput at the workload            1,401 Gb/s      1,408.1 Gb/s    1,408.1 Gb/s
+   Hold buffers on shift paths           3,500           --              143
+   ====================================  ==============  ==============  ==============
+
+(1) Release 1.2's layouts at 909 ps, the baseline of the power goal.
+
+The router draws 112.60 mW, 0.78 mW over the baseline, against the
+allowance of 3.64 mW. The area grew by 34.1 um2 in each partition and 76.7
+um2 at the top, 213 um2 in all, about 0.8 mW at the measured density, and
+SLVT rose to 13.3% and 10.3% of the cells. No bank kept its multiplexer.
