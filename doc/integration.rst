@@ -599,7 +599,7 @@ chip's bump map must place a bump of the right rail over each of these
 positions. The table gives the bump centers and the M9 straps under each, as
 ``scripts/bump_sources.py`` found them in the routed top.
 
-.. table:: Bumps and the M9 straps they feed (run r23)
+.. table:: Bumps and the M9 straps they feed (runs r23 and r27)
 
    ====  ========  ==========================
    Rail  x (um)    M9 straps fed, x (um)
@@ -636,9 +636,18 @@ sign-off configuration lists.
 The 3% limit of the specification is shared between the levels, 2.5% for the
 top and 0.5% for the partition, because a partition cell sees both drops.
 The sign-off command draws each partition's power at its center, which makes
-the top's drop at the partitions pessimistic. The table gives the drops.
+the top's drop at the partitions pessimistic. The drops follow the power at
+the workload (section 5.1), which is 6.4% higher at 909 ps than in release
+1.2 at 1.0 GHz.
 
-.. table:: Static IR drop at 0.63 V (run r23)
+The drop of release 1.3 at 909 ps was measured only by the release run on
+this layout, and is taken from the sign-off reports of run r27.
+
+@IR@
+
+The table gives the drops of release 1.2 at 1.0 GHz for comparison.
+
+.. table:: Static IR drop at 0.63 V, release 1.2 at 1.0 GHz (run r23)
 
    ==============  ===================  ===================  =======
    Level           ``VDD``              ``VSS``              Limit
@@ -648,10 +657,8 @@ the top's drop at the partitions pessimistic. The table gives the drops.
    ``rtr_port``    0.188% (1.31 mV)     0.195% (1.36 mV)     0.5%
    ==============  ===================  ===================  =======
 
-The drops follow the power at the workload (section 5.1). The flat sum of
-the two drops is 1.65% on ``VDD`` and 1.42% on ``VSS``. In run r18, with
-the flow of release 1.1.1, the top's drop on ``VDD`` was 1.79% and the flat
-sum 1.95%.
+In release 1.2 the flat sum of the two drops was 1.65% on ``VDD`` and
+1.42% on ``VSS``.
 
 5 Power
 =======
@@ -660,50 +667,76 @@ sum 1.95%.
 ------------
 
 Power is taken from the sign-off report of each level, on the ``workload``
-run of the testbench (all five ports busy at one flit a cycle for
-2,543.23 ns), in the functional mode at the typical corner. The activity
-comes from a simulation without cell delays, so glitch power is left out.
-Each SRAM counts 2 mW (estimate) with what its Liberty view adds, so the SRAM
-figures and the totals are estimates. The top's report counts each
-partition with the 20.61 mW of the partition's own report, so its figure is
-the power of the whole router. The table gives the power of each level by
-the sign-off command's groups, with the router of run r18, the flow of
-release 1.1.1 on the same RTL, beside it.
+run of the testbench (all five ports busy at one flit a cycle), in the
+functional mode at the typical corner. The sign-off command runs the
+workload at the period of the functional mode, so release 1.3 is measured
+with ``clk_core`` at 0.909 ns (2,325.23 ns) and release 1.2 at 1.0 ns
+(2,543.23 ns). The activity comes from a simulation without cell delays,
+so glitch power is left out. Each SRAM counts 2 mW (estimate) with what its
+Liberty view adds, so the SRAM figures and the totals are estimates. In a
+whole sign-off run the top's report counts each partition with the power of
+the partition's own report, so its figure is the power of the whole router.
+The table gives the power of each level by the sign-off command's groups,
+with the router of release 1.2 at 1.0 GHz beside it.
 
-.. table:: Power on the workload, typical corner (run r23, and run r18 for comparison)
+.. table:: Power on the workload, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns for comparison)
 
    ===========================  ==========  ==========  ==============  ==============
    Item                         Partition   Top's own   Router          Router,
-                                (each)      logic       (top and four   run r18
-                                                        partitions)
+                                (each)      logic       (top and four   release 1.2
+                                                        partitions)     (run r23)
    ===========================  ==========  ==========  ==============  ==============
-   Clock tree                   2.33 mW     2.65 mW     11.97 mW        15.16 mW
-   Sequential                   5.00 mW     5.99 mW     26.00 mW        41.84 mW
-   Combinational                4.76 mW     6.27 mW     25.31 mW        29.86 mW
+   Clock tree                   2.40 mW     3.15 mW     12.76 mW        11.97 mW
+   Sequential                   5.49 mW     6.53 mW     28.49 mW        26.00 mW
+   Combinational                5.40 mW     7.19 mW     28.77 mW        25.31 mW
    SRAMs, four a level          8.52 mW     8.52 mW     42.58 mW        42.58 mW
-   Total                        20.61 mW    23.42 mW    105.86 mW       129.44 mW
-   Energy over the run          52.4 nJ     59.6 nJ     269.2 nJ        329.2 nJ
+   Total                        21.81 mW    25.38 mW    112.60 mW       105.86 mW
+   Energy over the run          50.7 nJ     59.0 nJ     261.8 nJ        269.2 nJ
+   Energy per cycle             19.8 pJ     23.1 pJ     102.4 pJ        105.9 pJ
    ===========================  ==========  ==========  ==============  ==============
 
-The top's own column is the top's total less four partitions, and the
-router's column adds four partitions to it. Leakage is 0.57 mW in the
-partition's report and 0.58 mW in the top's. The router draws 23.58 mW
-(18.2%) less than in run r18, and 23.73 mW less than the 129.59 mW of
-release 1.1.1 (run r17). Most of the saving lies in the registers and the
-clock tree, whose gated banks stop while they do not load.
+The router's column adds four partitions to the top's own logic, 25.38 +
+4 x 21.81 = 112.60 mW. Leakage is 0.58 mW in the partition's report and
+0.59 mW in the top's. At 909 ps the router draws 6.74 mW (6.4%) more than
+release 1.2 at 1.0 GHz, and 3.3% less energy per cycle, within the goal of
+115.5 mW (*Felis-RTR plan*, section 17.6). The SRAMs count the same at both
+periods, so the rest of the router draws 10.7% more for a clock 10% faster.
+
+The partition's power at the workload splits by role as the table shows,
+from ``make power-split-port``, with release 1.2's split beside it.
+
+.. table:: Partition power on the workload by role, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns)
+
+   ==============================  =========  =========
+   Part                            909 ps     1.0 ns
+   ==============================  =========  =========
+   Clock network                   2.40 mW    2.33 mW
+   Register clock pins             3.69 mW    3.35 mW
+   Registers, data and leakage     1.80 mW    1.65 mW
+   SRAMs                           8.52 mW    8.52 mW
+   Hold cells                      0.14 mW    0.14 mW
+   Other logic                     5.26 mW    4.62 mW
+   Total                           21.81 mW   20.61 mW
+   ==============================  =========  =========
+
+The top's split was not made for release 1.3. It needs a top report that
+counts each partition with a whole run of the partition, and the top's
+power run of this layout in run r26 counted the partitions at zero, since
+the partition had no whole run at 909 ps. The split stops there, at its
+check that the sign-off table adds up to the report's figure.
 
 5.2 Low load
 ------------
 
 At low load one port streams and the others are idle. The ``long_count``
 run of the testbench sends one flit a cycle in at the -Y link and out at
-the +Y link for about 1,050 us. Both levels count its activity from 20,000
-to 120,000 ns (``signoff/power_low_load.toml``). In an RTL simulation of the
-run the stream lasts from 0.1 us to 1,052.8 us, and the register bus is
-idle between those times, so the window of 100,000 cycles lies well inside
-it. In the top's activity over the window ``ym_in_valid`` and
-``yp_out_valid`` are high in every cycle, and the valid of every other port
-stays low.
+the +Y link. Both levels count its activity from 20,000 to 120,000 ns
+(``signoff/power_low_load.toml``), with ``clk_core`` at 0.909 ns in release
+1.3. In the sign-off command's run of the routed netlist at 0.909 ns the
+bench streams 1,052,682 flits in 1,053,092 core cycles and ends at
+958 us, so the window of 110,000 cycles lies well inside the stream. In
+the top's activity over the window ``ym_in_valid`` and ``yp_out_valid``
+are high in every cycle, and the valid of every other port stays low.
 
 The top's report counts all four partitions with the power of one partition
 report, and that report counts the copy that the partition's design file
@@ -714,36 +747,57 @@ The top's figure therefore holds four idle partitions. The partition is
 also run with each other copy named, and the router's power is the top's
 own logic (its figure less four times ``u_port_xm``) with the four copies
 added. ``make power-low-load`` runs both levels and this sum. For release
-1.2 it ran on the routed levels of run r22, the layout that runs r23 and
-r24 rebuilt byte for byte.
-The table gives the figures of release 1.2 at both loads, with those of
-run r18, the flow of release 1.1.1 on the same RTL, beside them. At the
-workload every partition is counted at ``u_port_xm``'s figure, as the top's
-report counts it.
+1.3 it ran on the routed levels of the third trial of run r26, the layout
+that run r27 rebuilds byte for byte. The bench reported its core clock at
+0.909 ns in every run, and the power check of every run passed its period
+item, which read 0.91 ns against the functional mode's 0.909 ns. For
+release 1.2 it ran on the routed levels of run r22, the layout that runs
+r23 and r24 rebuilt byte for byte. The table gives the figures of both
+releases at both loads. At the workload every partition is counted at
+``u_port_xm``'s figure, as the top's report counts it.
 
-.. table:: Power at the workload and at low load, typical corner (run r22, same layout as run r23, and run r18 for comparison)
+.. table:: Power at the workload and at low load, typical corner (run r27 at 909 ps, and run r22 at 1.0 ns, same layout as run r23)
 
    ==============================  ==========  ==========  ==========  ==========
    Item                            Workload,   Low load,   Workload,   Low load,
-                                   run r22     run r22     run r18     run r18
+                                   run r27     run r27     run r22     run r22
    ==============================  ==========  ==========  ==========  ==========
-   Partition ``u_port_xm``         20.61 mW    11.81 mW    25.19 mW    20.75 mW
-   Partition ``u_port_xp``         20.61 mW    11.81 mW    25.19 mW    20.75 mW
-   Partition ``u_port_ym``         20.61 mW    19.81 mW    25.19 mW    24.07 mW
-   Partition ``u_port_yp``         20.61 mW    14.13 mW    25.19 mW    22.63 mW
-   Top's own logic                 23.42 mW    13.90 mW    28.68 mW    23.53 mW
-   Top's sign-off figure           105.86 mW   61.14 mW    129.44 mW   106.54 mW
-   Router                          105.86 mW   71.46 mW    129.44 mW   111.74 mW
+   Partition ``u_port_xm``         21.81 mW    12.00 mW    20.61 mW    11.81 mW
+   Partition ``u_port_xp``         21.81 mW    12.00 mW    20.61 mW    11.81 mW
+   Partition ``u_port_ym``         21.81 mW    20.93 mW    20.61 mW    19.81 mW
+   Partition ``u_port_yp``         21.81 mW    14.63 mW    20.61 mW    14.13 mW
+   Top's own logic                 25.38 mW    14.62 mW    23.42 mW    13.90 mW
+   Top's sign-off figure           112.60 mW   62.63 mW    105.86 mW   61.14 mW
+   Router                          112.60 mW   74.18 mW    105.86 mW   71.46 mW
    ==============================  ==========  ==========  ==========  ==========
 
-At low load the router of release 1.2 draws 68% of its power at the
-workload, against 86% in run r18, and 40.28 mW less than run r18 at the
-same load. The gated banks stop while they do not load, so an idle
-partition draws 1.30 mW in its clock tree and 1.65 mW in its registers,
-against 2.33 and 5.00 mW at the workload. In run r18, where only the SRAM
-clocks were gated, an idle partition drew 2.96 and 7.37 mW. The 20 SRAMs
-count 42.6 mW at both loads, of which 40 mW is the 2 mW estimate of each,
-so they make up 60% of the router's figure at low load.
+At low load the router of release 1.3 draws 74.18 mW at 1.1 GHz, 66% of
+its power at the workload, against 71.46 mW and 68% for release 1.2 at
+1.0 GHz. That is 2.72 mW (3.8%) more power and 5.6% less energy per cycle
+(67.4 pJ against 71.5 pJ). The table gives each level's part at low load
+by the sign-off command's groups.
+
+.. table:: Power at low load by part, typical corner (run r27 at 909 ps)
+
+   ======================  ==============  ==============  ==============  ===========  ==========
+   Item                    ``u_port_xm``   ``u_port_ym``   ``u_port_yp``   Top's own    Router
+                           and ``xp``
+                           (each)
+   ======================  ==============  ==============  ==============  ===========  ==========
+   Clock tree              1.27 mW         2.44 mW         1.44 mW         1.81 mW      8.23 mW
+   Sequential              1.82 mW         5.50 mW         2.47 mW         2.05 mW      13.66 mW
+   Combinational           0.39 mW         4.47 mW         2.21 mW         2.25 mW      9.71 mW
+   SRAMs, four a level     8.52 mW         8.52 mW         8.52 mW         8.52 mW      42.58 mW
+   Total                   12.00 mW        20.93 mW        14.63 mW        14.62 mW     74.18 mW
+   ======================  ==============  ==============  ==============  ===========  ==========
+
+The gated banks stop while they do not load, so an idle partition draws
+1.27 mW in its clock tree and 1.82 mW in its registers, against 2.40 and
+5.49 mW at the workload (1.30 and 1.65 mW in release 1.2 at 1.0 GHz).
+The partition that takes the stream in draws as much in its clock tree as
+at the workload. The 20 SRAMs count 42.6 mW at both loads, of which 40 mW is
+the 2 mW estimate of each, so they make up 57% of the router's figure at
+low load.
 
 6 SRAM
 ======
