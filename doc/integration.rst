@@ -640,10 +640,21 @@ the top's drop at the partitions pessimistic. The drops follow the power at
 the workload (section 5.1), which is 6.4% higher at 909 ps than in release
 1.2 at 1.0 GHz.
 
-The drop of release 1.3 at 909 ps was measured only by the release run on
-this layout, and is taken from the sign-off reports of run r27.
+The table gives the drops of release 1.3 at 909 ps, from the sign-off
+reports of run r27, which run r28 repeated.
 
-@IR@
+.. table:: Static IR drop at 0.63 V, release 1.3 at 909 ps (run r27)
+
+   ==============  ===================  ===================  =======
+   Level           ``VDD``              ``VSS``              Limit
+   ==============  ===================  ===================  =======
+   ``felis_rtr``   1.55% (10.8 mV) at   1.29% (9.05 mV) at   2.5%
+                   ``u_port_xp``        ``u_port_ym``
+   ``rtr_port``    0.168% (1.17 mV)     0.151% (1.06 mV)     0.5%
+   ==============  ===================  ===================  =======
+
+The flat sum of the two drops is 1.71% on ``VDD`` and 1.44% on ``VSS``,
+within the 3% of the specification.
 
 The table gives the drops of release 1.2 at 1.0 GHz for comparison.
 
