@@ -78,6 +78,15 @@ routed.
    r25   f50ef25   rtr_port    route (7)     +26.0      0         -0.24      --        --     8,211
    r25   f50ef25   felis_rtr   route (7)     +40.9      0         +0.6       --        --     43,273
    r25   f50ef25   both        flat timing   +36.3      0         +1.1       --        --     --
+   r26   2e7f708   rtr_port    route (7)     +46.5      0         +2.2       --        --     8,211
+   r26   2e7f708   felis_rtr   route (7)     +28.7      0         +2.6       --        --     43,273
+   r26   2e7f708   both        flat timing   +24.0      0         +3.1       --        --     --
+   r27   0aebe37   rtr_port    sign-off      +46.5      0         +2.2       0 (5)     0      8,211
+   r27   0aebe37   felis_rtr   sign-off      +28.7      0         +2.6       0 (5)     0      43,273
+   r27   0aebe37   both        flat timing   +24.0      0         +3.1       --        --     --
+   r28   1112887   rtr_port    sign-off      +46.5      0         +2.2       0 (5)     0      8,211
+   r28   1112887   felis_rtr   sign-off      +28.7      0         +2.6       0 (5)     0      43,273
+   r28   1112887   both        flat timing   +24.0      0         +3.1       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -103,4 +112,7 @@ signs it off with ``--release`` from a clean clone; both rebuilt run r22's
 layout byte for byte. (6) Run r24's layouts timed with ``clk_core`` at 909 ps and the
 release 1.2 port budgets. (7) The release 1.2 RTL and flow at 909 ps with
 the budgets of the plan's section 17.2; the sign-off command's slack check
-alone, and no DRC.
+alone, and no DRC. Run r26 holds three trials of release 1.3 (record r26);
+its rows are the third, whose layout runs r27 and r28 rebuilt byte for
+byte. Run r27 records the figures of release 1.3 with whole sign-off runs,
+and run r28 signs it off with ``--release`` from a clean clone.
