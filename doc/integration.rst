@@ -713,28 +713,26 @@ release 1.2 at 1.0 GHz, and 3.3% less energy per cycle, within the goal of
 115.5 mW (*Felis-RTR plan*, section 17.6). The SRAMs count the same at both
 periods, so the rest of the router draws 10.7% more for a clock 10% faster.
 
-The partition's power at the workload splits by role as the table shows,
-from ``make power-split-port``, with release 1.2's split beside it.
+Each level's power at the workload splits by role as the table shows,
+from ``make power-split-port power-split-top`` on run r27's build, with
+release 1.2's split (run r23) beside it. The top counts each partition with
+its own run.
 
-.. table:: Partition power on the workload by role, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns)
+.. table:: Power on the workload by role, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns)
 
-   ==============================  =========  =========
-   Part                            909 ps     1.0 ns
-   ==============================  =========  =========
-   Clock network                   2.40 mW    2.33 mW
-   Register clock pins             3.69 mW    3.35 mW
-   Registers, data and leakage     1.80 mW    1.65 mW
-   SRAMs                           8.52 mW    8.52 mW
-   Hold cells                      0.14 mW    0.14 mW
-   Other logic                     5.26 mW    4.62 mW
-   Total                           21.81 mW   20.61 mW
-   ==============================  =========  =========
-
-The top's split was not made for release 1.3. It needs a top report that
-counts each partition with a whole run of the partition, and the top's
-power run of this layout in run r26 counted the partitions at zero, since
-the partition had no whole run at 909 ps. The split stops there, at its
-check that the sign-off table adds up to the report's figure.
+   ==============================  =========  =========  =========  =========
+   Part                            Partition  Partition  Top        Top
+                                   909 ps     1.0 ns     909 ps     1.0 ns
+   ==============================  =========  =========  =========  =========
+   Clock network                   2.40 mW    2.33 mW    3.15 mW    2.65 mW
+   Register clock pins             3.69 mW    3.35 mW    4.33 mW    3.96 mW
+   Registers, data and leakage     1.80 mW    1.65 mW    2.19 mW    2.03 mW
+   SRAMs                           8.52 mW    8.52 mW    8.52 mW    8.52 mW
+   Hold cells                      0.14 mW    0.14 mW    0.43 mW    0.36 mW
+   Other logic                     5.26 mW    4.62 mW    6.75 mW    5.92 mW
+   Partitions                      --         --         87.23 mW   82.43 mW
+   Total                           21.81 mW   20.61 mW   112.60 mW  105.86 mW
+   ==============================  =========  =========  =========  =========
 
 5.2 Low load
 ------------
