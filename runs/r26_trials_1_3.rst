@@ -70,6 +70,32 @@ ps. The top's paths through them, timed with the partition's views, had
    ==============  ==========  =========  =========  =========  =========
 
 The flow's figures use its own extraction and the constraints' uncertainty.
+By class after the tree (``make setup-classes``, the worst slack of each
+class, or "over 30" where no endpoint of the class was within 30 ps), the
+trials moved the partition's register-driven outputs and left the other
+classes with room:
+
+.. table:: Worst setup slack by class after the tree, ps
+
+   ===============================  =========  =========  =========  =========
+   Class                            r25        Trial 1    Trial 2    Trial 3
+   ===============================  =========  =========  =========  =========
+   Partition: allocation            +6.6       +2.1       +4.7       +24.9
+   Partition: traversal             +14.3      +11.7      +0.2       over 30
+   Partition: other (counters)      +5.4       -1.7       -6.5       +17.3
+   Partition: grant fan-out         +28.5      over 30    over 30    over 30
+   Partition: link                  over 30    +29.0      over 30    over 30
+   Partition: clock gates           over 30    over 30    +20.1      over 30
+   Top: link                        over 30    +19.0      over 30    over 30
+   Top: local port                  over 30    +21.2      over 30    +14.4
+   Other classes, both levels       over 30    over 30    over 30    over 30
+   ===============================  =========  =========  =========  =========
+
+Trial 1 signed off at 3,534.8 and 4,517.9 um2 of cells with 12.5% and 9.5%
+SLVT, and its partition drew 21.86 mW; trial 2 was judged in the flow
+alone. The layout picture of trial 3 is the README's
+(``runs/felis_rtr_cells.png``), since runs r27 and r28 rebuilt that layout
+byte for byte.
 
 2 Trial 3 at sign-off
 =====================
