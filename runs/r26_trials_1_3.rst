@@ -12,8 +12,8 @@ run r25 (commit ``f50ef25``) to the layout that was then signed off. Each
 went through the flow of both levels to routing, was judged after the
 tree and at global route against run r25, and then ran the sign-off
 command's slack and power checks and flat timing. The changes are the
-commits from ``2ced875`` to ``2e7f708``; the third trial's tree is that of
-commit ``2e7f708``.
+commits from ``2ced875`` to ``9f01e6f``; the third trial's tree is that of
+commit ``9f01e6f``.
 
 1 Trials
 ========
@@ -52,7 +52,7 @@ Its partition then missed after the tree on its register-driven outputs
 (``cnt_in`` at -6.5 ps, traversal at +0.2 ps), whose paths took 144 to
 157 ps against a share of 150 ps.
 
-Trial 3 (``2e7f708``) gives those outputs 170 ps, an output delay of 709
+Trial 3 (``9f01e6f``) gives those outputs 170 ps, an output delay of 709
 ps. The top's paths through them, timed with the partition's views, had
 37 ps to spare, so the top keeps room.
 

@@ -78,9 +78,9 @@ routed.
    r25   f50ef25   rtr_port    route (7)     +26.0      0         -0.24      --        --     8,211
    r25   f50ef25   felis_rtr   route (7)     +40.9      0         +0.6       --        --     43,273
    r25   f50ef25   both        flat timing   +36.3      0         +1.1       --        --     --
-   r26   2e7f708   rtr_port    route (7)     +46.5      0         +2.2       --        --     8,211
-   r26   2e7f708   felis_rtr   route (7)     +28.7      0         +2.6       --        --     43,273
-   r26   2e7f708   both        flat timing   +24.0      0         +3.1       --        --     --
+   r26   9f01e6f   rtr_port    route (7)     +46.5      0         +2.2       --        --     8,211
+   r26   9f01e6f   felis_rtr   route (7)     +28.7      0         +2.6       --        --     43,273
+   r26   9f01e6f   both        flat timing   +24.0      0         +3.1       --        --     --
    r27   0aebe37   rtr_port    sign-off      +46.5      0         +2.2       0 (5)     0      8,211
    r27   0aebe37   felis_rtr   sign-off      +28.7      0         +2.6       0 (5)     0      43,273
    r27   0aebe37   both        flat timing   +24.0      0         +3.1       --        --     --
