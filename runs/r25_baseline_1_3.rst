@@ -157,7 +157,26 @@ SLVT. Every gate passed the clock-gating check after the tree and routed,
 with 40.0 ps at ``u_output.u_out_bank`` and 34.8 ps at ``u_eject.u_out_bank``
 as the worst.
 
-4 Not run
+4 Testbench at 0.909 ns
+=======================
+
+The locked testbench ran over the seed regression on the release 1.2 RTL
+with the design file at 0.909 ns, ``make regress-release`` at both core
+periods with ``clk_fabric`` at 2.0 ns (commit ``e6677b1`` and its tools
+commit), and no run failed::
+
+    0.909 ns   Verilator 480 of 480, from a random start 480 of 480, four-state 480 of 480
+    1.0 ns     Verilator 480 of 480, from a random start 480 of 480, four-state 480 of 480
+
+Throughput at 0.909 ns was 1,408.1 Gb/s, and the bench's reopen bound after
+a core reset B+55 against B+51 at 1.0 ns, with the design reopening at
+B+9. The kept fault of the reopen test, which reopened at B+53, lay within
+the bound at 0.909 ns, so it now reopens at B+57, past both bounds.
+
+The goals of release 1.3 were set from this run in commit ``611280d``,
+before the first trial.
+
+5 Not run
 =========
 
 Neither part was a whole sign-off run. Routing, DRC, LVS, IR drop,
