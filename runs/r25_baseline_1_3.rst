@@ -162,8 +162,8 @@ as the worst.
 
 The locked testbench ran over the seed regression on the release 1.2 RTL
 with the design file at 0.909 ns, ``make regress-release`` at both core
-periods with ``clk_fabric`` at 2.0 ns (commit ``e6677b1`` and its tools
-commit), and no run failed::
+periods with ``clk_fabric`` at 2.0 ns (the regression of commits ``e6677b1``
+and ``6f5768b``), and no run failed::
 
     0.909 ns   Verilator 480 of 480, from a random start 480 of 480, four-state 480 of 480
     1.0 ns     Verilator 480 of 480, from a random start 480 of 480, four-state 480 of 480
