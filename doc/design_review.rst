@@ -569,3 +569,97 @@ crossbar hold budget in shift.
        enables of the plan's section 17.4 and no bank keeping its
        multiplexer; ``make equiv-release`` for the changed enables
      - closed
+
+6 Review of release 1.4
+=======================
+
+Release 1.4 freezes the pins of both levels by a stated rule and adds spare
+cell groups (*Felis-RTR plan*, section 18). Its plan was reviewed against
+the requirements, the earlier sections, the floorplan and scan scripts, the
+tracks and cell widths of the ASAP7 platform and the sign-off command's
+description of its checks, for faults of the pin rule and the spare cells
+in ordinary operation, at the edge gaps, the channel mouths and scan shift,
+for a later metal-only change, and against the slot, area, power and clock
+budgets. The table holds one row for each finding, with the columns of
+section 2.
+
+The cases that were worked without finding a fault are the slots against
+the pins of every edge (875 slots for 553 and 650 pins on the partition's
+edges, about 1,312 for 536 at the north center), the mirrored east pair,
+whose MY placement keeps y, a spare group of 4.27 um of one row (1.15 um2)
+against the estimate of 1.4 um2, and the cell-area goals with the spares
+(about 3,585 against 3,695.7 um2 and 4,505 against 4,613.2 um2).
+
+.. list-table:: Findings of the review of release 1.4
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - B1
+     - The spare flops of the edge gaps cannot be clocked within the
+       limits. The only ways from the center to a gap are the 4.032 um
+       channel, which has no rows, or M7 over a partition, so at least 171
+       um of that branch cannot be buffered: about 5.5 kohm and 29 fF, 159
+       ps of RC and a far-end slew near 140 ps against sign-off's 60 ps
+       clock-pin slew, or, with a buffer in the gap, 80 to 190 ps more
+       insertion on one sink against 19.1 ps of flat skew. One group per 48
+       um gap also leaves sites 24 um from a group.
+     - High
+     - The gap groups hold no flop, and each gap holds two groups, 12 and
+       36 um from its end: 32 groups at the top, 8 of them without a flop.
+     - The floorplan check's group count and contents per level; sign-off's
+       clock slew and skew on the routed top; the flat clock figures
+     - open
+   * - B2
+     - Consecutive slots let one added port move hundreds of pins. A pin
+       took the n-th slot of its region, so its place followed from the
+       ports before it: one port added near the start of the inner edge
+       moves about 640 of its 650 pins, and 6 in 7 of them change layer; one
+       on the outer edge moves up to 552 partition pins and, through the die
+       links, about 2,170 die pins. A check against the table that the
+       generator rewrites passes while the interface moves.
+     - High
+     - The tables committed with release 1.4 are the frozen reference and
+       fix each pin's slot. Each region keeps its free slots in reserve, a
+       new port takes a reserved slot by a change of the plan, and the
+       generator stops rather than renumber.
+     - The floorplan check against the committed tables in CI, with its
+       bad inputs (a pin moved by one track, a missing pin, a port that the
+       table lacks), and the pin-table script's own bad input
+     - open
+   * - B3
+     - The die-link alignment contradicts the die's slot grid on M6 in the
+       north half. M4 tracks lie at 0.012 + 0.048 k um and M6 at 0.016 +
+       0.064 k um, and the north partitions stand at y = 52.032 um, 1,084
+       M4 pitches but 813 M6 pitches, so every partition M6 slot lands on
+       an odd die track, about 233 M6 link pins per north partition.
+       Snapped to die slots, each is one track off its partition pin, which
+       a one-track tolerance passes. Unsnapped, it can stand 0.064 um from a
+       chain pin of the channel mouth with no free track between.
+     - Medium
+     - On the link halves of the west and east edges the die's slots are
+       the partition's slots moved by the placement's origin. The other die
+       regions on those edges keep at least one free slot from any link
+       pin, and the check allows no offset.
+     - The floorplan check's die-link alignment, exact, and its spacing of
+       other pins from link pins; sign-off's routing and DRC on the routed
+       top
+     - open
+   * - B4
+     - The scan swap turns spare flops into chained scan flops. The flow
+       swaps every DFFHQNx1 to SDFHx1 unless its exclusion list names it,
+       and the partition's list is empty. A group placed at the floorplan,
+       before the scan step, then gets a 1.35 um flop in a 1.08 um place,
+       which overlaps its neighbour and fails the placement check, and the
+       stitch puts 27 spare flops in the partition's chains.
+     - Medium
+     - The groups are placed after the scan swap, in the placement step,
+       and the exclusion list names ``spare_*`` at both levels.
+     - The scan chain check (chain lengths unchanged from release 1.3, no
+       ``spare_`` cell in a chain) and sign-off's placement check
+     - open

@@ -1647,3 +1647,228 @@ The router draws 112.60 mW, 0.78 mW over the baseline, against the
 allowance of 3.64 mW. The area grew by 34.1 um2 in each partition and 76.7
 um2 at the top, 213 um2 in all, about 0.8 mW at the measured density, and
 SLVT rose to 13.3% and 10.3% of the cells. No bank kept its multiplexer.
+
+18 Release 1.4
+==============
+
+Release 1.4 freezes the pins of both levels and adds spare cells, so that it
+can serve as the base of later metal-only changes. Every signal pin of the
+partition and of the die stands where a stated rule puts it, from a pin
+table that is committed with the rule's script, and from this release on a
+pin moves only with a change of this section that gives its reason. Spare
+cell groups stand on a regular grid in both levels. The function, the cycle
+behavior at every die port, the RTL of release 1.3, ``clk_core`` at 909 ps,
+the outlines, the partition's four placements, the 20 SRAMs and their
+places, ``PREFETCH_DEPTH`` at 3, the interface regions of each edge, the
+budgets of section 17.2 and every target, locked limit and goal of release
+1.3 stay. Release 1.3 stays buildable from commit ``1112887``.
+
+18.1 Baseline
+-------------
+
+The baseline is run r27 (commit ``0aebe37``). Its pins were chosen inside
+their regions by the pin placer from the netlist and the placement, so that
+2,814 of the 2,853 die pins and 1,196 of the 1,203 partition pins stand
+elsewhere than in release 1.2. The table gives the setup classes of run
+r27 at global route and after routing, from the endpoint tables that
+``make setup-classes`` reads. A class with no endpoint within 30 ps of the
+goal is left blank.
+
+.. table:: Setup classes of run r27 (worst slack at SS, ps)
+
+   =========================  ===============  ===============  ===============  ===============
+   Class                      Partition,       Partition,       Top, global      Top, routed
+                              global route     routed           route
+   =========================  ===============  ===============  ===============  ===============
+   Grant fan-out              +24.1            --               --               --
+   Allocation                 +26.0            +27.2            --               --
+   Link inputs and outputs    +1.5             --               --               --
+   Local port                 --               --               +11.2            +28.4
+   Other partition paths      +26.6            --               --               --
+   =========================  ===============  ===============  ===============  ===============
+
+The partition's worst path at global route runs from the output register
+at the inner edge to ``out_flit[122]`` at the outer edge, with 96.8 ps of
+wire. The top's worst runs from ``loc_out_ready`` into the ejection
+register. The pin order can lengthen both, and the crossbar and allocation
+wires at the top, which the pin placer kept short.
+
+18.2 Pin rule
+-------------
+
+A pin's place follows from its name, never from the netlist or the
+placement.
+
+1. Slots. Each edge offers slots on every second track of its two pin
+   layers, counted from the first track: M4 at 0.012 + 0.096 j um and M6 at
+   0.016 + 0.128 j um on the west and east edges and on the partition's two
+   pin edges, M5 at 0.012 + 0.096 j um and M7 at 0.016 + 0.128 j um on the
+   north and south edges. The slots of both layers are merged in the order
+   of their coordinate along the edge.
+2. Order. Each region lists its interfaces in a fixed order, each interface
+   its signals in a fixed order and each bus its bits in index order. A
+   region's pins take consecutive slots from its first slot, so that the
+   two layers alternate along the edge, and its other slots stay free in
+   reserve. Section 18.3 gives the lists.
+3. Die links. A die link pin stands in front of the partition pin that it
+   serves, on the same layer and at exactly the same coordinate along the
+   edge, so that the port buffer in the gap has two straight stubs. On the
+   link halves of the west and east edges the die's slots are the
+   partition's slots moved by the placement's origin (R0 in the west, MY in
+   the east, which keeps y). The north partitions stand at y = 52.032 um,
+   1,084 M4 pitches and 813 M6 pitches, so each M6 link pin of the north
+   half lies on an odd die track, and the die's own every-second-track grid
+   is not used there. Every other die pin on those edges keeps at least one
+   free slot from any link pin.
+4. Scan, reset and clock. These pins keep the regions of sections 7, 8 and
+   9, as slots of their own regions: the partition's chains and
+   ``scan_en`` near the south end of its outer edge, its ``clk_core`` in the
+   middle of its inner edge, the die's chains beside each partition's scan
+   pins, ``rst_core_n``, ``scan_en`` and the top's chains in the mouth of
+   the west channel, and both die clocks together at the clock entry in the
+   south center.
+
+``scripts/pin_table.py`` reads each level's port list and writes its pin
+table (port, edge, layer, position and shape). The tables
+``flow/rtr_port/pins.csv`` and ``flow/felis_rtr/pins.csv`` are committed
+with the script, and the committed tables are the frozen reference. Each
+pin keeps its slot. A port added later takes a free slot of its region by a
+change of this section, and the script stops rather than renumber a region
+whose table exists. The floorplan scripts place every pin from its table
+with ``place_pin`` and do not call the pin placer.
+
+18.3 Order of each region
+-------------------------
+
+The lists below are set with the pin tables.
+
+18.4 Slots against pins
+-----------------------
+
+The table gives each region's slots against its pins. A partition edge of
+48 um holds 500 M4 and 375 M6 slots, 875 in all, and the 72 um of each die
+center hold 750 M5 and 563 M7 slots.
+
+.. table:: Slots and pins of each edge
+
+   ===================================  ======  =====  =========
+   Edge                                 Slots   Pins   Reserve
+   ===================================  ======  =====  =========
+   Partition outer edge (M4 and M6)     875     553    322
+   Partition inner edge (M4 and M6)     875     650    225
+   Die west edge, each link half        875     544    see 18.3
+   Die north center (M5 and M7)         1,313   536    777
+   Die south center (M5 and M7)         1,313   97     1,216
+   ===================================  ======  =====  =========
+
+18.5 Spare cells
+----------------
+
+A metal-only change keeps the base layers, the same cells in the same
+places and the fill, so it can use only cells that already stand in the
+layout. Each level holds spare groups on a regular grid over its rows,
+fixed, so that every standard-cell site has a group within about 18 um of
+Manhattan distance. A group is one row of the cells below.
+
+.. table:: Spare group
+
+   =========================================  ==========================================
+   Cells                                      Use
+   =========================================  ==========================================
+   TIELOx1, TIEHIx1                           Tie the group's inputs, and a constant
+   2 x INVx2, 2 x NAND2xp5, 2 x NOR2xp33      Any small function
+   AOI22xp5, OAI22xp5, XOR2xp5                A multiplexer, a compare or a parity bit
+   BUFx4f                                     A repeater on a moved net
+   DFFHQNx1 (not in the edge gaps)            One register bit
+   =========================================  ==========================================
+
+Each instance is named ``spare_g`` with its two-digit group number and its
+cell (``spare_g07_nand1``), so that sign-off's listed exceptions and a
+later change can name them as ``spare*``. Every input is tied to the
+group's own tie cell, and every output is left open. The spare flop's clock
+pin is on the level's core tree, on the nearest leaf net (the fabric tree
+inside the register block's region), so that a change that takes it needs
+no new clock branch. It is in no scan chain.
+
+The partition holds 9 x 3 groups, about 19 um apart along the strip and 16
+um across it. The top holds 4 x 6 groups in the center and two in each of
+the four edge gaps, 12 and 36 um from the gap's end, 32 groups. The gap
+groups hold no flop. The gaps carry only port buffers, and a clock branch
+into a gap would run 171 um through the channel, which has no rows, and
+break the clock slew limit and the skew. A group that falls on an SRAM,
+its keep-out or a fixed cell moves to the nearest free stretch of a row.
+
+A group is 4.27 um of one row (1.15 um2), or 3.19 um (0.86 um2) without
+its flop. The spares take 27 x 1.15 = 31.1 um2 in each partition (0.9% of
+its cell area in run r27) and 24 x 1.15 + 8 x 0.86 = 34.5 um2 at the top
+(0.8%), 159 um2 for the router. They draw leakage and the clock of 132
+flops. At 0.49 fF a clock pin and as much again of wire, the clock costs
+132 x 1 fF x (0.63 V)^2 x 1.1 GHz = 0.06 mW at SS, and the leakage of 159
+um2 of LVT cells is far less, so the spares cost about 0.1 mW.
+
+The flow and the checks treat spares as follows.
+
+.. table:: Spares in each step
+
+   ================================  ===============================================
+   Step or check                     Treatment
+   ================================  ===============================================
+   Scan swap                         ``spare_*`` in the exclusion list of both
+                                     levels, and the groups are placed after it
+   Placement                         Inserted after the power grid and before
+                                     global placement, fixed
+   Clock tree                        The spare flop's clock pin joins the root net
+                                     before the tree, so the tree builder hangs it
+                                     on the nearest leaf
+   Scan chains                       No spare in a chain, chain lengths as in
+                                     release 1.3
+   Cell growth, hold classes         Spares counted on a line of their own
+   Unconstrained endpoints           A spare flop's tied input is counted apart
+   Floorplan check                   Every group complete, at its place, fixed and
+                                     tied, against the committed spare table
+   Sign-off                          Listed exceptions name ``spare*`` with the
+                                     reason, and nothing else
+   ================================  ===============================================
+
+18.6 Goals
+----------
+
+The goals were set in the commit that added this section, before the first
+trial. The sign-off configurations carry the level goals as ``[[goal]]``
+entries, ``make check-goals`` the flat goals and ``make check-floorplan``
+the pin and spare goals. A goal that is missed after three different,
+well-founded attempts stands in ``signoff/pending`` with its best figure and
+cause.
+
+.. table:: Goals of release 1.4
+
+   ====================================  =======================  ======================
+   Goal                                  Limit                    Release 1.3 (run r27)
+   ====================================  =======================  ======================
+   Period of ``clk_core`` in ``func``    0.909 ns at most         0.909 ns
+   Setup at SS, each level and flat      +10 ps at least          +46.5, +28.7, +24.0 ps
+   Hold at SS and FF, each level and     0 ps at least            +2.23, +2.64, +3.1 ps
+   flat
+   Cell area, spares included            3,695.7 and 4,613.2 um2  3,553.8 and 4,470.2 um2
+                                         at most
+   Router power at the workload          115.5 mW at most         112.60 mW
+   Throughput at the workload            1,401 Gb/s at least      1,408.1 Gb/s
+   Pins of both levels against their     every pin, exactly       not held
+   tables
+   Spare groups, complete and fixed      27 in the partition, 32  none
+                                         at the top (8 without a
+                                         flop)
+   Specification targets, locked         met, CI within 20        met, 14 min 28 s
+   limits and CI                         minutes
+   ====================================  =======================  ======================
+
+18.7 Verification
+-----------------
+
+The locked testbench runs unchanged in the seed regression at both core
+periods and on the routed netlists. Sign-off runs at both levels with
+``--release``, and the flat timing, clock and hold checks, the scan shift
+through every chain, the four-state run, the first-read check and both
+levels' equivalence proofs run as in release 1.3. The first trial is
+judged at the top's global route against the classes of section 18.1. The
+review of this section is in the design review, section 6.

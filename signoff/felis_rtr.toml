@@ -120,14 +120,15 @@ from   = ["u_ctrl.link_up*"]
 reason = "each link's up state, registered in the core, goes to STATUS through a synchronizer with a clear by the bus reset"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
 
-# The 1.1 GHz grade, with 10 ps to spare at SS, and its throughput at the
-# workload. The router's power is run r25's 111.82 mW at 909 ps plus the
-# allowance for added area and SLVT, below release 1.2's energy per cycle
-# at 1.1 GHz (116.4 mW), and cell area at most 5% over release 1.2's
-# 4,393.5 um2 (Felis-RTR plan, sections 17.5 and 17.6).
+# The goals of release 1.3 kept with the spare groups in: the 1.1 GHz grade
+# with 10 ps to spare at SS, its throughput at the workload, the router's
+# power within release 1.3's goal of 115.5 mW (run r25's 111.82 mW at 909 ps
+# plus the allowance for area and SLVT), and cell area with the spares at
+# most 5% over release 1.2's 4,393.5 um2 (Felis-RTR plan, sections 17.5 and
+# 18.6).
 
 [[goal]]
 figure = "period_ns"

@@ -111,11 +111,12 @@ driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
 
-# The 1.1 GHz grade, with 10 ps to spare at SS, and cell area at most 5%
-# over release 1.2's 3,519.7 um2 (Felis-RTR plan, section 17.6)
+# The 1.1 GHz grade, with 10 ps to spare at SS, and cell area with the
+# spare groups at most 5% over release 1.2's 3,519.7 um2, as in release 1.3
+# (Felis-RTR plan, section 18.6)
 
 [[goal]]
 figure = "period_ns"
