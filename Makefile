@@ -352,10 +352,56 @@ test-design-period:
 	$(call period_refused,tests/cases/design_period_text.json,has no numeric period_ns)
 	@echo "test-design-period: both bad design files were refused"
 
-# The floorplan check must fail on its kept bad input
+# The floorplan check must pass its good cases and fail each bad one for
+# its own fault, naming the pin or cell. The cases are the generator's
+# output, which is written again and compared.
+FLOORPLAN_CASE  = $(PYTHON) scripts/check_floorplan.py
+FLOORPLAN_PINS  = $(FLOORPLAN_CASE) --level rtr_port --only pins --pins tests/cases/floorplan_pins.csv
+FLOORPLAN_LINKS = $(FLOORPLAN_CASE) --level felis_rtr --only links \
+                  --partition-pins tests/cases/floorplan_links_port_pins.csv \
+                  --partition-lef tests/cases/floorplan_links_rtr_port.lef
+FLOORPLAN_SPARES_PORT = $(FLOORPLAN_CASE) --level rtr_port --only spares \
+                        --spares tests/cases/floorplan_spares_port.csv
+FLOORPLAN_SPARES_TOP  = $(FLOORPLAN_CASE) --level felis_rtr --only spares \
+                        --partition-lef tests/cases/floorplan_links_rtr_port.lef
+FLOORPLAN_SPARES_GAP  = $(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_top_gap.csv
+
+# $(call floorplan_rejects,CHECK,CASE,KIND,PATTERN)
+define floorplan_rejects
+	@output=$$($(1) --expect-fail $(3) tests/cases/$(2).def); status=$$?; \
+	if [ $$status -ne 0 ] || ! printf '%s\n' "$$output" | grep -q "FAIL $(3): .*$(4)"; then \
+	  printf '%s\n' "$$output"; echo "test-check-floorplan: $(2) was not rejected for $(3)"; exit 1; fi; \
+	echo "test-check-floorplan: $(2) rejected for $(3)"
+endef
+
 test-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level rtr_port --expect-fail utilization,orientation,halo,pins,scan \
-	  tests/cases/rtr_port_bad_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --level rtr_port --only floorplan \
+	  --expect-fail utilization,orientation,halo,pins,scan tests/cases/rtr_port_bad_floorplan.def
+	@rm -rf $(BUILD)/floorplan_cases && mkdir -p $(BUILD)/floorplan_cases
+	$(PYTHON) tests/cases/floorplan_cases.py --out $(BUILD)/floorplan_cases
+	@for case in $(BUILD)/floorplan_cases/*; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done
+	$(FLOORPLAN_PINS) tests/cases/floorplan_pins_good.def
+	$(call floorplan_rejects,$(FLOORPLAN_PINS),floorplan_pins_moved,pin_moved,pin in_flit.1. stands at)
+	$(call floorplan_rejects,$(FLOORPLAN_PINS),floorplan_pins_missing,pin_missing,pin in_flit.2. of the table)
+	$(call floorplan_rejects,$(FLOORPLAN_PINS),floorplan_pins_added,pin_added,pin in_flit.3. is not in the table)
+	$(call floorplan_rejects,$(FLOORPLAN_PINS),floorplan_pins_layer,pin_layer,pin in_vc.0. is on M4)
+	$(FLOORPLAN_LINKS) tests/cases/floorplan_links_good.def
+	$(call floorplan_rejects,$(FLOORPLAN_LINKS),floorplan_links_offset,die_link,xm_in_flit.0. is +0.0640 um)
+	$(call floorplan_rejects,$(FLOORPLAN_LINKS),floorplan_links_layer,die_link,xp_out_flit.0. is on M6)
+	$(call floorplan_rejects,$(FLOORPLAN_LINKS),floorplan_links_slot,link_slot,scan_in.0. and xm_in_valid)
+	$(FLOORPLAN_SPARES_PORT) tests/cases/floorplan_spares_port_good.def
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_missing,spare_missing,group g04 is missing)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_incomplete,spare_incomplete,g05 lacks spare_g05_nand1)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_moved,spare_moved,spare_g06_xor2 stands at)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_flipped,spare_moved,spare_g06_buf stands at .* FN)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_placed,spare_status,spare_g07_dff is PLACED)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_untied,spare_tie,spare_g08_aoi22/B2 is not tied)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_unclocked,spare_clock,spare_g10_dff/CLK)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_driving,spare_output,spare_g09_buf/Y drives)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_spares_port_missing,spare_goal,26 good spare groups of 27)
+	$(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_top.csv tests/cases/floorplan_spares_top_good.def
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_GAP),floorplan_spares_top_gap,spare_place,g31 has a flop but stands in an edge gap)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_pins_good,spare_missing,group g00 is missing)
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
