@@ -90,7 +90,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         cts-port route-port final-port picture-port \
         cts-top route-top final-top picture-top \
         check-port check-top equiv-port equiv-top \
-        check-floorplan test-check-floorplan ci-flow early-port early-top clean \
+        check-floorplan check-floorplan-routed test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
@@ -186,10 +186,24 @@ check-top:  $(BUILD)/felis_rtr/checks.ok
 equiv-port: $(BUILD)/rtr_port/equiv/pass
 equiv-top:  $(BUILD)/felis_rtr/equiv/pass
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb
-	$(PYTHON) scripts/check_floorplan.py --level rtr_port $(BUILD)/rtr_port/5_stitch.def
-	$(PYTHON) scripts/check_floorplan.py --level felis_rtr $(BUILD)/felis_rtr/5_stitch.def
+# Floorplan and scan targets, the committed pin and spare tables and the
+# die links of each level, placed and routed
+PORT_TABLES = flow/rtr_port/pins.csv flow/rtr_port/spares.csv
+TOP_TABLES  = flow/felis_rtr/pins.csv flow/felis_rtr/spares.csv
+
+FLOORPLAN_PORT = $(PYTHON) scripts/check_floorplan.py --level rtr_port \
+                 --pins flow/rtr_port/pins.csv --spares flow/rtr_port/spares.csv
+FLOORPLAN_TOP  = $(PYTHON) scripts/check_floorplan.py --level felis_rtr \
+                 --pins flow/felis_rtr/pins.csv --spares flow/felis_rtr/spares.csv \
+                 --partition-pins flow/rtr_port/pins.csv --partition-lef $(TOP_PORT_LEF)
+
+check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb $(PORT_TABLES) $(TOP_TABLES)
+	$(FLOORPLAN_PORT) $(BUILD)/rtr_port/5_stitch.def
+	$(FLOORPLAN_TOP) $(BUILD)/felis_rtr/5_stitch.def
+
+check-floorplan-routed: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def $(PORT_TABLES) $(TOP_TABLES)
+	$(FLOORPLAN_PORT) $(BUILD)/rtr_port/final.def
+	$(FLOORPLAN_TOP) $(BUILD)/felis_rtr/final.def
 
 # Hold-buffer and SLVT shares of the routed partition, and the check on its
 # kept bad input, which must fail
@@ -482,7 +496,7 @@ handoff: $(HANDOFF_TARGETS)
 project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-port scan-sim-top xsim-port xsim-top \
                 gate-setup-port gate-setup-top gate-setup-routed test-gate-setup reset-read test-reset-read \
                 check-restitch scan-hops-port scan-hops-top \
-                check-cell-shares-port check-cell-shares-top check-bumps check-floorplan views-top \
+                check-cell-shares-port check-cell-shares-top check-bumps check-floorplan check-floorplan-routed views-top \
                 cell-growth pin-map test-flat-clock test-scan-sim test-xsim test-bump-sources \
                 picture-top proofs assertion-mutants equiv-top test-check-cell-shares test-cell-growth \
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
