@@ -906,6 +906,24 @@ utilization, keep-outs, pin sides, macro orientation, scan chains and
 routing layers. CI then routes both levels and runs the project's own
 scripts below with their bad inputs.
 
+From release 1.4 the same check also runs on both routed levels and holds
+each level to its committed pin and spare tables. Every signal pin must
+match its table row in DEF units: layer, edge, size and center. The center
+across the edge may differ by half a unit where the pin's size is odd,
+because the table gives three decimals, but all pins of one edge and layer
+must then round alike. A die link pin must lie on its partition pin's
+layer at the same coordinate along the edge, taken from the partition
+abstract moved by the partition's placement, with no offset. Along the
+west and east die edges a link pin and a neighbouring pin of another
+region must be more than the finer slot pitch of their two layers apart
+(0.096 um with M4, else 0.128 um), so that at least one free slot lies
+between them on either grid. Each spare group of the table must be
+complete, at its listed place and orientation and FIXED. Every input must
+be tied to its own group's TIELO or TIEHI, the flop's clock must be on a
+clock net of the level's registers, and every other output must be open.
+The top's flopless groups stand two to each edge gap. The goals are 27
+groups per partition and 32 at the top, 8 of them without a flop.
+
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
 the command with ``--release`` on the partition and then on the top, and
 then the project's scripts for the targets that the command does not
