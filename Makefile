@@ -242,6 +242,10 @@ test-cell-growth:
 	  tests/cases/cell_growth_bad.def $(CELL_SHARE_LEFS)
 	! $(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
 	  tests/cases/cell_growth_sum.def $(CELL_SHARE_LEFS)
+	$(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
+	  tests/cases/cell_growth_spares.def $(CELL_SHARE_LEFS) | grep "spare cells 3, "
+	! $(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
+	  tests/cases/cell_growth_spare_master.def $(CELL_SHARE_LEFS)
 
 pin-map: $(BUILD)/felis_rtr/final.def
 	$(PYTHON) scripts/pin_map.py $< --run $(RUN) --rst $(BUILD)/pin_map.rst

@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from spare_cells import SpareError, is_spare, spare_kind
+
 # Instance names that the layout flow gives the cells it adds
 ADDED = [
     ("clock",  re.compile(r"^(clkbuf_|clock_pin_buffer)")),
@@ -169,6 +171,13 @@ def classify(level, netlist, components, partitions):
             category = "tap"
         elif FILL.match(name) and FILL_MASTER.match(master):
             category = "fill"
+        elif is_spare(name):
+            try:
+                spare_kind(name, master)
+            except SpareError as error:
+                unknown.append(str(error))
+                continue
+            category = "spare"
         elif name in netlist:
             synthesized = netlist[name][0]
             plain = PLAIN_FLOP.match(synthesized)
@@ -241,6 +250,7 @@ ROWS = [
     ("scan_removed", "Removed by scan stitching",                  -1),
     ("removed",      "Removed by repair",                          -1),
     ("cells",        "Routed cells",                                0),
+    ("spare",        "Spare cells, apart from growth",              0),
     ("tap",          "Taps and endcaps",                            0),
     ("fill",         "Fill",                                        0),
     ("sram",         "SRAMs",                                       0),
@@ -266,7 +276,7 @@ def level_figures(categories, sizes):
     routed = ("kept", "resized", "scan", "lockup", "clock", "port", "hold", "buffer", "remap", "tie")
     count["cells"] = sum(count.get(key, 0) for key in routed)
     area["cells"] = sum(area.get(key, 0.0) for key in routed)
-    count["components"] = count["cells"] + sum(count.get(key, 0) for key in ("tap", "fill", "sram", "partition"))
+    count["components"] = count["cells"] + sum(count.get(key, 0) for key in ("spare", "tap", "fill", "sram", "partition"))
     return count, area
 
 
@@ -279,8 +289,9 @@ def check_sums(level, count, netlist, components):
     routed = sum(1 for master in components.values()
                  if STANDARD_CELL.search(master) and not PHYSICAL_MASTER.match(master))
     total = sum(sign * count.get(key, 0) for key, label, sign in ROWS)
-    if total != routed:
-        raise GrowthError(f"{level}: rows add up to {total} routed cells, the DEF holds {routed}")
+    if total + count.get("spare", 0) != routed:
+        raise GrowthError(f"{level}: rows add up to {total} routed cells and {count.get('spare', 0)} spare cells, "
+                          f"the DEF holds {routed}")
     if count["components"] != len(components):
         raise GrowthError(f"{level}: categories hold {count['components']} of {len(components)} components")
 
@@ -361,6 +372,8 @@ def main():
             levels.append((name, int(copies), count, area))
             print(f"{name}: {also_resized} swapped flops also resized; "
                   f"hold buffers {100 * area.get('hold', 0.0) / area['cells']:.1f}% of routed cell area")
+            print(f"{name}: spare cells {count.get('spare', 0)}, {area.get('spare', 0.0):.1f} um2 "
+                  f"(not counted in growth)")
     except GrowthError as error:
         print(f"cell growth: {error}", file=sys.stderr)
         return 1
