@@ -89,7 +89,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
 .PHONY: synth-port synth-top place-port place-top views-port \
         cts-port route-port final-port picture-port \
         cts-top route-top final-top picture-top \
-        check-port check-top equiv-port equiv-top \
+        check-port check-top equiv-port equiv-top test-check-spares \
         check-floorplan check-floorplan-routed test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
@@ -182,6 +182,30 @@ test-layout-picture:
 
 check-port: $(BUILD)/rtr_port/checks.ok
 check-top:  $(BUILD)/felis_rtr/checks.ok
+
+# The gate on the placed design with spare groups added to the placed
+# partition: complete groups and a spare flop left open pass, a flop of the
+# logic left open and a spare-named flop of another master fail
+SPARE_CASES = $(BUILD)/spare_cases
+SPARE_CHECK = LEVEL=rtr_port CHECK_MODE=func REPAIR_COMMANDS=$(REPAIR_COMMANDS) ROUTER_COMMANDS=$(ROUTER_COMMANDS) \
+              $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# $(call spare_case,FAULT,EXIT,PATTERN)
+define spare_case
+	$(call layout,spare_cases/rtr_port_$(1),tests/cases/spare_insert.tcl,insert,LEVEL=rtr_port SPARE_GROUPS=3 \
+	  SPARE_FAULT=$(1) SPARE_CLOCK=clk_core SPARE_DB_IN=$(BUILD)/rtr_port/5_stitch.odb)
+	@BUILD_DIR=$(SPARE_CASES)/rtr_port_$(1) $(SPARE_CHECK) -log $(SPARE_CASES)/rtr_port_$(1)/logs/checks.log \
+	  flow/checks.tcl > $(SPARE_CASES)/rtr_port_$(1)/logs/checks.out 2>&1; status=$$?; \
+	grep -h "^checks:\|^CHECK" $(SPARE_CASES)/rtr_port_$(1)/logs/checks.log; \
+	if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(SPARE_CASES)/rtr_port_$(1)/logs/checks.log; then \
+	  echo "test-check-spares: case $(1) gave exit $$status, not $(2) with '$(3)'"; exit 1; fi
+endef
+
+test-check-spares: $(BUILD)/rtr_port/5_stitch.odb
+	$(call spare_case,none,0,^checks: spare cells: 39, of them 3 flops)
+	$(call spare_case,open,0,^checks: unconstrained endpoints in func: 0, spare flops apart: 1)
+	$(call spare_case,endpoint,1,^CHECK FAIL: 1 unconstrained endpoints in func)
+	$(call spare_case,master,1,^CHECK FAIL: spare_g03_dff is a DFFHQNx2_ASAP7_75t_L, not a DFFHQNx1 spare)
 
 equiv-port: $(BUILD)/rtr_port/equiv/pass
 equiv-top:  $(BUILD)/felis_rtr/equiv/pass
@@ -506,7 +530,7 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
                 setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release \
-                route-config test-route-config
+                route-config test-route-config test-check-spares
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok

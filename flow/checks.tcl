@@ -12,6 +12,7 @@ set mode  $::env(CHECK_MODE)
 file mkdir $build/reports
 
 source flow/libraries.tcl
+source flow/spare_names.tcl
 read_db $build/5_stitch.odb
 read_sdc constraints/${level}_${mode}.sdc
 source $platform/setRC.tcl
@@ -28,9 +29,25 @@ check_setup -verbose > $build/reports/check_setup_$mode.txt
 set report [open $build/reports/check_setup_$mode.txt]
 set text [read $report]
 close $report
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
-  lappend faults "$count unconstrained endpoints in $mode"
+
+# A spare flop's D is tied, so it is timed as a constant and not listed.
+# Any spare endpoint that is listed is counted apart; the floorplan check
+# fails a spare that is not tied.
+set spare_open 0
+set other_open 0
+foreach name [unconstrained_endpoints $text] {
+  if {[spare_flop_pin $name]} {
+    incr spare_open
+  } else {
+    incr other_open
+  }
 }
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $count != $spare_open + $other_open} {
+  lappend faults "$count unconstrained endpoints in $mode, [expr {$spare_open + $other_open}] of them listed"
+} elseif {$other_open} {
+  lappend faults "$other_open unconstrained endpoints in $mode"
+}
+puts "checks: unconstrained endpoints in $mode: $other_open, spare flops apart: $spare_open"
 if {[regexp {There (?:is|are) (\d+) input port[s]? missing set_input_delay} $text -> count]} {
   lappend faults "$count inputs without a delay in $mode"
 }
@@ -40,6 +57,26 @@ if {[regexp {There (?:is|are) (\d+) output port[s]? missing set_output_delay} $t
 if {[regexp {There (?:is|are) (\d+) unclocked register} $text -> count]} {
   lappend faults "$count unclocked registers in $mode"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_count 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_spare $name]} continue
+  if {[catch {spare_kind $name [[$inst getMaster] getName]} kind]} {
+    lappend faults $kind
+    continue
+  }
+  incr spare_count
+  if {$kind eq "dff"} {
+    incr spare_flops
+  }
+}
+puts "checks: spare cells: $spare_count, of them $spare_flops flops"
 
 # ----------------------------------------------------------------------------
 # Macros
