@@ -229,7 +229,7 @@ test-gate-setup: $(BUILD)/rtr_port/6_cts.odb $(call stamp,flow/gate_setup.tcl te
 
 # An unmatched name in the constraints is only a warning in the session
 # (STA-0366 and its kin), so the log is searched for it.
-$(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb $(call stamp,flow/checks.tcl)
+$(BUILD)/%/checks.ok: $(BUILD)/%/5_stitch.odb $(call stamp,flow/checks.tcl flow/spare_names.tcl)
 	$(call layout,$*,flow/checks.tcl,checks_func,CHECK_MODE=func)
 	$(call layout,$*,flow/checks.tcl,checks_shift,CHECK_MODE=shift)
 	@if grep -h "STA-036[0-9]\|not found" $(BUILD)/$*/logs/checks_*.log; then \
