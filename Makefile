@@ -530,7 +530,7 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
                 setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release \
-                route-config test-route-config test-check-spares
+                route-config test-route-config test-check-spares test-flat-spares
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok

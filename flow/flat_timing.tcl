@@ -14,6 +14,7 @@ file mkdir $build/reports
 # The partition is read as its routed netlist, so no block view is linked
 set ::env(BLOCK_LIBS) {}
 source flow/libraries.tcl
+source flow/spare_names.tcl
 source $::env(ROUTER_COMMANDS)
 read_verilog $port_build/final.v
 read_verilog $top_build/final.v
@@ -91,21 +92,6 @@ if {$hold_wns < 0} {
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 
-proc unconstrained_endpoints {text} {
-  set names {}
-  set listing 0
-  foreach line [split $text \n] {
-    if {[regexp {unconstrained endpoint} $line]} {
-      set listing 1
-    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
-      lappend names $name
-    } else {
-      set listing 0
-    }
-  }
-  return $names
-}
-
 # The top's own session names the endpoints that it leaves open itself
 set file [open $build/reports/top_unconstrained_$mode.txt]
 set top_open [unconstrained_endpoints [read $file]]
@@ -116,15 +102,20 @@ set report [open $build/reports/${session}_unconstrained.txt w]
 puts $report $text
 close $report
 
+# Spare flops of either level are counted apart and never fail
 set open_endpoints 0
+set spare_endpoints 0
 foreach name [unconstrained_endpoints $text] {
-  if {$name ni $top_open} {
+  if {[spare_flop_pin $name]} {
+    incr spare_endpoints
+  } elseif {$name ni $top_open} {
     incr open_endpoints
   }
 }
 if {$open_endpoints} {
   lappend faults "$open_endpoints endpoints are unconstrained that the top level times"
 }
+set spare_line "flat $view $mode unconstrained endpoints $open_endpoints, spare flops apart $spare_endpoints"
 
 # ----------------------------------------------------------------------------
 # Clock arrival
@@ -316,6 +307,8 @@ set line [format "flat %-5s %-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %
   $view $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 puts $line
 puts $summary $line
+puts $spare_line
+puts $summary $spare_line
 foreach fault $faults {
   puts "FLAT FAIL: $session: $fault"
   puts $summary "FLAT FAIL: $session: $fault"
