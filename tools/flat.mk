@@ -9,7 +9,7 @@ FLAT_THREADS := 4
 # The routed top level that flat timing reads
 FLAT_TOP_BUILD ?= $(BUILD)/felis_rtr
 
-.PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock xbar-hold-report
+.PHONY: spef-port spef-top flat-timing flat-clock test-flat-clock xbar-hold-report test-flat-spares
 
 # $(call flat_session,SCRIPT,LOG,FOLDER,SETTINGS) runs one script in its own
 # laypnr session, with FOLDER as BUILD_DIR and the router's own commands
@@ -42,7 +42,7 @@ FLAT_LEVELS = PORT_BUILD=$(BUILD)/rtr_port TOP_BUILD=$(FLAT_TOP_BUILD)
 FLAT_TOP    = TOP_BUILD=$(FLAT_TOP_BUILD) BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)"
 FLAT_INPUTS = $(BUILD)/rtr_port/final.spef $(FLAT_TOP_BUILD)/final.spef \
               $(BUILD)/rtr_port/reports/clock_latency.txt \
-              $(call stamp,flow/flat_timing.tcl flow/libraries.tcl $(TOP_SDC) $(ROUTER_COMMANDS))
+              $(call stamp,flow/flat_timing.tcl flow/spare_names.tcl flow/libraries.tcl $(TOP_SDC) $(ROUTER_COMMANDS))
 
 FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT)/reports/$(corner)_$(mode)_summary.txt))
 
@@ -62,6 +62,33 @@ $(FLAT)/reports/%_shift_summary.txt: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstr
 flat-timing: $(FLAT_SUMMARIES)
 	@cat $^
 	@for summary in $^; do grep -q "^FLAT PASS" $$summary && ! grep -q "^FLAT FAIL" $$summary || exit 1; done
+
+# Flat timing at the slow corner on the partition's netlist with one spare
+# flop left open, and then with an open flop of the logic beside it. The
+# spare endpoints (one a placement) are counted apart, so the first case
+# passes and the second fails on the other four.
+FLAT_SPARES = $(BUILD)/flat_spares
+
+# $(call flat_spare_case,CASE,EXIT,PATTERN)
+define flat_spare_case
+	@rm -rf $(FLAT_SPARES)/$(1) && mkdir -p $(FLAT_SPARES)/$(1)/port/reports $(FLAT_SPARES)/$(1)/reports $(FLAT_SPARES)/$(1)/logs
+	awk -v cells=tests/cases/flat_spare_$(1).v '/^endmodule/ && !done { while ((getline line < cells) > 0) print line; done = 1 } { print }' \
+	  $(BUILD)/rtr_port/final.v > $(FLAT_SPARES)/$(1)/port/final.v
+	ln -s $(abspath $(BUILD)/rtr_port/final.spef) $(FLAT_SPARES)/$(1)/port/final.spef
+	cp $(BUILD)/rtr_port/reports/clock_latency.txt $(FLAT_SPARES)/$(1)/port/reports/
+	cp $(FLAT)/reports/top_unconstrained_func.txt $(FLAT_SPARES)/$(1)/reports/
+	@BUILD_DIR=$(FLAT_SPARES)/$(1) ROUTER_COMMANDS=$(ROUTER_COMMANDS) PORT_BUILD=$(FLAT_SPARES)/$(1)/port TOP_BUILD=$(FLAT_TOP_BUILD) \
+	  VIEW_CORNER=slow FLAT_MODE=func $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(FLAT_SPARES)/$(1)/logs/flat.log \
+	  flow/flat_timing.tcl > $(FLAT_SPARES)/$(1)/logs/flat.out 2>&1; \
+	status=$$?; summary=$(FLAT_SPARES)/$(1)/reports/slow_func_summary.txt; cat $$summary; \
+	verdict=pass; grep -q "^FLAT FAIL" $$summary && verdict=fail; \
+	if [ $$status -ne 0 ] || [ $$verdict != $(2) ] || ! grep -q "$(3)" $$summary; then \
+	  echo "test-flat-spares: case $(1) did not $(2) with '$(3)' (exit $$status)"; exit 1; fi
+endef
+
+test-flat-spares: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstrained_func.txt
+	$(call flat_spare_case,open,pass,^flat slow func unconstrained endpoints 0, spare flops apart 4$$)
+	$(call flat_spare_case,endpoint,fail,^FLAT FAIL: slow_func: 4 endpoints are unconstrained that the top level times)
 
 # ----------------------------------------------------------------------------
 # Crossbar input hold
