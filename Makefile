@@ -89,7 +89,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
 .PHONY: synth-port synth-top place-port place-top views-port \
         cts-port route-port final-port picture-port \
         cts-top route-top final-top picture-top \
-        check-port check-top equiv-port equiv-top test-check-spares \
+        check-port check-top equiv-port equiv-top test-check-spares test-scan-chains-spares \
         check-floorplan check-floorplan-routed test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
@@ -357,6 +357,16 @@ test-xbar-hold:
 	$(call xbar_hold_rejects,fault,FAIL .*xb_flit.1. has no arrival,\
 	  $(XBAR_HOLD_PORT) $(XBAR_HOLD_TOP) --report tests/cases/xbar_hold_report_fault.tsv)
 
+# The chain tracer keeps spare cells out of the plan's count: a spare flop
+# beside the chain passes, a spare swapped to a scan flop and stitched fails
+SCAN_SPARES = $(PYTHON) scripts/scan_chains.py --top scan_spares --plan scan_spares=tests/cases/scan_chains_spares_plan.tcl
+
+test-scan-chains-spares:
+	$(SCAN_SPARES) tests/cases/scan_chains_spares.v | grep "spare cells 2, of them 1 flops"
+	@output=$$($(SCAN_SPARES) tests/cases/scan_chains_spare_chained.v 2>&1); status=$$?; printf '%s\n' "$$output"; \
+	if [ $$status -ne 1 ] || ! printf '%s\n' "$$output" | grep -q "holds the spare cell spare_g00_dff"; then \
+	  echo "test-scan-chains-spares: the stitched spare was not rejected"; exit 1; fi
+
 # Chains stitched again along the tree against the placed stitch: count,
 # ports, clocks, lengths and one run per leaf. The check must pass its good
 # case and fail its bad ones.
@@ -530,7 +540,7 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
                 setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release \
-                route-config test-route-config test-check-spares test-flat-spares
+                route-config test-route-config test-check-spares test-flat-spares test-scan-chains-spares
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok

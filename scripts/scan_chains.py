@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from spare_cells import is_spare, spare_cells
+
 SCAN_FLOP  = re.compile(r"^SDFH")
 BUFFER     = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER   = re.compile(r"^(INV|CKINV)")
@@ -378,9 +380,15 @@ def trace_module(name, modules, plans, summaries, errors):
             trace_module(instance.cell, modules, plans, summaries, errors)
     graph = Graph(module, modules)
 
-    flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell)]
+    # Spare cells stay out of every chain and out of the plan's count
+    spares, faults = spare_cells((i.name, i.cell) for i in module.instances)
+    errors += [f"{name}: {fault}" for fault in faults]
+    spare_flops = sum(1 for kind in spares.values() if kind == "dff")
+    print(f"scan_chains: {name} spare cells {len(spares)}, of them {spare_flops} flops, kept out of the chains")
+
+    flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell) and not is_spare(i.name)]
     clock_of = {}
-    for flop in flops:
+    for flop in [i.name for i in module.instances if SCAN_FLOP.match(i.cell)]:
         source, _ = graph.backward(graph.pin_net.get((flop, "CLK"), ""), through_gates=True)
         clock_of[flop] = source[1] if source and source[0] == "port" else "none"
 
@@ -427,6 +435,8 @@ def trace_module(name, modules, plans, summaries, errors):
                             f"joins chain scan_in[{owner[flop]}] at"
                     errors.append(f"{name}: chain {start} {where} {display(flop)}")
                     break
+                if is_spare(flop):
+                    errors.append(f"{name}: chain {start} holds the spare cell {display(flop)}")
                 owner[flop] = chain.index
                 chain.flops.append(display(flop))
                 chain.own += 1
