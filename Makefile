@@ -371,10 +371,10 @@ test-scan-chains-spares:
 # ports, clocks, lengths and one run per leaf. The check must pass its good
 # case and fail its bad ones.
 check-restitch: $(BUILD)/rtr_port/6_cts.odb $(BUILD)/felis_rtr/6_cts.odb
-	$(PYTHON) scripts/check_restitch.py --plan flow/rtr_port/scan.tcl \
+	$(PYTHON) scripts/check_restitch.py --plan flow/rtr_port/scan.tcl --lengths flow/rtr_port/scan_lengths.txt \
 	  $(BUILD)/rtr_port/5_stitch.def $(BUILD)/rtr_port/6_cts.def
-	$(PYTHON) scripts/check_restitch.py --plan flow/felis_rtr/scan.tcl --lef $(TOP_PORT_LEF) \
-	  $(BUILD)/felis_rtr/5_stitch.def $(BUILD)/felis_rtr/6_cts.def
+	$(PYTHON) scripts/check_restitch.py --plan flow/felis_rtr/scan.tcl --lengths flow/felis_rtr/scan_lengths.txt \
+	  --lef $(TOP_PORT_LEF) $(BUILD)/felis_rtr/5_stitch.def $(BUILD)/felis_rtr/6_cts.def
 
 RESTITCH_CASE = $(PYTHON) scripts/check_restitch.py --plan tests/cases/restitch_plan.tcl
 
@@ -383,6 +383,9 @@ test-check-restitch:
 	$(RESTITCH_CASE) --expect-fail ports,lengths,leaves,clocks,flops,synchronizer \
 	  tests/cases/restitch_placed.def tests/cases/restitch_bad.def
 	$(RESTITCH_CASE) --expect-fail leaves tests/cases/restitch_placed.def tests/cases/restitch_placed.def
+	$(RESTITCH_CASE) --expect-fail spares tests/cases/restitch_spare_placed.def tests/cases/restitch_spare.def
+	$(RESTITCH_CASE) --lengths tests/cases/restitch_lengths.txt --expect-fail release \
+	  tests/cases/restitch_placed.def tests/cases/restitch_good.def
 
 # Shift hold at the fast corner of every hop between clock leaves, chain
 # wire and hold cells on shift paths, on each routed level

@@ -11,6 +11,7 @@ import sys
 
 from check_floorplan import read_def, read_lef
 from scan_chains import NetlistError, read_plan
+from spare_cells import is_spare, spare_cells
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASSING = re.compile(r"^(BUF|HB|INV)")
@@ -139,7 +140,23 @@ def scan_ports(design):
     return {name: design.pins[name] for name in design.pins if re.match(r"scan_(in|out)\[\d+\]$", name)}
 
 
-def check(plan, stitched, restitched, faults):
+def read_lengths(path):
+    """{chain index: length} of a reference stitch, one 'index length' a line."""
+    lengths = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2 or not all(word.isdigit() for word in words):
+                raise NetlistError(f"{path}:{number}: not an index and a length: {line.strip()}")
+            lengths[int(words[0])] = int(words[1])
+    if not lengths:
+        raise NetlistError(f"{path}: no chain lengths")
+    return lengths
+
+
+def check(plan, stitched, restitched, faults, reference=None):
     # Ports stay where they were, and no chain is added or lost
     before = scan_ports(stitched)
     after = scan_ports(restitched)
@@ -177,6 +194,14 @@ def check(plan, stitched, restitched, faults):
                 faults.append(("ports", f"chain {index} leaves at {exit_port}"))
             if len(new) != len(old):
                 faults.append(("lengths", f"chain {index} holds {len(new)} flops, {len(old)} as placed"))
+            if reference is not None and len(new) != reference.get(index):
+                faults.append(("release", f"chain {index} holds {len(new)} flops, the reference stitch "
+                                          f"{reference.get(index)}"))
+            for design, flops in (("placed stitch", old), ("restitched", new)):
+                spares = [flop for flop in flops if is_spare(flop)]
+                if spares:
+                    faults.append(("spares", f"{design}: chain {index} holds {len(spares)} spare cells, "
+                                             f"such as {spares[0]}"))
             clocks = {restitched.clock(flop) for flop in new}
             if clocks != {clock}:
                 faults.append(("clocks", f"chain {index} runs on {sorted(str(name) for name in clocks)}, "
@@ -199,7 +224,12 @@ def check(plan, stitched, restitched, faults):
         if lengths and max(lengths) - min(lengths) > 1:
             faults.append(("lengths", f"the {clock} chains hold {min(lengths)} to {max(lengths)} flops"))
 
-    stray = restitched.flops - on_chains
+    spares, misnamed = spare_cells((name, part["master"]) for name, part in restitched.components.items())
+    faults += [("spares", text) for text in misnamed]
+    spare_flops = sum(1 for kind in spares.values() if kind == "dff")
+    lines.append(f"spare cells {len(spares)}, of them {spare_flops} flops, none on a chain")
+
+    stray = {flop for flop in restitched.flops - on_chains if not is_spare(flop)}
     if stray:
         faults.append(("flops", f"{len(stray)} scan flops on no chain, such as {sorted(stray)[0]}"))
     planned = sum(count for _, _, count in plan)
@@ -214,6 +244,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a block's")
     parser.add_argument("--expect-fail", metavar="KINDS",
                         help="pass only if the check fails with each of these fault kinds, comma separated")
+    parser.add_argument("--lengths", help="chain lengths of the reference release, 'index length' a line")
     parser.add_argument("stitched", help="DEF of the placed stitch")
     parser.add_argument("restitched", help="DEF after the chains were stitched along the tree")
     args = parser.parse_args()
@@ -228,7 +259,8 @@ def main():
         plan = read_plan(args.plan)
         stitched = Design(args.stitched, macros)
         restitched = Design(args.restitched, macros)
-        lines = check(plan, stitched, restitched, faults)
+        reference = read_lengths(args.lengths) if args.lengths else None
+        lines = check(plan, stitched, restitched, faults, reference)
     except (NetlistError, OSError) as error:
         print(f"restitch: cannot check: {error}")
         return 1
