@@ -239,6 +239,10 @@ check-cell-shares-port: $(BUILD)/rtr_port/final.def
 
 test-check-cell-shares:
 	! $(PYTHON) scripts/check_cell_shares.py tests/cases/cell_shares_bad.def $(CELL_SHARE_LEFS)
+	$(PYTHON) scripts/check_cell_shares.py tests/cases/cell_shares_spares.def $(CELL_SHARE_LEFS) \
+	  | grep "spare cells 2, 0.2 um2, 0 of them SLVT"
+	$(PYTHON) scripts/check_cell_shares.py tests/cases/cell_shares_spare_master.def $(CELL_SHARE_LEFS) \
+	  | grep "FAIL (spare names)"
 
 # Bump feed points of the routed top against the committed sign-off file,
 # and the script on straps that miss the bumps, which must fail

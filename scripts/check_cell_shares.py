@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from spare_cells import is_spare, spare_cells
+
 # Specification targets
 HOLD_AREA_LIMIT_PCT = 10.0
 SLVT_CELL_LIMIT_PCT = 32.0
@@ -67,6 +69,13 @@ cells = components(arguments.def_file)
 if not cells:
     sys.exit(f"cell shares: no components in {arguments.def_file}")
 
+# Spare cells are left out of both shares and reported apart
+spares, misnamed = spare_cells(cells)
+for text in misnamed:
+    print(f"cell shares: {text}")
+spare_area = 0.0
+spare_slvt = 0
+
 logic_area = 0.0
 hold_area = 0.0
 logic_cells = 0
@@ -76,6 +85,10 @@ for instance, master in cells:
         continue
     if master not in sizes:
         sys.exit(f"cell shares: no LEF size for {master} ({instance})")
+    if is_spare(instance):
+        spare_area += sizes[master]
+        spare_slvt += master.endswith("_SL")
+        continue
     logic_cells += 1
     logic_area += sizes[master]
     if master.endswith("_SL"):
@@ -88,8 +101,12 @@ slvt_pct = 100.0 * slvt_cells / logic_cells
 print(f"cell shares: {logic_cells} cells, {logic_area:.1f} um2")
 print(f"cell shares: hold buffers {hold_area:.1f} um2, {hold_pct:.2f}% of cell area (limit under {HOLD_AREA_LIMIT_PCT}%)")
 print(f"cell shares: SLVT {slvt_cells} cells, {slvt_pct:.2f}% (limit {SLVT_CELL_LIMIT_PCT}%)")
+print(f"cell shares: spare cells {len(spares)}, {spare_area:.1f} um2, {spare_slvt} of them SLVT, "
+      f"counted in neither share; cell area with spares {logic_area + spare_area:.1f} um2")
 
 failed = []
+if misnamed:
+    failed.append("spare names")
 if hold_pct >= HOLD_AREA_LIMIT_PCT:
     failed.append("hold buffers")
 if slvt_pct > SLVT_CELL_LIMIT_PCT:
