@@ -112,6 +112,11 @@ test-hold-classes:
 	$(call must_fail,hold_classes_master,which no LEF describes,$(HOLD_CASE) tests/cases/hold_classes_master.v --out $(POWER_TEST)/master)
 	$(call must_fail,hold_classes_open,ends on no pin or port,$(HOLD_CASE) tests/cases/hold_classes_open.v --out $(POWER_TEST)/open)
 	$(call must_fail,hold_classes_none,has no instance named hold,$(HOLD_CASE) tests/cases/hold_classes_none.v --out $(POWER_TEST)/none)
+	$(HOLD_CASE) tests/cases/hold_classes_spares.v --out $(POWER_TEST)/hold_spares > $(POWER_TEST)/hold_spares.log
+	grep -q "case hold, all: 3 cells, 0.2 um2, 10.66% of 1.8 um2" $(POWER_TEST)/hold_spares.log
+	grep -q "case spare cells 3, 0.5 um2, outside the cell area" $(POWER_TEST)/hold_spares.log
+	@echo "test-hold-classes: three spares are counted apart from the cell area"
+	$(call must_fail,hold_classes_spare_master,not a BUFx4f spare,$(HOLD_CASE) tests/cases/hold_classes_spare_master.v --out $(POWER_TEST)/spare_master)
 
 POWER_CASE = $(PYTHON) scripts/power_split.py --level case $(addprefix --lef ,$(POWER_LEFS)) \
              $(addprefix --liberty ,$(POWER_SEQ_LIBS)) --netlist tests/cases/power_split_good.v \

@@ -18,6 +18,7 @@ import re
 import sys
 
 from routed_netlist import BUFFER_OR_INVERTER, NetlistError, read_lef, read_verilog
+from spare_cells import is_spare, spare_cells
 
 HOLD_PREFIX = "hold"
 DELAY_CELL = re.compile(r"^HB\d")
@@ -159,14 +160,22 @@ def main():
     except NetlistError as error:
         sys.exit(f"hold classes: {error}")
 
+    # Spare cells are left out of the cell area that the shares divide by
+    spares, misnamed = spare_cells(netlist.instances.items())
+    if misnamed:
+        sys.exit(f"hold classes: {misnamed[0]}")
     logic_area = 0.0
+    spare_area = 0.0
     for instance, master in netlist.instances.items():
         cell = masters[master]
         if cell.is_block or NOT_LOGIC.match(master):
             continue
         if cell.area is None:
             sys.exit(f"hold classes: no LEF size for {master} ({instance})")
-        logic_area += cell.area
+        if is_spare(instance):
+            spare_area += cell.area
+        else:
+            logic_area += cell.area
 
     hold = sorted(name for name in netlist.instances if name.startswith(HOLD_PREFIX))
     delay = sorted(name for name, master in netlist.instances.items()
@@ -220,7 +229,8 @@ def main():
 
     with open(os.path.join(arguments.out, "hold_classes.tsv"), "w") as table:
         table.write(f"# level {arguments.level}, netlist {arguments.netlist}, rule {arguments.rule}\n")
-        table.write(f"# logic cell area {logic_area:.3f} um2 (taps, fill, decap and blocks aside)\n")
+        table.write(f"# logic cell area {logic_area:.3f} um2 (taps, fill, decap, blocks and spares aside)\n")
+        table.write(f"# spare cells {len(spares)}, {spare_area:.3f} um2\n")
         table.write("level\tgroup\tclass\tcells\tarea_um2\tpct_of_cell_area\n")
         for group, kind, count, area in summary:
             table.write(f"{arguments.level}\t{group}\t{kind}\t{count}\t{area:.3f}\t{100 * area / logic_area:.3f}\n")
@@ -249,6 +259,8 @@ def main():
               f"{100 * area / logic_area:.2f}% of {logic_area:.1f} um2")
     for (group, kind, note), count in sorted(notes.items()):
         print(f"hold classes: {arguments.level} {group}, {kind} {note}: {count} cells")
+    print(f"hold classes: {arguments.level} spare cells {len(spares)}, {spare_area:.1f} um2, "
+          f"outside the cell area")
 
 
 if __name__ == "__main__":
