@@ -301,6 +301,9 @@ leakage-estimate: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def
 test-leakage-estimate:
 	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_no_components.def
 	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_unknown_cell.def
+	$(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- spares=tests/cases/leakage_spares.def \
+	  | grep -E "^spares +1 +0 .* 3 +[0-9.]+$$"
+	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_spare_master.def
 
 # Setup by class on each routed level with its extraction
 $(BUILD)/rtr_port/reports/routed_endpoints.tsv: $(BUILD)/rtr_port/final.spef $(call stamp,flow/routed_endpoints.tcl flow/reports.tcl)

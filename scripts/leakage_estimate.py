@@ -10,6 +10,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_cells import is_spare, spare_cells
+
 CELL = re.compile(r"^\s*cell\s*\(\s*(\S+?)\s*\)")
 VALUE = re.compile(r"^\s*value\s*:\s*([-0-9.eE+]+)\s*;")
 PIN = re.compile(r"^\s*related_pg_pin\s*:\s*(\S+?)\s*;")
@@ -60,7 +62,7 @@ def read_liberty(path):
 
 
 def read_def(path):
-    """[master] of every placed component"""
+    """[(instance, master)] of every placed component"""
     masters = []
     inside = False
     with open(path) as layout:
@@ -71,9 +73,9 @@ def read_def(path):
             if line.startswith("END COMPONENTS"):
                 break
             if inside:
-                match = re.match(r"^\s*-\s+\S+\s+(\S+)", line)
+                match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
-                    masters.append(match.group(1))
+                    masters.append((match.group(1), match.group(2)))
     if not masters:
         sys.exit(f"leakage_estimate: {path} has no components")
     return masters
@@ -89,17 +91,27 @@ def main():
     for path in arguments.liberty:
         leakage.update(read_liberty(path))
 
-    print(f"{'Layout':24} {'Cells':>7} {'SLVT':>6} {'Leakage mW':>11} {'SLVT part mW':>13} {'Mean SLVT uW':>13} {'Mean LVT uW':>12}")
+    # Spare cells are left out of the other columns and summed on their own
+    print(f"{'Layout':24} {'Cells':>7} {'SLVT':>6} {'Leakage mW':>11} {'SLVT part mW':>13} {'Mean SLVT uW':>13} "
+          f"{'Mean LVT uW':>12} {'Spares':>7} {'Spare uW':>9}")
     for item in arguments.layouts:
         label, _, path = item.partition("=")
-        masters = [m for m in read_def(path) if m.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not m.startswith(("FILLER", "TAPCELL", "DECAP"))]
-        missing = sorted({m for m in masters if m not in leakage})
+        cells = [(name, m) for name, m in read_def(path)
+                 if m.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not m.startswith(("FILLER", "TAPCELL", "DECAP"))]
+        spares, misnamed = spare_cells(cells)
+        if misnamed:
+            sys.exit(f"leakage_estimate: {misnamed[0]}")
+        masters = [m for name, m in cells if not is_spare(name)]
+        spare_masters = [m for name, m in cells if is_spare(name)]
+        missing = sorted({m for m in masters + spare_masters if m not in leakage})
         if missing:
             sys.exit(f"leakage_estimate: no typical leakage for {', '.join(missing[:5])}")
         slvt = [leakage[m] for m in masters if m.endswith("_SL")]
         lvt = [leakage[m] for m in masters if m.endswith("_L")]
+        spare = sum(leakage[m] for m in spare_masters)
         print(f"{label:24} {len(masters):7d} {len(slvt):6d} {sum(slvt) + sum(lvt):11.4f} {sum(slvt):13.4f}"
-              f" {1000 * sum(slvt) / max(len(slvt), 1):13.4f} {1000 * sum(lvt) / max(len(lvt), 1):12.4f}")
+              f" {1000 * sum(slvt) / max(len(slvt), 1):13.4f} {1000 * sum(lvt) / max(len(lvt), 1):12.4f}"
+              f" {len(spare_masters):7d} {1000 * spare:9.4f}")
 
 
 if __name__ == "__main__":
