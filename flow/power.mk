@@ -123,6 +123,9 @@ POWER_CASE = $(PYTHON) scripts/power_split.py --level case $(addprefix --lef ,$(
              --layout-def tests/cases/power_split_good.v \
              --limits tests/cases/power_split_limits.toml --hold-cells $(POWER_TEST)/hold_good/hold_cells.tsv \
              --session-clocks tests/cases/power_split_clocks.tsv
+POWER_SPARES = $(PYTHON) scripts/power_split.py --level case $(addprefix --lef ,$(POWER_LEFS)) \
+               $(addprefix --liberty ,$(POWER_SEQ_LIBS)) --limits tests/cases/power_split_limits.toml \
+               --session-clocks tests/cases/power_split_clocks.tsv
 POWER_GOOD = --signoff-table tests/cases/power_split_good.tsv --signoff-report tests/cases/power_split_good.json \
              --session-table tests/cases/power_split_session.tsv
 
@@ -140,6 +143,18 @@ test-power-split: test-hold-classes
 	$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_stopped.tsv --out $(POWER_TEST)/stopped > $(POWER_TEST)/stopped.log
 	grep -q "^power split: PASS" $(POWER_TEST)/stopped.log
 	@echo "$@: a register behind a gate that the session stops may draw no clock power"
+	$(POWER_SPARES) --hold-cells $(POWER_TEST)/hold_spares/hold_cells.tsv --netlist tests/cases/hold_classes_spares.v \
+	  --layout-def tests/cases/hold_classes_spares.v --signoff-table tests/cases/power_split_spares.tsv \
+	  --signoff-report tests/cases/power_split_spares.json --session-table tests/cases/power_split_spares_session.tsv \
+	  --out $(POWER_TEST)/spares > $(POWER_TEST)/spares.log
+	grep -q "^power split: case Spare cells: 3 cells, 0.001 mW, 3.98%" $(POWER_TEST)/spares.log
+	grep -q "^power split: case Registers, clock pins: 3 cells" $(POWER_TEST)/spares.log
+	@echo "test-power-split: the spare cells and their flop's clock pin form a part of their own"
+	$(call must_fail,power_split_spare_master,is a BUFx2_ASAP7_75t_L. not a BUFx4f spare,$(POWER_SPARES) \
+	  --hold-cells $(POWER_TEST)/hold_spares/hold_cells.tsv --netlist tests/cases/hold_classes_spare_master.v \
+	  --layout-def tests/cases/hold_classes_spare_master.v --signoff-table tests/cases/power_split_spare_master.tsv \
+	  --signoff-report tests/cases/power_split_spare_master.json \
+	  --session-table tests/cases/power_split_spare_master_session.tsv --out $(POWER_TEST)/spare_master)
 	$(call must_fail,power_split_missing,lacks 1 instances,$(POWER_CASE) $(POWER_GOOD) --session-table tests/cases/power_split_missing.tsv --out $(POWER_TEST)/missing)
 	@if $(MAKE) --no-print-directory power-session-missing > $(POWER_TEST)/session_missing.out 2>&1; then \
 	  echo "$@: the session ran on a folder without a layout"; exit 1; fi

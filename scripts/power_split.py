@@ -18,6 +18,7 @@ import sys
 import tomllib
 
 from routed_netlist import NetlistError, read_lef, read_liberty_kinds, read_verilog
+from spare_cells import is_spare, spare_cells
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -34,6 +35,7 @@ PARTS = [
     ("hold_other", "Hold buffers, other"),
     ("delay_other", "Delay cells not named hold*"),
     ("block", "Partitions"),
+    ("spare", "Spare cells"),
     ("other", "Other logic"),
 ]
 
@@ -45,7 +47,8 @@ internal power at the workload. SRAMs and partitions count as sign-off
 counts them: each SRAM with its Liberty power and the estimate of
 power.macro_mw, each partition with the power_mw of its own sign-off run.
 Hold buffers are the cells named hold*, by the class of
-scripts/hold_classes.py; delay cells under other names are apart."""
+scripts/hold_classes.py; delay cells under other names are apart. Spare
+cells are the cells named spare_*, their flops' clock pins included."""
 
 
 class SplitError(Exception):
@@ -379,10 +382,15 @@ def split(arguments):
     if cold:
         raise SplitError(f"{len(cold)} clocked registers draw no clock power in the session, such as {cold[0]}")
 
+    _, misnamed = spare_cells(netlist.instances.items())
+    if misnamed:
+        raise SplitError(misnamed[0])
     role = {}
     for name, master in netlist.instances.items():
         if masters[master].is_block:
             role[name] = "block" if master in blocks else "sram"
+        elif is_spare(name):
+            role[name] = "spare"
         elif name in hold_cells:
             group, kind = hold_cells[name]
             if name in clock_cells:
