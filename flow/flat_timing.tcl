@@ -103,14 +103,18 @@ puts $report $text
 close $report
 
 # Spare flops of either level are counted apart and never fail
+set listed [unconstrained_endpoints $text]
 set open_endpoints 0
 set spare_endpoints 0
-foreach name [unconstrained_endpoints $text] {
+foreach name $listed {
   if {[spare_flop_pin $name]} {
     incr spare_endpoints
   } elseif {$name ni $top_open} {
     incr open_endpoints
   }
+}
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $count != [llength $listed]} {
+  lappend faults "$count unconstrained endpoints, [llength $listed] of them listed"
 }
 if {$open_endpoints} {
   lappend faults "$open_endpoints endpoints are unconstrained that the top level times"
