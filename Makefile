@@ -194,6 +194,7 @@ SPARE_CHECK = LEVEL=rtr_port CHECK_MODE=func REPAIR_COMMANDS=$(REPAIR_COMMANDS) 
 define spare_case
 	$(call layout,spare_cases/rtr_port_$(1),tests/cases/spare_insert.tcl,insert,LEVEL=rtr_port SPARE_GROUPS=3 \
 	  SPARE_FAULT=$(1) SPARE_CLOCK=clk_core SPARE_DB_IN=$(BUILD)/rtr_port/5_stitch.odb)
+	@grep -h "^spare insert:" $(SPARE_CASES)/rtr_port_$(1)/logs/insert.log
 	@BUILD_DIR=$(SPARE_CASES)/rtr_port_$(1) $(SPARE_CHECK) -log $(SPARE_CASES)/rtr_port_$(1)/logs/checks.log \
 	  flow/checks.tcl > $(SPARE_CASES)/rtr_port_$(1)/logs/checks.out 2>&1; status=$$?; \
 	grep -h "^checks:\|^CHECK" $(SPARE_CASES)/rtr_port_$(1)/logs/checks.log; \
@@ -202,10 +203,10 @@ define spare_case
 endef
 
 test-check-spares: $(BUILD)/rtr_port/5_stitch.odb
-	$(call spare_case,none,0,^checks: spare cells: 39, of them 3 flops)
+	$(call spare_case,none,0,^CHECK PASS: rtr_port (func))
 	$(call spare_case,open,0,^checks: unconstrained endpoints in func: 0, spare flops apart: 1)
 	$(call spare_case,endpoint,1,^CHECK FAIL: 1 unconstrained endpoints in func)
-	$(call spare_case,master,1,^CHECK FAIL: spare_g03_dff is a DFFHQNx2_ASAP7_75t_L, not a DFFHQNx1 spare)
+	$(call spare_case,master,1,^CHECK FAIL: spare_g[0-9]*_dff is a DFFHQNx2_ASAP7_75t_L, not a DFFHQNx1 spare)
 
 equiv-port: $(BUILD)/rtr_port/equiv/pass
 equiv-top:  $(BUILD)/felis_rtr/equiv/pass

@@ -39,6 +39,16 @@ set clock_net [$port getNet]
 # Groups
 # ----------------------------------------------------------------------------
 
+# Groups already placed by the flow keep their numbers; the new ones follow
+set first 0
+set placed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g(\d\d)_} [$inst getName] -> number]} {
+    incr placed
+    set first [expr {max($first, [scan $number %d] + 1)}]
+  }
+}
+
 set cells {
   tielo TIELOx1  tiehi TIEHIx1  inv0 INVx2  inv1 INVx2  nand0 NAND2xp5  nand1 NAND2xp5
   nor0 NOR2xp33  nor1 NOR2xp33  aoi22 AOI22xp5  oai22 OAI22xp5  xor2 XOR2xp5  buf BUFx4f
@@ -69,7 +79,7 @@ proc tie_inputs {inst low} {
 }
 
 for {set group 0} {$group < $groups} {incr group} {
-  set tag [format g%02d $group]
+  set tag [format g%02d [expr {$first + $group}]]
   set x [expr {[$core xMin] + ($group + 1) * [$core dx] / ($groups + 2)}]
   set y [expr {[$core yMin] + ($group + 1) * [$core dy] / ($groups + 2)}]
   set low  [odb::dbNet_create $block spare_${tag}_lo]
@@ -98,11 +108,11 @@ switch $fault {
     tie_inputs [add_cell extra_dff DFFHQNx1 $x $y] [odb::dbNet_create $block extra_open]
   }
   open {
-    set tag [format g%02d $groups]
+    set tag [format g%02d [expr {$first + $groups}]]
     tie_inputs [add_cell spare_${tag}_dff DFFHQNx1 $x $y] [odb::dbNet_create $block spare_${tag}_open]
   }
   master {
-    set tag [format g%02d $groups]
+    set tag [format g%02d [expr {$first + $groups}]]
     set low [odb::dbNet_create $block spare_${tag}_lo]
     [[add_cell spare_${tag}_tielo TIELOx1 $x $y] findITerm L] connect $low
     tie_inputs [add_cell spare_${tag}_dff DFFHQNx2 $x $y] $low
@@ -127,4 +137,4 @@ check_placement
 file mkdir $build
 write_db $build/5_stitch.odb
 write_def $build/5_stitch.def
-puts "spare insert: [llength $added] cells added, fault $fault"
+puts "spare insert: [llength $added] cells added to $placed spare cells already placed, fault $fault"
