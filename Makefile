@@ -273,8 +273,9 @@ test-cell-growth:
 	  tests/cases/cell_growth_sum.def $(CELL_SHARE_LEFS)
 	$(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
 	  tests/cases/cell_growth_spares.def $(CELL_SHARE_LEFS) | grep "spare cells 3, "
-	! $(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
-	  tests/cases/cell_growth_spare_master.def $(CELL_SHARE_LEFS)
+	@output=$$($(PYTHON) scripts/cell_growth.py --level cell_growth_bad 1 tests/cases/cell_growth_bad.v \
+	  tests/cases/cell_growth_spare_master.def $(CELL_SHARE_LEFS) 2>&1); status=$$?; \
+	test $$status -eq 1 && printf '%s\n' "$$output" | grep "spare_g00_dff is a DFFHQNx2_ASAP7_75t_L, not a DFFHQNx1 spare"
 
 pin-map: $(BUILD)/felis_rtr/final.def
 	$(PYTHON) scripts/pin_map.py $< --run $(RUN) --rst $(BUILD)/pin_map.rst
@@ -304,7 +305,8 @@ test-leakage-estimate:
 	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_unknown_cell.def
 	$(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- spares=tests/cases/leakage_spares.def \
 	  | grep -E "^spares +1 +0 .* 3 +[0-9.]+$$"
-	! $(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_spare_master.def
+	@output=$$($(PYTHON) scripts/leakage_estimate.py --liberty $(LEAKAGE_LIBS) -- bad=tests/cases/leakage_spare_master.def 2>&1); \
+	status=$$?; test $$status -eq 1 && printf '%s\n' "$$output" | grep "spare_g00_buf is a BUFx4_ASAP7_75t_L, not a BUFx4f spare"
 
 # Setup by class on each routed level with its extraction
 $(BUILD)/rtr_port/reports/routed_endpoints.tsv: $(BUILD)/rtr_port/final.spef $(call stamp,flow/routed_endpoints.tcl flow/reports.tcl)
