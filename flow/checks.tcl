@@ -30,9 +30,9 @@ set report [open $build/reports/check_setup_$mode.txt]
 set text [read $report]
 close $report
 
-# A spare flop's D is tied, so it is timed as a constant and not listed.
-# Any spare endpoint that is listed is counted apart; the floorplan check
-# fails a spare that is not tied.
+# A spare flop's D is tied, so the timer holds it constant and lists no
+# endpoint for it. A spare endpoint that is listed anyway is counted apart,
+# because the floorplan check fails an untied spare.
 set spare_open 0
 set other_open 0
 foreach name [unconstrained_endpoints $text] {
