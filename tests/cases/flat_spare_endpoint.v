@@ -1,3 +1,7 @@
+// ============================================================================
+// flat_spare_endpoint.v
+// An open spare flop and an open logic flop
+// ============================================================================
  DFFHQNx1_ASAP7_75t_L spare_g90_dff (.CLK(spare_g90_clock),
     .D(spare_g90_open),
     .QN(spare_g90_out));
