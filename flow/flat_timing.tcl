@@ -119,7 +119,9 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $
 if {$open_endpoints} {
   lappend faults "$open_endpoints endpoints are unconstrained that the top level times"
 }
-set spare_line "flat $view $mode unconstrained endpoints $open_endpoints, spare flops apart $spare_endpoints"
+set spare_flops [llength [get_cells -hierarchical -quiet -filter "ref_name =~ DFFHQNx1_*" spare_g*_dff]]
+set spare_line "flat $view $mode unconstrained endpoints $open_endpoints, spare flops apart $spare_endpoints\
+  (of $spare_flops spare flops)"
 
 # ----------------------------------------------------------------------------
 # Clock arrival
