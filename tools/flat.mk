@@ -87,7 +87,7 @@ define flat_spare_case
 endef
 
 test-flat-spares: $(FLAT_INPUTS) $(FLAT)/reports/top_unconstrained_func.txt
-	$(call flat_spare_case,open,pass,^flat slow func unconstrained endpoints 0, spare flops apart 4$$)
+	$(call flat_spare_case,open,pass,^flat slow func unconstrained endpoints 0, spare flops apart 4 (of 4 spare flops)$$)
 	$(call flat_spare_case,endpoint,fail,^FLAT FAIL: slow_func: 4 endpoints are unconstrained that the top level times)
 
 # ----------------------------------------------------------------------------
