@@ -96,7 +96,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_P
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
         setup-classes test-setup-classes leakage-estimate test-leakage-estimate setup-classes-routed \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
-        scan-hops-port scan-hops-top gate-setup-routed test-design-period
+        scan-hops-port scan-hops-top gate-setup-routed test-design-period pin-tables test-pin-tables
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -439,6 +439,35 @@ define floorplan_rejects
 	echo "test-check-floorplan: $(2) rejected for $(3)"
 endef
 
+# Committed pin tables against the RTL ports and the pin rule
+PIN_TABLE     = $(PYTHON) scripts/pin_table.py
+PORT_TABLE    = --level rtr_port --rtl rtl/rtr_port.sv --table flow/rtr_port/pins.csv
+TOP_TABLE     = --level felis_rtr --rtl rtl/felis_rtr.sv --table flow/felis_rtr/pins.csv --port-table flow/rtr_port/pins.csv
+
+pin-tables:
+	$(PIN_TABLE) $(PORT_TABLE)
+	$(PIN_TABLE) $(TOP_TABLE)
+
+# Each kept bad input must be refused for its own fault
+# $(call pin_table_refused,ARGUMENTS,MESSAGE)
+define pin_table_refused
+	@output=$$($(PIN_TABLE) $(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-pin-tables: $(1) was not refused for its fault"; exit 1; fi; \
+	printf '%s\n' "$$output"
+endef
+
+test-pin-tables:
+	$(call pin_table_refused,--level rtr_port --rtl tests/cases/pin_table_extra_port.sv --table flow/rtr_port/pins.csv,port cnt_stall has no row)
+	$(call pin_table_refused,--level rtr_port --rtl tests/cases/pin_table_no_port.sv --table flow/rtr_port/pins.csv,row cfg_dly.0. has no port)
+	$(call pin_table_refused,--level rtr_port --rtl rtl/rtr_port.sv --table tests/cases/pin_table_shared_slot.csv,share one slot)
+	$(call pin_table_refused,--level rtr_port --rtl rtl/rtr_port.sv --table tests/cases/pin_table_off_grid.csv,off the M4 slot grid)
+	$(call pin_table_refused,--level rtr_port --rtl rtl/rtr_port.sv --table tests/cases/pin_table_overflow.csv,region inner_control overflows)
+	$(call pin_table_refused,--level rtr_port --rtl rtl/rtr_port.sv --table tests/cases/pin_table_shape.csv,not at the edge with the shape)
+	$(call pin_table_refused,$(TOP_TABLE:flow/felis_rtr/pins.csv=tests/cases/pin_table_die_moved.csv),does not stand exactly in front)
+	$(call pin_table_refused,$(TOP_TABLE:flow/felis_rtr/pins.csv=tests/cases/pin_table_die_crowded.csv),no free slot between)
+	@echo "test-pin-tables: every bad input was refused"
+
 test-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level rtr_port --only floorplan \
 	  --expect-fail utilization,orientation,halo,pins,scan tests/cases/rtr_port_bad_floorplan.def
@@ -470,7 +499,7 @@ test-check-floorplan:
 
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
-ci-flow: check-port check-top test-check-floorplan test-check-restitch test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port \
+ci-flow: pin-tables test-pin-tables check-port check-top test-check-floorplan test-check-restitch test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port \
          equiv-release test-equiv-release route-config test-route-config
 
 # Sign-off's early run on each placed level
