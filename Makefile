@@ -82,6 +82,10 @@ $(BUILD)/felis_rtr/%: private BLOCK_LIBS = $(TOP_PORT_SLOW_LIB)
 $(BUILD)/felis_rtr/%: private BLOCK_FAST_LIBS = $(TOP_PORT_FAST_LIB)
 $(BUILD)/felis_rtr/1_floorplan.odb: $(TOP_PORT_LEF) $(TOP_PORT_SLOW_LIB) $(TOP_PORT_FAST_LIB)
 
+# Each floorplan places its pins from the committed table
+$(BUILD)/rtr_port/1_floorplan.odb:  $(call stamp,flow/pin_table.tcl flow/rtr_port/pins.csv)
+$(BUILD)/felis_rtr/1_floorplan.odb: $(call stamp,flow/pin_table.tcl flow/felis_rtr/pins.csv)
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------

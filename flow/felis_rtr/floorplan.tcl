@@ -152,50 +152,14 @@ cut_rows -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 3.0
 # Pins
 # ----------------------------------------------------------------------------
 
-# Links leave beside their partition's outer edge, the local port at the
-# north center, and the AHB-Lite port with both clocks at the south center.
-# The core reset, scan_en and the top's own chains sit at the mouth of the
-# west channel; each partition's chains beside its own scan pins.
-set south_y1 $port_height
-set north_y0 $north_y
-set mouth0   [expr {$port_height - 1.0}]
-set mouth1   [expr {$north_y + 1.0}]
-set center0  [expr {$west_x + $port_width + 2.0}]
-set center1  [expr {$east_x - 2.0}]
-
-proc ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
-proc chain_ports {first last} {
-  set names {}
-  for {set index $first} {$index <= $last} {incr index} {
-    lappend names "scan_in\[$index\]" "scan_out\[$index\]"
-  }
-  return $names
-}
-
-set_io_pin_constraint -pin_names [chain_ports 0 3]   -region left:[expr {$north_y0 + 1.0}]-[expr {$north_y0 + 6.0}]
-set_io_pin_constraint -pin_names [chain_ports 4 7]   -region left:1.0-6.0
-set_io_pin_constraint -pin_names [chain_ports 8 11]  -region right:[expr {$north_y0 + 1.0}]-[expr {$north_y0 + 6.0}]
-set_io_pin_constraint -pin_names [chain_ports 12 15] -region right:1.0-6.0
-set_io_pin_constraint -pin_names [concat [chain_ports 16 20] scan_en rst_core_n] -region left:$mouth0-$mouth1
-
-set_io_pin_constraint -pin_names [ports xm_*] -region left:$north_y0-$die_height
-set_io_pin_constraint -pin_names [ports ym_*] -region left:0-$south_y1
-set_io_pin_constraint -pin_names [ports xp_*] -region right:$north_y0-$die_height
-set_io_pin_constraint -pin_names [ports yp_*] -region right:0-$south_y1
-
-set_io_pin_constraint -pin_names [ports loc_*] -region top:$center0-$center1
-set_io_pin_constraint -pin_names [concat [ports ahb_*] [ports clk_*]] -region bottom:$center0-$center1
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Links leave beside their partition's outer edge, each die pin in front
+# of the partition pin it serves, the local port at the north center, and
+# the AHB-Lite port with both clocks at the south center. The core reset,
+# scan_en and the top's own chains sit at the mouth of the west channel,
+# each partition's chains in front of its own scan pins. The committed
+# table holds every pin's place.
+source flow/pin_table.tcl
+place_pin_table flow/felis_rtr/pins.csv
 
 # ----------------------------------------------------------------------------
 # Save

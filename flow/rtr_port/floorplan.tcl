@@ -123,28 +123,10 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 2.0
 
 # In R0 the outer edge is west: the link and the scan chains. Everything
 # that faces the top level leaves from the inner, east edge, with the clock
-# in its middle, where the partition's tree starts.
-set outer_pins {}
-set inner_pins {}
-set scan_pins  {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {[regexp {^(in|out)_} $name]} {
-    lappend outer_pins $name
-  } elseif {[regexp {^scan_} $name]} {
-    lappend scan_pins $name
-  } elseif {$name ne "clk_core"} {
-    lappend inner_pins $name
-  }
-}
-
-set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names clk_core    -region right:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names $scan_pins  -region left:1-6
-set_io_pin_constraint -pin_names $outer_pins -region left:*
-set_io_pin_constraint -pin_names $inner_pins -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+# in its middle, where the partition's tree starts. The committed table
+# holds every pin's place.
+source flow/pin_table.tcl
+place_pin_table flow/rtr_port/pins.csv
 
 # ----------------------------------------------------------------------------
 # Save
