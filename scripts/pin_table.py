@@ -153,7 +153,9 @@ CONTROL = ["cnt_in", "cnt_out", "cnt_drop", "core_reset", "core_open", "port_ind
            "cfg_x", "cfg_y", "cfg_nx_m1", "cfg_ny_m1", "cfg_twist", "cfg_dlx", "cfg_dly"]
 
 # Top: the west channel mouth, the local port at the north center and the
-# bus with both clocks at the south center
+# bus with both clocks at the south center. The local port leaves 1 um free
+# over the middle of the gap between the queue's SRAM pairs, because the
+# power grid repairs the rails of that gap's top rows with an M5 strap there.
 MOUTH = ["rst_core_n", "scan_en"] + [name for index in range(16, 21)
                                      for name in ("scan_in[%d]" % index, "scan_out[%d]" % index)]
 LOCAL_IN = ["loc_in_valid", "loc_in_class", "loc_in_flit", "loc_in_side", "loc_in_ready"]
@@ -202,8 +204,8 @@ def top_regions(ports):
     ahb = expand(AHB, ports)
     return [
         ("west_mouth", "west",  (47000, 53032),   first_at(west, 49700), expand(MOUTH, ports)),
-        ("local_in",   "north", (179984, 216000), first_at(north, 216000) - len(local_in), local_in),
-        ("local_out",  "north", (216000, 252016), first_at(north, 216000), expand(LOCAL_OUT, ports)),
+        ("local_in",   "north", (179984, 215500), first_at(north, 215500) - len(local_in), local_in),
+        ("local_out",  "north", (216500, 252016), first_at(north, 216500), expand(LOCAL_OUT, ports)),
         ("ahb",        "south", (179984, 215900), first_at(south, 202500 - 2750), ahb),
         ("clock",      "south", (215900, 252016), first_at(south, 215950), expand(CLOCKS, ports)),
     ]
