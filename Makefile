@@ -470,6 +470,7 @@ test-pin-tables:
 	$(call pin_table_refused,--level rtr_port --rtl rtl/rtr_port.sv --table tests/cases/pin_table_shape.csv,not at the edge with the shape)
 	$(call pin_table_refused,$(TOP_TABLE:flow/felis_rtr/pins.csv=tests/cases/pin_table_die_moved.csv),does not stand exactly in front)
 	$(call pin_table_refused,$(TOP_TABLE:flow/felis_rtr/pins.csv=tests/cases/pin_table_die_crowded.csv),no free slot between)
+	$(call pin_table_refused,$(TOP_TABLE:flow/felis_rtr/pins.csv=tests/cases/pin_table_under_strap.csv),loc_in_valid at 190.476 um lies off the M5 slot grid)
 	@echo "test-pin-tables: every bad input was refused"
 
 test-check-floorplan:

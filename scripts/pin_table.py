@@ -52,6 +52,30 @@ def edge_length(level, edge):
     return height if edge in ("west", "east") else width
 
 
+# The top's M5 and M7 straps run to the north and south edges, so a track
+# under a strap or within 96 nm of one is no slot there. Strap centers,
+# width and pitch (nm) are those that the top's power grid builds: M7 pairs
+# over the whole strip, M5 pairs over the center.
+STRAPS = {
+    "M7": {"centers": (180280, 180920), "width": 544, "pitch": 5400, "span": (0, 432000)},
+    "M5": {"centers": (184980, 185172), "width": 120, "pitch": 5400, "span": (177984, 254016)},
+}
+STRAP_CLEARANCE = 96
+
+
+def under_strap(layer, along):
+    strap = STRAPS[layer]
+    low, high = strap["span"]
+    if not low <= along <= high:
+        return False
+    half = WIDTH[layer] // 2 + STRAP_CLEARANCE + strap["width"] // 2
+    for center in strap["centers"]:
+        offset = (along - center) % strap["pitch"]
+        if min(offset, strap["pitch"] - offset) < half:
+            return True
+    return False
+
+
 def grid_slots(level, edge):
     """Slots of an edge as (coordinate, layer), merged by coordinate."""
     length = edge_length(level, edge)
@@ -61,7 +85,8 @@ def grid_slots(level, edge):
         half = WIDTH[layer] // 2
         coordinate = offset
         while coordinate + half <= length:
-            if coordinate - half >= 0:
+            clear = not (level == "felis_rtr" and edge in ("north", "south") and under_strap(layer, coordinate))
+            if coordinate - half >= 0 and clear:
                 slots.append((coordinate, layer))
             coordinate += pitch
     return sorted(slots)
