@@ -25,11 +25,10 @@ set_wire_rc -clock -layer M5
 # Pins beside the straps
 # ----------------------------------------------------------------------------
 
-# The pins are placed before the grid, and the M5 and M7 straps run to the
-# north and south edges over or beside some of the pins there, which the
-# router then shorts or cannot reach. Each such pin moves along its edge to
-# the nearest track that is clear of the straps and keeps a free track to
-# its neighbours.
+# The pins are placed from the frozen table before the grid, and the M5 and
+# M7 straps run to the north and south edges. The table keeps every pin a
+# free track from the straps, so a pin that a strap shorts or blocks stops
+# the flow here instead of moving.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clear [expr {round(0.096 * $dbu)}]
@@ -41,7 +40,7 @@ proc strap_boxes {layer} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
-          lappend boxes [list [$box xMin] [$box xMax] $net]
+          lappend boxes [list [$box xMin] [$box xMax] $net [$box yMin] [$box yMax]]
         }
       }
     }
@@ -49,70 +48,25 @@ proc strap_boxes {layer} {
   return $boxes
 }
 
-proc pin_box {bterm layer} {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq $layer} {
-        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return {}
-}
-
-proc blocked {x1 x2 straps clear} {
-  foreach strap $straps {
-    lassign $strap s1 s2
-    if {$x2 + $clear > $s1 && $x1 - $clear < $s2} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set moved 0
-foreach {layer pitch_um} {M5 0.048 M7 0.064} {
-  set pitch  [expr {round($pitch_um * $dbu)}]
+foreach layer {M5 M7} {
   set straps [strap_boxes $layer]
-  set taken  {}
-  set pins   {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set box [pin_box $bterm $layer]
-    if {$box eq {}} continue
-    lappend pins [list $bterm $box]
-    dict set taken [expr {([lindex $box 0] + [lindex $box 2]) / 2}] 1
-  }
-
-  foreach pin $pins {
-    lassign $pin bterm box
-    lassign $box x1 y1 x2 y2
-    if {![blocked $x1 $x2 $straps $clear]} continue
-    set center [expr {($x1 + $x2) / 2}]
-    set width  [expr {$x2 - $x1}]
-    set found  ""
-    for {set step 1} {$step < 400 && $found eq ""} {incr step} {
-      foreach sign {1 -1} {
-        set x [expr {$center + $sign * $step * $pitch}]
-        if {[blocked [expr {$x - $width / 2}] [expr {$x + $width / 2}] $straps $clear]} continue
-        if {[dict exists $taken $x] || [dict exists $taken [expr {$x + $pitch}]] \
-            || [dict exists $taken [expr {$x - $pitch}]]} continue
-        set found $x
-        break
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        foreach strap $straps {
+          lassign $strap s1 s2 net t1 t2
+          if {[$box xMax] + $clear > $s1 && [$box xMin] - $clear < $s2 \
+              && [$box yMax] > $t1 && [$box yMin] < $t2} {
+            error "pin [$bterm getName] on $layer lies within [expr {double($clear) / $dbu}] um of a [$net getName] strap; the pin table must keep it clear"
+          }
+        }
       }
     }
-    if {$found eq ""} {
-      error "no free $layer track for pin [$bterm getName]"
-    }
-    dict unset taken $center
-    dict set taken $found 1
-    place_pin -pin_name [$bterm getName] -layer $layer \
-      -location [list [expr {double($found) / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
-      -pin_size [list [expr {double($width) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
-    incr moved
   }
 }
-puts "Pins moved off the straps: $moved"
+puts "Pins clear of the M5 and M7 straps"
 
 # The supply pins that the floorplan placed on M7 at the north edge lie
 # beside the straps; each is laid on the nearest strap of its own net.
