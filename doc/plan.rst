@@ -1722,7 +1722,11 @@ placement.
    0.016 + 0.128 j um on the west and east edges and on the partition's two
    pin edges, M5 at 0.012 + 0.096 j um and M7 at 0.016 + 0.128 j um on the
    north and south edges. The slots of both layers are merged in the order
-   of their coordinate along the edge.
+   of their coordinate along the edge. On the die's north and south edges a
+   track under one of the top's M5 or M7 straps, or within 96 nm of one, is
+   no slot, since the straps run to those edges. The strap pairs stand every
+   5.4 um, the M7 pair centered at 180.280 and 180.920 um and the M5 pair at
+   184.980 and 185.172 um, as the top's power grid builds them.
 2. Order. Each region lists its interfaces in a fixed order, each interface
    its signals in a fixed order and each bus its bits in index order. A
    region's pins take consecutive slots from its first slot, so that the
@@ -1758,26 +1762,112 @@ with ``place_pin`` and do not call the pin placer.
 18.3 Order of each region
 -------------------------
 
-The lists below are set with the pin tables.
+The table gives each region in the order of its coordinate along the edge,
+with the interfaces and signals in the order of their slots. The
+partition's coordinates are in its R0 frame, y from its south edge.
+
+.. table:: Regions and their order
+
+   =================  =====  ================  =================================================
+   Region             Pins   Along the edge    Order
+                             (um)
+   =================  =====  ================  =================================================
+   Partition outer    9      1.040 to 1.452    ``scan_en``, then ``scan_in[k]``, ``scan_out[k]``
+   edge, scan                                  for chains 0 to 3
+   Partition outer    544    10.284 to 40.080  link input (``in_valid``, ``in_vc``, ``in_flit``,
+   edge, link                                  ``in_side``, ``in_credit``, ``in_up``), then link
+                                               output (``out_valid``, ``out_vc``, ``out_flit``,
+                                               ``out_side``, ``out_credit``, ``out_up``)
+   Partition inner    326    6.060 to 23.916   traversal (``st_valid``, ``st_vc``, ``st_flit``,
+   edge, traversal                             ``st_side``), grant (``gnt_valid``, ``gnt_vc``),
+                                               request (``req_valid``, ``req_port``,
+                                               ``req_level``)
+   Partition inner    1      24.012            ``clk_core``, the slot nearest the middle
+   edge, clock
+   Partition inner    287    24.108 to 39.824  ``cred_count``, then crossbar output
+   edge, crossbar                              (``xb_valid``, ``xb_vc``, ``xb_flit``,
+                                               ``xb_side``)
+   Partition inner    36     44.048 to 45.968  ``cnt_in``, ``cnt_out``, ``cnt_drop``,
+   edge, control                               ``core_reset``, ``core_open``, ``port_index``,
+                                               ``cfg_x`` to ``cfg_dly``
+   Die west and east  8      partition's       ``scan_in[k]``, ``scan_out[k]`` of the
+   edges, chains of          scan slots        partition's chains, in front of its scan pins
+   each partition
+   Die west and east  544    partition's       each link port in front of its partition pin
+   edges, links              link slots
+   Die west channel   12     49.740 to 50.320  ``rst_core_n``, ``scan_en``, then ``scan_in[k]``,
+   mouth                                       ``scan_out[k]`` for chains 16 to 20
+   Die north center,  268    198.156 to        ``loc_in_valid``, ``loc_in_class``,
+   local input               215.440           ``loc_in_flit``, ``loc_in_side``,
+                                               ``loc_in_ready``, ending at 215.5 um
+   Die north center,  268    216.588 to        ``loc_out_ready``, ``loc_out_valid``,
+   local output              234.252           ``loc_out_class``, ``loc_out_flit``,
+                                               ``loc_out_side``, from 216.5 um
+   Die south center,  95     199.788 to        ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``,
+   AHB-Lite                  205.840           ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+                                               ``ahb_hburst``, ``ahb_hprot``,
+                                               ``ahb_hmastlock``, ``ahb_hready``,
+                                               ``ahb_hwdata``, ``ahb_hrdata``,
+                                               ``ahb_hreadyout``, ``ahb_hresp``
+   Die south center,  2      215.952 and       ``clk_fabric``, ``clk_core``
+   clocks                    216.012
+   =================  =====  ================  =================================================
+
+The reasons come from the data flow and from run r27's placement.
+
+* Partition outer edge. The worst partition class at global route in run
+  r27 was the output register's path to ``out_flit`` (+1.5 ps, 96.8 ps of
+  wire), from ``u_output.u_out_bank`` at x = 164 um beside the inner pins
+  across the partition. The link output is placed level with the crossbar
+  output on the inner edge, bit for bit, so that each bit runs straight
+  across the partition, and over the north half, where the rows above the
+  SRAMs are free. The link input lies below it, beside the input register
+  at the outer edge (x = 2.2 um in run r27). About 159 free slots lie
+  below the link block and 143 above it.
+* Partition inner edge. In run r27 the crossbar loads of ``st_flit`` stood
+  at die y = 44.5 um (30 to 81 um), the ``xb_flit`` drivers at 41.7 um for
+  the south pair and 54.2 um for the north pair, and the allocator at y =
+  36 um, all by the channel. One table serves both pairs, whose channel
+  lies at opposite ends of the partition's edge, so the crossbar and
+  allocation interfaces take the middle of the edge, around the clock. The
+  grant (+24.1 ps in run r27) stands beside the traversal bits that it
+  selects, and ``cred_count`` (+26.0 ps) beside the clock and the output
+  register. Configuration and counters, whose logic stood at y = 16 to 28
+  um near the register block, take the north end.
+* Die links and chains stand in front of their partition pins (rule 3).
+* North center. Run r27's worst top path was ``loc_out_ready`` into the
+  ejection register (+11.2 ps at global route), whose bank stood at x =
+  216 um, as did the injection queue's input bank (213.5 um) and the gap
+  between the SRAM pairs (216.0 um). The local input ends and the local
+  output starts at that gap, each with its ready signal nearest to it. The
+  middle 1 um of the gap stays free, because the power grid mends the
+  rails of that gap's top rows with an M5 strap there.
+* South center. The bus is centered on the register block (x = 202.5 um in
+  run r27), and both clocks stand together in the middle of the die, so
+  that the trunk to the west and east pairs is symmetric.
 
 18.4 Slots against pins
 -----------------------
 
-The table gives each region's slots against its pins. A partition edge of
-48 um holds 500 M4 and 375 M6 slots, 875 in all, and the 72 um of each die
-center hold 750 M5 and 563 M7 slots.
+The table gives each edge's slots against its pins, from
+``scripts/pin_table.py``. A partition edge of 48 um holds 500 M4 and 375 M6
+slots, 875 in all. On the die's link halves the slots are the partition's.
+At the die's north and south centers the straps take about a fifth of the
+slots.
 
 .. table:: Slots and pins of each edge
 
-   ===================================  ======  =====  =========
-   Edge                                 Slots   Pins   Reserve
-   ===================================  ======  =====  =========
-   Partition outer edge (M4 and M6)     875     553    322
-   Partition inner edge (M4 and M6)     875     650    225
-   Die west edge, each link half        875     544    see 18.3
-   Die north center (M5 and M7)         1,313   536    777
-   Die south center (M5 and M7)         1,313   97     1,216
-   ===================================  ======  =====  =========
+   =========================================  ======  =====  =========
+   Edge or region                             Slots   Pins   Reserve
+   =========================================  ======  =====  =========
+   Partition outer edge (M4 and M6)           875     553    322
+   Partition inner edge (M4 and M6)           875     650    225
+   Die north center, local input region       540     268    272
+   Die north center, local output region      534     268    266
+   Die south center, AHB-Lite region          547     95     452
+   Die south center, clock region             546     2      544
+   Die west channel mouth (47.0 to 53.032)    110     12     98
+   =========================================  ======  =====  =========
 
 18.5 Spare cells
 ----------------
