@@ -18,6 +18,12 @@ source $::env(ROUTER_COMMANDS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -42,6 +48,49 @@ foreach inst [$block getInsts] {
 global_placement_seeded 1 -timing_driven -routability_driven -density 0.65
 
 write_db  $build/4_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Spare flops of the register block
+# ----------------------------------------------------------------------------
+
+# A spare flop that stands inside the box of clk_fabric's registers after
+# global placement moves to clk_fabric, so that a change in the register
+# block finds a flop on its own clock. Every other spare flop stays on
+# clk_core. The tree builder then hangs each on its nearest leaf.
+set fabric_box {}
+foreach cell [all_registers -clock clk_fabric -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {$fabric_box eq {}} {
+    set fabric_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $fabric_box x0 y0 x1 y1
+    set fabric_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+if {$fabric_box eq {}} {
+  error "no register on clk_fabric"
+}
+lassign $fabric_box x0 y0 x1 y1
+set fabric_net [[$block findBTerm clk_fabric] getNet]
+set fabric_spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_dff [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    $inst setDoNotTouch 0
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $fabric_net
+    $inst setDoNotTouch 1
+    lappend fabric_spares [$inst getName]
+  }
+}
+puts [format "Register block region: x %.3f to %.3f um, y %.3f to %.3f um, spare flops on clk_fabric: %s" \
+  [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
+  [expr {[llength $fabric_spares] ? [join $fabric_spares] : "none"}]]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -11,7 +11,9 @@ set scan_chains {
 }
 
 # Synchronizer flops stay plain and out of the chains, so that no chain
-# ends on a first stage or crosses between the clocks there.
+# ends on a first stage or crosses between the clocks there. Spare flops
+# stay plain too, as a scan flop would overlap the next cell of its group.
 set scan_exclude {
   *_sync.*
+  spare_*
 }

@@ -8,5 +8,8 @@ set scan_chains {
   {clk_core 0 4}
 }
 
-# Every flop of the partition is on a chain
-set scan_exclude {}
+# Every flop of the partition is on a chain but the spare flops, which
+# placement adds after the swap and which must keep their plain cell
+set scan_exclude {
+  spare_*
+}
