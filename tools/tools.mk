@@ -82,9 +82,9 @@ $(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb $(call stamp,flow/scan_swap.tc
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_scan.odb $(call stamp,flow/%/pdn.tcl)
 	$(call layout,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl $(TOOL_HOOKS))
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_pdn.odb $(call stamp,flow/%/place.tcl) $(call stamp,flow/dont_use.tcl flow/spares.tcl $(TOOL_HOOKS))
 	$(call layout,$*,flow/$*/place.tcl,4_place)
-	@grep -h "^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
+	@grep -h "^Spares\|^Register block\|^worst slack\|^tns\|^Design area" $(BUILD)/$*/logs/4_place.log
 
 $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tcl) $(call stamp,flow/%/scan.tcl)
 	$(call layout,$*,flow/scan_stitch.tcl,5_stitch)
