@@ -6,7 +6,7 @@
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
 
-HANDOFF_RELEASE   ?= 1.3
+HANDOFF_RELEASE   ?= 1.4
 HANDOFF_TOP       ?= $(BUILD)/felis_rtr
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
@@ -30,7 +30,8 @@ HANDOFF_COPIES = rtr_port.gds:$(BUILD)/rtr_port/final.gds \
                  felis_rtr.lef:$(HANDOFF_TOP)/views/felis_rtr.lef \
                  felis_rtr.v:$(HANDOFF_TOP)/final.v \
                  felis_rtr.spef:$(HANDOFF_TOP)/final.spef \
-                 $(foreach corner,$(HANDOFF_CORNERS),felis_rtr_$(corner).lib:$(HANDOFF_TOP)/views/felis_rtr_$(corner).lib)
+                 $(foreach corner,$(HANDOFF_CORNERS),felis_rtr_$(corner).lib:$(HANDOFF_TOP)/views/felis_rtr_$(corner).lib) \
+                 $(foreach level,$(HANDOFF_LEVELS),$(level)_pins.csv:flow/$(level)/pins.csv $(level)_spares.csv:flow/$(level)/spares.csv)
 
 # The built folder of a level of the set
 handoff_dir = $(if $(filter felis_rtr,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))

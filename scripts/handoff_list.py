@@ -43,6 +43,9 @@ def describe(name):
             kind = {".gds": "gds", ".lef": "lef", ".v": "netlist", ".spef": "spef"}.get(suffix)
             if kind:
                 return level, kind, "all" if kind == "spef" else "-", "-"
+        for kind in ("pins", "spares"):
+            if stem == f"{level}_{kind}" and suffix == ".csv":
+                return level, kind, "-", "-"
         for corner in CORNERS:
             if stem == f"{level}_{corner}" and suffix == ".lib":
                 return level, "liberty", corner, "-"
@@ -62,6 +65,8 @@ NOTES = {
     "spef":      "extracted once; ASAP7 has one RC rule set, so it serves every corner",
     "liberty":   "timing view of the routed level; " + SRAM_NOTE,
     "latency":   "published clock latency, the mean arrival at the registers from the clock pin, and the spread of all, port and SRAM clock pins",
+    "pins":      "frozen pin table of the level (port, edge, layer, center and size in um), the reference of every later release",
+    "spares":    "spare cells of the level (instance, master, origin in um, orientation), fixed, inputs tied, outputs open",
     "sdc":       "written by sta from the routed netlist and SPEF; port delays against the register clock pin nearest the mean clock arrival at its corner",
 }
 
@@ -107,6 +112,7 @@ def main():
     expected |= {f"{level}_{corner}.lib" for level in LEVELS for corner in CORNERS}
     expected |= {f"{level}_{mode}_{corner}.sdc" for level in LEVELS for mode in MODES for corner in CORNERS}
     expected |= {f"rtr_port_latency_{corner}.tsv" for corner in CORNERS}
+    expected |= {f"{level}_{kind}.csv" for level in LEVELS for kind in ("pins", "spares")}
     for name in sorted(expected - {row[0] for row in rows}):
         faults.append(f"{name}: not listed")
     if faults:
