@@ -214,6 +214,8 @@ if {$clock_net eq "NULL"} {
   error "no net on clk_core for the spare flops"
 }
 
+# The table names orientations as DEF does, as the pin tables do
+set def_orient {R0 N MX FS MY FN R180 S}
 set table [list "instance,master,x,y,orient"]
 set spare_cells 0
 set spare_flops 0
@@ -276,7 +278,7 @@ foreach point $points {
     $inst setLocation $x $ry0
     $inst setPlacementStatus FIRM
     lappend table [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [$master getName] \
-      [expr {double($x) / $dbu}] [expr {double($ry0) / $dbu}] [$row getOrient]]
+      [expr {double($x) / $dbu}] [expr {double($ry0) / $dbu}] [dict get $def_orient [$row getOrient]]]
     set x [expr {$x + [$master getWidth]}]
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     incr spare_cells
