@@ -612,8 +612,10 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
      - High
      - The gap groups hold no flop, and each gap holds two groups, 12 and
        36 um from its end: 32 groups at the top, 8 of them without a flop.
-     - The floorplan check's group count and contents per level; sign-off's
-       clock slew and skew on the routed top; the flat clock figures
+     - ``make check-floorplan check-floorplan-routed`` (group count and
+       contents per level, no flop in a gap group) with its bad input
+       ``floorplan_spares_top_gap``; sign-off's clock slew and skew on the
+       routed top; ``make flat-clock``
      - open
    * - B2
      - Consecutive slots let one added port move hundreds of pins. A pin
@@ -628,9 +630,12 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        fix each pin's slot. Each region keeps its free slots in reserve, a
        new port takes a reserved slot by a change of the plan, and the
        generator stops rather than renumber.
-     - The floorplan check against the committed tables in CI, with its
-       bad inputs (a pin moved by one track, a missing pin, a port that the
-       table lacks), and the pin-table script's own bad input
+     - ``make check-floorplan check-floorplan-routed`` against the
+       committed tables, in CI, with the bad inputs of ``make
+       test-check-floorplan`` (a pin moved by one track, a missing pin, a
+       pin that the table lacks); ``make pin-tables test-pin-tables`` (a
+       port that the table lacks, a row without a port, and the rule's own
+       faults)
      - open
    * - B3
      - The die-link alignment contradicts the die's slot grid on M6 in the
@@ -646,8 +651,10 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        the partition's slots moved by the placement's origin. The other die
        regions on those edges keep at least one free slot from any link
        pin, and the check allows no offset.
-     - The floorplan check's die-link alignment, exact, and its spacing of
-       other pins from link pins; sign-off's routing and DRC on the routed
+     - ``make check-floorplan check-floorplan-routed`` (die links exact,
+       a free slot between a link pin and any other pin) with its bad
+       inputs ``floorplan_links_offset``, ``floorplan_links_layer`` and
+       ``floorplan_links_slot``; sign-off's routing and DRC on the routed
        top
      - open
    * - B4
@@ -660,6 +667,7 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
      - Medium
      - The groups are placed after the scan swap, in the placement step,
        and the exclusion list names ``spare_*`` at both levels.
-     - The scan chain check (chain lengths unchanged from release 1.3, no
-       ``spare_`` cell in a chain) and sign-off's placement check
+     - ``make check-restitch`` (chain lengths held to release 1.3, no
+       ``spare_`` cell in a chain) with ``make test-check-restitch`` and
+       ``make test-scan-chains-spares``; sign-off's placement check
      - open
