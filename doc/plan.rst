@@ -1896,7 +1896,18 @@ later change can name them as ``spare*``. Every input is tied to the
 group's own tie cell, and every output is left open. The spare flop's clock
 pin is on the level's core tree, on the nearest leaf net (the fabric tree
 inside the register block's region), so that a change that takes it needs
-no new clock branch. It is in no scan chain.
+no new clock branch. It is in no scan chain. The register block's region is
+the box of ``clk_fabric``'s registers after global placement. A spare flop
+inside it is moved to ``clk_fabric`` before the tree.
+
+The tree builder, given the spare flops as sinks, built two partition
+leaves that clocked only spares in trial 1. Hung instead on the nearest
+leaf buffer, 17 spare clock pins broke the 60 ps clock slew limit (74.8 ps
+at TT), since a leaf buffer could stand 64 um away. The spare flops
+therefore leave their root net before the tree and join, after it, the
+ungated leaf of the nearest register or clock gate of their clock, whose
+wire already reaches that place. The farthest spare flop then stands 21.2
+um from that sink in the partition and 11.6 um at the top.
 
 The partition holds 9 x 3 groups, about 19 um apart along the strip and 16
 um across it. The top holds 4 x 6 groups in the center and two in each of
@@ -1925,9 +1936,9 @@ The flow and the checks treat spares as follows.
                                      levels, and the groups are placed after it
    Placement                         Inserted after the power grid and before
                                      global placement, fixed
-   Clock tree                        The spare flop's clock pin joins the root net
-                                     before the tree, so the tree builder hangs it
-                                     on the nearest leaf
+   Clock tree                        The spare flop leaves its root net before the
+                                     tree and joins the ungated leaf of the nearest
+                                     register or clock gate of its clock after it
    Scan chains                       No spare in a chain, chain lengths as in
                                      release 1.3
    Cell growth, hold classes         Spares counted on a line of their own
