@@ -92,12 +92,12 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_place.odb $(call stamp,flow/scan_stitch.tc
 
 # The tree's stage stitches the chains again along its leaves and repairs
 # hold by path class
-SCAN_FLOW = flow/spare_clocks.tcl flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(TOOL_HOOKS)
+SCAN_FLOW = flow/scan_restitch.tcl flow/scan_chains.tcl flow/hold.tcl flow/dont_use.tcl $(TOOL_HOOKS)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_stitch.odb $(call stamp,flow/%/cts.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
                       $(call stamp,$(SCAN_FLOW)) $(call stamp,flow/%/scan.tcl flow/%/hold.tcl)
 	$(call layout,$*,flow/$*/cts.tcl,6_cts)
-	@grep -h "^cts \|^Restitch\|^Spare flops" $(BUILD)/$*/logs/6_cts.log
+	@grep -h "^cts \|^Restitch" $(BUILD)/$*/logs/6_cts.log
 
 # Global route stops the stage on overflow; its database comes first
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb $(call stamp,flow/%/route.tcl) $(call stamp,flow/corners.tcl) $(call stamp,flow/reports.tcl) \
@@ -142,7 +142,7 @@ TOP_FLOW   = flow/corners.tcl flow/reports.tcl flow/felis_rtr/corners.tcl flow/f
 $(BUILD)/felis_rtr/6_cts.odb: $(BUILD)/felis_rtr/5_stitch.odb $(call stamp,flow/felis_rtr/cts.tcl) $(call stamp,$(TOP_FLOW)) \
                               $(call stamp,$(SCAN_FLOW) flow/felis_rtr/scan.tcl) $(BUILD)/rtr_port/reports/clock_latency.txt
 	$(call layout,felis_rtr,flow/felis_rtr/cts.tcl,6_cts,$(TOP_LAYOUT))
-	@grep -h "^cts \|^Port buffers\|worst arrival\|^Restitch\|^Spare flops" $(BUILD)/felis_rtr/logs/6_cts.log
+	@grep -h "^cts \|^Port buffers\|worst arrival\|^Restitch" $(BUILD)/felis_rtr/logs/6_cts.log
 
 $(BUILD)/felis_rtr/7_route.odb: $(BUILD)/felis_rtr/6_cts.odb $(call stamp,flow/felis_rtr/route.tcl) $(call stamp,$(TOP_FLOW)) \
                                 $(call stamp,flow/dont_use.tcl flow/hold.tcl flow/scan_chains.tcl $(TOOL_HOOKS)) \
