@@ -205,12 +205,9 @@ detailed_placement
 # are sinks beside the flops, with the tree below each gate balanced
 # against them and no copies made, as in the partition. clk_fabric reaches
 # the register block alone.
-source flow/spare_clocks.tcl
-set spare_roots [detach_spare_flops]
 build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-attach_spare_flops $spare_roots
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree

@@ -115,12 +115,9 @@ detailed_placement
 # register's gates short of their setup margin, for 80 um2 of gates. The
 # skew limit is held tight because the port registers must stay within
 # 10 ps of the published latency.
-source flow/spare_clocks.tcl
-set spare_roots [detach_spare_flops]
 build_clock_tree 20 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-attach_spare_flops $spare_roots
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
