@@ -771,6 +771,36 @@ def check_abstract(macros, partition, rows, units, report):
 # Spare groups
 # ----------------------------------------------------------------------------
 
+
+CLOCK_PORTS = ("clk_core", "clk_fabric")
+CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB)")
+
+
+def clock_root(net, design, components, macros, net_of):
+    """Clock port that reaches a net through buffers and inverters alone.
+
+    The tree builder may give spare flops a leaf of their own, so a spare
+    flop's clock counts as on the tree when its net leads back to a clock
+    port through the tree's buffers, and not through a clock gate."""
+    for _ in range(40):
+        connections = design["nets"].get(net, [])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if any(port in CLOCK_PORTS for port in ports):
+            return True
+        drivers = [(inst, pin) for inst, pin in connections if inst != "PIN"
+                   and pin in macros.get(components.get(inst, {}).get("master"), {}).get("outputs", ())]
+        if len(drivers) != 1:
+            return False
+        inst = drivers[0][0]
+        master = components[inst]["master"]
+        inputs = sorted(macros.get(master, {}).get("inputs", ()))
+        if not CLOCK_BUFFER.match(master) or len(inputs) != 1:
+            return False
+        net = net_of.get((inst, inputs[0]))
+        if net is None:
+            return False
+    return False
+
 def check_spares(level, target, design, macros, rows, places, report):
     units = design["units"]
     components = design["components"]
@@ -825,10 +855,8 @@ def check_spares(level, target, design, macros, rows, places, report):
                 net = net_of.get((name, pin))
                 connections = design["nets"].get(net, [])
                 if kind == "dff" and pin == "CLK":
-                    clocked = [inst for inst, other in connections if other == "CLK" and inst != name
-                               and not inst.startswith("spare_")]
-                    if not clocked:
-                        report.fail("spare_clock", f"{name}/CLK is on no clock net of the level's registers")
+                    if not clock_root(net, design, components, macros, net_of):
+                        report.fail("spare_clock", f"{name}/CLK is on no ungated leaf of the level's clock tree")
                     continue
                 ties = {cells[tie]["instance"] for tie in ("tielo", "tiehi")}
                 if not any(inst in ties and other in TIE_OUTPUTS.values() for inst, other in connections):
