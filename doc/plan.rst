@@ -1900,14 +1900,16 @@ no new clock branch. It is in no scan chain. The register block's region is
 the box of ``clk_fabric``'s registers after global placement. A spare flop
 inside it is moved to ``clk_fabric`` before the tree.
 
-The tree builder, given the spare flops as sinks, built two partition
-leaves that clocked only spares in trial 1. Hung instead on the nearest
-leaf buffer, 17 spare clock pins broke the 60 ps clock slew limit (74.8 ps
-at TT), since a leaf buffer could stand 64 um away. The spare flops
-therefore leave their root net before the tree and join, after it, the
-ungated leaf of the nearest register or clock gate of their clock, whose
-wire already reaches that place. The farthest spare flop then stands 21.2
-um from that sink in the partition and 11.6 um at the top.
+The spare flops are sinks of the tree builder, which balances them with the
+other registers. In trial 1 it gave them 15 leaves in the partition and 17
+at the top, of which one and two clock only spare flops (4 and 3 of them
+at most). Two other ways were tried in trial 1 and dropped. Hung after the
+tree on the nearest leaf buffer, 17 spare clock pins broke the 60 ps clock
+slew limit (74.8 ps at TT), since a leaf buffer could stand 64 um away. Hung
+on the ungated leaf of the nearest register or clock gate, at most 21.2 um
+away, the spare flops on a clock gate's leaf arrived with the gate's lead,
+and the partition's clock skew in flat timing rose to 89.0 ps against the
+80 ps limit.
 
 The partition holds 9 x 3 groups, about 19 um apart along the strip and 16
 um across it. The top holds 4 x 6 groups in the center and two in each of
@@ -1936,9 +1938,8 @@ The flow and the checks treat spares as follows.
                                      levels, and the groups are placed after it
    Placement                         Inserted after the power grid and before
                                      global placement, fixed
-   Clock tree                        The spare flop leaves its root net before the
-                                     tree and joins the ungated leaf of the nearest
-                                     register or clock gate of its clock after it
+   Clock tree                        The spare flop is a sink of the tree builder,
+                                     on the root net of its clock
    Scan chains                       No spare in a chain, chain lengths as in
                                      release 1.3
    Cell growth, hold classes         Spares counted on a line of their own
