@@ -18,8 +18,9 @@ CLASSES = [
     ("register", "registers",          2, 0x2f6fd0),
     ("port",     "port buffers",       3, 0x1e9e3a),
     ("hold",     "hold buffers",       4, 0xf08c00),
-    ("clock",    "clock-tree buffers", 5, 0xe0001a),
+    ("clock",    "clock buffers",      5, 0xe0001a),
     ("sram",     "SRAMs",              6, 0x7a4a20),
+    ("spare",    "spare cells",        7, 0xd000d0),
 ]
 OUTLINE_LAYER    = 10
 LEGEND_LAYER     = 11
@@ -32,6 +33,7 @@ PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|DLL|ICG)")
 CLOCK_NAME      = re.compile(r"^(clkbuf_|clock_pin_buffer)")
 HOLD_NAME       = re.compile(r"^hold")
+SPARE_NAME      = re.compile(r"^spare_g\d+_")
 PORT_NAME       = re.compile(r"^port_buffer")
 
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
@@ -129,6 +131,8 @@ def read_def(path):
 def cell_class(name, master):
     if PHYSICAL_NAME.match(name) or PHYSICAL_MASTER.match(master):
         return None
+    if SPARE_NAME.match(name):
+        return "spare"
     if REGISTER_MASTER.match(master):
         return "register"
     if CLOCK_NAME.match(name):
@@ -186,11 +190,11 @@ def block_transform(x, y, width, height, orientation):
 def add_legend(top, layers, die, dbu_per_um):
     """Colour keys with labels in a row under the die."""
     swatch = round(4.0 * dbu_per_um)
-    step = round(72.0 * dbu_per_um)
+    step = (die.width() - 62 * dbu_per_um) // (len(CLASSES) - 1)
     y = die.bottom - round(9.0 * dbu_per_um)
     x = die.left
     for key, label, _, _ in CLASSES:
-        if key == "clock":
+        if key in ("clock", "spare"):
             label += ", enlarged"
         top.shapes(layers[key]).insert(db.Box(x, y, x + 2 * swatch, y + swatch))
         text = db.Text(label, db.Trans(x + 2 * swatch + round(2.0 * dbu_per_um), y + swatch // 2))
@@ -224,9 +228,9 @@ def save_picture(layout, top, layers, area, png, width):
     view.set_config("bitmap-oversampling", "1")
     view.show_layout(layout, False)
     view.clear_layers()
-    # Clock-tree buffers get a border of one pixel, since at their true size they hardly show
+    # Clock-tree buffers and spare cells get a border, since at their true size they hardly show
     for key, _, layer, color in CLASSES:
-        line = 2 if key == "clock" else 0
+        line = {"clock": 2, "spare": 4}.get(key, 0)
         view.insert_layer(view.end_layers(), layer_node(f"{layer}/0@1", color, color, line))
     view.insert_layer(view.end_layers(), layer_node(f"{OUTLINE_LAYER}/0@1", None, OUTLINE_COLOR, 2))
 
@@ -319,7 +323,7 @@ def main():
     for key, label, _, color in CLASSES:
         total = top_counts[key] + copies * block_counts[key]
         print(f"{label:<20} #{color:06x}  {top_counts[key]:>10} {block_counts[key]:>16} {total:>8}")
-    print("Clock-tree buffers are drawn one pixel larger on each side than their size.")
+    print("Clock-tree buffers are drawn one pixel and spare cells two pixels larger on each side than their size.")
     print("Filler, tap and decap cells are not drawn.")
     return 0
 
