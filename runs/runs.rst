@@ -87,6 +87,12 @@ routed.
    r28   1112887   rtr_port    sign-off      +46.5      0         +2.2       0 (5)     0      8,211
    r28   1112887   felis_rtr   sign-off      +28.7      0         +2.6       0 (5)     0      43,273
    r28   1112887   both        flat timing   +24.0      0         +3.1       --        --     --
+   r29   0d33523   rtr_port    route (7)     +38.3      0         +2.7       --        --     8,211
+   r29   0d33523   felis_rtr   route (7)     +43.7      0         +2.5       --        --     43,273
+   r29   0d33523   both        flat timing   +13.6      0         +3.1       --        --     --
+   r30   1e082f8   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
+   r30   1e082f8   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
+   r30   1e082f8   both        flat timing   +13.6      0         +3.1       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -115,4 +121,9 @@ the budgets of the plan's section 17.2; the sign-off command's slack check
 alone, and no DRC. Run r26 holds three trials of release 1.3 (record r26);
 its rows are the third, whose layout runs r27 and r28 rebuilt byte for
 byte. Run r27 records the figures of release 1.3 with whole sign-off runs,
-and run r28 signs it off with ``--release`` from a clean clone.
+and run r28 signs it off with ``--release`` from a clean clone. Run r29 is
+the trial of release 1.4 with frozen pins and spare cells (record r29);
+its top row is the sign-off command's slack check on the top alone, which
+read +43.7 ps where the whole run of r30 reads +18.7 ps on the same
+layout. Run r30 records the figures of release 1.4 with whole sign-off
+runs, and run r31 signs it off with ``--release`` from a clean clone.
