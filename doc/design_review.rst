@@ -615,8 +615,9 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
      - ``make check-floorplan check-floorplan-routed`` (group count and
        contents per level, no flop in a gap group) with its bad input
        ``floorplan_spares_top_gap``; sign-off's clock slew and skew on the
-       routed top; ``make flat-clock``
-     - open
+       routed top; ``make flat-clock``; runs r30 and r31 (clock slew 30.4
+       ps at the top, flat skew 23.4 ps)
+     - closed
    * - B2
      - Consecutive slots let one added port move hundreds of pins. A pin
        took the n-th slot of its region, so its place followed from the
@@ -635,8 +636,8 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        test-check-floorplan`` (a pin moved by one track, a missing pin, a
        pin that the table lacks); ``make pin-tables test-pin-tables`` (a
        port that the table lacks, a row without a port, and the rule's own
-       faults)
-     - open
+       faults); runs r30 and r31 (1,203 and 2,853 pins exact)
+     - closed
    * - B3
      - The die-link alignment contradicts the die's slot grid on M6 in the
        north half. M4 tracks lie at 0.012 + 0.048 k um and M6 at 0.016 +
@@ -655,8 +656,9 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        a free slot between a link pin and any other pin) with its bad
        inputs ``floorplan_links_offset``, ``floorplan_links_layer`` and
        ``floorplan_links_slot``; sign-off's routing and DRC on the routed
-       top
-     - open
+       top; runs r30 and r31 (2,176 die links exact, none without a
+       free slot)
+     - closed
    * - B4
      - The scan swap turns spare flops into chained scan flops. The flow
        swaps every DFFHQNx1 to SDFHx1 unless its exclusion list names it,
@@ -669,5 +671,7 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        and the exclusion list names ``spare_*`` at both levels.
      - ``make check-restitch`` (chain lengths held to release 1.3, no
        ``spare_`` cell in a chain) with ``make test-check-restitch`` and
-       ``make test-scan-chains-spares``; sign-off's placement check
-     - open
+       ``make test-scan-chains-spares``; sign-off's placement check;
+       runs r30 and r31 (chains of 1,343 to 1,344 and 101 to 1,546 flops,
+       as in release 1.3)
+     - closed

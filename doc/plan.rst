@@ -1992,3 +1992,68 @@ through every chain, the four-state run, the first-read check and both
 levels' equivalence proofs run as in release 1.3. The first trial is
 judged at the top's global route against the classes of section 18.1. The
 review of this section is in the design review, section 6.
+
+18.8 Port budgets
+-----------------
+
+The pin order moved the paths through the partition's pins, so their
+shares were measured again on the routed layout of the trial (run r29,
+``make setup-classes-routed``). The table gives the worst slack of each
+class at SS on either side of the pins against run r27. Every share keeps
+a margin on both sides, so the budgets of section 17.2 stay and are
+published again unchanged in the integration notes.
+
+.. table:: Paths through the partition's pins, worst slack at SS (ps)
+
+   ===========================================  =========  =========
+   Class and side                               Run r27    Run r29
+   ===========================================  =========  =========
+   Partition, traversal outputs (``st_*``)      +38.3      +34.6
+   Partition, credit count (``cred_count``)     +27.2      +23.8
+   Partition, counters and other outputs        +31.7      +14.4
+   Partition, link inputs and outputs           +67.0      +52.4
+   Partition, grant fan-out (``gnt_*``)         +118.8     +86.8
+   Top, crossbar select into ``xb_*``           +192.3     +170.5
+   Top, credit count into the allocator         +86.0      +83.7
+   Top, grant into the partitions               +150.7     +126.9
+   Top, links into the partitions               +37.5      +37.7
+   ===========================================  =========  =========
+
+18.9 Results
+------------
+
+One trial took release 1.3 to release 1.4 (record r29). The pins of both
+levels are placed from their tables, the spare groups from
+``flow/spares.tcl``, and the spare flops stay sinks of the tree builder.
+No order was changed after the trial, and the tables committed with it are
+the frozen reference. Run r30 recorded the figures with whole sign-off runs
+on commit ``1e082f8``, and run r31 signed off with ``--release``. The table
+gives run r30 against the goals and run r27.
+
+.. table:: Release 1.4 in run r30
+
+   ====================================  ==============  ==============  ==============
+   Goal                                  Limit           Run r27         Run r30
+   ====================================  ==============  ==============  ==============
+   Period of ``clk_core``, each level    0.909 ns        0.909 ns        0.909 ns
+   Setup at SS, partition and top        +10 ps          +46.5, +28.7    +38.3, +18.7
+                                                         ps              ps
+   Setup at SS, flat                     +10 ps          +24.0 ps        +13.6 ps
+   Hold at FF, partition, top and flat   0 ps            +2.23, +2.64,   +2.71, +2.81,
+                                                         +3.1 ps         +3.1 ps
+   Cell area with spares, partition      3,695.7 um2     3,553.8 um2     3,570.7 um2
+   Cell area with spares, top            4,613.2 um2     4,470.2 um2     4,515.0 um2
+   Router power at the workload          115.5 mW        112.60 mW       113.90 mW
+   Throughput at the workload            1,401 Gb/s      1,408.1 Gb/s    1,408.1 Gb/s
+   Pins against their tables             every pin       not held        1,203 and
+                                                                         2,853 exact
+   Spare groups                          27 and 32       none            27 and 32
+   ====================================  ==============  ==============  ==============
+
+The router draws 1.30 mW more than in run r27, against the estimate of
+about 0.1 mW for the spares. The partition draws 0.21 mW more (22.02
+against 21.81 mW), which with four copies gives 0.84 mW, and the top's own
+logic 0.46 mW more. The spares take 159 um2 of the router's cell area, as
+estimated. Both levels' setup margin fell, most at the top and in flat
+timing on ``loc_out_ready`` into the ejection register, whose pins now
+stand on both sides of the gap between the injection queue's SRAM pairs.
