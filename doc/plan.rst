@@ -1946,8 +1946,10 @@ The flow and the checks treat spares as follows.
    Unconstrained endpoints           A spare flop's tied input is counted apart
    Floorplan check                   Every group complete, at its place, fixed and
                                      tied, against the committed spare table
-   Sign-off                          Listed exceptions name ``spare*`` with the
-                                     reason, and nothing else
+   Sign-off                          A listed exception would name ``spare*`` with
+                                     the reason and nothing else; no check
+                                     objected to the spares in run r30, so none
+                                     is listed
    ================================  ===============================================
 
 18.6 Goals
