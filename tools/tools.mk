@@ -73,6 +73,10 @@ define layout
 	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
 
+# A layout session whose exit status the caller judges, for checks that
+# must fail on a bad input: $(layout_session) -log LOG SCRIPT
+layout_session = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth/synth.v $(call stamp,flow/%/floorplan.tcl) $(call stamp,$(FLOW_COMMON))
 	$(call layout,$*,flow/$*/floorplan.tcl,1_floorplan)
 
