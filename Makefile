@@ -192,7 +192,7 @@ check-top:  $(BUILD)/felis_rtr/checks.ok
 # logic left open and a spare-named flop of another master fail
 SPARE_CASES = $(BUILD)/spare_cases
 SPARE_CHECK = LEVEL=rtr_port CHECK_MODE=func REPAIR_COMMANDS=$(REPAIR_COMMANDS) ROUTER_COMMANDS=$(ROUTER_COMMANDS) \
-              $(LAYPNR) -threads $(THREADS) -no_splash -exit
+              $(layout_session)
 
 # $(call spare_case,FAULT,EXIT,PATTERN)
 define spare_case
