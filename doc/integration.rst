@@ -97,18 +97,17 @@ partition's published clock latency is given in section 2.3, written by
 delivered with a header as ``rtr_port_latency_CORNER.tsv``. Its port
 budgets are given in section 2.2 and held in its delivered SDC.
 
-The figures in this document are those of release 1.3 at 909 ps, unless a
+The figures in this document are those of release 1.4 at 909 ps, unless a
 table names another run, and each table that holds run figures names its
-run in its title. They come from run r27, the recording run of release 1.3
-on commit ``0aebe37``, which rebuilds the layout of the third trial of run r26
-(``runs/r26_trials_1_3.rst``) byte for byte. The figures of release 1.2 at
-1.0 GHz stand beside them for comparison. They come from run r23, ``make
-signoff`` with ``--record`` on commit ``b8203dd``, and run r24, ``make
-signoff`` with ``--release`` on commit ``fc77473``, which compared every
-figure of the sign-off command with run r23's. Both rebuilt the layout of
-run r22 (commit ``45c6133``) byte for byte. A layout of release 1.3 also
-serves a 1.0 GHz part, since hold and the clock targets do not depend on
-the period (section 2.2).
+run in its title. They come from run r30, the recording run of release 1.4
+on commit ``1e082f8``, whose routed layouts are those of the trial, run r29
+(``runs/r29_trial_1_4.rst``), byte for byte. The figures of release 1.3 at
+909 ps stand beside them for comparison. They come from run r27, ``make
+signoff`` with ``--record`` on commit ``0aebe37``, which rebuilt the layout
+of the third trial of run r26 byte for byte. Power at low load was not
+measured again for release 1.4, so section 5.2 gives that of release 1.3.
+A layout of release 1.4 also serves a 1.0 GHz part, since hold and the
+clock targets do not depend on the period (section 2.2).
 
 2 Partition
 ===========
@@ -170,15 +169,20 @@ after the clock tree (*Felis-RTR plan*, section 17.2). One set of
 constraints serves every corner, so each budget is the same at the slow,
 typical and fast corner. The minimum delay of every port but the crossbar
 inputs is 0 ps, so the partition holds those inputs for hold as if the top
-added no delay. The table gives the budgets of the functional mode in
-release 1.3 (``constraints/rtr_port.sdc``) and in release 1.2.
+added no delay. The budgets of release 1.4 are those of release 1.3,
+unchanged. Its pin tables moved every partition pin, and with them the
+paths through the pins, so these paths were measured again on the routed
+layout of release 1.4. Every share kept a margin on both sides of the
+pins, and *Felis-RTR plan*, section 18.8, gives the worst slack of each
+class of path. The table gives the budgets of the functional mode in
+release 1.4 (``constraints/rtr_port.sdc``) and in release 1.3.
 
 .. table:: Partition port budgets in the functional mode, every corner
 
    ======================================  =========  ===========  ===========  ==========
    Ports                                   Direction  Maximum,     Maximum,     Minimum
-                                                      909 ps       1.0 ns
-                                                      (1.3)        (1.2)
+                                                      909 ps       909 ps
+                                                      (1.4)        (1.3)
    ======================================  =========  ===========  ===========  ==========
    Link (``in_*``, ``out_credit``,         in         385 ps       385 ps       0 ps
    ``out_up``)
@@ -186,16 +190,19 @@ release 1.3 (``constraints/rtr_port.sdc``) and in release 1.2.
    ``in_up``)
    Top inputs (reset, open, index,         in         250 ps       250 ps       0 ps
    configuration, grant)
-   Crossbar input (``xb_*``)               in         629 ps       720 ps       30 ps
-   Top outputs (request, traversal,        out        709 ps       820 ps       0 ps
+   Crossbar input (``xb_*``)               in         629 ps       629 ps       30 ps
+   Top outputs (request, traversal,        out        709 ps       709 ps       0 ps
    credit counts, counters)
-   Scan                                    both       181.8 ps     200 ps       0 ps
+   Scan                                    both       181.8 ps     181.8 ps     0 ps
    ======================================  =========  ===========  ===========  ==========
 
 The partition's sign-off configuration (``signoff/rtr_port.toml``)
 publishes the same maximum delays at 909 ps, and sign-off holds the
 constraints to them, with 360 ps as the least for the link pins. In the
-shift mode every port takes 20% of the 10 ns period in both releases.
+shift mode every port takes 20% of the 10 ns period. Release 1.2, the
+1.0 GHz grade, had 720 ps on the crossbar inputs, 820 ps on the top
+outputs and 200 ps on the scan pins, and the same budgets on the link and
+top inputs.
 
 A path between the levels has one period less the 30 ps setup
 uncertainty, 879 ps at 909 ps against 970 ps at 1.0 ns. The partition
@@ -226,9 +233,9 @@ the path behind each budget.
    Scan, 181.8 ps   697.2 ps        20% of the period.
    ===============  ==============  ========================================================
 
-Release 1.3 publishes its budgets at 909 ps only. A part of release 1.3
-that runs at 1.0 GHz keeps the partition's shares, so the top's side of
-every path between the levels gains the 91 ps.
+Releases 1.3 and 1.4 publish their budgets at 909 ps only. A part of
+either release that runs at 1.0 GHz keeps the partition's shares, so the
+top's side of every path between the levels gains the 91 ps.
 
 The crossbar inputs (``xb_valid``, ``xb_vc``, ``xb_flit`` and ``xb_side``)
 take a minimum delay of 30 ps in both modes, and neither level puts a hold
@@ -244,8 +251,8 @@ therefore holds every path into a crossbar input at 70 ps at least at the
 fast corner, counted from the launching register's clock pin, with any
 delay on the source's side of the crossbar, and the budget is
 70 - 40 = 30 ps (*Felis-RTR plan*, section 11.4). The budget does not
-depend on the period, but faster sources shorten the shortest paths, so it
-was measured again on the layout of release 1.3.
+depend on the period, but faster sources and moved pins change the
+shortest paths, so it is measured again on the layout of each release.
 
 ``make xbar-hold-report`` times the assembled design flat at the fast and
 slow corners and reports the shortest path from every start point to every
@@ -253,49 +260,54 @@ crossbar input pin. ``make check-xbar-hold`` checks the shortest path at
 the fast corner against the 70 ps and counts the hold cells behind the
 partition's crossbar inputs and on the top's crossbar nets, which must be
 none. The table gives the shortest path from each kind of source, with
-that of release 1.2 beside it.
+that of release 1.3 beside it.
 
-.. table:: Shortest flat paths into the crossbar inputs (run r27, and run r23 for comparison)
+.. table:: Shortest flat paths into the crossbar inputs (run r30, and run r27 for comparison)
 
    ===================================  =======  ========  ==================================  ===========
-   Source                               FF       SS        Shortest at FF                      FF, run r23
+   Source                               FF       SS        Shortest at FF                      FF, run r27
    ===================================  =======  ========  ==================================  ===========
-   Injection traversal register         72.1 ps  135.6 ps  ``u_port_yp`` ``xb_flit[196]``      74.4 ps
-   Another partition's traversal        75.6 ps  138.6 ps  ``u_port_xp`` to ``u_port_yp``      76.6 ps
-   register                                                ``xb_flit[201]``
-   Crossbar select register             86.2 ps  161.5 ps  ``u_port_ym`` ``xb_valid``          83.2 ps
+   Injection traversal register         74.0 ps  138.0 ps  ``u_port_yp`` ``xb_flit[199]``      72.1 ps
+   Another partition's traversal        73.9 ps  134.5 ps  ``u_port_xm`` to ``u_port_ym``      75.6 ps
+   register                                                ``xb_flit[34]``
+   Crossbar select register             84.8 ps  161.3 ps  ``u_port_ym`` ``xb_flit[6]``        86.2 ps
    ===================================  =======  ========  ==================================  ===========
 
-The shortest path, 72.1 ps from ``u_inject.u_queue.u_st_bank``, meets the
-70 ps with 2.1 ps to spare, so the 30 ps budget still holds. Counted from
-the capturing partition's mean clock arrival, every path arrives 51.4 ps
-at least after it (56.3 ps in release 1.2), against the 30 ps budget. No
+The shortest path, 73.9 ps from the traversal register of ``u_port_xm``
+(``u_queue.u_st_bank``) to ``xb_flit[34]`` of ``u_port_ym``, meets the
+70 ps with 3.9 ps to spare, so the 30 ps budget still holds. Counted from
+the capturing partition's mean clock arrival, every path arrives 54.7 ps
+at least after it (51.4 ps in release 1.3), against the 30 ps budget. No
 hold cell stands in the input chains of the partition's 267 crossbar
-inputs or on the top's 1,068 crossbar input pins. The top's four hold
-cells before the crossbar stand on the sources' own nets.
+inputs, on the top's 1,068 crossbar input pins or on the sources' own nets
+before the crossbar, where release 1.3 had four.
 
 The partition meets the budgets at each corner. The table gives its worst
 slack in the functional mode at 909 ps from its sign-off report.
 
-.. table:: Partition slack against its budgets (run r27)
+.. table:: Partition slack against its budgets (run r30)
 
    =======  ======================  ============  ==============================  ===========
    Corner   Setup, worst path       Output setup  Hold, worst path                Output hold
    =======  ======================  ============  ==============================  ===========
-   Slow     +46.5 ps from           +48.8 ps      +8.3 ps from ``xb_flit[30]``    +67.2 ps
+   Slow     +40.1 ps from           +38.3 ps      +13.7 ps from ``xb_flit[199]``  +70.6 ps
             ``xb_valid``
-   Typical  +105.3 ps from          +82.3 ps      +6.9 ps, scan shift path        +45.2 ps
+   Typical  +94.7 ps from           +77.1 ps      +7.5 ps, scan shift path        +47.9 ps
             ``xb_valid``                          inside the partition
-   Fast     +134.5 ps from          +102.2 ps     +2.2 ps, scan shift path        +33.2 ps
+   Fast     +126.0 ps from          +99.4 ps      +2.7 ps, scan shift path        +35.2 ps
             ``xb_valid``                          inside the partition
    =======  ======================  ============  ==============================  ===========
 
-The worst setup path at every corner ends at the enable of a clock gate of
-the output register (``u_output.u_out_bank``), which is the crossbar valid
-itself. The worst output path is the credit count ``cred_count[4]``, which
-has 2.3 ps more than that gate at the slow corner and less at the others.
-In release 1.2 at 1.0 ns the partition had +32.2 ps of setup slack at the
-slow corner and +0.71 ps of hold slack at the fast corner.
+The worst path into a register at every corner runs from the crossbar
+valid to a credit counter of the output stage
+(``u_output.g_vc[3].count[1]``). The worst output path is the counter
+output ``cnt_in``, launched by ``u_input.ir_valid``, and it sets the
+partition's setup slack at every corner, 1.8 ps below that counter at the
+slow corner and 17.5 and 26.5 ps below it at the typical and fast corners.
+The enable of the output register's clock gate, which set the slack of
+release 1.3, has +52.1 ps at the slow corner. In release 1.3 (run r27) the
+partition had +46.5 ps of setup slack at the slow corner and +2.23 ps of
+hold slack at the fast corner, against +38.3 and +2.71 ps in release 1.4.
 
 At the slow corner the worst hold path runs from a crossbar input into the
 output register against the 30 ps budget. Hold repair takes no margin on
@@ -310,32 +322,38 @@ the flow's (run r25).
 The partition's tree is built once from ``clk_core`` in the middle of its
 inner edge. The clock gates of the register banks and of the SRAMs stand
 in the tree, and each drives its own branch (section 3.6). The published
-latency is the mean arrival at the partition's 5,377 register clock pins
+latency is the mean arrival at the partition's 5,404 register clock pins
 from its clock pin, with an ideal edge at the pin, and it counts the
-registers behind the gates with the others. With a BUFx4 driving the pin,
-as the top drives it, the arrival counted from the buffer's input is given
-beside it. The latency does not depend on the period. The table gives the
+registers behind the gates and the 27 spare flops with the others. With a
+BUFx4 driving the pin, as the top drives it, the arrival counted from the
+buffer's input is given beside it. The latency does not depend on the
+period. The table gives the
 figures of the routed partition at each corner, from
 ``reports/clock_latency_CORNER.txt``, with the published latency of
-release 1.2 beside them.
+release 1.3 beside them.
 
-.. table:: Published clock-pin latency (run r27, and run r23 for comparison)
+.. table:: Published clock-pin latency (run r30, and run r27 for comparison)
 
    =======  ==========  ===========  ===========================  ======================  ==========
    Corner   Published   With BUFx4   Port registers (5,104)       SRAM clock pins (8)     Published,
-                                                                                          run r23
+                                                                                          run r27
    =======  ==========  ===========  ===========================  ======================  ==========
-   Slow     177.3 ps    202.2 ps     170.6 to 185.6 ps            177.0 to 183.5 ps       187.1 ps
-   Typical  133.2 ps    148.4 ps     127.5 to 139.7 ps            131.9 to 136.1 ps       141.2 ps
-   Fast     108.2 ps    118.0 ps     102.9 to 114.1 ps            106.2 to 109.3 ps       115.2 ps
+   Slow     172.9 ps    198.1 ps     166.2 to 185.0 ps            174.8 to 185.6 ps       177.3 ps
+   Typical  130.0 ps    145.2 ps     123.4 to 140.8 ps            127.7 to 139.3 ps       133.2 ps
+   Fast     105.9 ps    115.6 ps     97.8 to 115.7 ps             101.2 to 112.7 ps       108.2 ps
    =======  ==========  ===========  ===========================  ======================  ==========
 
-The port registers lie within -6.7 and +8.3 ps of the published figure at
-the slow corner, within -5.7 and +6.5 ps at the typical corner and within
--5.3 and +5.9 ps at the fast corner. This is inside the 10 ps share of the
-40 ps arrival budget (*Felis-RTR plan*, section 9). The latency of release
-1.3 is 7 to 10 ps shorter than that of release 1.2, so the top of a chip
-must balance against the figures of the release it holds.
+The port registers lie within -6.7 and +12.1 ps of the published figure at
+the slow corner, within -6.6 and +10.8 ps at the typical corner and within
+-8.1 and +9.8 ps at the fast corner, against -6.7 and +8.3 ps at the slow
+corner in release 1.3. At the slow and typical corners the latest port
+registers therefore lie 2.1 and 0.8 ps outside the 10 ps share of the
+40 ps arrival budget that the spread may take (*Felis-RTR plan*, section
+9), and the excess is taken from the budget's 10 ps margin. The arrival
+difference that the budget limits is measured flat in every copy (section
+3.5) and stays within 22.1 ps. The latency of release 1.4 is 2.3 to 4.4 ps
+shorter than that of release 1.3, so the top of a chip must balance
+against the figures of the release it holds.
 
 Flat timing of the assembled design (section 7) measures the latency of
 each copy from the arrival at its clock pin. Each copy lies above the
@@ -344,21 +362,22 @@ flat runs cover the slow and fast corners only. The table gives the error
 of each copy from the flat clock report (``flat/reports/flat_clock.tsv``,
 written by ``make flat-clock``).
 
-.. table:: Published latency against flat extraction (run r27)
+.. table:: Published latency against flat extraction (run r30)
 
    ==============  ==========  ========  ==========  =======
    Copy            Slow, flat  Error     Fast, flat  Error
    ==============  ==========  ========  ==========  =======
-   ``u_port_xm``   183.2 ps    +5.9 ps   111.5 ps    +3.3 ps
-   ``u_port_xp``   182.9 ps    +5.6 ps   111.3 ps    +3.1 ps
-   ``u_port_ym``   183.2 ps    +5.9 ps   111.5 ps    +3.3 ps
-   ``u_port_yp``   183.3 ps    +6.0 ps   111.6 ps    +3.4 ps
+   ``u_port_xm``   178.8 ps    +5.9 ps   109.2 ps    +3.3 ps
+   ``u_port_xp``   180.8 ps    +7.9 ps   109.7 ps    +3.8 ps
+   ``u_port_ym``   178.9 ps    +6.0 ps   109.2 ps    +3.3 ps
+   ``u_port_yp``   180.8 ps    +7.9 ps   109.7 ps    +3.8 ps
    ==============  ==========  ========  ==========  =======
 
 The limit is 20 ps. Every copy lies within its 10 ps share of the arrival
-budget, against a largest error of 12.4 ps (``u_port_xp`` at the slow
-corner) in release 1.2. The top balances its own registers against the
-published figure of each corner.
+budget, with a largest error of 7.9 ps (``u_port_xp`` and ``u_port_yp`` at
+the slow corner), against 6.0 ps (``u_port_yp`` at the slow corner) in
+release 1.3. The top balances its own registers against the published
+figure of each corner.
 
 3 Top level
 ===========
@@ -541,40 +560,42 @@ check's spare table.
 
 ``clk_core`` enters at the south center and ``clk_fabric`` beside it. Both
 are asynchronous to each other. ``clk_core`` runs at 909 ps in the
-functional mode of release 1.3 and at 1.0 ns in release 1.2, and
-``clk_fabric`` at 2.0 ns in both. The constraints of each mode are those of
-``constraints/``, with port delays counted from the mean clock arrival at
-the top's registers. The table gives that mean arrival at each corner from
-the top's sign-off report, and the insertion delay, skew and port-register
-arrival difference of the assembled design from flat timing (``make
-flat-clock``), with the figures of release 1.2 beside them. None of these
-figures depends on the period. The error of the published latency in each
-copy is given in section 2.3.
+functional mode of releases 1.3 and 1.4 and at 1.0 ns in release 1.2, and
+``clk_fabric`` at 2.0 ns in all three. The constraints of each mode are
+those of ``constraints/``, with port delays counted from the mean clock
+arrival at the top's registers. The table gives that mean arrival at each
+corner from the top's sign-off report, and the insertion delay, skew and
+port-register arrival difference of the assembled design from flat timing
+(``make flat-clock``), with the figures of release 1.3 beside them. None
+of these figures depends on the period. The error of the published
+latency in each copy is given in section 2.3.
 
-.. table:: Clock arrival at the top and flat clock figures (run r27, and run r23 for comparison)
+.. table:: Clock arrival at the top and flat clock figures (run r30, and run r27 for comparison)
 
    ====================================  ========  ========  ========  =========  =========  ======
    Figure                                Slow      Typical   Fast      Slow,      Fast,      Limit
-                                                                       run r23    run r23
+                                                                       run r27    run r27
    ====================================  ========  ========  ========  =========  =========  ======
-   Mean arrival, ``clk_core``            291.9 ps  211.5 ps  166.0 ps  316.4 ps   185.7 ps   --
-   Mean arrival, ``clk_fabric``          82.1 ps   60.6 ps   48.2 ps   77.2 ps    45.6 ps    --
-   Insertion delay flat, ``clk_core``    330.6 ps  not run   196.9 ps  362.4 ps   213.8 ps   600 ps
-   Skew flat, ``clk_core``               19.1 ps   not run   20.6 ps   27.2 ps    19.2 ps    100 ps
-   Insertion delay flat, ``clk_fabric``  91.7 ps   not run   53.4 ps   86.1 ps    50.4 ps    600 ps
-   Skew flat, ``clk_fabric``             1.9 ps    not run   2.4 ps    1.7 ps     1.9 ps     100 ps
-   Skew inside a partition, largest      16.3 ps   not run   11.2 ps   15.4 ps    13.0 ps    80 ps
-   Port-register arrival difference,     17.2 ps   not run   19.9 ps   21.1 ps    16.8 ps    40 ps
+   Mean arrival, ``clk_core``            292.7 ps  212.5 ps  167.3 ps  291.9 ps   166.0 ps   --
+   Mean arrival, ``clk_fabric``          83.0 ps   61.2 ps   48.6 ps   82.1 ps    48.2 ps    --
+   Insertion delay flat, ``clk_core``    333.7 ps  not run   200.3 ps  330.6 ps   196.9 ps   600 ps
+   Skew flat, ``clk_core``               23.4 ps   not run   24.8 ps   19.1 ps    20.6 ps    100 ps
+   Insertion delay flat, ``clk_fabric``  94.3 ps   not run   54.0 ps   91.7 ps    53.4 ps    600 ps
+   Skew flat, ``clk_fabric``             4.4 ps    not run   2.0 ps    1.9 ps     2.4 ps     100 ps
+   Skew inside a partition, largest      20.1 ps   not run   17.9 ps   16.3 ps    11.2 ps    80 ps
+   Port-register arrival difference,     20.6 ps   not run   22.1 ps   17.2 ps    19.9 ps    40 ps
    largest
    ====================================  ========  ========  ========  =========  =========  ======
 
 The arrival difference is taken between each copy's port registers and the
 top registers that exchange data with them. The largest is that of
-``u_port_ym`` at both corners. ``make flat-clock`` passes all 32 figures
+``u_port_yp`` at the slow corner and that of ``u_port_ym`` at the fast
+corner. The latest sink of ``clk_core`` at the slow corner is a write clock
+pin of an SRAM in ``u_port_yp``. ``make flat-clock`` passes all 32 figures
 against their targets. In the top's own sign-off check of its clocks, its
-561 port registers of ``clk_core`` lie within 5.8 ps of the mean arrival,
-against 5% of the period (45.5 ps), and the clock-pin slew is 30.8 ps at
-the typical corner, against 60 ps.
+562 port registers of ``clk_core`` lie within 13.0 ps of the mean arrival
+(5.8 ps in release 1.3), against 5% of the period (45.5 ps), and the
+clock-pin slew is 30.4 ps at the typical corner, against 60 ps.
 
 3.6 Clock gates
 ---------------
@@ -590,7 +611,7 @@ layout sizes the gates of the banks to ICGx4, and the read and write clock
 gates of each SRAM stay ICGx1.
 
 The gated branches are part of each level's tree. The insertion delay,
-skew, port-register arrival and published latency of sections 2.3 and 3.3
+skew, port-register arrival and published latency of sections 2.3 and 3.5
 count the registers behind the gates with the others. A gate's clock pin
 leads its flops by its own delay and the branch below it, so its enable
 must meet the gate's setup at that earlier edge. ``make gate-setup-port``
@@ -605,39 +626,40 @@ therefore arrive by 859 ps less the lead and the setup, against 950 ps at
 feedback multiplexer (*Felis-RTR plan*, section 17.4). ``make
 project-checks`` runs the check on both databases of each level, with a
 late grant as its bad input (``test-gate-setup``), so ``make signoff`` and
-CI run it. The tables give it for run r27 at 909 ps, with run r23 at
-1.0 ns beside it.
+CI run it. The tables give it for run r30, with run r27 beside it, both at
+909 ps. No spare flop stands behind a gate, and the counts of flops leave
+the spare flops out.
 
-.. table:: Clock gates of ``rtr_port`` (run r27, and run r23 for comparison)
+.. table:: Clock gates of ``rtr_port`` (run r30, and run r27 for comparison)
 
    ====================================  ===============================  ===============================
-   Figure                                Run r27, 909 ps                  Run r23, 1.0 ns
+   Figure                                Run r30, 909 ps                  Run r27, 909 ps
    ====================================  ===============================  ===============================
    Register-bank gates, ICGx4            68                               68
    SRAM clock gates, ICGx1               8                                8
    Flops behind the bank gates           4,142 of 5,373                   4,142 of 5,373
-   Lead of a bank gate, routed           26.2 to 78.6 ps, mean 67.8 ps    26.8 to 83.5 ps, mean 66.2 ps
-   Worst enable slack, after the tree    +35.0 ps                         +30.8 ps
-   Worst enable slack, routed            +46.9 ps                         +41.6 ps
+   Lead of a bank gate, routed           28.5 to 85.5 ps, mean 69.1 ps    26.2 to 78.6 ps, mean 67.8 ps
+   Worst enable slack, after the tree    +51.6 ps                         +35.0 ps
+   Worst enable slack, routed            +52.0 ps                         +46.9 ps
    Gate with the worst slack             ``u_output.u_out_bank``,         ``u_output.u_out_bank``,
-                                         slice 2                          slice 0
+                                         slice 2                          slice 2
    ====================================  ===============================  ===============================
 
-.. table:: Clock gates of ``felis_rtr`` (run r27, and run r23 for comparison)
+.. table:: Clock gates of ``felis_rtr`` (run r30, and run r27 for comparison)
 
    ====================================  ===============================  ===============================
-   Figure                                Run r27, 909 ps                  Run r23, 1.0 ns
+   Figure                                Run r30, 909 ps                  Run r27, 909 ps
    ====================================  ===============================  ===============================
    Register-bank gates, ICGx4            92                               92
    SRAM clock gates, ICGx1               8                                8
    Flops behind the bank gates           4,922 of 6,305                   4,922 of 6,305
-   Lead of a bank gate, routed           27.1 to 73.6 ps, mean 58.6 ps    26.3 to 73.2 ps, mean 59.2 ps
-   Worst enable slack, after the tree    +62.3 ps                         +83.9 ps
-   Worst enable slack, routed            +59.0 ps                         +82.6 ps
-   Gate with the worst slack, tree       ``u_eject.u_out_bank``,          ``u_eject.u_out_bank``,
-                                         slice 0                          slice 3
-   Gate with the worst slack, routed     ``u_inject.u_ir_bank``,          ``u_eject.u_out_bank``,
-                                         slice 0                          slice 3
+   Lead of a bank gate, routed           29.0 to 74.0 ps, mean 59.2 ps    27.1 to 73.6 ps, mean 58.6 ps
+   Worst enable slack, after the tree    +68.0 ps                         +62.3 ps
+   Worst enable slack, routed            +57.3 ps                         +59.0 ps
+   Gate with the worst slack, tree       ``u_inject.u_ir_bank``,          ``u_eject.u_out_bank``,
+                                         slice 4                          slice 0
+   Gate with the worst slack, routed     ``u_eject.u_out_bank``,          ``u_inject.u_ir_bank``,
+                                         slice 1                          slice 0
    ====================================  ===============================  ===============================
 
 Every gate of release 1.2 with less than 111 ps of enable slack at
@@ -647,32 +669,32 @@ and of the top's ejection output register take their late term through
 one gate before the ICG. The partition's output register keeps the
 crossbar valid as its enable, and the crossbar input budget of section 2.2
 leaves that valid 250 ps inside the partition. The table gives the worst
-gate of each of these banks on release 1.2's layout at 909 ps (run r25)
-and on release 1.3's.
+gate of each of these banks on release 1.2's layout at 909 ps (run r25),
+on release 1.3's and on release 1.4's.
 
-.. table:: Enable slack at 909 ps of the banks under 111 ps in release 1.2, worst gate after the tree and routed
+.. table:: Enable slack at 909 ps of the banks under 111 ps in release 1.2, worst gate after the tree and routed (runs r25, r27 and r30)
 
-   =================================================  =======  =================  =================
-   Bank                                               Gates    Release 1.2        Release 1.3
-                                                               layout (run r25)   (run r27)
-   =================================================  =======  =================  =================
-   ``u_output.u_out_bank`` (partition)                5        -60.2, -49.4 ps    +35.0, +46.9 ps
-   ``u_queue.g_prefetch[2].u_prefetch.g_entry[0]``    4        -9.1 ps, over 20   +161.9, +131.8 ps
+   =================================================  =======  =================  =================  =================
+   Bank                                               Gates    Release 1.2        Release 1.3        Release 1.4
+                                                               layout (run r25)   (run r27)          (run r30)
+   =================================================  =======  =================  =================  =================
+   ``u_output.u_out_bank`` (partition)                5        -60.2, -49.4 ps    +35.0, +46.9 ps    +51.6, +52.0 ps
+   ``u_queue.g_prefetch[2].u_prefetch.g_entry[0]``    4        -9.1 ps, over 20   +161.9, +131.8 ps  +108.2, +110.8 ps
    ``.u_flit_bank`` (partition)
-   ``u_queue.g_prefetch[3].u_prefetch.g_entry[0]``    4        +19.3 ps, over 20  +213.9, +189.2 ps
+   ``u_queue.g_prefetch[3].u_prefetch.g_entry[0]``    4        +19.3 ps, over 20  +213.9, +189.2 ps  +188.7, +186.7 ps
    ``.u_flit_bank`` (partition)
-   ``u_queue.g_prefetch[3].u_prefetch.g_entry[2]``    4        over 20, +19.4 ps  +189.1, +171.2 ps
+   ``u_queue.g_prefetch[3].u_prefetch.g_entry[2]``    4        over 20, +19.4 ps  +189.1, +171.2 ps  +180.6, +175.8 ps
    ``.u_flit_bank`` (partition)
-   ``u_eject.u_out_bank`` (top)                       5        -7.1, -8.4 ps      +62.3, +64.2 ps
-   =================================================  =======  =================  =================
+   ``u_eject.u_out_bank`` (top)                       5        -7.1, -8.4 ps      +62.3, +64.2 ps    +76.6, +57.3 ps
+   =================================================  =======  =================  =================  =================
 
 The partition's worst gate clocks the output register, whose enable is the
-crossbar valid. The top's worst gate after the tree clocks the ejection
-output register, whose enable takes ``loc_out_ready``, a die input at
-500 ps, through one AND-OR gate, and its worst routed gate clocks the
-injection register ``u_inject.u_ir_bank``. No gate of either level falls
-below 20 ps after the tree or routed (76 gates of the partition and 100 of
-the top), so no bank keeps its multiplexer.
+crossbar valid. The top's worst gate after the tree clocks the injection
+register ``u_inject.u_ir_bank``, and its worst routed gate clocks the
+ejection output register, whose enable takes ``loc_out_ready``, a die
+input at 500 ps, through one AND-OR gate. No gate of either level falls
+below 20 ps after the tree or routed in release 1.4 (76 gates of the
+partition and 100 of the top), so no bank keeps its multiplexer.
 
 4 Power grid and bumps
 ======================
@@ -692,9 +714,11 @@ feeds every M9 strap of its rail under it, at 8 points 2 um apart along the
 pad's height, from y = 18.0 to 32.0 um and from y = 68.0 to 82.0 um. The
 chip's bump map must place a bump of the right rail over each of these
 positions. The table gives the bump centers and the M9 straps under each, as
-``scripts/bump_sources.py`` found them in the routed top.
+``scripts/bump_sources.py`` found them in the routed top. Release 1.4
+keeps the grid and the bumps of release 1.3, and the script found the same
+feed points in both.
 
-.. table:: Bumps and the M9 straps they feed (runs r23 and r27)
+.. table:: Bumps and the M9 straps they feed (runs r27 and r30)
 
    ====  ========  ==========================
    Rail  x (um)    M9 straps fed, x (um)
@@ -732,11 +756,28 @@ The 3% limit of the specification is shared between the levels, 2.5% for the
 top and 0.5% for the partition, because a partition cell sees both drops.
 The sign-off command draws each partition's power at its center, which makes
 the top's drop at the partitions pessimistic. The drops follow the power at
-the workload (section 5.1), which is 6.4% higher at 909 ps than in release
-1.2 at 1.0 GHz.
+the workload (section 5.1), which is 1.1% higher in release 1.4 than in
+release 1.3.
 
-The table gives the drops of release 1.3 at 909 ps, from the sign-off
-reports of run r27, which run r28 repeated.
+The table gives the drops of release 1.4 at 909 ps, from the sign-off
+reports of run r30.
+
+.. table:: Static IR drop at 0.63 V, release 1.4 at 909 ps (run r30)
+
+   ==============  ===================  ===================  =======
+   Level           ``VDD``              ``VSS``              Limit
+   ==============  ===================  ===================  =======
+   ``felis_rtr``   1.56% (10.9 mV) at   1.48% (10.4 mV) at   2.5%
+                   ``u_port_xp``        a clock buffer
+   ``rtr_port``    0.185% (1.30 mV)     0.151% (1.05 mV)     0.5%
+   ==============  ===================  ===================  =======
+
+The flat sum of the two drops is 1.75% on ``VDD`` and 1.63% on ``VSS``,
+within the 3% of the specification. The top's worst ``VSS`` drop lies at
+``clkbuf_leaf_4_clk_core``, a leaf buffer of its core clock tree at the
+north center, where release 1.3 had it in ``u_port_ym``.
+
+The table gives the drops of release 1.3 at 909 ps for comparison.
 
 .. table:: Static IR drop at 0.63 V, release 1.3 at 909 ps (run r27)
 
@@ -748,23 +789,8 @@ reports of run r27, which run r28 repeated.
    ``rtr_port``    0.168% (1.17 mV)     0.151% (1.06 mV)     0.5%
    ==============  ===================  ===================  =======
 
-The flat sum of the two drops is 1.71% on ``VDD`` and 1.44% on ``VSS``,
-within the 3% of the specification.
-
-The table gives the drops of release 1.2 at 1.0 GHz for comparison.
-
-.. table:: Static IR drop at 0.63 V, release 1.2 at 1.0 GHz (run r23)
-
-   ==============  ===================  ===================  =======
-   Level           ``VDD``              ``VSS``              Limit
-   ==============  ===================  ===================  =======
-   ``felis_rtr``   1.46% (10.2 mV) at   1.22% (8.55 mV) at   2.5%
-                   ``u_port_xp``        ``u_port_ym``
-   ``rtr_port``    0.188% (1.31 mV)     0.195% (1.36 mV)     0.5%
-   ==============  ===================  ===================  =======
-
-In release 1.2 the flat sum of the two drops was 1.65% on ``VDD`` and
-1.42% on ``VSS``.
+In release 1.3 the flat sum of the two drops was 1.71% on ``VDD`` and
+1.44% on ``VSS``.
 
 5 Power
 =======
@@ -775,59 +801,68 @@ In release 1.2 the flat sum of the two drops was 1.65% on ``VDD`` and
 Power is taken from the sign-off report of each level, on the ``workload``
 run of the testbench (all five ports busy at one flit a cycle), in the
 functional mode at the typical corner. The sign-off command runs the
-workload at the period of the functional mode, so release 1.3 is measured
-with ``clk_core`` at 0.909 ns (2,325.23 ns) and release 1.2 at 1.0 ns
-(2,543.23 ns). The activity comes from a simulation without cell delays,
-so glitch power is left out. Each SRAM counts 2 mW (estimate) with what its
-Liberty view adds, so the SRAM figures and the totals are estimates. In a
-whole sign-off run the top's report counts each partition with the power of
-the partition's own report, so its figure is the power of the whole router.
+workload at the period of the functional mode, so releases 1.3 and 1.4
+are measured with ``clk_core`` at 0.909 ns (2,325.23 ns). The activity
+comes from a simulation without cell delays, so glitch power is left out.
+Each SRAM counts 2 mW (estimate) with what its Liberty view adds, so the
+SRAM figures and the totals are estimates. In a whole sign-off run the
+top's report counts each partition with the power of the partition's own
+report, so its figure is the power of the whole router.
 The table gives the power of each level by the sign-off command's groups,
-with the router of release 1.2 at 1.0 GHz beside it.
+with the router of release 1.3 beside it.
 
-.. table:: Power on the workload, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns for comparison)
+.. table:: Power on the workload, typical corner (run r30, and run r27 for comparison, both at 909 ps)
 
    ===========================  ==========  ==========  ==============  ==============
    Item                         Partition   Top's own   Router          Router,
-                                (each)      logic       (top and four   release 1.2
-                                                        partitions)     (run r23)
+                                (each)      logic       (top and four   release 1.3
+                                                        partitions)     (run r27)
    ===========================  ==========  ==========  ==============  ==============
-   Clock tree                   2.40 mW     3.15 mW     12.76 mW        11.97 mW
-   Sequential                   5.49 mW     6.53 mW     28.49 mW        26.00 mW
-   Combinational                5.40 mW     7.19 mW     28.77 mW        25.31 mW
+   Clock tree                   2.42 mW     3.11 mW     12.79 mW        12.76 mW
+   Sequential                   5.57 mW     6.59 mW     28.89 mW        28.49 mW
+   Combinational                5.51 mW     7.60 mW     29.64 mW        28.77 mW
    SRAMs, four a level          8.52 mW     8.52 mW     42.58 mW        42.58 mW
-   Total                        21.81 mW    25.38 mW    112.60 mW       105.86 mW
-   Energy over the run          50.7 nJ     59.0 nJ     261.8 nJ        269.2 nJ
-   Energy per cycle             19.8 pJ     23.1 pJ     102.4 pJ        105.9 pJ
+   Total                        22.02 mW    25.82 mW    113.90 mW       112.60 mW
+   Energy over the run          51.2 nJ     60.0 nJ     264.8 nJ        261.8 nJ
+   Energy per cycle             20.0 pJ     23.5 pJ     103.5 pJ        102.4 pJ
    ===========================  ==========  ==========  ==============  ==============
 
-The router's column adds four partitions to the top's own logic, 25.38 +
-4 x 21.81 = 112.60 mW. Leakage is 0.58 mW in the partition's report and
-0.59 mW in the top's. At 909 ps the router draws 6.74 mW (6.4%) more than
-release 1.2 at 1.0 GHz, and 3.3% less energy per cycle, within the goal of
-115.5 mW (*Felis-RTR plan*, section 17.6). The SRAMs count the same at both
-periods, so the rest of the router draws 10.7% more for a clock 10% faster.
+The router's column adds four partitions to the top's own logic, 25.82 +
+4 x 22.02 = 113.90 mW. Leakage is 0.58 mW in the partition's report and
+0.59 mW in the top's. The router draws 1.29 mW (1.1%) more than release
+1.3 at the same period, within the goal of 115.5 mW (*Felis-RTR plan*,
+section 18.6). Each partition draws 0.21 mW more and the top's own logic
+0.44 mW more.
 
 Each level's power at the workload splits by role as the table shows,
-from ``make power-split-port power-split-top`` on run r27's build, with
-release 1.2's split (run r23) beside it. The top counts each partition with
-its own run.
+from ``make power-split-port power-split-top`` on run r30's build, with
+release 1.3's split (run r27) beside it. The top counts each partition with
+its own run. The spare cells are a part of their own, the cells named
+``spare_*`` with their flops' clock pins. They draw 0.036 mW in each
+partition and 0.032 mW at the top, 0.18 mW for the router, against the
+estimate of about 0.1 mW (*Felis-RTR plan*, section 18.5).
 
-.. table:: Power on the workload by role, typical corner (run r27 at 909 ps, and run r23 at 1.0 ns)
+.. table:: Power on the workload by role, typical corner (run r30, and run r27 for comparison, both at 909 ps)
 
    ==============================  =========  =========  =========  =========
    Part                            Partition  Partition  Top        Top
-                                   909 ps     1.0 ns     909 ps     1.0 ns
+                                   run r30    run r27    run r30    run r27
    ==============================  =========  =========  =========  =========
-   Clock network                   2.40 mW    2.33 mW    3.15 mW    2.65 mW
-   Register clock pins             3.69 mW    3.35 mW    4.33 mW    3.96 mW
-   Registers, data and leakage     1.80 mW    1.65 mW    2.19 mW    2.03 mW
+   Clock network                   2.42 mW    2.40 mW    3.11 mW    3.15 mW
+   Register clock pins             3.69 mW    3.69 mW    4.34 mW    4.33 mW
+   Registers, data and leakage     1.85 mW    1.80 mW    2.23 mW    2.19 mW
    SRAMs                           8.52 mW    8.52 mW    8.52 mW    8.52 mW
-   Hold cells                      0.14 mW    0.14 mW    0.43 mW    0.36 mW
-   Other logic                     5.26 mW    4.62 mW    6.75 mW    5.92 mW
-   Partitions                      --         --         87.23 mW   82.43 mW
-   Total                           21.81 mW   20.61 mW   112.60 mW  105.86 mW
+   Hold cells                      0.17 mW    0.14 mW    0.46 mW    0.43 mW
+   Spare cells                     0.036 mW   --         0.032 mW   --
+   Other logic                     5.34 mW    5.26 mW    7.14 mW    6.75 mW
+   Partitions                      --         --         88.08 mW   87.23 mW
+   Total                           22.02 mW   21.81 mW   113.90 mW  112.60 mW
    ==============================  =========  =========  =========  =========
+
+Of the partition's 0.21 mW over release 1.3, the spare cells take
+0.036 mW, the other logic 0.08 mW, the registers' data and leakage
+0.05 mW and the hold cells 0.03 mW (843 hold cells outside the shift hops
+against 641).
 
 5.2 Low load
 ------------
@@ -841,6 +876,13 @@ bench streams 1,052,682 flits in 1,053,092 core cycles and ends at
 958 us, so the window of 110,000 cycles lies well inside the stream. In
 the top's activity over the window ``ym_in_valid`` and ``yp_out_valid``
 are high in every cycle, and the valid of every other port stays low.
+
+Power at low load was not measured again for release 1.4, because run r30
+did not run ``make power-low-load``. Every figure of this section is
+therefore of release 1.3, on the layout of run r27, or of release 1.2,
+and none of them counts the spare cells. Release 1.4 draws 1.29 mW more
+than release 1.3 at the workload (section 5.1), and its power at low load
+is not known.
 
 The top's report counts all four partitions with the power of one partition
 report, and that report counts the copy that the partition's design file
@@ -860,7 +902,7 @@ r23 and r24 rebuilt byte for byte. The table gives the figures of both
 releases at both loads. At the workload every partition is counted at
 ``u_port_xm``'s figure, as the top's report counts it.
 
-.. table:: Power at the workload and at low load, typical corner (run r27 at 909 ps, and run r22 at 1.0 ns, same layout as run r23)
+.. table:: Power at the workload and at low load, typical corner, releases 1.3 and 1.2 (run r27 at 909 ps, and run r22 at 1.0 ns, same layout as run r23)
 
    ==============================  ==========  ==========  ==========  ==========
    Item                            Workload,   Low load,   Workload,   Low load,
@@ -881,7 +923,7 @@ its power at the workload, against 71.46 mW and 68% for release 1.2 at
 (67.4 pJ against 71.5 pJ). The table gives each level's part at low load
 by the sign-off command's groups.
 
-.. table:: Power at low load by part, typical corner (run r27 at 909 ps)
+.. table:: Power at low load by part, typical corner, release 1.3 (run r27 at 909 ps)
 
    ======================  ==============  ==============  ==============  ===========  ==========
    Item                    ``u_port_xm``   ``u_port_ym``   ``u_port_yp``   Top's own    Router
@@ -991,40 +1033,46 @@ corner and the functional mode gave +36.2 ps setup and +35.6 ps hold with
 ``felis_rtr_func_slow.sdc``, and +32.9 ps and +35.6 ps with the project's
 SDC. The worst setup path with the project's SDC starts at
 ``loc_out_ready[0]``. These OpenSTA figures cannot be set against the
-table below, which is of run r27. ``make flat-timing`` also runs its
+table below, which is of run r30. ``make flat-timing`` also runs its
 sessions in the layout tool's own timer (*Felis-RTR build tools*, section
 6), which put the worst path inside ``u_port_xm`` 4.5 ps lower than
 OpenSTA did on the layout of run r13.
 
 ``make flat-timing`` runs the four sessions with the project's SDC, and
 ``make flat-clock`` checks the clock figures against the specification.
-The table gives the results of release 1.3, with ``clk_core`` at 909 ps in
-the functional mode, and those of release 1.2 at 1.0 ns.
+The table gives the results of release 1.4 and those of release 1.3, both
+with ``clk_core`` at 909 ps in the functional mode.
 
-.. table:: Flat timing (run r27 at 909 ps, and run r23 at 1.0 ns for comparison)
+.. table:: Flat timing (run r30, and run r27 for comparison, both at 909 ps)
 
    ======  =======  ============  ===========  ============  ===========
    Mode    Run      Setup, slow   Hold, slow   Setup, fast   Hold, fast
    ======  =======  ============  ===========  ============  ===========
+   func    r30      +13.6 ps      +11.9 ps     +168.2 ps     +3.1 ps
    func    r27      +24.0 ps      +15.7 ps     +162.9 ps     +3.1 ps
-   func    r23      +47.8 ps      +14.4 ps     +226.5 ps     +1.3 ps
+   shift   r30      +7,375.1 ps   +11.9 ps     +7,643.9 ps   +3.1 ps
    shift   r27      +7,385.5 ps   +15.7 ps     +7,648.9 ps   +3.1 ps
-   shift   r23      +7,377.4 ps   +14.4 ps     +7,639.6 ps   +1.3 ps
    ======  =======  ============  ===========  ============  ===========
 
 Flat setup at the slow corner meets the goal of +10 ps at 909 ps
-(*Felis-RTR plan*, section 17.6). In the functional mode the worst setup
-path at both corners runs from the local port's ``loc_out_ready`` (bit 0 at
-the slow corner, bit 1 at the fast corner) to the ejection output register
-``u_eject.u_out_bank``, whose gate enable takes the same input. The worst
-hold path in both modes is a scan shift hop inside a partition, at the
-slow corner within the traversal bank of ``u_port_ym`` and at the fast
-corner between two prefetch entries of ``u_port_xp``. The worst setup path
-of the shift mode runs from ``ahb_haddr[11]`` to
-``u_ctrl.u_regs.counter_index[3]`` at the slow corner.
+(*Felis-RTR plan*, section 18.6) with 3.6 ps to spare. In the functional
+mode the worst setup path at both corners runs from the local port's
+``loc_out_ready[1]`` to the ejection output register ``u_eject.u_out_bank``,
+whose gate enable takes the same input, as in release 1.3. Release 1.4
+loses 10.4 ps on this path at the slow corner. The ejection register's
+pins now stand on both sides of the gap between the injection queue's SRAM
+pairs (*Felis-RTR plan*, section 18.9). The worst hold path at the
+slow corner, in both modes, runs from the die's scan input ``scan_in[18]``
+to the first flop of its chain in the ejection buffer. At the fast corner
+it is a scan shift hop between two prefetch entries, with the same slack
+in every partition and in the top's injection queue. The worst setup path
+of the shift mode runs from ``ahb_hwdata[27]`` to
+``u_ctrl.u_regs.config_value[8]`` at both corners.
 
-No endpoint is unconstrained flat, and every net with loads is annotated.
-The 28 drivers that the annotation report lists have no loads.
+No endpoint is unconstrained flat, the 132 spare flops included, and every
+net with loads is annotated. The 1,556 drivers that the annotation report
+lists have no loads. Of these, 1,532 are the open outputs of the spare cells
+and 24 are unused outputs of logic cells (28 in release 1.3).
 
 8 Software
 ==========
@@ -1032,7 +1080,7 @@ The 28 drivers that the annotation report lists have no loads.
 Release 1.1 adds the state of each network link to STATUS, so that bring-up
 can tell a link whose peer is down from one that carries no traffic.
 Software tells the releases apart by ID, which reads 0x46455202 in
-releases 1.1 to 1.3 and 0x46455201 in release 1.0. Releases 1.2 and 1.3
+releases 1.1 to 1.4 and 0x46455201 in release 1.0. Releases 1.2 to 1.4
 keep the function of release 1.1, so software need not tell them apart,
 and ID does not show the speed grade. Release 1.0
 reads 0 in STATUS bits 5:2 whatever its links do, so LINK_UP is used only
