@@ -2052,10 +2052,12 @@ gives run r30 against the goals and run r27.
    Spare groups                          27 and 32       none            27 and 32
    ====================================  ==============  ==============  ==============
 
-The router draws 1.30 mW more than in run r27, against the estimate of
-about 0.1 mW for the spares. The partition draws 0.21 mW more (22.02
-against 21.81 mW), which with four copies gives 0.84 mW, and the top's own
-logic 0.46 mW more. The spares take 159 um2 of the router's cell area, as
-estimated. Both levels' setup margin fell, most at the top and in flat
+The router draws 1.29 mW more than in run r27. The partition draws 0.21
+mW more (22.02 against 21.81 mW), which with four copies gives 0.85 mW, and
+the top's own logic 0.44 mW more. Of that, the spare cells take 0.036 mW in
+each partition and 0.032 mW at the top (``make power-split-port
+power-split-top``), 0.18 mW for the router against the estimate of about
+0.1 mW; the rest follows the changed placement and repair. The spares take
+159 um2 of the router's cell area, as estimated. Both levels' setup margin fell, most at the top and in flat
 timing on ``loc_out_ready`` into the ejection register, whose pins now
 stand on both sides of the gap between the injection queue's SRAM pairs.

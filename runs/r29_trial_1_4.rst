@@ -119,11 +119,11 @@ flat timing and the flat clock check passed in both modes.
    Flat clock skew, ``clk_core``       19.1 ps         23.4 ps
    ==================================  ==============  ==============
 
-The partition's worst path runs from ``xb_vc[0]`` into an output credit
-counter, and the top's and the flat worst from ``loc_out_ready[1]``, a die
-input at 500 ps, into the ejection register::
+The partition's worst path runs from the input register's ``ir_valid`` to
+the ``cnt_in`` output, and the top's and the flat worst from
+``loc_out_ready``, a die input at 500 ps, into the ejection register::
 
-    setup/func/SS: 0.038301 ns (at least 0), xb_vc[0] to u_output.g_vc[2].count[2]$_SDFF_PP0_/D
+    output_setup/func/SS: 0.038301 ns (at least 0), u_input.ir_valid$_SDFF_PP0_/QN to cnt_in
     setup/func/SS: 0.04367 ns (at least 0), loc_out_ready[0] to u_eject.u_out_bank.g_slice[1].bits[3]$_DFF_P_/D
     flat slow  func  setup wns    13.6 tns       0.0  hold wns    11.9 tns       0.0
 

@@ -38,7 +38,7 @@ configuration lists an exception for them.
    Figure                          ``rtr_port``    ``felis_rtr``
    ==============================  ==============  ==============
    Setup at SS                     +38.3 ps        +18.7 ps
-   Setup at TT and FF              +94.7, +126.0   +120.0, +174.7
+   Setup at TT and FF              +77.1, +99.4    +120.0, +174.7
                                    ps              ps
    Hold at SS                      +13.7 ps        +17.2 ps
    Hold at FF                      +2.71 ps        +2.81 ps
@@ -54,9 +54,9 @@ configuration lists an exception for them.
    Synthesized cells, all levels   --              88,249
    ==============================  ==============  ==============
 
-The partition's worst setup path runs from ``xb_vc[0]`` into an output
-credit counter (+38.3 ps), and its register-driven outputs follow at +43.3
-ps (``cnt_in``). The top's worst runs from ``loc_out_ready[1]`` into the
+The partition's worst setup path runs from the input register's
+``ir_valid`` to the ``cnt_in`` output (+38.3 ps), and its worst path into a
+register from ``xb_valid`` into an output credit counter (+40.1 ps). The top's worst runs from ``loc_out_ready[1]`` into the
 ejection register (+18.7 ps). The worst hold paths are shift hops at both
 levels.
 

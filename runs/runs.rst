@@ -93,6 +93,9 @@ routed.
    r30   1e082f8   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
    r30   1e082f8   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
    r30   1e082f8   both        flat timing   +13.6      0         +3.1       --        --     --
+   r31   958e909   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
+   r31   958e909   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
+   r31   958e909   both        flat timing   +13.6      0         +3.1       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
