@@ -103,8 +103,13 @@ or a tie on the way fails.
 3 Results
 =========
 
-The sign-off command's slack and clocks checks passed on both levels, and
-flat timing and the flat clock check passed in both modes.
+The sign-off command's slack and clocks checks passed on the partition,
+and flat timing and the flat clock check passed in both modes. The top's
+slack and clocks checks of the trial ran before the last build of the top,
+on the layout of the third way of clocking the spare flops, and read +43.7
+ps of setup at SS and +2.55 ps of hold at FF there (record r32). They were
+not run again on the kept layout in the trial. That layout's DEF has the
+sha256 of runs r30 and r31, so the table gives the top's figures of run r30.
 
 .. table:: Trial against run r27
 
@@ -112,29 +117,29 @@ flat timing and the flat clock check passed in both modes.
    Figure                              Run r27         Trial
    ==================================  ==============  ==============
    Setup at SS, partition              +46.5 ps        +38.3 ps
-   Setup at SS, top                    +28.7 ps        +43.7 ps
+   Setup at SS, top (1)                +28.7 ps        +18.7 ps
    Setup at SS, flat                   +24.0 ps        +13.6 ps
-   Hold at FF, partition, top, flat    +2.23, +2.64,   +2.71, +2.55,
-                                       +3.1 ps         +3.1 ps
+   Hold at FF, partition, top (1),     +2.23, +2.64,   +2.71, +2.81,
+   flat                                +3.1 ps         +3.1 ps
    Flat clock skew, ``clk_core``       19.1 ps         23.4 ps
    ==================================  ==============  ==============
 
+(1) The trial's layout timed by run r30's whole sign-off run.
+
 The partition's worst path runs from the input register's ``ir_valid`` to
 the ``cnt_in`` output, and the top's and the flat worst from
-``loc_out_ready``, a die input at 500 ps, into the ejection register::
+``loc_out_ready``, a die input at 500 ps, into the ejection register. The
+top's line is run r30's::
 
     output_setup/func/SS: 0.038301 ns (at least 0), u_input.ir_valid$_SDFF_PP0_/QN to cnt_in
-    setup/func/SS: 0.04367 ns (at least 0), loc_out_ready[0] to u_eject.u_out_bank.g_slice[1].bits[3]$_DFF_P_/D
+    setup/func/SS: 0.018747 ns (at least 0), loc_out_ready[1] to u_eject.u_out_bank.g_slice[0].bits[31]$_DFF_P_/D
     flat slow  func  setup wns    13.6 tns       0.0  hold wns    11.9 tns       0.0
 
-The top's slack check ran alone, with no whole partition run in the build,
-and read +43.7 ps; the whole runs of run r30 read +18.7 ps on the same
-layout, on the same path, and the flat figure agrees with the latter. The
-cause of the difference was not traced. Flat timing meets the goal of +10
-ps by 3.6 ps. Its worst path carries a
+Flat timing meets the goal of +10 ps by 3.6 ps. Its worst path carries a
 hold buffer (HB1xp67, 25.5 ps) that the flow put in for the fast corner,
 and the ejection register is clocked 47 ps ahead of the latency that the
 port's budget counts from. Neither was changed in this trial.
 
-Not run in the trial: the whole sign-off runs, the regression, the hand-off
-set and the power and IR checks of the top. Runs r30 and r31 run them.
+Not run in the trial: the whole sign-off runs, the top's slack and clocks
+checks on the kept layout, the regression, the hand-off set and the power
+and IR checks of the top. Runs r30 and r31 run them.

@@ -88,7 +88,7 @@ routed.
    r28   1112887   felis_rtr   sign-off      +28.7      0         +2.6       0 (5)     0      43,273
    r28   1112887   both        flat timing   +24.0      0         +3.1       --        --     --
    r29   0d33523   rtr_port    route (7)     +38.3      0         +2.7       --        --     8,211
-   r29   0d33523   felis_rtr   route (7)     +43.7      0         +2.5       --        --     43,273
+   r29   ff51836   felis_rtr   route (7)     +43.7      0         +2.5       --        --     43,273
    r29   0d33523   both        flat timing   +13.6      0         +3.1       --        --     --
    r30   1e082f8   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
    r30   1e082f8   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
@@ -96,6 +96,7 @@ routed.
    r31   958e909   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
    r31   958e909   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
    r31   958e909   both        flat timing   +13.6      0         +3.1       --        --     --
+   r32   5d78ee4   felis_rtr   trace (8)     --         --        --         --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -127,6 +128,10 @@ byte. Run r27 records the figures of release 1.3 with whole sign-off runs,
 and run r28 signs it off with ``--release`` from a clean clone. Run r29 is
 the trial of release 1.4 with frozen pins and spare cells (record r29);
 its top row is the sign-off command's slack check on the top alone, which
-read +43.7 ps where the whole run of r30 reads +18.7 ps on the same
-layout. Run r30 records the figures of release 1.4 with whole sign-off
-runs, and run r31 signs it off with ``--release`` from a clean clone.
+ran on the layout of the third way of clocking the spare flops, built with
+the spare clock script of commit ``ff51836``, and not on the kept layout of
+``0d33523``. That layout is run r30's, on which the top reads +18.7 ps.
+Run r30 records the figures of release 1.4 with whole sign-off runs, and
+run r31 signs it off with ``--release`` from a clean clone. (8) Run r32
+ran no tool. It traces from their reports why the top read +43.7 ps in run
+r29 and +18.7 ps in run r30.
