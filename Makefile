@@ -69,6 +69,7 @@ include tb/formal/formal.mk
 include flow/handoff.mk
 include flow/power.mk
 include tools/regress.mk
+include eco/eco2_layout.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage

@@ -2061,3 +2061,229 @@ power-split-top``), 0.18 mW for the router against the estimate of about
 159 um2 of the router's cell area, as estimated. Both levels' setup margin fell, most at the top and in flat
 timing on ``loc_out_ready`` into the ejection register, whose pins now
 stand on both sides of the gap between the injection queue's SRAM pairs.
+
+19 ECO 2 and release 1.5
+========================
+
+ECO 2 makes an aligned word write to ID, STATUS or a counter end with OKAY
+and no effect, records it in the sticky STATUS bit WRITE_IGNORED and moves
+ID to ``0x46455203``. It is a metal-only change of release 1.4's routed top
+(commit ``958e909``, run r31): spare cells of the register block's region
+take the new logic, existing pins move to new nets, and only M1 to M4 and
+V1 to V4 change. No cell is added, removed, resized or moved, and the fill
+cells, the clock tree, the pins and the outline stay. The partition and its
+views, and release 1.4's RTL, scripts and sign-off configurations, do not
+change. Release 1.5 is the ECO top with release 1.4's partition.
+
+19.1 Function
+-------------
+
+The RTL change is a patch of ``rtr_regs`` that make applies to a copy of
+the sources, with the bench and reference model. The address phase that
+release 1.4 called a transfer is now called an access. An access that is an
+aligned word write to a read-only address is ignored, and the transfer that
+every existing term of the register block sees is the access without it.
+
+.. code-block:: systemverilog
+
+   assign read_only = is_id | is_status | is_counter;
+   assign ignored   = access & ahb_hwrite & (ahb_hsize == SIZE_WORD)
+                    & (ahb_haddr[1:0] == 2'b00) & read_only;
+   assign transfer  = access & !ignored;
+
+For each existing register an ignored write is thus exactly a cycle
+without a transfer: the data state stays idle, ``ahb_hreadyout`` stays high
+and ``ahb_hresp`` low, and no snapshot, copy or read word starts. The new
+flop WRITE_IGNORED is cleared by the fabric reset, set by ``ignored`` and
+cleared by a STATUS read that loads the read word (``read_taken &
+is_status``). STATUS returns it in bit 6, and bit 0 of ID reads 1.
+
+19.2 Hazards of the 1.4 netlist
+-------------------------------
+
+Release 1.4 refuses every write that is not to CONFIG, so its netlist may
+leave ``ahb_hwrite`` out of any term behind the refusal. The fan-outs of the
+refusal (net ``_10935_``) and of the counter decode (``_10928_``, inverted
+``_10930_``) were traced in run r31's routed netlist with the function of
+each net checked by simulation of 4,096 biased random patterns of the
+address-phase inputs and register states.
+
+.. table:: Terms behind the refusal and the counter decode in release 1.4
+
+   ==============================  ==========================  ===================  ==============================
+   Fan-out                         Term                        Holds a read term    Hazard without ECO 2's mask
+   ==============================  ==========================  ===================  ==============================
+   ``_25068_``, ``_25071_``        read word load              yes (not hwrite)     none
+   ``_25068_``, ``_33156_``        data state stays idle       yes                  none
+   ``_33157_``                     counter wait, snapshot      yes (hwrite at C)    none
+                                   request, counter index
+   ``_35465_``, ``_35467_``        write state entry           no (hwrite or        a write to ID would write
+                                                               refused)             CONFIG
+   ``_35939_``                     ERROR response              no                   ERROR on an ignored write
+   ``_25062_``, ``_25066_``        core-reset refusal          yes (counter, not    none
+                                                               hwrite, core reset)
+   ==============================  ==========================  ===================  ==============================
+
+The transfer reaches the register block through exactly two gates:
+``_25070_`` (idle state and transfer, net ``_10938_``), which feeds the read
+word load and, inverted, the stay-idle term, and ``_35939_`` (transfer and
+refusal, net ``_21873_``), which feeds the ERROR response. ECO 2 masks the
+ignored write at the stay-idle term and at the ERROR response, which is the
+transfer removed for every term behind them. The write state entry, the
+counter wait and the core-reset refusal, each of which an unqualified
+change of the refusal would have reached, then see no transfer, so no term
+needs a qualifier of its own. The read word load needs none since an
+ignored write is not a read.
+
+19.3 Spare flop
+---------------
+
+Release 1.4's placement puts one spare flop on ``clk_fabric``:
+``spare_g00_dff`` at (188.568, 8.100) um, whose clock net
+``clknet_leaf_4_clk_fabric`` is driven by ``clkbuf_leaf_4_clk_fabric``,
+then ``clkbuf_2_4__f_clk_fabric`` and ``clkbuf_0_clk_fabric`` from the
+``clk_fabric`` port, tree buffers alone and no clock gate. It stands 18.5 um
+(Manhattan) from the read word's bit 6 flop and 12.9 um from the STATUS
+read select ``_32575_``. The fallback of the architecture is not needed.
+
+19.4 Connection changes
+-----------------------
+
+The change uses 16 spare gates and the spare flop of groups g00 and g01,
+which stand in the register block's region 19 um apart, and moves five
+pins of existing cells. The table gives each spare cell used with its
+inputs and output net. ``eco/mapping.csv`` holds the same change pin by
+pin, and the ECO stage applies it from there.
+
+.. table:: Spare cells taken by ECO 2
+
+   =================  ======================================  ==============================
+   Cell               Inputs                                  Output net
+   =================  ======================================  ==============================
+   spare_g01_nor0     ``_18482_`` (ID), ``_10923_`` (STATUS)  eco2_not_id_status
+   spare_g01_nand0    eco2_not_id_status, ``_10928_``         eco2_read_only
+                      (not a counter)
+   spare_g01_nor1     ``_10931_`` (read), ``_10933_``         eco2_word_write
+                      (not an aligned word)
+   spare_g01_nand1    eco2_word_write, eco2_read_only         eco2_not_ignored
+   spare_g01_inv0     eco2_not_ignored                        eco2_ignored
+   spare_g00_nand0    ``_10938_`` (idle and transfer),        eco2_no_transfer
+                      eco2_not_ignored
+   spare_g00_nand1    ``_21873_`` (transfer and refusal),     eco2_ignored_set_n
+                      eco2_ignored
+   spare_g01_inv1     eco2_ignored_set_n                      eco2_ignored_set
+   spare_g01_xor2     ``_21873_``, eco2_ignored_set           eco2_refused_transfer
+   spare_g00_inv0     ``_18476_`` (STATUS read select, low)   eco2_status_read
+   spare_g00_aoi22    ``_10939_`` (read word load),           eco2_write_ignored_kept
+                      eco2_status_read, eco2_write_ignored_n
+                      (twice)
+   spare_g00_nor0     eco2_ignored_set, eco2_write_ignored_kept  eco2_write_ignored_hold_n
+   spare_g00_nor1     ``_10911_`` (fabric reset),             eco2_write_ignored_next
+                      eco2_write_ignored_hold_n
+   spare_g00_dff      eco2_write_ignored_next, clock          eco2_write_ignored_n (QN)
+                      ``clknet_leaf_4_clk_fabric``
+   spare_g01_oai22    ``_18526_`` (twice), eco2_write_ignored_n,  eco2_read_bit6
+                      ``_18476_``
+   spare_g01_aoi22    ``_18454_`` (twice), ``_18483_`` (twice)  eco2_read_bit0_n
+   =================  ======================================  ==============================
+
+.. table:: Existing pins moved by ECO 2
+
+   =====================================  ====  ======================  ======================
+   Cell                                   Pin   Release 1.4 net         ECO 2 net
+   =====================================  ====  ======================  ======================
+   ``_33156_`` (stay-idle term)           B1    ``_19056_``             eco2_no_transfer
+   ``_33156_``                            B2    ``_19056_``             eco2_no_transfer
+   ``_35940_`` (ERROR response)           B3    ``_21873_``             eco2_refused_transfer
+   read word bit 6 flop                   D     ``_18527_``             eco2_read_bit6
+   ``_32555_`` (read word bit 0)          C1    ``_18455_``             eco2_read_bit0_n
+   =====================================  ====  ======================  ======================
+
+The ignored write is ``ahb_hwrite`` and an aligned word (``_10933_``
+inverted) and ID, STATUS or a counter. ``eco2_refused_transfer`` is the
+transfer and refusal without the ignored write, since the set term is its
+subset. The AOI22 and OAI22 cells take each input on both pins of a pair,
+so that no pin stays on its tie net and the tie wire above the group can be
+cut back. The three inverters ``_33155_``, ``_32626_`` and ``_32554_`` are
+left driving nothing, as a metal-only change must leave them. The
+estimate is 16 new nets, 13 existing nets that gain a branch and 7 more
+that only lose a pin (three of them the nets above, four the tie nets of
+g00 and g01): 36 nets rerouted.
+
+19.5 Layout
+-----------
+
+The ECO stage reads release 1.4's routed top, which make rebuilds from the
+frozen RTL and scripts, and first compares it with the digests of run r31's
+top committed in ``eco/release_1_4_digests.txt`` (the DEF's components and
+nets, the GDS layer by layer). It stops on any difference, and on a pin of
+the mapping that does not stand on its release net. The stage then moves
+the pins and cuts each moved pin out of its old net: the V1 via on the pin
+and the wiring from it back to the last junction, on M1 to M4 only. A net
+left with its driver alone loses its wiring on M1 to M4 and its V4 vias.
+In a scratch session every other net's wiring becomes special wiring of
+its own net, which the router holds, and the router joins each new net and
+each existing net's new pins to its driver on M2 to M4 only. Each branch
+thus starts at the driver's pin, never at a held layer, so that no branch
+is joined to its driver through M5 alone. The stage splices the branches
+into the cut DEF, in which every existing net keeps its release 1.4 wiring
+on every layer, and writes the DEF, netlist, GDS, SPEF and views of the
+ECO top. The router's violations in the scratch session are listed by the
+stage, and every one must be a held via of a branch net over a pin that
+the scratch session disconnects, which the splice joins again.
+
+No diode is inserted. A branch is at most about 25 um of M2 to M4 from a
+driver, well under the antenna ratio of the gate it drives, and sign-off's
+antenna check judges the ECO top.
+
+Hold. The new flop paths are WRITE_IGNORED into its own next state (three
+gates), WRITE_IGNORED into read word bit 6 (one gate and about 20 um, into a
+flop behind the read word's clock gate), and the existing paths into bits 0
+and 6 and the data state, each of which gains a gate. The shortest is
+WRITE_IGNORED into bit 6, expected at about +30 ps at FF. A miss is fixed
+with a spare BUFx4f of g00 or g01 on that branch, never with a new cell.
+
+Scan and test. The spare flop is a plain flop, joins no chain and is not
+observable by scan. The chains, their lengths and the shift paths stay
+those of release 1.4. The fabric reset clears the flop through its D input,
+so the four-state run must show it known after a fabric reset of the
+minimum length.
+
+19.6 Goals
+----------
+
+The goals were set in the commit that added this section, before the first
+trial on the layout. ``signoff/felis_rtr_eco2.toml`` carries them as
+``[[goal]]`` entries on the frozen check's figures and the top's figures,
+and ``make eco2-check-goals`` the flat ones.
+
+.. table:: Goals of ECO 2
+
+   ====================================  =======================  ======================
+   Goal                                  Limit                    Release 1.4 (run r30)
+   ====================================  =======================  ======================
+   Cells added, removed, resized,        0                        --
+   moved
+   Nets rerouted                         72 at most (twice 36)    --
+   Setup at SS, top and flat, ``func``   +10 ps at least          +18.7 and +13.6 ps
+   Hold at SS and FF, top and flat,      0 ps at least            +2.81 and +3.1 ps
+   both modes
+   Router power at the workload          115.5 mW at most         113.90 mW
+   Throughput at the workload            1,401 Gb/s at least      1,408.1 Gb/s
+   Specification targets, locked         met                      met
+   limits, partition goals of 1.4
+   ====================================  =======================  ======================
+
+19.7 Verification
+-----------------
+
+The bench patch tests every row of the function and every rule of the
+interface specification's section on ignored writes at both core periods,
+on the patched RTL and on the ECO's routed netlist, and in the seed
+regression. Mutants of the changed RTL run in the ECO's sign-off, the
+four-state run checks WRITE_IGNORED after a fabric reset of the minimum
+length, the scan shift runs through every chain of the ECO top, and
+equivalence proves the ECO netlist equal to the patched RTL. The locked
+bench still runs on release 1.4. ``make signoff`` signs off the partition,
+the release 1.4 top and the ECO top with ``--release`` and measures flat
+timing on the ECO top with release 1.4's partition.
