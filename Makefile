@@ -101,7 +101,8 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(call stamp,flow/pin_table.tcl flow/felis_r
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
         setup-classes test-setup-classes leakage-estimate test-leakage-estimate setup-classes-routed \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
-        scan-hops-port scan-hops-top gate-setup-routed test-design-period pin-tables test-pin-tables
+        scan-hops-port scan-hops-top gate-setup-routed test-design-period pin-tables test-pin-tables \
+        test-layout-digest
 
 synth-port: $(BUILD)/rtr_port/synth/synth.v
 synth-top:  $(BUILD)/felis_rtr/synth/synth.v
@@ -503,6 +504,56 @@ test-check-floorplan:
 	$(call floorplan_rejects,$(FLOORPLAN_SPARES_GAP),floorplan_spares_top_gap,spare_place,g31 has a flop but stands in an edge gap)
 	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_pins_good,spare_missing,group g00 is missing)
 
+# ----------------------------------------------------------------------------
+# Layout digests
+# ----------------------------------------------------------------------------
+
+# The cases' DEFs are committed and must equal the generated ones. Their GDS
+# files are generated here only, so the committed digest of the good case,
+# which holds each input's sha256, also pins the generator's GDS. The good
+# case passes, also flattened under other cell names, each changed case
+# fails with its item named, and a missing or unreadable input stops the
+# check.
+LAYOUT_DIGEST = $(PYTHON) scripts/layout_digest.py
+DIGEST_CASES  = $(BUILD)/layout_digest_cases
+DIGEST_GOOD   = tests/cases/layout_digest_good.txt
+DIGEST_PAIR   = --gds $(DIGEST_CASES)/layout_digest_good.gds --gds-b $(DIGEST_CASES)/layout_digest_wire.gds
+
+# $(call digest_case,COMMAND,EXIT,PATTERN)
+define digest_case
+	@output=$$($(LAYOUT_DIGEST) $(1) 2>&1); status=$$?; printf '%s\n' "$$output"; \
+	if [ $$status -ne $(2) ] || ! printf '%s\n' "$$output" | grep -q "$(3)"; then \
+	  echo "test-layout-digest: '$(1)' gave exit $$status, not $(2) with '$(3)'"; exit 1; fi
+endef
+
+# $(call digest_check,DEF,GDS,EXIT,PATTERN[,OPTIONS])
+digest_check = $(call digest_case,check --def tests/cases/layout_digest_$(1) --gds $(DIGEST_CASES)/layout_digest_$(2) \
+                 --against $(DIGEST_GOOD) $(5),$(3),$(4))
+
+test-layout-digest:
+	@rm -rf $(DIGEST_CASES) && mkdir -p $(DIGEST_CASES)
+	$(PYTHON) tests/cases/layout_digest_cases.py --out $(DIGEST_CASES)
+	@for case in $(DIGEST_CASES)/*.def; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done
+	$(LAYOUT_DIGEST) write --def tests/cases/layout_digest_good.def --gds $(DIGEST_CASES)/layout_digest_good.gds \
+	  --out $(DIGEST_CASES)/layout_digest_good.txt
+	diff -u $(DIGEST_GOOD) $(DIGEST_CASES)/layout_digest_good.txt
+	$(call digest_check,good.def,good.gds,0,^layout_digest: PASS)
+	$(call digest_check,good.def,flat.gds,0,^layout_digest: PASS)
+	$(call digest_check,moved.def,good.gds,1,^DIFFERS def COMPONENTS: .* u2 differs)
+	$(call digest_check,rewired.def,good.gds,1,^DIFFERS def NETS.connections: .* n2 connections differ)
+	$(call digest_check,good.def,wire.gds,1,^DIFFERS layer 30/0 M3.drawing: 2 shapes)
+	$(call digest_check,good.def,removed.gds,1,^DIFFERS layer 21/0 V1.drawing: 7 shapes)
+	$(call digest_check,good.def,wire.gds,0,^layout_digest: PASS,--layers base$(comma)M1-M2$(comma)V1)
+	$(call digest_check,good.def,wire.gds,2,selects none of the 7 digested layers,--layers M9)
+	$(call digest_check,missing.def,good.gds,2,cannot read DEF)
+	$(call digest_check,good.def,missing.gds,2,cannot read GDS)
+	$(call digest_check,count.def,good.gds,2,COMPONENTS declares 5 items$(comma) 4 read)
+	$(call digest_check,good.def,empty.gds,2,holds no shapes)
+	$(call digest_case,check --def tests/cases/layout_digest_good.def --gds $(DIGEST_CASES)/layout_digest_good.gds \
+	  --against $(DIGEST_CASES)/missing.txt,2,cannot read digest file)
+	$(call digest_case,compare $(DIGEST_PAIR),1,^layout_digest: 1 of 7 layers differ: M3.drawing)
+	@echo "test-layout-digest: good cases passed, every changed or broken case was caught"
+
 # CI: both levels through placement and their gates, then the partition's
 # equivalence
 ci-flow: pin-tables test-pin-tables check-port check-top test-check-floorplan test-check-restitch test-floorplan-outline test-check-cell-shares test-bump-sources check-floorplan equiv-port \
@@ -588,7 +639,8 @@ project-checks: flat-timing flat-clock check-xbar-hold test-xbar-hold scan-sim-p
                 test-pin-map test-layout-picture test-proofs test-assertion-mutants test-equiv-top \
                 check-goals test-check-goals test-power-split test-power-estimate test-power-low-load \
                 setup-classes test-setup-classes test-leakage-estimate equiv-release test-equiv-release \
-                route-config test-route-config test-check-spares test-flat-spares test-scan-chains-spares
+                route-config test-route-config test-check-spares test-flat-spares test-scan-chains-spares \
+                test-layout-digest
 
 # Clock-gating setup of every gate on the routed levels too
 gate-setup-routed: $(BUILD)/rtr_port/reports/gate_setup_7_route.ok $(BUILD)/felis_rtr/reports/gate_setup_7_route.ok
