@@ -5,8 +5,87 @@
 
 ECO2         ?= $(BUILD)/felis_rtr_eco2
 ECO2_RELEASE := $(BUILD)/felis_rtr
+ECO2_DIGESTS := eco/release_1_4_digests.txt
+ECO2_MAPPING := eco/mapping.csv
+ECO2_LEFS     = $(addprefix --lef ,$(CELL_LEFS) $(TOP_PORT_LEF))
+ECO_DEF       = $(PYTHON) scripts/eco_def.py
 
-.PHONY: eco2-check-goals
+.PHONY: eco2-final eco2-digest eco2-check-goals test-eco2-stage
+
+eco2-final: $(ECO2)/final.gds $(ECO2)/final.spef
+
+$(ECO2)/%: private BLOCK_LEFS = $(TOP_PORT_LEF)
+$(ECO2)/%: private BLOCK_LIBS = $(TOP_PORT_SLOW_LIB)
+$(ECO2)/%: private BLOCK_FAST_LIBS = $(TOP_PORT_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Release 1.4's top, as released
+# ----------------------------------------------------------------------------
+
+# The change is derived by hand from run r31's netlist, so the rebuilt top
+# must be that layout: its DEF and every GDS layer against the committed
+# digests, before any pin moves
+$(ECO2)/release.ok: $(ECO2_RELEASE)/final.def $(ECO2_RELEASE)/final.gds $(call stamp,$(ECO2_DIGESTS) scripts/layout_digest.py)
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	$(PYTHON) scripts/layout_digest.py check --def $(ECO2_RELEASE)/final.def --gds $(ECO2_RELEASE)/final.gds \
+	  --against $(ECO2_DIGESTS) > $(ECO2)/logs/release_digest.log 2>&1 || (tail -30 $(ECO2)/logs/release_digest.log; exit 1)
+	@tail -3 $(ECO2)/logs/release_digest.log
+	@touch $@
+
+eco2-digest: $(ECO2)/release.ok
+
+# ----------------------------------------------------------------------------
+# Connections, branches and splice
+# ----------------------------------------------------------------------------
+
+$(ECO2)/eco_cut.def: $(ECO2)/release.ok $(ECO2_RELEASE)/final.def $(TOP_PORT_LEF) $(call stamp,$(ECO2_MAPPING) scripts/eco_def.py)
+	$(ECO_DEF) cut --def-in $(ECO2_RELEASE)/final.def --mapping $(ECO2_MAPPING) $(ECO2_LEFS) \
+	  --def-out $@ --nets-out $(ECO2)/eco_nets.tcl | tee $(ECO2)/logs/eco_cut.log
+
+$(ECO2)/eco_routed.def: $(ECO2)/eco_cut.def $(call stamp,flow/felis_rtr_eco2/route.tcl flow/lefs.tcl)
+	$(call layout,felis_rtr_eco2,flow/felis_rtr_eco2/route.tcl,eco_route)
+	@grep -h "^ECO held\|^Violations left" $(ECO2)/logs/eco_route.log
+	$(ECO_DEF) drc --def-in $< --nets $(ECO2)/eco_nets.tcl --report $(ECO2)/reports/eco_route_drc.rpt
+
+$(ECO2)/final.def: $(ECO2)/eco_routed.def $(call stamp,flow/felis_rtr_eco2/final.tcl flow/libraries.tcl)
+	$(ECO_DEF) splice --def-in $(ECO2)/eco_cut.def --routed $< --nets $(ECO2)/eco_nets.tcl --def-out $(ECO2)/eco_spliced.def
+	$(ECO_DEF) branches --def-in $(ECO2)/eco_spliced.def --nets $(ECO2)/eco_nets.tcl $(ECO2_LEFS)
+	$(call layout,felis_rtr_eco2,flow/felis_rtr_eco2/final.tcl,8_final)
+
+$(ECO2)/final.v $(ECO2)/final.odb: $(ECO2)/final.def
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Views of the ECO top
+# ----------------------------------------------------------------------------
+
+# The partitions take the partition's own GDS, as in the released top
+$(ECO2)/final.gds: $(ECO2)/final.def $(BUILD)/rtr_port/final.gds $(call stamp,flow/gds.py) $(call stamp,flow/gds_merge.py)
+	klayout -zz -rd def_file=$< -rd gds_file=$(ECO2)/final_cells.gds \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(TOP_PORT_LEF)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeregfile.*|rtr_port' \
+	  -r flow/gds.py > $(ECO2)/logs/8_gds.log 2>&1 || (tail -20 $(ECO2)/logs/8_gds.log; exit 1)
+	klayout -zz -rd gds_file=$(ECO2)/final_cells.gds -rd block_gds=$(BUILD)/rtr_port/final.gds \
+	  -rd out_file=$@ -r flow/gds_merge.py >> $(ECO2)/logs/8_gds.log 2>&1 \
+	  || (tail -20 $(ECO2)/logs/8_gds.log; exit 1)
+	@grep -h "^gds:" $(ECO2)/logs/8_gds.log
+
+$(ECO2)/final.spef: $(ECO2)/final.def $(TOP_PORT_SLOW_LIB) $(call stamp,flow/flat_spef.tcl) $(call stamp,flow/libraries.tcl)
+	$(call flat_session,flow/flat_spef.tcl,spef,$(ECO2),BLOCK_LIBS="$(TOP_PORT_SLOW_LIB)")
+	@grep -h "RCX-0045" $(ECO2)/logs/spef.log
+
+# Abstract and timing views, one corner a session
+$(ECO2)/views/felis_rtr_%.lib: $(ECO2)/final.def $(BUILD)/rtr_port/final/rtr_port_%.lib \
+                               $(call stamp,flow/felis_rtr/final_view.tcl)
+	@mkdir -p $(@D)
+	$(call layout,felis_rtr_eco2,flow/felis_rtr/final_view.tcl,9_view_$*,VIEW_CORNER=$* BLOCK_LIBS=$(BUILD)/rtr_port/final/rtr_port_$*.lib)
+
+$(ECO2)/views/felis_rtr.lef: $(ECO2)/views/felis_rtr_slow.lib
+
+# Masks that changed: every GDS layer of the ECO top against release 1.4's
+$(ECO2)/reports/masks.txt: $(ECO2)/final.gds $(ECO2_RELEASE)/final.gds $(call stamp,scripts/layout_digest.py)
+	$(PYTHON) scripts/layout_digest.py compare --gds $(ECO2_RELEASE)/final.gds --gds-b $(ECO2)/final.gds > $@ \
+	  || (cat $@; exit 1)
 
 # ----------------------------------------------------------------------------
 # Goals that the project's own scripts measure
@@ -24,3 +103,34 @@ eco2-check-goals: hold-classes-port hold-classes-top $(call stamp,scripts/check_
 	$(PYTHON) scripts/check_goals.py $(addprefix --flat ,$(ECO2_FLAT_SUMMARIES)) \
 	  --holds $(POWER_PORT_OUT)/hold_classes.tsv:4 --holds $(POWER_TOP_OUT)/hold_classes.tsv:1 \
 	  --flat-setup-min-ps 10 --flat-hold-min-ps 0 --shift-holds-max 3500 --pending signoff/pending
+
+# ----------------------------------------------------------------------------
+# The stage's own checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each must fail for its own fault: release 1.4's top rebuilt with one cell
+# moved one site, a mapping pin on another net than in release 1.4, a
+# router violation other than a held via, and the cut DEF, whose branches
+# are not yet routed
+ECO2_TEST := $(BUILD)/eco2_stage_cases
+
+# $(call eco2_rejects,NAME,PATTERN,COMMAND)
+define eco2_rejects
+	@output=$$($(3) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output" | tail -5; echo "test-eco2-stage: $(1) was not rejected for its fault"; exit 1; fi; \
+	echo "test-eco2-stage: $(1) rejected"
+endef
+
+test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2_RELEASE)/final.gds
+	@mkdir -p $(ECO2_TEST)
+	$(PYTHON) tests/cases/eco2_moved_cell.py $(ECO2_RELEASE)/final.def $(ECO2_TEST)/moved.def spare_g00_dff
+	$(call eco2_rejects,moved_cell,spare_g00_dff,$(PYTHON) scripts/layout_digest.py check --def $(ECO2_TEST)/moved.def \
+	  --gds $(ECO2_RELEASE)/final.gds --against $(ECO2_DIGESTS))
+	$(call eco2_rejects,wrong_net,_33156_/B1 is on net '_19056_',$(ECO_DEF) cut \
+	  --def-in $(ECO2_RELEASE)/final.def --mapping tests/cases/eco2_mapping_wrong_net.csv $(ECO2_LEFS) \
+	  --def-out $(ECO2_TEST)/cut.def --nets-out $(ECO2_TEST)/nets.tcl)
+	$(call eco2_rejects,router_violation,FAIL Lef58EolKeepOut on M2,$(ECO_DEF) drc --def-in $(ECO2)/eco_cut.def \
+	  --nets $(ECO2)/eco_nets.tcl --report tests/cases/eco2_route_drc_bad.rpt)
+	$(call eco2_rejects,unrouted_branches,does not reach its driver on M1 to M4,$(ECO_DEF) branches \
+	  --def-in $(ECO2)/eco_cut.def --nets $(ECO2)/eco_nets.tcl $(ECO2_LEFS))
