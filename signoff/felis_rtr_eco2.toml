@@ -128,13 +128,14 @@ reason = "each link's up state, registered in the core, goes to STATUS through a
 
 # A metal-only change: every cell, fill cell and place, the tree, the pins
 # and the outline of release 1.4's routed top stay, and so does every wire,
-# via and fill shape from M5 up
+# via and fill shape from M5 up. No kept item changes on the spare cells
+# that the change takes, and the check fails an exception that matches
+# nothing, so none is listed.
 [frozen]
 start  = "build/felis_rtr/final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-except = ["spare_g00_nand0", "spare_g00_nand1", "spare_g00_inv0", "spare_g00_aoi22", "spare_g00_nor0", "spare_g00_nor1", "spare_g00_dff", "spare_g01_nor0", "spare_g01_nor1", "spare_g01_nand0", "spare_g01_nand1", "spare_g01_inv0", "spare_g01_inv1", "spare_g01_xor2", "spare_g01_oai22", "spare_g01_aoi22"]
-reason = "the spare cells that ECO 2 takes from groups g00 and g01 of the register block's region get new connections on M1 to M4 (Felis-RTR plan, section 19)"
+reason = "ECO 2 changes connections and wires on M1 to M4 alone: spare cells of groups g00 and g01 take the new logic and five pins of existing cells move (Felis-RTR plan, section 19)"
 
 # ----------------------------------------------------------------------------
 # Goals of ECO 2
