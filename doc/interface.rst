@@ -389,13 +389,13 @@ The table gives the effect of the reset at the edges after *A*.
    ===========  ==============================================================
 
 The core logic is in reset from edge A+6 until edge B+5. While it is in
-reset no port takes a transfer,
-``*_out_valid``, ``loc_out_valid`` and ``*_in_credit`` are low, and an AHB
-access that needs the core domain ends with ERROR. Let *B* be the first edge
-at which the pin is sampled high again. The core logic leaves reset after
-edge B+5. Its request for a full copy of the configuration stays high until
-a copy lands after the reset, and every port stays closed until a copy with
-the enable bit set has arrived.
+reset no port takes a transfer, ``*_out_valid``, ``loc_out_valid`` and
+``*_in_credit`` are low, and an AHB access that needs the core domain (a
+counter read) ends with ERROR. Let *B* be the first edge at which the pin is
+sampled high again. The core logic leaves reset after edge B+5. Its request
+for a full copy of the configuration stays high until a copy lands after the
+reset, and every port stays closed until a copy with the enable bit set has
+arrived.
 
 With ENABLE set in CONFIG, and no write or fabric reset under way, the copy
 after the reset opens the ports within a bound that depends on the grade.
@@ -453,16 +453,16 @@ configuration copy that was under way when the reset came lands whole or
 not at all, so the core holds either the old or the new configuration and
 never a mixture.
 
-No read is taken during a fabric reset. The reset clears the synchronizer
-of LINK_UP (9.5) and leaves that of CORE_RESET as it is. Let *R* be the
-first rising edge of ``clk_fabric`` at which ``ahb_hresetn`` is sampled
-high. The first read after the reset, whose address is sampled at edge *R*,
-and a read whose address phase begins at edge *R* may return 0 in LINK_UP
-for a link that is up. Every read whose address phase begins at edge *R+1*
-or later returns the state of the links, with a change of that state shown
-within the bound from the pins. The copy of the reset configuration then
-closes every port, so LINK_UP falls to 0 within that bound after each
-``*_in_up`` has fallen.
+No read is taken during a fabric reset. The reset clears the synchronizer of
+LINK_UP (9.5) and WRITE_IGNORED in STATUS (9.6), and leaves the synchronizer
+of CORE_RESET as it is. Let *R* be the first rising edge of ``clk_fabric``
+at which ``ahb_hresetn`` is sampled high. The first read after the reset,
+whose address is sampled at edge *R*, and a read whose address phase begins
+at edge *R* may return 0 in LINK_UP for a link that is up. Every read whose
+address phase begins at edge *R+1* or later returns the state of the links,
+with a change of that state shown within the bound from the pins. The copy
+of the reset configuration then closes every port, so LINK_UP falls to 0
+within that bound after each ``*_in_up`` has fallen.
 
 8.3 Both resets
 ---------------
@@ -485,22 +485,43 @@ of 9.5 counted from the first read with COPY_BUSY = 0.
 The register block is an AHB-Lite slave on ``clk_fabric``. Only word
 transfers (``hsize`` = 2) at word-aligned addresses are served. NONSEQ and
 SEQ transfers are served alike, and ``hburst``, ``hprot`` and
-``hmastlock`` are ignored. These accesses end with a two-cycle ERROR
-response and have no effect:
+``hmastlock`` are ignored. An access that is not served is either refused
+or ignored. A refused access ends with a two-cycle ERROR response and has
+no effect. An ignored write ends with OKAY and no wait state, has no effect
+on any register, on the snapshot of the counters or on the configuration
+copy, and sets WRITE_IGNORED in STATUS (9.6). Ignored writes exist from
+release 1.5 on. The table gives the outcome of each such access in releases
+1.0 to 1.4 and in release 1.5.
 
-- a transfer of another size or alignment;
-- an address that is not in the map;
-- a write to a read-only register;
-- a write to CONFIG with a value that the register refuses (9.3);
-- a counter read while CORE_RESET is 1, or if it rises before the read is
-  done.
+.. table:: Accesses not served
 
-Reads of ID, CONFIG and STATUS take no wait state. A write to CONFIG takes
-one wait state, in which the value is checked, and then ends with OKAY or
-with the ERROR response. A counter read has wait states while a snapshot of
-the counters is taken in the core domain, at most 16 cycles of
-``clk_fabric``. A read whose snapshot was taken before a core reset cleared
-the counters returns that snapshot.
+   ==========================================  ===================  ===========
+   Access                                      Releases 1.0 to 1.4  Release 1.5
+   ==========================================  ===================  ===========
+   Word write at an aligned address of ID,     refused              ignored
+   STATUS or a counter, CORE_RESET 0 or 1
+   Transfer of another size or alignment, to   refused              refused
+   any address (ID, STATUS and the counters
+   included)
+   Transfer to an address that is not in the   refused              refused
+   map
+   Write to CONFIG with a value that the       refused              refused
+   register refuses (9.3)
+   Counter read while CORE_RESET is 1, or if   refused              refused
+   it rises before the read is done
+   ==========================================  ===================  ===========
+
+Releases 1.0 to 1.4 therefore refuse every write to a read-only register,
+whatever its size. A refused access never sets WRITE_IGNORED. An ignored
+write to a counter address takes no snapshot and needs nothing from the
+core domain. It is therefore ignored while CORE_RESET is 1 as well.
+
+Reads of ID, CONFIG and STATUS take no wait state, and neither does an
+ignored write. A write to CONFIG takes one wait state, in which the value
+is checked, and then ends with OKAY or with the ERROR response. A counter
+read has wait states while a snapshot of the counters is taken in the core
+domain, at most 16 cycles of ``clk_fabric``. A read whose snapshot was
+taken before a core reset cleared the counters returns that snapshot.
 
 9.2 Register map
 ----------------
@@ -512,9 +533,12 @@ The map holds these registers.
    =======  ==========  ======  ============================================
    Address  Name        Access  Content
    =======  ==========  ======  ============================================
-   0x000    ID          RO      0x46455202 (0x46455201 in release 1.0)
+   0x000    ID          RO      0x46455203 in release 1.5, 0x46455202 in
+                                releases 1.1 to 1.4, 0x46455201 in release
+                                1.0
    0x004    CONFIG      RW      configuration (9.3), reset 0
-   0x008    STATUS      RO      CORE_RESET, COPY_BUSY, LINK_UP (9.5)
+   0x008    STATUS      RO      CORE_RESET, COPY_BUSY, LINK_UP (9.5),
+                                WRITE_IGNORED (9.6)
    0x010    IN_XM       RO      flits taken on the -X link
    0x014    IN_XP       RO      flits taken on the +X link
    0x018    IN_YM       RO      flits taken on the -Y link
@@ -533,7 +557,11 @@ counter read takes a fresh snapshot of all counters in one core cycle and
 returns the addressed one. CORE_RESET is 1 while the core logic is in
 reset, as seen through the fabric domain's synchronizer. COPY_BUSY is 1
 from the start of any copy of 9.4 until that copy has landed in the core.
-Software tells release 1.1 from release 1.0 by ID.
+Writes to the registers marked RO are refused or ignored as 9.1 gives for
+each release.
+Software tells release 1.5 from releases 1.1 to 1.4, and those from
+release 1.0, by ID. Releases 1.1 to 1.4 share one ID because their
+registers behave alike.
 
 9.3 CONFIG
 ----------
@@ -583,17 +611,20 @@ reads 0 in bits 5:2. The table gives the fields of STATUS.
 
 .. table:: STATUS fields
 
-   =====  ==========  ==================================================
-   Bits   Field       Meaning
-   =====  ==========  ==================================================
-   0      CORE_RESET  the core logic is in reset (9.2)
-   1      COPY_BUSY   a configuration copy is under way (9.4)
-   2      LINK_UP     state of the -X link
-   3      LINK_UP     state of the +X link
-   4      LINK_UP     state of the -Y link
-   5      LINK_UP     state of the +Y link
-   31:6   --          read as 0
-   =====  ==========  ==================================================
+   =====  =============  ==================================================
+   Bits   Field          Meaning
+   =====  =============  ==================================================
+   0      CORE_RESET     the core logic is in reset (9.2)
+   1      COPY_BUSY      a configuration copy is under way (9.4)
+   2      LINK_UP        state of the -X link
+   3      LINK_UP        state of the +X link
+   4      LINK_UP        state of the -Y link
+   5      LINK_UP        state of the +Y link
+   6      WRITE_IGNORED  a write has been ignored since this bit was last
+                         read or cleared (9.6), release 1.5; reads 0 in
+                         releases 1.0 to 1.4
+   31:7   --             read as 0
+   =====  =============  ==================================================
 
 A register in the core domain takes ``*_in_up & *_out_up`` of each link at
 every edge of ``clk_core`` and is cleared by the core reset. A two-stage
@@ -669,3 +700,77 @@ with the time of ``clk_fabric`` that each must not exceed.
    Pins to first stage, two core periods     2.0 ns    1.818 ns   2.0 ns
    Copy to first stage, four core periods    4.0 ns    3.636 ns   4.0 ns
    ========================================  ========  =========  ==========
+
+9.6 Ignored writes
+------------------
+
+Release 1.5 is a metal-only change of the top level of release 1.4. It
+differs from release 1.4 only in ID (9.2) and in the ignored writes of 9.1,
+which this section describes.
+
+WRITE_IGNORED in STATUS is 1 once a write has been ignored, and stays 1
+until a read of STATUS returns it or a fabric reset clears it. It is one
+flag, and tells neither how many writes were ignored nor which addresses
+they named. The bit is a register on ``clk_fabric``. An ignored write sets
+it, and a read of STATUS clears it, at the rising edge of ``clk_fabric``
+that ends the access's address phase, which is the edge at which the block
+samples the transfer with ``ahb_hready`` high. Only one address phase ends
+at an edge, so a set and a clear never fall at the same edge.
+
+The data phase of an ignored write has ``ahb_hreadyout`` high and
+``ahb_hresp`` low (OKAY) in its first cycle. It therefore takes no wait
+state, and the address phase of the next transfer can end at the same edge
+as this data phase. ``ahb_hwdata`` is not used.
+
+The table gives the outcome of each case. Edge *E* ends the address phase
+of the access named first, and a second access back to back ends its
+address phase at edge *E+1*.
+
+.. table:: WRITE_IGNORED cases
+
+   ====================================  =======================================
+   Case                                  Outcome
+   ====================================  =======================================
+   Ignored write at edge *E*             The bit is 1 after edge *E*. The next
+                                         read of STATUS returns 1, also when its
+                                         address phase ends at edge *E+1*,
+                                         unless a fabric reset comes first.
+   Read of STATUS at edge *E*            The read word is loaded at edge *E*
+                                         with the bit's value from before that
+                                         edge, and the bit is 0 after it. The
+                                         next read of STATUS returns 0 unless
+                                         an ignored write comes between the two.
+   Ignored write at edge *E*, read of    The read returns 1, and the bit is 0
+   STATUS at edge *E+1*                  after edge *E+1*.
+   Read of STATUS at edge *E*, ignored   The read returns the bit's value from
+   write at edge *E+1*                   before edge *E*, and the bit is 1 after
+                                         edge *E+1*.
+   Ignored write while CORE_RESET is 1   OKAY with no wait state, and the bit is
+   at edge *E*                           1 after edge *E*, as in any other
+                                         ignored write.
+   Refused access (9.1), a refused read  ERROR as in 9.1. The bit keeps its
+   of STATUS and a refused write to ID,  value.
+   STATUS or a counter included
+   Read of ID, CONFIG or a counter,      The bit keeps its value.
+   accepted write of CONFIG
+   Fabric reset                          The bit is 0 after the first edge at
+                                         which ``ahb_hresetn`` is sampled low,
+                                         and stays 0 while the reset lasts. The
+                                         first read of STATUS after the reset
+                                         (8.2) returns 0 unless an ignored write
+                                         comes after the reset and before it.
+   Core reset alone                      The bit keeps its value.
+   ====================================  =======================================
+
+Boot code that writes whole register windows, the read-only registers
+included, no longer takes a bus fault on release 1.5, because its word
+writes to ID, STATUS and the counters end with OKAY. Writes of another
+size, writes to addresses outside the map and refused CONFIG values still
+end with ERROR. Software can poll WRITE_IGNORED to find stray writes to
+read-only registers. A read of STATUS before a stretch of code and one
+after it show whether that code wrote a read-only register. Every read of
+STATUS clears the bit, including the reads that poll COPY_BUSY and LINK_UP
+(9.5), so software that watches for stray writes checks bit 6 in every
+STATUS word that it reads. Releases 1.0 to 1.4 answer such writes with
+ERROR and read 0 in bit 6, and software tells release 1.5 from them by
+ID (9.2).
