@@ -134,3 +134,11 @@ test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2_RELEASE)/final.gds
 	  --nets $(ECO2)/eco_nets.tcl --report tests/cases/eco2_route_drc_bad.rpt)
 	$(call eco2_rejects,unrouted_branches,does not reach its driver on M1 to M4,$(ECO_DEF) branches \
 	  --def-in $(ECO2)/eco_cut.def --nets $(ECO2)/eco_nets.tcl $(ECO2_LEFS))
+
+# ----------------------------------------------------------------------------
+# Paths through the taken spare cells
+# ----------------------------------------------------------------------------
+
+$(ECO2)/reports/eco_paths.txt: $(ECO2)/final.spef $(call stamp,flow/felis_rtr_eco2/paths.tcl $(TOP_FLOW))
+	$(call layout,felis_rtr_eco2,flow/felis_rtr_eco2/paths.tcl,paths,$(TOP_LAYOUT))
+	@head -9 $@
