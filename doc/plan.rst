@@ -2149,7 +2149,7 @@ read select ``_32575_``. The fallback of the architecture is not needed.
 19.4 Connection changes
 -----------------------
 
-The change uses 16 spare gates and the spare flop of groups g00 and g01,
+The change uses 15 spare gates and the spare flop of groups g00 and g01,
 which stand in the register block's region 19 um apart, and moves five
 pins of existing cells. The table gives each spare cell used with its
 inputs and output net. ``eco/mapping.csv`` holds the same change pin by

@@ -142,3 +142,10 @@ test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2_RELEASE)/final.gds
 $(ECO2)/reports/eco_paths.txt: $(ECO2)/final.spef $(call stamp,flow/felis_rtr_eco2/paths.tcl $(TOP_FLOW))
 	$(call layout,felis_rtr_eco2,flow/felis_rtr_eco2/paths.tcl,paths,$(TOP_LAYOUT))
 	@head -9 $@
+
+# Placed cells of both levels, the spare cells that the change takes apart
+$(ECO2)/reports/felis_rtr_cells.png: $(ECO2)/final.def $(BUILD)/rtr_port/final.def $(BUILD)/rtr_port/final/rtr_port.lef \
+                                     $(call stamp,scripts/layout_picture.py $(ECO2_MAPPING))
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $(ECO2)/final.def $(BUILD)/rtr_port/final.def --taken $(ECO2_MAPPING) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/rtr_port/final/rtr_port.lef) --png $@ > $(@:.png=.txt)

@@ -22,6 +22,12 @@ CLASSES = [
     ("sram",     "SRAMs",              6, 0x7a4a20),
     ("spare",    "spare cells",        7, 0xd000d0),
 ]
+TAKEN_CLASS = ("taken", "spare cells taken", 8, 0x00b8d0)
+
+# Spare cells of the top that a metal-only change has taken, drawn apart;
+# the partition's spares of the same names are not taken
+TAKEN = set()
+TAKING = {"top": False}
 OUTLINE_LAYER    = 10
 LEGEND_LAYER     = 11
 OUTLINE_COLOR    = 0x000000
@@ -132,7 +138,7 @@ def cell_class(name, master):
     if PHYSICAL_NAME.match(name) or PHYSICAL_MASTER.match(master):
         return None
     if SPARE_NAME.match(name):
-        return "spare"
+        return "taken" if TAKING["top"] and name in TAKEN else "spare"
     if REGISTER_MASTER.match(master):
         return "register"
     if CLOCK_NAME.match(name):
@@ -190,11 +196,15 @@ def block_transform(x, y, width, height, orientation):
 def add_legend(top, layers, die, dbu_per_um):
     """Colour keys with labels in a row under the die."""
     swatch = round(4.0 * dbu_per_um)
-    step = (die.width() - 62 * dbu_per_um) // (len(CLASSES) - 1)
+    per_row = len(CLASSES) if len(CLASSES) <= 7 else (len(CLASSES) + 1) // 2
+    step = (die.width() - 62 * dbu_per_um) // (per_row - 1 if per_row == len(CLASSES) else per_row)
     y = die.bottom - round(9.0 * dbu_per_um)
     x = die.left
-    for key, label, _, _ in CLASSES:
-        if key in ("clock", "spare"):
+    for number, (key, label, _, _) in enumerate(CLASSES):
+        if number and number % per_row == 0:
+            x = die.left
+            y -= round(7.0 * dbu_per_um)
+        if key in ("clock", "spare", "taken"):
             label += ", enlarged"
         top.shapes(layers[key]).insert(db.Box(x, y, x + 2 * swatch, y + swatch))
         text = db.Text(label, db.Trans(x + 2 * swatch + round(2.0 * dbu_per_um), y + swatch // 2))
@@ -230,7 +240,7 @@ def save_picture(layout, top, layers, area, png, width):
     view.clear_layers()
     # Clock-tree buffers and spare cells get a border, since at their true size they hardly show
     for key, _, layer, color in CLASSES:
-        line = {"clock": 2, "spare": 4}.get(key, 0)
+        line = {"clock": 2, "spare": 4, "taken": 6}.get(key, 0)
         view.insert_layer(view.end_layers(), layer_node(f"{layer}/0@1", color, color, line))
     view.insert_layer(view.end_layers(), layer_node(f"{OUTLINE_LAYER}/0@1", None, OUTLINE_COLOR, 2))
 
@@ -264,9 +274,19 @@ def main():
                         help="cell, macro or partition LEF, repeated")
     parser.add_argument("--png", required=True, help="picture to write")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--taken", help="connection table of a metal-only change; its spare cells are drawn apart")
     arguments = parser.parse_args()
 
     try:
+        if arguments.taken:
+            try:
+                with open(arguments.taken) as table:
+                    TAKEN.update(line.split(",")[0] for line in table if SPARE_NAME.match(line.split(",")[0]))
+            except OSError as error:
+                raise PictureError(f"cannot read {arguments.taken}: {error}")
+            if not TAKEN:
+                raise PictureError(f"{arguments.taken} takes no spare cell")
+            CLASSES.append(TAKEN_CLASS)
         sizes = read_lef_sizes(arguments.lef)
         top_level = read_def(arguments.top_def)
         block_level = read_def(arguments.block_def)
@@ -296,7 +316,9 @@ def main():
 
         # Top and the partition placements
         top = layout.create_cell(top_level["design"])
+        TAKING["top"] = True
         top_counts, placements = fill_level(top, top_level, sizes, layers, {block_name})
+        TAKING["top"] = False
         if not placements:
             raise PictureError(f"{arguments.top_def}: no instance of {block_name}")
         for name, master, x, y, orientation in placements:
@@ -323,7 +345,8 @@ def main():
     for key, label, _, color in CLASSES:
         total = top_counts[key] + copies * block_counts[key]
         print(f"{label:<20} #{color:06x}  {top_counts[key]:>10} {block_counts[key]:>16} {total:>8}")
-    print("Clock-tree buffers are drawn one pixel and spare cells two pixels larger on each side than their size.")
+    print("Clock-tree buffers are drawn one pixel and spare cells two pixels (taken ones three) larger on each side "
+          "than their size.")
     print("Filler, tap and decap cells are not drawn.")
     return 0
 
