@@ -10,7 +10,7 @@ ECO2_MAPPING := eco/mapping.csv
 ECO2_LEFS     = $(addprefix --lef ,$(CELL_LEFS) $(TOP_PORT_LEF))
 ECO_DEF       = $(PYTHON) scripts/eco_def.py
 
-.PHONY: eco2-final eco2-digest eco2-check-goals test-eco2-stage
+.PHONY: eco2-final eco2-digest eco2-check-goals test-eco2-stage eco2-power-low-load eco2-checks
 
 eco2-final: $(ECO2)/final.gds $(ECO2)/final.spef
 
@@ -82,10 +82,15 @@ $(ECO2)/views/felis_rtr_%.lib: $(ECO2)/final.def $(BUILD)/rtr_port/final/rtr_por
 
 $(ECO2)/views/felis_rtr.lef: $(ECO2)/views/felis_rtr_slow.lib
 
-# Masks that changed: every GDS layer of the ECO top against release 1.4's
+# Masks that changed: every GDS layer of the ECO top against release 1.4's,
+# where only M1 to M4 and V1 to V4 may differ
 $(ECO2)/reports/masks.txt: $(ECO2)/final.gds $(ECO2_RELEASE)/final.gds $(call stamp,scripts/layout_digest.py)
-	$(PYTHON) scripts/layout_digest.py compare --gds $(ECO2_RELEASE)/final.gds --gds-b $(ECO2)/final.gds > $@ \
-	  || (cat $@; exit 1)
+	$(PYTHON) scripts/layout_digest.py compare --gds $(ECO2_RELEASE)/final.gds --gds-b $(ECO2)/final.gds > $@.part; \
+	  test $$? -le 1 || { cat $@.part; exit 1; }
+	@awk '$$NF == "differs" && $$2 !~ /^(M[1-4]|V[1-4])\./ { print "masks: " $$2 " changed"; bad = 1 } \
+	  $$NF == "differs" { changed++ } END { if (!changed) print "masks: no layer changed"; exit bad || !changed }' $@.part
+	@mv $@.part $@
+	@tail -1 $@
 
 # ----------------------------------------------------------------------------
 # Goals that the project's own scripts measure
@@ -149,3 +154,35 @@ $(ECO2)/reports/felis_rtr_cells.png: $(ECO2)/final.def $(BUILD)/rtr_port/final.d
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $(ECO2)/final.def $(BUILD)/rtr_port/final.def --taken $(ECO2_MAPPING) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/rtr_port/final/rtr_port.lef) --png $@ > $(@:.png=.txt)
+
+# ----------------------------------------------------------------------------
+# Power at low load
+# ----------------------------------------------------------------------------
+
+# The router's power on the ECO top with release 1.4's partition runs
+eco2-power-low-load:
+	$(MAKE) power-low-load-port
+	$(MAKE) power-low-load-top power-low-load-table LOW_LOAD_TOP_TOML=signoff/felis_rtr_eco2.toml \
+	  LOW_LOAD_TOP=$(BUILD)/signoff/felis_rtr_eco2.lowload LOW_LOAD=$(BUILD)/power_low_load_eco2
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO top
+# ----------------------------------------------------------------------------
+
+# Release 1.4's top checks on the ECO top with release 1.4's partition:
+# flat timing and clock figures with the flat goals, the scan shift through
+# every chain and the four-state run of its netlist, cell shares, bump feed
+# points, pins and spare groups against their tables; and the stage's own
+# checks, the new paths, the masks that changed and the picture
+ECO2_SIM := $(BUILD)/netlist_sim_eco2
+
+eco2-checks: $(ECO2)/reports/eco_paths.txt $(ECO2)/reports/masks.txt $(ECO2)/reports/felis_rtr_cells.png \
+             $(ECO2)/views/felis_rtr.lef $(ECO2)/views/felis_rtr_typical.lib $(ECO2)/views/felis_rtr_fast.lib
+	$(MAKE) test-eco2-stage
+	$(MAKE) eco2-check-goals
+	$(MAKE) flat-clock FLAT=$(ECO2_FLAT) FLAT_TOP_BUILD=$(ECO2)
+	$(MAKE) scan-sim-top xsim-top TOP_NETLIST=$(ECO2)/final.v NETLIST_SIM=$(ECO2_SIM)
+	$(PYTHON) scripts/check_cell_shares.py $(ECO2)/final.def $(CELL_SHARE_LEFS)
+	$(PYTHON) scripts/bump_sources.py $(ECO2)/final.def --out $(ECO2)/bumps.toml
+	diff -u signoff/felis_rtr_bumps.toml $(ECO2)/bumps.toml
+	@echo "eco2-checks: every check of the ECO top passed"

@@ -240,6 +240,7 @@ LOW_LOAD           ?= $(BUILD)/power_low_load
 LOW_LOAD_SELECTION ?= signoff/power_low_load.toml
 LOW_LOAD_PORT      ?= $(BUILD)/signoff/rtr_port.lowload
 LOW_LOAD_TOP       ?= $(BUILD)/signoff/felis_rtr.lowload
+LOW_LOAD_TOP_TOML  ?= signoff/felis_rtr.toml
 LOW_LOAD_COPIES     = xp ym yp
 
 LOW_LOAD_STREAMING = ym_in_valid yp_out_valid
@@ -268,7 +269,7 @@ power-low-load-port: $(foreach copy,$(LOW_LOAD_COPIES),$(LOW_LOAD)/rtr_port_$(co
 	done
 
 power-low-load-top:
-	signoff run signoff/felis_rtr.toml --only power -D power=$(LOW_LOAD_SELECTION) \
+	signoff run $(LOW_LOAD_TOP_TOML) --only power -D power=$(LOW_LOAD_SELECTION) \
 	  -D port_report=$(LOW_LOAD_PORT)/report.json -j 4 --out $(LOW_LOAD_TOP)
 
 power-low-load-table:
