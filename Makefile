@@ -436,6 +436,7 @@ FLOORPLAN_SPARES_PORT = $(FLOORPLAN_CASE) --level rtr_port --only spares \
 FLOORPLAN_SPARES_TOP  = $(FLOORPLAN_CASE) --level felis_rtr --only spares \
                         --partition-lef tests/cases/floorplan_links_rtr_port.lef
 FLOORPLAN_SPARES_GAP  = $(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_top_gap.csv
+FLOORPLAN_SPARES_ECO  = $(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_eco.csv
 
 # $(call floorplan_rejects,CHECK,CASE,KIND,PATTERN)
 define floorplan_rejects
@@ -503,6 +504,15 @@ test-check-floorplan:
 	$(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_top.csv tests/cases/floorplan_spares_top_good.def
 	$(call floorplan_rejects,$(FLOORPLAN_SPARES_GAP),floorplan_spares_top_gap,spare_place,g31 has a flop but stands in an edge gap)
 	$(call floorplan_rejects,$(FLOORPLAN_SPARES_PORT),floorplan_pins_good,spare_missing,group g00 is missing)
+	$(FLOORPLAN_SPARES_ECO) tests/cases/floorplan_spares_eco_good.def > $(BUILD)/floorplan_eco_good.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_eco_good.txt; test $$status -eq 0 && grep -q \
+	  "spare flop spare_g00_dff taken by ECO 2: CLK on leaf net clknet_leaf_0 of clkbuf_leaf_0, root clk_core" \
+	  $(BUILD)/floorplan_eco_good.txt
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_eco_unmarked.csv,floorplan_spares_eco_good,spare_untaken_use,spare_g01_xor2 is not marked taken)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_ECO),floorplan_spares_eco_gated,spare_clock,spare_g00_dff/CLK is on no ungated leaf)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_ECO),floorplan_spares_eco_moved,spare_moved,spare_g00_nand0 stands at)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_ECO),floorplan_spares_top_good,spare_taken_unused,spare_g01_xor2 is taken by ECO 2)
+	$(call floorplan_rejects,$(FLOORPLAN_SPARES_TOP) --spares tests/cases/floorplan_spares_top.csv,floorplan_spares_eco_good,spare_tie,spare_g01_xor2/A is not tied)
 
 # ----------------------------------------------------------------------------
 # Layout digests

@@ -517,7 +517,7 @@ def to_units(text, units):
     return int(value)
 
 
-def read_table(path, columns, numeric, units, report):
+def read_table(path, columns, numeric, units, report, extra=None):
     rows = []
     try:
         lines = open(path).read().splitlines()
@@ -525,8 +525,11 @@ def read_table(path, columns, numeric, units, report):
         report.fail("tables", f"cannot read {path}: {error.strerror}")
         return None
     body = [(number, line) for number, line in enumerate(lines, 1) if line.strip() and not line.startswith("#")]
+    if body and extra and body[0][1].split(",") == columns + [extra]:
+        columns = columns + [extra]
     if not body or body[0][1].split(",") != columns:
-        report.fail("tables", f"{path} does not start with the header {','.join(columns)}")
+        report.fail("tables", f"{path} does not start with the header {','.join(columns)}"
+                              f"{f' (or with {extra} after it)' if extra else ''}")
         return None
     names = set()
     for number, line in body[1:]:
@@ -781,25 +784,28 @@ def clock_root(net, design, components, macros, net_of):
 
     The tree builder may give spare flops a leaf of their own, so a spare
     flop's clock counts as on the tree when its net leads back to a clock
-    port through the tree's buffers, and not through a clock gate."""
+    port through the tree's buffers, and not through a clock gate. Gives the
+    port and the buffers from the leaf up, or None."""
+    buffers = []
     for _ in range(40):
         connections = design["nets"].get(net, [])
-        ports = [pin for inst, pin in connections if inst == "PIN"]
-        if any(port in CLOCK_PORTS for port in ports):
-            return True
+        ports = [pin for inst, pin in connections if inst == "PIN" and pin in CLOCK_PORTS]
+        if ports:
+            return ports[0], buffers
         drivers = [(inst, pin) for inst, pin in connections if inst != "PIN"
                    and pin in macros.get(components.get(inst, {}).get("master"), {}).get("outputs", ())]
         if len(drivers) != 1:
-            return False
+            return None
         inst = drivers[0][0]
         master = components[inst]["master"]
         inputs = sorted(macros.get(master, {}).get("inputs", ()))
         if not CLOCK_BUFFER.match(master) or len(inputs) != 1:
-            return False
+            return None
+        buffers.append(inst)
         net = net_of.get((inst, inputs[0]))
         if net is None:
-            return False
-    return False
+            return None
+    return None
 
 def check_spares(level, target, design, macros, rows, places, report):
     units = design["units"]
@@ -818,7 +824,12 @@ def check_spares(level, target, design, macros, rows, places, report):
         for connection in connections:
             net_of[connection] = net
 
+    # A table with a taken column is an ECO top's. A cell that a change takes
+    # keeps its place, master and status, and a taken flop its ungated clock,
+    # but its pins leave the tie rules; every other cell stays tied and open.
+    eco = "taken" in rows[0]
     complete = []
+    taken = {}
     for number, cells in sorted(groups.items()):
         group = f"spare group g{number}"
         wanted = set(SPARE_CELLS) - ({"dff"} if "dff" not in cells else set())
@@ -833,8 +844,13 @@ def check_spares(level, target, design, macros, rows, places, report):
             report.fail("spare_missing", f"{group} is missing")
             continue
 
+        ties = {cells[tie]["instance"] for tie in ("tielo", "tiehi")}
+        members = {row["instance"] for row in cells.values()}
         for kind, row in sorted(cells.items()):
             name = row["instance"]
+            change = row.get("taken", "")
+            if change:
+                taken.setdefault(change, {}).setdefault(number, []).append(kind)
             component = components.get(name)
             if component is None:
                 report.fail("spare_incomplete", f"{group} lacks {name}")
@@ -850,29 +866,52 @@ def check_spares(level, target, design, macros, rows, places, report):
             if component["status"] != "FIXED":
                 report.fail("spare_status", f"{name} is {component['status'] or 'unplaced'}, not FIXED")
 
+            # Pins off the tie rules, faults in a release table and uses in an ECO one
+            uses = []
             master = macros.get(component["master"], {})
             for pin in sorted(master.get("inputs", ())):
                 net = net_of.get((name, pin))
                 connections = design["nets"].get(net, [])
                 if kind == "dff" and pin == "CLK":
-                    if not clock_root(net, design, components, macros, net_of):
-                        report.fail("spare_clock", f"{name}/CLK is on no ungated leaf of the level's clock tree")
+                    trace = clock_root(net, design, components, macros, net_of)
+                    if not trace:
+                        report.fail("spare_clock", f"{name}/CLK is on no ungated leaf of the level's clock tree"
+                                                   f"{f', though {change} takes it' if change else ''}")
+                    elif change and trace[1]:
+                        port, buffers = trace
+                        report.note(f"spare flop {name} taken by {change}: CLK on leaf net {net} of {buffers[0]}, "
+                                    f"root {port} through {len(buffers)} buffers and no clock gate "
+                                    f"({' < '.join(buffers + [port])})")
+                    elif change:
+                        report.note(f"spare flop {name} taken by {change}: CLK on the port net {net}, no buffer "
+                                    f"and no clock gate")
                     continue
-                ties = {cells[tie]["instance"] for tie in ("tielo", "tiehi")}
                 if not any(inst in ties and other in TIE_OUTPUTS.values() for inst, other in connections):
-                    report.fail("spare_tie", f"{name}/{pin} is not tied to the group's TIELO or TIEHI "
-                                             f"({net or 'unconnected'})")
+                    if eco and net is not None:
+                        uses.append(f"{pin} on {net}")
+                    else:
+                        report.fail("spare_tie", f"{name}/{pin} is not tied to the group's TIELO or TIEHI "
+                                                 f"({net or 'unconnected'})")
             for pin in sorted(master.get("outputs", ())):
                 net = net_of.get((name, pin))
                 others = [connection for connection in design["nets"].get(net, []) if connection != (name, pin)]
                 if kind in ("tielo", "tiehi"):
-                    strangers = [f"{inst}/{other}" for inst, other in others
-                                 if inst not in {row["instance"] for row in cells.values()}]
-                    if strangers:
+                    strangers = [f"{inst}/{other}" for inst, other in others if inst not in members]
+                    if strangers and eco:
+                        uses.append(f"{pin} driving {strangers[0]}")
+                    elif strangers:
                         report.fail("spare_tie", f"{name}/{pin} also drives {strangers[0]}, outside its group")
+                elif others and eco:
+                    uses.append(f"{pin} driving {others[0][0]}/{others[0][1]}")
                 elif others:
                     report.fail("spare_output", f"{name}/{pin} drives {len(others)} pins, such as "
                                                 f"{others[0][0]}/{others[0][1]}")
+            if change and not uses:
+                report.fail("spare_taken_unused", f"{name} is taken by {change} in the spare table, but its inputs "
+                                                  f"are tied and its outputs open")
+            elif uses and not change:
+                report.fail("spare_untaken_use", f"{name} is not marked taken in the spare table, but has "
+                                                 f"{', '.join(uses[:3])}{' and more' if len(uses) > 3 else ''}")
         if len(report.faults) == faults:
             complete.append(number)
 
@@ -907,9 +946,31 @@ def check_spares(level, target, design, macros, rows, places, report):
                     report.fail("spare_place", f"the {side} {half} edge gap holds {gaps.get((side, half), 0)} "
                                                f"spare groups, not {target['gap_spare_groups']}")
 
+    # On an ECO top a group with taken cells counts toward the goal as
+    # complete and fixed, not as tied and open, so it is counted apart
     goal, goal_flopless = target["spare_groups"]
-    report.note(f"spare groups: {len(complete)} of {len(groups)} complete, fixed, tied and open, "
-                f"{len(flopless)} without a flop (goal {goal}, {goal_flopless} without a flop)")
+    if eco:
+        touched = set()
+        summaries = []
+        for change, numbers in sorted(taken.items()):
+            kinds = [kind for number in numbers for kind in numbers[number]]
+            flops = kinds.count("dff")
+            tie_cells = kinds.count("tielo") + kinds.count("tiehi")
+            counts = [f"{len(kinds) - flops - tie_cells} gates", f"{flops} flop{'' if flops == 1 else 's'}"]
+            if tie_cells:
+                counts.append(f"{tie_cells} ties")
+            summaries.append(f"{len(numbers)} with cells taken by {change} ({', '.join(counts)})")
+            touched.update(numbers)
+            for number, group_kinds in sorted(numbers.items()):
+                report.note(f"spare group g{number}: {', '.join(kind for kind in SPARE_CELLS if kind in group_kinds)} "
+                            f"taken by {change}")
+        untouched = [number for number in complete if number not in touched]
+        report.note(f"spare groups: {len(complete)} of {len(groups)} complete and fixed, {len(untouched)} of them "
+                    f"untouched (tied and open), {'; '.join(summaries) or 'none with cells taken'}, "
+                    f"{len(flopless)} without a flop (goal {goal} complete and fixed, {goal_flopless} without a flop)")
+    else:
+        report.note(f"spare groups: {len(complete)} of {len(groups)} complete, fixed, tied and open, "
+                    f"{len(flopless)} without a flop (goal {goal}, {goal_flopless} without a flop)")
     if len(groups) != goal or len(complete) != goal or len(flopless) != goal_flopless:
         report.fail("spare_goal", f"{len(complete)} good spare groups of {len(groups)} in the table, "
                                   f"{len(flopless)} without a flop, against the goal of {goal} and {goal_flopless}")
@@ -925,7 +986,7 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pins", help="the level's committed pin table")
-    parser.add_argument("--spares", help="the level's committed spare table")
+    parser.add_argument("--spares", help="the level's committed spare table, or an ECO top's with its taken column")
     parser.add_argument("--partition-pins", help="the partition's committed pin table, at the top level")
     parser.add_argument("--partition-lef", help="the partition abstract that the top level was built with")
     parser.add_argument("--rtl", help="the top level's RTL, which names the partition port of each die link")
@@ -987,7 +1048,7 @@ def main():
         elif links:
             check_die_links(design, macros, "rtr_port", links, report)
     if "spares" in groups and args.spares:
-        rows = read_table(args.spares, SPARE_COLUMNS, ("x", "y"), design["units"], report)
+        rows = read_table(args.spares, SPARE_COLUMNS, ("x", "y"), design["units"], report, extra="taken")
         if rows:
             check_spares(args.level, target, design, macros, rows, places, report)
 

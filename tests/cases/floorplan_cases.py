@@ -198,6 +198,26 @@ def write_spares(folder, prefix, design, die, groups, extra_components=()):
     return components, nets
 
 
+def top_groups():
+    # Top: 4 x 6 groups in the center and two in each edge gap, 12 and 36 um
+    # from the gap's end, without a flop
+    groups = []
+    number = 0
+    for column in range(4):
+        for row in range(6):
+            groups.append((number, group_cells(number, 186000 + column * 16000, 8100 + row * 16200, "N")))
+            number += 1
+    for x in (1080, TOP_DIE[0] - 6912 + 1080):
+        for y in (12150, 36180, 100170 - 12150, 100170 - 36180):
+            groups.append((number, group_cells(number, x, y, "N", flop=False)))
+            number += 1
+    return groups
+
+
+def top_partitions():
+    return [(name, "rtr_port", "FIXED", x, y, orient) for name, (x, y, orient) in PLACEMENTS.items()]
+
+
 def spare_cases(folder):
     # Partition: 9 x 3 groups on rows of 0.27 um
     groups = []
@@ -233,19 +253,8 @@ def spare_cases(folder):
     driving = nets + [("spare_out", [("spare_g09_buf", "Y"), ("u_reg", "D")])]
     write_def(f"{prefix}_driving.def", "rtr_port", PORT_DIE, components, nets=driving)
 
-    # Top: 4 x 6 groups in the center and two in each edge gap, 12 and 36 um
-    # from the gap's end, without a flop
-    groups = []
-    number = 0
-    for column in range(4):
-        for row in range(6):
-            groups.append((number, group_cells(number, 186000 + column * 16000, 8100 + row * 16200, "N")))
-            number += 1
-    for x in (1080, TOP_DIE[0] - 6912 + 1080):
-        for y in (12150, 36180, 100170 - 12150, 100170 - 36180):
-            groups.append((number, group_cells(number, x, y, "N", flop=False)))
-            number += 1
-    partitions = [(name, "rtr_port", "FIXED", x, y, orient) for name, (x, y, orient) in PLACEMENTS.items()]
+    groups = top_groups()
+    partitions = top_partitions()
     components, nets = write_spares(folder, "floorplan_spares_top", "felis_rtr", TOP_DIE, groups, partitions)
 
     # A gap group drawn with a flop, so the table still holds 32 groups
@@ -257,6 +266,65 @@ def spare_cases(folder):
     write_def(os.path.join(folder, "floorplan_spares_top_gap.def"), "felis_rtr", TOP_DIE, components, nets=nets)
 
 
+# ----------------------------------------------------------------------------
+# Spare cells taken by a change at the top level
+# ----------------------------------------------------------------------------
+
+# Pins of the taken cells and the nets that the change puts them on. The
+# flop's clock moves to a leaf of its own, two tree buffers below clk_core.
+TAKEN = {
+    "spare_g00_nand0": {"A": "u_logic_a", "B": "eco_ignored_n", "Y": "eco_next"},
+    "spare_g00_dff": {"D": "eco_next", "QN": "eco_flag_n", "CLK": "clknet_leaf_0"},
+    "spare_g01_inv0": {"A": "eco_flag_n", "Y": "eco_ignored_n"},
+    "spare_g01_xor2": {"A": "u_logic_a", "B": "eco_flag_n", "Y": "eco_refused"},
+}
+CHANGE = "ECO 2"
+
+
+def eco_nets(nets, leaf):
+    moved = {(cell, pin) for cell, pins in TAKEN.items() for pin in pins}
+    kept = [(net, [connection for connection in connections if connection not in moved])
+            for net, connections in nets]
+    kept = [(net, connections + [("clkbuf_0", "A")] if net == "clk_core" else connections)
+            for net, connections in kept]
+    added = {"clknet_0": [("clkbuf_0", "Y"), (leaf[0], leaf[1])], "clknet_leaf_0": [(leaf[0], leaf[2])],
+             "u_reg_qn": [("u_reg", "QN"), ("u_logic", "A")],
+             "u_logic_a": [("u_logic", "Y")], "eco_refused": [("u_logic", "B")]}
+    for cell, pins in TAKEN.items():
+        for pin, net in pins.items():
+            added.setdefault(net, []).append((cell, pin))
+    return kept + sorted(added.items())
+
+
+def eco_table(path, groups, unmarked=()):
+    rows = [f"{cell},{master},{x / 1000:.3f},{y / 1000:.3f},{orient},"
+            f"{CHANGE if cell in TAKEN and cell not in unmarked else ''}"
+            for _, group in groups for cell, master, x, y, orient in group]
+    write_table(path, "instance,master,x,y,orient,taken", rows)
+
+
+def eco_cases(folder):
+    groups = top_groups()
+    logic = [("u_logic", f"NAND2xp5_{FLAVOR}", "PLACED", 200000, 20250, "N"),
+             ("clkbuf_0", f"BUFx4_{FLAVOR}", "PLACED", 215000, 270, "N")]
+    tree = [("clkbuf_leaf_0", f"BUFx4_{FLAVOR}", "PLACED", 188000, 8370, "FS")]
+    components, nets = spare_design(groups, top_partitions() + logic)
+    prefix = os.path.join(folder, "floorplan_spares_eco")
+    eco_table(f"{prefix}.csv", groups)
+    eco_table(f"{prefix}_unmarked.csv", groups, unmarked={"spare_g01_xor2"})
+    write_def(f"{prefix}_good.def", "felis_rtr", TOP_DIE, components + tree,
+              nets=eco_nets(nets, ("clkbuf_leaf_0", "A", "Y")))
+
+    # The taken flop below a clock gate, and a taken cell one site off
+    gate = [("clkgate_0", f"ICGx1_{FLAVOR}", "PLACED", 188000, 8370, "FS")]
+    write_def(f"{prefix}_gated.def", "felis_rtr", TOP_DIE, components + gate,
+              nets=eco_nets(nets, ("clkgate_0", "CLK", "GCLK")))
+    moved = [(name, master, status, x + 54 if name == "spare_g00_nand0" else x, y, orient)
+             for name, master, status, x, y, orient in components]
+    write_def(f"{prefix}_moved.def", "felis_rtr", TOP_DIE, moved + tree,
+              nets=eco_nets(nets, ("clkbuf_leaf_0", "A", "Y")))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the floorplan check's pin, die link and spare inputs")
     parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
@@ -264,6 +332,7 @@ def main():
     pin_cases(args.out)
     link_cases(args.out)
     spare_cases(args.out)
+    eco_cases(args.out)
 
 
 if __name__ == "__main__":
