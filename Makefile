@@ -99,6 +99,7 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(call stamp,flow/pin_table.tcl flow/felis_r
         check-bumps test-bump-sources check-cell-shares-top \
         ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
+        eco2-spare-table test-eco2-spare-table eco2-check-floorplan \
         setup-classes test-setup-classes leakage-estimate test-leakage-estimate setup-classes-routed \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
         scan-hops-port scan-hops-top gate-setup-routed test-design-period pin-tables test-pin-tables \
@@ -224,9 +225,9 @@ TOP_TABLES  = flow/felis_rtr/pins.csv flow/felis_rtr/spares.csv
 
 FLOORPLAN_PORT = $(PYTHON) scripts/check_floorplan.py --level rtr_port \
                  --pins flow/rtr_port/pins.csv --spares flow/rtr_port/spares.csv
-FLOORPLAN_TOP  = $(PYTHON) scripts/check_floorplan.py --level felis_rtr \
-                 --pins flow/felis_rtr/pins.csv --spares flow/felis_rtr/spares.csv \
+FLOORPLAN_DIE  = $(PYTHON) scripts/check_floorplan.py --level felis_rtr --pins flow/felis_rtr/pins.csv \
                  --partition-pins flow/rtr_port/pins.csv --partition-lef $(TOP_PORT_LEF)
+FLOORPLAN_TOP  = $(FLOORPLAN_DIE) --spares flow/felis_rtr/spares.csv
 
 check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb $(PORT_TABLES) $(TOP_TABLES)
 	$(FLOORPLAN_PORT) $(BUILD)/rtr_port/5_stitch.def
@@ -235,6 +236,42 @@ check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb 
 check-floorplan-routed: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def $(PORT_TABLES) $(TOP_TABLES)
 	$(FLOORPLAN_PORT) $(BUILD)/rtr_port/final.def
 	$(FLOORPLAN_TOP) $(BUILD)/felis_rtr/final.def
+
+# The ECO 2 top against the release 1.4 pins and die links, and against its
+# own spare table, which marks the cells that the change takes. The
+# committed table must equal the one written from release 1.4's table and
+# the mapping.
+ECO2 ?= $(BUILD)/felis_rtr_eco2
+ECO2_SPARES = eco/spares.csv
+ECO2_SPARE_TABLE = $(PYTHON) scripts/eco_spare_table.py --release flow/felis_rtr/spares.csv --change "ECO 2"
+
+eco2-spare-table:
+	@mkdir -p $(BUILD)
+	$(ECO2_SPARE_TABLE) --mapping eco/mapping.csv --out $(BUILD)/eco2_spares.csv
+	diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares.csv
+
+# The generator must stop on a pin moved onto a tie net and on a spare cell
+# that the release table lacks, and the comparison must catch a table
+# written from a mapping without spare_g01_xor2
+# $(call eco_spare_table_refused,MAPPING,MESSAGE)
+define eco_spare_table_refused
+	@output=$$($(ECO2_SPARE_TABLE) --mapping $(1) --out $(BUILD)/eco2_spares_case.csv 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-eco2-spare-table: $(1) was not refused for its fault"; exit 1; fi; \
+	printf '%s\n' "$$output"
+endef
+
+test-eco2-spare-table:
+	@mkdir -p $(BUILD)
+	$(call eco_spare_table_refused,tests/cases/eco_spare_table_tie.csv,onto the spare net spare_g00_high)
+	$(call eco_spare_table_refused,tests/cases/eco_spare_table_unknown.csv,spare_g40_inv0 of .* is not in)
+	$(ECO2_SPARE_TABLE) --mapping tests/cases/eco_spare_table_short.csv --out $(BUILD)/eco2_spares_short.csv
+	@if diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares_short.csv | grep "^-spare_g01_xor2,.*,ECO 2$$"; then \
+	  echo "test-eco2-spare-table: the table without spare_g01_xor2 differs from eco/spares.csv"; \
+	else echo "test-eco2-spare-table: the table without spare_g01_xor2 was not caught"; exit 1; fi
+
+eco2-check-floorplan: $(ECO2)/final.def $(TOP_TABLES) $(ECO2_SPARES) eco2-spare-table
+	$(FLOORPLAN_DIE) --spares $(ECO2_SPARES) $(ECO2)/final.def
 
 # Hold-buffer and SLVT shares of the routed partition, and the check on its
 # kept bad input, which must fail
