@@ -924,6 +924,23 @@ clock net of the level's registers, and every other output must be open.
 The top's flopless groups stand two to each edge gap. The goals are 27
 groups per partition and 32 at the top, 8 of them without a flop.
 
+A top changed in metal is checked against a spare table of its own: the
+released table with a column ``taken``, which names the change that uses
+the cell. For ECO 2 this is ``eco/spares.csv``, written by
+``scripts/eco_spare_table.py`` from the release 1.4 table and the ECO's
+mapping. A cell is taken when the mapping moves one of its pins. The
+generator stops on a pin moved onto a group's tie net, since that would
+take the tie as a constant, which the rule does not cover. A taken
+cell must still be present, at its place, FIXED and of its master, but its
+inputs and outputs may join the logic. A taken flop's clock must still lead
+back to a clock port through tree buffers alone, never through a clock
+gate, and the check prints its leaf net and root. A taken cell that is
+still tied and open fails, and so does a cell that is not taken but has an
+input off its group's tie or an output that drives a pin. On such a top
+the goal counts groups that are complete and fixed, and the groups with
+taken cells are reported apart from the untouched ones, which alone are
+tied and open.
+
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
 the command with ``--release`` on the partition and then on the top, and
 then the project's scripts for the targets that the command does not
