@@ -48,7 +48,8 @@ $(ECO2)/eco_routed.def: $(ECO2)/eco_cut.def $(call stamp,flow/felis_rtr_eco2/rou
 	$(ECO_DEF) drc --def-in $< --nets $(ECO2)/eco_nets.tcl --report $(ECO2)/reports/eco_route_drc.rpt
 
 $(ECO2)/final.def: $(ECO2)/eco_routed.def $(call stamp,flow/felis_rtr_eco2/final.tcl flow/libraries.tcl)
-	$(ECO_DEF) splice --def-in $(ECO2)/eco_cut.def --routed $< --nets $(ECO2)/eco_nets.tcl --def-out $(ECO2)/eco_spliced.def
+	$(ECO_DEF) splice --def-in $(ECO2)/eco_cut.def --routed $< --nets $(ECO2)/eco_nets.tcl --def-out $(ECO2)/eco_spliced.def \
+	  --region-out $(ECO2)/eco_region.txt
 	$(ECO_DEF) branches --def-in $(ECO2)/eco_spliced.def --nets $(ECO2)/eco_nets.tcl $(ECO2_LEFS)
 	$(call layout,felis_rtr_eco2,flow/felis_rtr_eco2/final.tcl,8_final)
 
@@ -92,6 +93,19 @@ $(ECO2)/reports/masks.txt: $(ECO2)/final.gds $(ECO2_RELEASE)/final.gds $(call st
 	@mv $@.part $@
 	@tail -1 $@
 
+# The flow's DRC deck on tiles of the changed region, release 1.4's top
+# against the ECO top. Sign-off's DRC check runs on a sample of the die's
+# windows, which need not hold the change; a rule that gains markers here
+# fails unless release 1.4's sign-off run passed with markers in it.
+ECO2_DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+
+$(ECO2)/reports/drc_delta.txt: $(ECO2)/final.gds $(ECO2_RELEASE)/final.gds $(call stamp,scripts/eco_drc_delta.py)
+	$(PYTHON) scripts/eco_drc_delta.py --deck $(ECO2_DRC_DECK) --before $(ECO2_RELEASE)/final.gds --after $< \
+	  --region $$(cat $(ECO2)/eco_region.txt) --jobs 4 --passed $(BUILD)/signoff/felis_rtr/drc/violations.txt \
+	  --out $(ECO2)/drc_delta > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -1 $@
+
 # ----------------------------------------------------------------------------
 # Goals that the project's own scripts measure
 # ----------------------------------------------------------------------------
@@ -127,7 +141,7 @@ define eco2_rejects
 	echo "test-eco2-stage: $(1) rejected"
 endef
 
-test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2_RELEASE)/final.gds
+test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2)/final.gds $(ECO2_RELEASE)/final.gds
 	@mkdir -p $(ECO2_TEST)
 	$(PYTHON) tests/cases/eco2_moved_cell.py $(ECO2_RELEASE)/final.def $(ECO2_TEST)/moved.def spare_g00_dff
 	$(call eco2_rejects,moved_cell,spare_g00_dff,$(PYTHON) scripts/layout_digest.py check --def $(ECO2_TEST)/moved.def \
@@ -139,6 +153,11 @@ test-eco2-stage: $(ECO2)/eco_cut.def $(ECO2_RELEASE)/final.gds
 	  --nets $(ECO2)/eco_nets.tcl --report tests/cases/eco2_route_drc_bad.rpt)
 	$(call eco2_rejects,unrouted_branches,does not reach its driver on M1 to M4,$(ECO_DEF) branches \
 	  --def-in $(ECO2)/eco_cut.def --nets $(ECO2)/eco_nets.tcl $(ECO2_LEFS))
+	awk -F, '{ print $$1 "," $$2 "," $$1 + 10 "," $$2 + 10 }' $(ECO2)/eco_region.txt > $(ECO2_TEST)/tile.txt
+	$(PYTHON) tests/cases/eco2_drc_planted.py $(ECO2)/final.gds $(ECO2_TEST)/planted.gds $$(cat $(ECO2_TEST)/tile.txt)
+	$(call eco2_rejects,drc_planted,FAIL tile 0 .*M3.A.1,$(PYTHON) scripts/eco_drc_delta.py --deck $(ECO2_DRC_DECK) \
+	  --before $(ECO2)/final.gds --after $(ECO2_TEST)/planted.gds --region $$(cat $(ECO2_TEST)/tile.txt) \
+	  --jobs 2 --out $(ECO2_TEST)/drc)
 
 # ----------------------------------------------------------------------------
 # Paths through the taken spare cells
@@ -177,8 +196,9 @@ eco2-power-low-load:
 ECO2_SIM := $(BUILD)/netlist_sim_eco2
 
 eco2-checks: $(ECO2)/reports/eco_paths.txt $(ECO2)/reports/masks.txt $(ECO2)/reports/felis_rtr_cells.png \
+             $(ECO2)/reports/drc_delta.txt \
              $(ECO2)/views/felis_rtr.lef $(ECO2)/views/felis_rtr_typical.lib $(ECO2)/views/felis_rtr_fast.lib
-	$(MAKE) test-eco2-stage
+	$(MAKE) test-eco2-stage eco2-check-floorplan test-eco2-spare-table
 	$(MAKE) eco2-check-goals
 	$(MAKE) flat-clock FLAT=$(ECO2_FLAT) FLAT_TOP_BUILD=$(ECO2)
 	$(MAKE) scan-sim-top xsim-top TOP_NETLIST=$(ECO2)/final.v NETLIST_SIM=$(ECO2_SIM)
