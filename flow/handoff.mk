@@ -6,8 +6,12 @@
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
 
-HANDOFF_RELEASE   ?= 1.4
-HANDOFF_TOP       ?= $(BUILD)/felis_rtr
+# Release 1.5 is the ECO 2 top with release 1.4's partition; release 1.4's
+# set is HANDOFF_RELEASE=1.4 HANDOFF_TOP=$(BUILD)/felis_rtr
+# HANDOFF_TOP_SPARES=flow/felis_rtr/spares.csv
+HANDOFF_RELEASE    ?= 1.5
+HANDOFF_TOP        ?= $(BUILD)/felis_rtr_eco2
+HANDOFF_TOP_SPARES ?= eco/spares.csv
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 HANDOFF_LEVELS    := rtr_port felis_rtr
@@ -31,7 +35,8 @@ HANDOFF_COPIES = rtr_port.gds:$(BUILD)/rtr_port/final.gds \
                  felis_rtr.v:$(HANDOFF_TOP)/final.v \
                  felis_rtr.spef:$(HANDOFF_TOP)/final.spef \
                  $(foreach corner,$(HANDOFF_CORNERS),felis_rtr_$(corner).lib:$(HANDOFF_TOP)/views/felis_rtr_$(corner).lib) \
-                 $(foreach level,$(HANDOFF_LEVELS),$(level)_pins.csv:flow/$(level)/pins.csv $(level)_spares.csv:flow/$(level)/spares.csv)
+                 $(foreach level,$(HANDOFF_LEVELS),$(level)_pins.csv:flow/$(level)/pins.csv) \
+                 rtr_port_spares.csv:flow/rtr_port/spares.csv felis_rtr_spares.csv:$(HANDOFF_TOP_SPARES)
 
 # The built folder of a level of the set
 handoff_dir = $(if $(filter felis_rtr,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))

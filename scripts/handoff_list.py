@@ -18,7 +18,7 @@ MODES   = ("func", "shift")
 # Paths whose commit the layout was built from; the hand-off's own rules
 # are left out, since they only copy and check
 LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "designs", "design.json", "Makefile", "eco",
-                 "scripts/eco_cone.py",
+                 "scripts/eco_def.py",
                  ":(exclude)flow/handoff_check.tcl", ":(exclude)flow/handoff.mk"]
 
 SRAM_NOTE = "fakeregfile_64x64 has a typical Liberty only, timed at every corner with a 10% derate"
@@ -66,7 +66,7 @@ NOTES = {
     "liberty":   "timing view of the routed level; " + SRAM_NOTE,
     "latency":   "published clock latency, the mean arrival at the registers from the clock pin, and the spread of all, port and SRAM clock pins",
     "pins":      "frozen pin table of the level (port, edge, layer, center and size in um), the reference of every later release",
-    "spares":    "spare cells of the level (instance, master, origin in um, orientation), fixed, inputs tied, outputs open",
+    "spares":    "spare cells of the level (instance, master, origin in um, orientation), fixed, inputs tied and outputs open unless marked as taken by a metal-only change",
     "sdc":       "written by sta from the routed netlist and SPEF; port delays against the register clock pin nearest the mean clock arrival at its corner",
 }
 
