@@ -7,10 +7,12 @@
 """Runs the flow's KLayout DRC deck on the same windows of two GDS files,
 the released top and the changed one, and fails on any rule that has more
 markers after the change than before in a window. The windows are tiles of
-the given region, each cut with a margin."""
+the given region, each cut with a margin; the top's wires count inside the
+tile alone."""
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -39,16 +41,27 @@ def clip(gds, box, path):
     return keep.name
 
 
-def markers(report):
-    """Markers of each category in a window. The deck reports each marker
-    in the coordinates of the cell that holds it, so a window is counted
-    whole; both windows are cut alike."""
+def markers(report, tile, top):
+    """Markers of each category in a window. The deck reports a marker in
+    the coordinates of the cell that holds it: one of the top's wires
+    counts only inside the tile, since the cut at the window's edge makes
+    pieces under the minimum width and area there, and a marker inside a
+    cell counts wherever it stands, since both windows hold the same
+    cells."""
     if not os.path.isfile(report):
         raise DeltaError(f"the deck wrote no report {report}")
     tree = ElementTree.parse(report)
     counts = {}
     for item in tree.getroot().iter("item"):
         category = item.findtext("category", "").strip("'")
+        if item.findtext("cell", "") == top:
+            numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", item.findtext("values/value", ""))]
+            if len(numbers) < 2:
+                raise DeltaError(f"marker of {category} in {report} has no place")
+            x = sum(numbers[0::2]) / len(numbers[0::2])
+            y = sum(numbers[1::2]) / len(numbers[1::2])
+            if not (tile.left <= x < tile.right and tile.bottom <= y < tile.top):
+                continue
         counts[category] = counts.get(category, 0) + int(item.findtext("multiplicity", "1") or 1)
     return counts
 
@@ -93,7 +106,7 @@ def main():
             window = tile.enlarged(args.margin, args.margin)
             for side, gds in (("before", args.before), ("after", args.after)):
                 path = os.path.join(args.out, f"{side}{number}.gds")
-                clip(gds, window, path)
+                top = clip(gds, window, path)
                 jobs.append((number, side, path))
 
         with ThreadPoolExecutor(args.jobs) as pool:
@@ -110,8 +123,8 @@ def main():
         noted = 0
         totals = {"before": 0, "after": 0}
         for number, tile in enumerate(tiles):
-            before = markers(os.path.join(args.out, f"before{number}.lyrdb"))
-            after = markers(os.path.join(args.out, f"after{number}.lyrdb"))
+            before = markers(os.path.join(args.out, f"before{number}.lyrdb"), tile, top)
+            after = markers(os.path.join(args.out, f"after{number}.lyrdb"), tile, top)
             totals["before"] += sum(before.values())
             totals["after"] += sum(after.values())
             for category in sorted(set(before) | set(after)):
