@@ -69,6 +69,7 @@ include tb/formal/formal.mk
 include flow/handoff.mk
 include flow/power.mk
 include tools/regress.mk
+include eco/eco2.mk
 include eco/eco2_layout.mk
 -include model/model.mk
 
@@ -617,14 +618,14 @@ early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The testbench and its mutants at both levels, the flow through placement
-# with its checks and the partition's equivalence, and sign-off's early run
-# on each placed level. Each sign-off run has its own folder, since a run
-# empties its folder first. The two function checks run beside the layout,
-# which keeps CI within its 20 minutes; the layout's own stages stay in
-# order in a make of their own.
+# The testbench and its mutants at both levels and on ECO 2's patched copy,
+# the flow through placement with its checks and the partition's
+# equivalence, and sign-off's early run on each placed level. Each sign-off
+# run has its own folder, since a run empties its folder first. The three
+# function checks run beside the layout, which keeps CI within its 20
+# minutes; the layout's own stages stay in order in a make of their own.
 ci: tools-check
-	$(MAKE) -j 3 --output-sync=recurse ci-function-port ci-function-top ci-layout
+	$(MAKE) -j 4 --output-sync=recurse ci-function-port ci-function-top ci-function-eco2 ci-layout
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow ci-early ci-routed
@@ -633,7 +634,7 @@ ci-layout:
 # inputs; the sign-off command's whole runs are left to make signoff
 ci-routed: project-checks
 
-ci-function: ci-function-port ci-function-top
+ci-function: ci-function-port ci-function-top ci-function-eco2
 
 ci-function-port:
 	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rtr_port.function
