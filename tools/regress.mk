@@ -50,17 +50,17 @@ $(REGRESS)/release/obj/bench: $(call stamp,$(REGRESS_RELEASE_SOURCES))
 # 2.0 ns in both.
 REGRESS_PERIODS := $(sort $(CORE_PERIOD_NS) 1.0)
 
-# $(call regress_rtl,LABEL,DESIGN,PERIOD): all three modes of one period
-# from the one build. Each mode runs even after an earlier one failed, and
-# the recipe fails at the end.
+# $(call regress_rtl,LABEL,DESIGN,PERIOD[,FOLDER]): all three modes of one
+# period from the one build in FOLDER, the release's by default. Each mode
+# runs even after an earlier one failed, and the recipe fails at the end.
 define regress_rtl
 	@mkdir -p $(REGRESS)/$(1)
 	status=0; start=$$(date +%s); \
 	for mode in verilator verilator-random; do \
-	  $(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode $$mode --binary $(REGRESS)/release/obj/bench \
+	  $(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode $$mode --binary $(or $(4),$(REGRESS)/release)/obj/bench \
 	    --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/$$mode --report $(REGRESS)/$(1)/$$mode.txt || status=1; \
 	done; \
-	$(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode four-state --files $(REGRESS)/release/files.f \
+	$(REGRESS_PY) --design $(2) --label $(1) --period-ns $(3) --mode four-state --files $(or $(4),$(REGRESS)/release)/files.f \
 	  --poppy $(POPPY) --seeds $(REGRESS_SEEDS) --out $(REGRESS)/$(1)/four-state \
 	  --report $(REGRESS)/$(1)/four-state.txt || status=1; \
 	verdict=passed; [ $$status -eq 0 ] || verdict=FAILED; \
