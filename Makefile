@@ -70,6 +70,7 @@ include flow/handoff.mk
 include flow/power.mk
 include tools/regress.mk
 include eco/eco2.mk
+include tools/eco2.mk
 include eco/eco2_layout.mk
 -include model/model.mk
 
