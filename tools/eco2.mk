@@ -96,3 +96,38 @@ test-eco2-bench: $(ECO2_DESIGN) $(call stamp,tools/eco2.mk $(patsubst %,tests/ca
 	    || { echo "test-eco2-bench: reset_kept passed the first STATUS read after case $$case"; exit 1; }; \
 	done
 	@echo "test-eco2-bench: every bad register block failed its parts, and reset_kept failed the first reads"
+
+# ----------------------------------------------------------------------------
+# The ECO top's routed netlist
+# ----------------------------------------------------------------------------
+
+# The patched bench at each seed of REGRESS_NETLIST_SEEDS and both core
+# periods, and the first reads after each reset from X, on the ECO top's
+# routed netlist with release 1.4's partition netlist
+ECO2_NETLISTS = $(CELL_MODELS) tb/macros/fakeregfile_64x64.sv $(ECO2)/final.v $(PORT_NETLIST)
+
+.PHONY: eco2-netlist eco2-reset-read-netlist
+
+$(REGRESS)/eco2-netlist/files.f: $(ECO2_NETLISTS) $(ECO2_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO2_NETLISTS) $(ECO2_SRC)/rtl/rtr_pkg.sv \
+	  $$($(PYTHON) scripts/design_files.py --bench $(ECO2_DESIGN)) > $@
+
+eco2-netlist: $(addprefix eco2-netlist-,$(REGRESS_PERIODS)) eco2-reset-read-netlist
+	@cat $(foreach period,$(REGRESS_PERIODS),$(REGRESS)/eco2-netlist-$(period)/four-state.txt) | grep "^regress "
+
+eco2-netlist-%: $(REGRESS)/eco2-netlist/files.f $(call stamp,tools/regress.py $(REGRESS_NETLIST_SEEDS))
+	$(REGRESS_PY) --design $(ECO2_DESIGN) --label eco2-netlist-$* --period-ns $* --mode four-state-netlist --files $< \
+	  --poppy $(POPPY) --poppy-args=-nospecify --timeout 1200 --seeds $(REGRESS_NETLIST_SEEDS) \
+	  --out $(REGRESS)/eco2-netlist-$*/four-state --report $(REGRESS)/eco2-netlist-$*/four-state.txt
+
+eco2-reset-read-netlist: $(ECO2_NETLISTS) $(ECO2_DESIGN)
+	@rm -rf $(RESET_READ)/eco2-netlist && mkdir -p $(RESET_READ)/eco2-netlist
+	printf '%s\n' $(ECO2_NETLISTS) $(ECO2_SRC)/tb/reset_read_tb.sv > $(RESET_READ)/eco2-netlist/files.f
+	@$(foreach case,$(RESET_READ_CASES),$(foreach seed,$(RESET_READ_SEEDS),$(call reset_read_run,$(RESET_READ)/eco2-netlist,$(case),$(seed));))
+	@cat $(RESET_READ)/eco2-netlist/verdicts.txt
+	@runs=$$(( $(words $(RESET_READ_CASES)) * $(words $(RESET_READ_SEEDS)) )); \
+	  test $$(grep -c ": PASS" $(RESET_READ)/eco2-netlist/verdicts.txt) -eq $$runs \
+	    -a $$(wc -l < $(RESET_READ)/eco2-netlist/verdicts.txt) -eq $$runs \
+	  || (echo "eco2-reset-read-netlist: a case failed or did not run"; exit 1)
+	@echo "eco2-reset-read-netlist: every case passed at every seed"
