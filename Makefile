@@ -659,16 +659,20 @@ picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on the partition and then on the
-# top, which reads the partition's report, and the project's own scripts for
+# Both levels to GDS and release 1.4's top changed by ECO 2, the sign-off
+# command on the partition, on release 1.4's top, which reads the
+# partition's report, and on the ECO top, and the project's own scripts for
 # the targets that the command does not measure
 SIGNOFF_FLAGS ?= --release
 
-signoff: final-port final-top
+signoff: final-port final-top eco2-final eco2-synth
 	signoff run signoff/rtr_port.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/felis_rtr.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/felis_rtr_eco2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
+	$(MAKE) eco2-checks
 	$(MAKE) regress
+	$(MAKE) eco2-bench eco2-netlist eco2-reset-read test-eco2-bench
 	$(MAKE) -j 4 handoff test-handoff-check
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \
