@@ -675,3 +675,102 @@ against the estimate of 1.4 um2, and the cell-area goals with the spares
        runs r30 and r31 (chains of 1,343 to 1,344 and 101 to 1,546 flops,
        as in release 1.3)
      - closed
+
+7 Review of ECO 2
+=================
+
+ECO 2 makes an aligned word write to a read-only register end with OKAY,
+records it in STATUS.WRITE_IGNORED and moves ID to ``0x46455203``, in
+metal alone on release 1.4's routed top (*Felis-RTR plan*, section 19).
+Its plan was reviewed against the requirements and the earlier sections
+for faults of the change in ordinary AHB-Lite operation, at resets, refused
+accesses and scan shift, in what a metal-only change can do physically,
+and against the timing, antenna and held-layer budgets. The table holds one
+row for each finding, with the columns of section 2.
+
+.. list-table:: Findings of the review of ECO 2
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - G1
+     - The WRITE_IGNORED flop can sit behind a clock gate. The CONFIG bank
+       and the read word are gated banks, so a spare flop on the leaf of
+       either gate is clocked only when that bank loads. A write to ID
+       keeps the write state idle, the gate stays closed, the flop never
+       sets and the next STATUS read returns 0. Below the read word's gate,
+       whose enable has no reset term, a fabric reset does not clear it,
+       and the first STATUS read after the reset can return a stale 1.
+     - High
+     - The flop used reaches the ``clk_fabric`` root through tree buffers
+       alone: ``spare_g00_dff`` on ``clknet_leaf_4_clk_fabric``, traced in
+       run r31's database through ``clkbuf_leaf_4_clk_fabric``,
+       ``clkbuf_2_4__f_clk_fabric`` and ``clkbuf_0_clk_fabric``.
+     - ``make eco2-check-floorplan`` (the taken flop's clock trace, leaf and
+       root printed) with the bad case of ``make test-check-floorplan`` that
+       puts the taken flop behind a clock gate; the patched bench's parts
+       "ignored write then STATUS read back to back" and "fabric reset with
+       WRITE_IGNORED set" at both core periods, ``make eco2-reset-read``,
+       and the ``reset_kept`` fault of ``make test-eco2-bench``
+     - closed
+   * - G2
+     - Two more terms rely on read-only writes being refused. In release 1.4
+       every counter access past the refusal is a read, so the snapshot
+       request and the core-reset refusal may lack ``hwrite`` in the
+       netlist. After the change a write to a counter would start the
+       snapshot handshake, hold ``ahb_hreadyout`` low and take a snapshot,
+       and during core reset end with ERROR and the bit clear.
+     - High
+     - The fan-outs of the refusal and of the counter decode were traced in
+       run r31's netlist (plan, section 19.2). The write state entry and
+       the ERROR response lack the read term. The change removes the
+       ignored write from the transfer at the two gates through which the
+       transfer reaches the block, so that no term behind them sees it.
+     - The patched bench's parts "word writes to every read-only register"
+       (``ahb_hreadyout`` high and OKAY in the data phase), "two counter
+       reads with an ignored counter write between them" and "counter read
+       and ignored write in a core reset" at both core periods, with the
+       ``snapshot``, ``core_reset`` and ``id_refused`` faults of ``make
+       test-eco2-bench``; sign-off's equivalence and RTL proofs of the ECO
+       netlist against the patched RTL
+     - closed
+   * - G3
+     - Routing a changed net again drops its M5 to M7 wiring, and the
+       held-layer check fails. Routing only the new branch can leave it
+       joined to its driver through M5 alone, an antenna on the spare input
+       that no route on M1 to M4 cures and no diode may fix.
+     - High
+     - Every existing net keeps its release 1.4 wiring. The router joins
+       each new pin to its net's driver pin on M2 to M4 with all other
+       wiring held, and the splice adds that branch. A moved pin is cut at
+       its V1 via and the wiring back to the last junction on M1 to M4,
+       and a held via keeps its landing.
+     - Sign-off's frozen check (placement, base layers, M5 to M9 and V5 to
+       V8 unchanged); ``eco_def.py branches`` in the stage (every new pin
+       reaches its driver on M1 to M4) with its bad input in ``make
+       test-eco2-stage``; the mask comparison (only M1 to M4 and V1 to V3
+       differ); the DRC comparison of the changed region. The kit has no
+       antenna rules, so sign-off's antenna check does not apply and the
+       branch check stands in.
+     - closed
+   * - G4
+     - The ECO starts from a rebuild, not from the released layout. A new
+       router version or another thread count moves one repair buffer or
+       renames a repair net, and the hand-derived change lands on other
+       nets or on a base that release 1.4 does not have, while the frozen
+       check, which compares with the same rebuild, reports no moved cell.
+     - High
+     - Digests of release 1.4's top from a clean rebuild of ``958e909``
+       that equals run r31 are committed (``eco/release_1_4_digests.txt``).
+       The stage compares the rebuilt top with them and stops on any
+       difference, and checks the release net of each pin of the mapping
+       before it moves the pin.
+     - ``make test-eco2-stage`` (the digest check on release 1.4's top with
+       ``spare_g00_dff`` moved one site, and the cut on a mapping pin given
+       on another net); the clean-clone ``make signoff`` runs
+     - closed
