@@ -18,6 +18,25 @@ felis_rtr,setup_slack_ns,0.018747
 felis_rtr,synth_cells,20476
 felis_rtr,timed_endpoints,33430
 felis_rtr,wire_length_um,343811
+felis_rtr_eco2,bench_cycles,2555
+felis_rtr_eco2,bench_latency_cycles,6
+felis_rtr_eco2,bench_long_count_flits,1.05268e+06
+felis_rtr_eco2,bench_throughput_gbps,1408.1
+felis_rtr_eco2,bench_window_end_ns,2040.2
+felis_rtr_eco2,bench_window_start_ns,220.2
+felis_rtr_eco2,cell_area_um2,4514.97
+felis_rtr_eco2,core_area_um2,43057.1
+felis_rtr_eco2,die_area_um2,43273.4
+felis_rtr_eco2,excepted_endpoints,284
+felis_rtr_eco2,exceptions,5
+felis_rtr_eco2,hold_slack_ns,0.002811
+felis_rtr_eco2,max_delays_ns,10.909
+felis_rtr_eco2,period_ns,0.909
+felis_rtr_eco2,power_mw,113.899
+felis_rtr_eco2,setup_slack_ns,0.018023
+felis_rtr_eco2,synth_cells,20479
+felis_rtr_eco2,timed_endpoints,33432
+felis_rtr_eco2,wire_length_um,344177
 rtr_port,bench_cycles,2555
 rtr_port,bench_latency_cycles,6
 rtr_port,bench_long_count_flits,1.05268e+06
