@@ -2304,3 +2304,19 @@ equivalence proves the ECO netlist equal to the patched RTL. The locked
 bench still runs on release 1.4. ``make signoff`` signs off the partition,
 the release 1.4 top and the ECO top with ``--release`` and measures flat
 timing on the ECO top with release 1.4's partition.
+
+19.8 Results
+------------
+
+Run r34 (``make signoff --record`` on ``75be50d``) signed off the partition,
+release 1.4's top and the ECO top, and run r35 repeated it with
+``--release`` on ``8e67388``. Every goal of section 19.6 is met: no cell
+added, removed, resized or moved, 36 nets rerouted as estimated, setup at
+SS of +18.0 ps at the top and +14.9 ps flat, hold at FF of +2.81 ps at the
+top and +3.1 ps flat, 113.90 mW and 1,408.1 Gb/s at the workload. The
+change took 15 gates and the flop of groups g00 and g01 as section 19.4
+gives them, in its third layout of the mapping (record r33). The masks of
+M1 to M4 and V1 to V3 changed; V4 did not, since no cut reached a V4 via.
+The shortest new path holds by +35.9 ps at FF, so no spare buffer was
+needed. The router's power at low load on the ECO top is in the
+integration notes (section 9.4).

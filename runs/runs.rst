@@ -97,6 +97,15 @@ routed.
    r31   958e909   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
    r31   958e909   both        flat timing   +13.6      0         +3.1       --        --     --
    r32   5d78ee4   felis_rtr   trace (8)     --         --        --         --        --     --
+   r33   e04985e   eco2 top    ECO (9)       +18.0      0         +2.8       --        0      43,273
+   r34   75be50d   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
+   r34   75be50d   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
+   r34   75be50d   eco2 top    sign-off      +18.0      0         +2.8       --        0      43,273
+   r34   75be50d   both        flat timing   +14.9      0         +3.1       --        --     --
+   r35   8e67388   rtr_port    sign-off      +38.3      0         +2.7       0 (5)     0      8,211
+   r35   8e67388   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
+   r35   8e67388   eco2 top    sign-off      +18.0      0         +2.8       --        0      43,273
+   r35   8e67388   both        flat timing   +14.9      0         +3.1       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -134,4 +143,12 @@ the spare clock script of commit ``ff51836``, and not on the kept layout of
 Run r30 records the figures of release 1.4 with whole sign-off runs, and
 run r31 signs it off with ``--release`` from a clean clone. (8) Run r32
 ran no tool. It traces from their reports why the top read +43.7 ps in run
-r29 and +18.7 ps in run r30.
+r29 and +18.7 ps in run r30. (9) Run r33
+is the trial of ECO 2 on a clean rebuild of release 1.4's top (record r33);
+its row is the sign-off command's slack check on the ECO top, which
+repeats release 1.4's top in every cell and place, so the overflow column
+does not apply. The ECO top's rows give the top of release 1.5, its flat
+rows time it with release 1.4's partition. Run r34 records the figures of
+release 1.5 with whole sign-off runs of the partition, release 1.4's top
+and the ECO top, and run r35 signs them off with ``--release`` from a
+clean clone.
