@@ -17,11 +17,15 @@ builds both levels if needed and collects their views in
 and a check of those constraints. None of the files is committed. The set
 is built from the top level that make synthesizes, places and routes from
 the RTL, which holds the link state of release 1.1 (section 8), and the
-listing names the release. Release 1.4 is the 1.1 GHz grade with frozen
-pins and spare cells. Its set is built by ``make handoff`` from the
-constraints at 909 ps, so the functional SDC of each level and corner
-carries ``clk_core`` at 909 ps. It holds the files of release 1.3 and, for
-each level, the frozen pin table and the table of spare cells. The sets of
+listing names the release. Release 1.5 is release 1.4's top changed in
+metal by ECO 2 (section 9), with release 1.4's partition, and ``make
+handoff`` builds its set. Release 1.4 is the 1.1 GHz grade with frozen
+pins and spare cells. Its set is built by ``make handoff
+HANDOFF_RELEASE=1.4 HANDOFF_TOP=build/felis_rtr
+HANDOFF_TOP_SPARES=flow/felis_rtr/spares.csv`` from the same build. Both
+sets use the constraints at 909 ps, so the functional SDC of each level and
+corner carries ``clk_core`` at 909 ps. They hold the files of release 1.3
+and, for each level, the frozen pin table and the table of spare cells. The sets of
 releases 1.0 to 1.1.1 are built by ``make signoff`` on their own commits
 (``cee3a81`` for 1.0 and ``d8a2e95`` for 1.1.1, whose top is the ECO 1
 database), that of release 1.2, the 1.0 GHz grade, by ``make signoff`` on
@@ -34,11 +38,11 @@ the build file that each one comes from.
    ============================  ===============================  ==========================================
    View                          File                             Source, under ``build/`` 
    ============================  ===============================  ==========================================
-   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr/final.gds``
-   Top netlist                   ``felis_rtr.v``                  ``felis_rtr/final.v``
-   Top abstract                  ``felis_rtr.lef``                ``felis_rtr/views/felis_rtr.lef``
-   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr/views/felis_rtr_CORNER.lib``
-   Top parasitics                ``felis_rtr.spef``               ``felis_rtr/final.spef``
+   Top GDS, partitions merged    ``felis_rtr.gds``                ``felis_rtr_eco2/final.gds``
+   Top netlist                   ``felis_rtr.v``                  ``felis_rtr_eco2/final.v``
+   Top abstract                  ``felis_rtr.lef``                ``felis_rtr_eco2/views/felis_rtr.lef``
+   Top timing, per corner        ``felis_rtr_CORNER.lib``         ``felis_rtr_eco2/views/felis_rtr_CORNER.lib``
+   Top parasitics                ``felis_rtr.spef``               ``felis_rtr_eco2/final.spef``
    Top constraints               ``felis_rtr_MODE_CORNER.sdc``    written by OpenSTA
    Partition GDS                 ``rtr_port.gds``                 ``rtr_port/final.gds``
    Partition netlist             ``rtr_port.v``                   ``rtr_port/final.v``
@@ -48,7 +52,8 @@ the build file that each one comes from.
    Partition constraints         ``rtr_port_MODE_CORNER.sdc``     written by OpenSTA
    Published clock latency       ``rtr_port_latency_CORNER.tsv``  ``rtr_port/reports/clock_latency_CORNER.txt``
    Pin table, per level          ``LEVEL_pins.csv``               ``flow/LEVEL/pins.csv``, committed
-   Spare cells, per level        ``LEVEL_spares.csv``             ``flow/LEVEL/spares.csv``, committed
+   Spare cells, per level        ``LEVEL_spares.csv``             ``flow/rtr_port/spares.csv`` and
+                                                                  ``eco/spares.csv``, committed
    Listing                       ``MANIFEST.tsv``                 written by ``scripts/handoff_list.py``
    Constraint check              ``timing_check.tsv``             written by ``make handoff``
    ============================  ===============================  ==========================================
@@ -546,7 +551,8 @@ in no scan chain. Its clock pin is a sink of its clock's tree, balanced
 with the other registers, on ``clk_core`` everywhere except in the top's
 register block, where it is on ``clk_fabric``.
 
-A metal-only change takes a cell by its name from the spare table. It
+Release 1.5 takes 15 gates and the flop of groups g00 and g01 at the top
+(section 9). A metal-only change takes a cell by its name from the spare table. It
 removes the wires that tie the inputs it needs, routes the new signals to
 them, and routes the output, and the inputs it leaves tied stay on the
 group's tie cell. The group's TIELO and TIEHI also give the change a
@@ -877,12 +883,14 @@ bench streams 1,052,682 flits in 1,053,092 core cycles and ends at
 the top's activity over the window ``ym_in_valid`` and ``yp_out_valid``
 are high in every cycle, and the valid of every other port stays low.
 
-Power at low load was not measured again for release 1.4, because run r30
-did not run ``make power-low-load``. Every figure of this section is
-therefore of release 1.3, on the layout of run r27, or of release 1.2,
-and none of them counts the spare cells. Release 1.4 draws 1.29 mW more
-than release 1.3 at the workload (section 5.1), and its power at low load
-is not known.
+Power at low load was not measured for release 1.4, because run r30 did
+not run ``make power-low-load``. For release 1.5 ``make
+eco2-power-low-load`` ran on run r34's build, the partitions of release
+1.4 and the ECO top: the router draws 74.93 mW (the top's own logic 14.83
+mW, ``u_port_xm`` and ``u_port_xp`` 12.10 mW each, ``u_port_ym`` 21.09 mW
+and ``u_port_yp`` 14.80 mW), 0.75 mW more than release 1.3's 74.18 mW.
+The other figures of this section are of release 1.3, on the layout of
+run r27, or of release 1.2, and none of them counts the spare cells.
 
 The top's report counts all four partitions with the power of one partition
 report, and that report counts the copy that the partition's design file
@@ -1079,8 +1087,8 @@ and 24 are unused outputs of logic cells (28 in release 1.3).
 
 Release 1.1 adds the state of each network link to STATUS, so that bring-up
 can tell a link whose peer is down from one that carries no traffic.
-Software tells the releases apart by ID, which reads 0x46455202 in
-releases 1.1 to 1.4 and 0x46455201 in release 1.0. Releases 1.2 to 1.4
+Software tells the releases apart by ID, which reads 0x46455203 in release
+1.5, 0x46455202 in releases 1.1 to 1.4 and 0x46455201 in release 1.0. Releases 1.2 to 1.4
 keep the function of release 1.1, so software need not tell them apart,
 and ID does not show the speed grade. Release 1.0
 reads 0 in STATUS bits 5:2 whatever its links do, so LINK_UP is used only
@@ -1089,17 +1097,20 @@ after ID has shown release 1.1 or later. The table gives the bits of STATUS that
 
 .. table:: STATUS bits for software
 
-   ====  ==========  ==========================================================
-   Bit   Field       Reading
-   ====  ==========  ==========================================================
-   0     CORE_RESET  1 while the core logic is in reset, and counter reads
-                     then end with ERROR
-   1     COPY_BUSY   1 until a configuration copy has landed in the core
-   2     LINK_UP     1 while the -X link is up
-   3     LINK_UP     1 while the +X link is up
-   4     LINK_UP     1 while the -Y link is up
-   5     LINK_UP     1 while the +Y link is up
-   ====  ==========  ==========================================================
+   ====  ===============  ======================================================
+   Bit   Field            Reading
+   ====  ===============  ======================================================
+   0     CORE_RESET       1 while the core logic is in reset, and counter reads
+                          then end with ERROR
+   1     COPY_BUSY        1 until a configuration copy has landed in the core
+   2     LINK_UP          1 while the -X link is up
+   3     LINK_UP          1 while the +X link is up
+   4     LINK_UP          1 while the -Y link is up
+   5     LINK_UP          1 while the +Y link is up
+   6     WRITE_IGNORED    1 after an ignored write (release 1.5, section 9),
+                          until the STATUS read that returns it or a fabric
+                          reset
+   ====  ===============  ======================================================
 
 After a write of CONFIG with ENABLE set, or after a core reset while CONFIG
 has ENABLE set, software reads STATUS until COPY_BUSY reads 0. After a core
@@ -1120,3 +1131,108 @@ bit that reads 0 means one of the following:
 The ports close a few core cycles before the core logic is reset
 (*Felis-RTR interface*, section 8.1), so LINK_UP can fall before
 CORE_RESET rises.
+
+9 Release 1.5
+=============
+
+Release 1.5 is ECO 2 on release 1.4's routed top (*Felis-RTR plan*,
+section 19). An aligned word write to ID, STATUS or a counter address ends
+with OKAY and no wait state and has no effect, STATUS bit 6
+(WRITE_IGNORED) records it, and ID reads ``0x46455203``
+(*Felis-RTR interface*, sections 9.1 and 9.6). The partition, its GDS and
+its views, every cell of the top and its place, fill included, the clock
+tree, the pins and the outline are those of release 1.4, so a chip that
+holds release 1.4 takes release 1.5 as new masks of M1 to M4 and their vias.
+
+9.1 Masks
+---------
+
+``make signoff`` compares the GDS of the ECO top with release 1.4's layer by
+layer (``build/felis_rtr_eco2/reports/masks.txt``). The table gives the
+layers that differ, with their shape counts after flattening, in run
+r34. Every other layer, the base layers, V4 and M5 to M9 among them, holds
+the same shapes.
+
+.. table:: Layers that ECO 2 changes (shapes of the flattened top)
+
+   =========  ==========  ============  ===========  ======
+   Layer      GDS         Release 1.4   Release 1.5  Change
+   =========  ==========  ============  ===========  ======
+   M1         19/0        2,789,901     2,789,925    +24
+   V1         21/0        4,273,355     4,273,379    +24
+   M2         20/0        1,750,048     1,750,184    +136
+   V2         25/0        699,081       699,141      +60
+   M3         30/0        1,406,824     1,407,223    +399
+   V3         35/0        341,769       341,972      +203
+   M4         40/0        716,386       716,694      +308
+   =========  ==========  ============  ===========  ======
+
+The M1 shapes that differ are the landing pads of the new V1 vias on the
+cells' pins; no cell's own M1 changes.
+
+9.2 Spare cells
+---------------
+
+ECO 2 takes 16 of the top's 408 spare cells, all in the two groups of the
+register block's region, and marks them in ``eco/spares.csv``, the top's
+spare table of release 1.5. The table gives what each region holds after
+it, counting the tie cells.
+
+.. table:: Spare cells of release 1.5
+
+   =============================  ======  =====  =====  =================
+   Region                         Groups  Cells  Taken  Flops left
+   =============================  ======  =====  =====  =================
+   Register block, g00            1       13     7      0
+   Register block, g01            1       13     9      1 (``clk_core``)
+   Rest of the top's center       22      286    0      22 (``clk_core``)
+   Edge gaps                      8       96     0      none (flopless)
+   Each partition                 27      351    0      27 (``clk_core``)
+   =============================  ======  =====  =====  =================
+
+``spare_g00_dff`` was the only spare flop on ``clk_fabric``, so a later
+metal-only change of the register block has no fabric flop left and must
+make do with logic or wait for a change of the base layers. The taken
+cells' inputs are no longer tied and their outputs drive the change, so the
+floorplan check judges them by the release 1.5 table and holds every other
+spare cell to release 1.4's rules.
+
+9.3 What software sees
+----------------------
+
+Software reads ID ``0x46455203`` and tells release 1.5 from 1.4 by it. A
+boot loop that writes whole register windows no longer takes a bus fault
+on the read-only words: each such write ends with OKAY and changes
+nothing, and WRITE_IGNORED reads 1 at the next STATUS read. That read
+clears it, so software that polls STATUS for COPY_BUSY or LINK_UP also
+clears it, and should read it where it wants to know of stray writes. Every
+other refused access (another size or alignment, an unmapped address, a
+refused CONFIG value, a counter read in core reset) still ends with ERROR
+and leaves the bit as it is. The fabric reset clears the bit; the core reset
+does not.
+
+9.4 Figures
+-----------
+
+The table gives release 1.5 against release 1.4, both from run r34 on
+commit ``75be50d``, which builds and signs off both tops with release
+1.4's partition.
+
+.. table:: Release 1.5 against release 1.4 (run r34)
+
+   ==================================  ===============  ===============
+   Figure                              Release 1.4      Release 1.5
+   ==================================  ===============  ===============
+   Setup at SS, top and flat           +18.7, +13.6 ps  +18.0, +14.9 ps
+   Hold at FF, top and flat            +2.81, +3.1 ps   +2.81, +3.1 ps
+   Router power at the workload        113.90 mW        113.90 mW
+   Router power at low load            not measured     74.93 mW
+   Clock latency, insertion and skew   unchanged        unchanged
+   Pins, outline, abstract             frozen tables    unchanged
+   ID                                  0x46455202       0x46455203
+   ==================================  ===============  ===============
+
+The ECO top's timing views are written from its own extraction, and the
+paths through the changed gates run on ``clk_fabric`` with over 280 ps of
+setup slack against the bus's budgets of 1,000 ps at 2 ns. The
+constraints of both releases are the same files.

@@ -2174,35 +2174,31 @@ pin, and the ECO stage applies it from there.
 
 .. table:: Spare cells taken by ECO 2
 
-   =================  ======================================  ==============================
-   Cell               Inputs                                  Output net
-   =================  ======================================  ==============================
-   spare_g01_nor0     ``_18482_`` (ID), ``_10923_`` (STATUS)  eco2_not_id_status
-   spare_g01_nand0    eco2_not_id_status, ``_10928_``         eco2_read_only
-                      (not a counter)
-   spare_g01_nor1     ``_10931_`` (read), ``_10933_``         eco2_word_write
-                      (not an aligned word)
-   spare_g01_nand1    eco2_word_write, eco2_read_only         eco2_not_ignored
-   spare_g01_inv0     eco2_not_ignored                        eco2_ignored
-   spare_g00_nand0    ``_10938_`` (idle and transfer),        eco2_no_transfer
-                      eco2_not_ignored
-   spare_g00_nand1    ``_21873_`` (transfer and refusal),     eco2_ignored_set_n
-                      eco2_ignored
-   spare_g01_inv1     eco2_ignored_set_n                      eco2_ignored_set
-   spare_g01_xor2     ``_21873_``, eco2_ignored_set           eco2_refused_transfer
-   spare_g00_inv0     ``_18476_`` (STATUS read select, low)   eco2_status_read
-   spare_g00_aoi22    ``_10939_`` (read word load),           eco2_write_ignored_kept
-                      eco2_status_read, eco2_write_ignored_n
-                      (twice)
-   spare_g00_nor0     eco2_ignored_set, eco2_write_ignored_kept  eco2_write_ignored_hold_n
-   spare_g00_nor1     ``_10911_`` (fabric reset),             eco2_write_ignored_next
+   =================  ==================================================  ===========================
+   Cell               Inputs                                              Output net
+   =================  ==================================================  ===========================
+   spare_g01_nor0     ``_18482_`` (ID), ``_10923_`` (STATUS)              eco2_not_id_status
+   spare_g01_nand0    eco2_not_id_status, ``_10928_`` (not a counter)     eco2_read_only
+   spare_g01_nor1     ``_10931_`` (read), ``_10933_`` (not an aligned     eco2_word_write
+                      word)
+   spare_g01_nand1    eco2_word_write, eco2_read_only                     eco2_not_ignored
+   spare_g01_inv0     eco2_not_ignored                                    eco2_ignored
+   spare_g00_nand0    ``_10938_`` (idle and transfer), eco2_not_ignored   eco2_no_transfer
+   spare_g00_nand1    ``_21873_`` (transfer and refusal), eco2_ignored    eco2_ignored_set_n
+   spare_g01_inv1     eco2_ignored_set_n                                  eco2_ignored_set
+   spare_g01_xor2     ``_21873_``, eco2_ignored_set                       eco2_refused_transfer
+   spare_g00_inv0     ``_18476_`` (STATUS read select, low)               eco2_status_read
+   spare_g00_aoi22    ``_10939_`` (read word load), eco2_status_read,     eco2_write_ignored_kept
+                      eco2_write_ignored_n (twice)
+   spare_g00_nor0     eco2_ignored_set, eco2_write_ignored_kept           eco2_write_ignored_hold_n
+   spare_g00_nor1     ``_10911_`` (fabric reset),                         eco2_write_ignored_next
                       eco2_write_ignored_hold_n
-   spare_g00_dff      eco2_write_ignored_next, clock          eco2_write_ignored_n (QN)
+   spare_g00_dff      eco2_write_ignored_next, clock                      eco2_write_ignored_n (QN)
                       ``clknet_leaf_4_clk_fabric``
-   spare_g01_oai22    ``_18526_`` (twice), eco2_write_ignored_n,  eco2_read_bit6
+   spare_g01_oai22    ``_18526_`` (twice), eco2_write_ignored_n,          eco2_read_bit6
                       ``_18476_``
-   spare_g01_aoi22    ``_18454_`` (twice), ``_18483_`` (twice)  eco2_read_bit0_n
-   =================  ======================================  ==============================
+   spare_g01_aoi22    ``_18454_`` (twice), ``_18483_`` (twice)            eco2_read_bit0_n
+   =================  ==================================================  ===========================
 
 .. table:: Existing pins moved by ECO 2
 
