@@ -48,7 +48,7 @@ module rtr_regs
   // Register map
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE      = 32'h4645_5202;
+  localparam logic [31:0] ID_VALUE      = 32'h4645_5203;
   localparam logic [9:0]  WORD_ID       = 10'd0;
   localparam logic [9:0]  WORD_CONFIG   = 10'd1;
   localparam logic [9:0]  WORD_STATUS   = 10'd2;
@@ -73,6 +73,7 @@ module rtr_regs
   logic        snapshot_ack_seen;
   logic        core_in_reset;
   logic [3:0]  link_up_seen;
+  logic        write_ignored;
 
   // ==========================================================================
   // Synchronizers from the core domain
@@ -117,6 +118,9 @@ module rtr_regs
   // Address phase decode
   // ==========================================================================
 
+  logic        access;
+  logic        read_only;
+  logic        ignored;
   logic        transfer;
   logic [9:0]  word;
   logic        is_id;
@@ -127,12 +131,21 @@ module rtr_regs
   logic        copy_busy;
   logic [31:0] read_value;
 
-  assign transfer   = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign access     = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign word       = ahb_haddr[11:2];
   assign is_id      = word == WORD_ID;
   assign is_config  = word == WORD_CONFIG;
   assign is_status  = word == WORD_STATUS;
   assign is_counter = (word >= WORD_COUNTER) & (word <= WORD_LAST);
+
+  // A word write to ID, STATUS or a counter is no transfer for the logic
+  // below, so it ends with OKAY and no wait state and only sets
+  // WRITE_IGNORED. It needs no state term: an address phase ends only with
+  // ahb_hready high, and that happens only in DATA_IDLE.
+  assign read_only = is_id | is_status | is_counter;
+  assign ignored   = access & ahb_hwrite & (ahb_hsize == SIZE_WORD)
+                   & (ahb_haddr[1:0] == 2'b00) & read_only;
+  assign transfer  = access & !ignored;
 
   assign refused = (ahb_hsize != SIZE_WORD)
                  | (ahb_haddr[1:0] != 2'b00)
@@ -147,7 +160,7 @@ module rtr_regs
     if (is_config)
       read_value = {config_value.enable, 3'b000, config_value[27:0]};
     if (is_status)
-      read_value = {26'd0, link_up_seen, copy_busy, core_in_reset};
+      read_value = {25'd0, write_ignored, link_up_seen, copy_busy, core_in_reset};
   end
 
   // ==========================================================================
@@ -274,6 +287,21 @@ module rtr_regs
     end else begin
       hrdata_next = read_value;
     end
+  end
+
+  // ==========================================================================
+  // WRITE_IGNORED
+  // ==========================================================================
+
+  // Set by an ignored write and cleared by the STATUS read that returns it.
+  // Both end an address phase, and only one ends at an edge.
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn)
+      write_ignored <= 1'b0;
+    else if (ignored)
+      write_ignored <= 1'b1;
+    else if (read_taken & is_status)
+      write_ignored <= 1'b0;
   end
 
   rtr_gated_bank #(

@@ -30,7 +30,7 @@ module reset_read_tb;
   localparam logic [11:0] ADDR_STATUS  = 12'h008;
   localparam logic [11:0] ADDR_COUNTER = 12'h010;
   localparam int          COUNTERS     = 11;
-  localparam logic [31:0] ID_VALUE     = 32'h4645_5202;
+  localparam logic [31:0] ID_VALUE     = 32'h4645_5203;
 
   // This chip at (0, 0) of a 3 x 3 torus, ENABLE set
   localparam logic [31:0] CONFIG_OPEN  = 32'h8000_2200;
@@ -45,6 +45,7 @@ module reset_read_tb;
   int          reads    = 0;
   string       phase    = "power-up";
   logic [31:0] config_expect;
+  logic [31:0] status_expect;
   logic [31:0] counter_expect [COUNTERS];
 
   // ==========================================================================
@@ -224,11 +225,12 @@ module reset_read_tb;
     end
   endtask
 
-  // STATUS: LINK_UP and the upper bits 0 with every peer down. CORE_RESET
-  // and COPY_BUSY come from synchronizers that the bus reset leaves alone,
-  // so they are printed and not judged.
+  // STATUS: LINK_UP and the upper bits 0 with every peer down, and
+  // WRITE_IGNORED 0 after a bus reset. CORE_RESET and COPY_BUSY come from
+  // synchronizers that the bus reset leaves alone, so they are printed and
+  // not judged.
   task automatic first_registers();
-    expect_read(ADDR_STATUS, 32'h0, 32'hffff_fffc, "STATUS");
+    expect_read(ADDR_STATUS, status_expect, 32'hffff_fffc, "STATUS");
     expect_read(ADDR_CONFIG, config_expect, 32'hffff_ffff, "CONFIG");
     expect_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
   endtask
@@ -259,6 +261,7 @@ module reset_read_tb;
   task automatic first_reads();
     if (run_case != "core") begin
       config_expect = '0;
+      status_expect = '0;
       first_registers();
     end
     if (run_case != "fabric") begin
@@ -375,6 +378,7 @@ module reset_read_tb;
     rst_core_n  = 1'b1;
     ahb_hresetn = 1'b1;
     config_expect = '0;
+    status_expect = '0;
     foreach (counter_expect[index]) counter_expect[index] = '0;
 
     // From X. A reset alone follows the other domain's reset, so that the
@@ -390,11 +394,14 @@ module reset_read_tb;
     case_resets();
     first_reads();
 
-    // From a known state: every counter counts, and the read data holds ID.
-    // A four-state run takes an unknown gate enable as a clock edge, so only
-    // known values show a gate that stays shut in a reset.
+    // From a known state: every counter counts, WRITE_IGNORED is set by a
+    // write to ID, and the read data holds ID. A four-state run takes an
+    // unknown gate enable as a clock edge, so only known values show a gate
+    // that stays shut in a reset. A core reset alone keeps WRITE_IGNORED.
     phase = "from counts";
     load_counters();
+    bus_write(ADDR_ID, 32'hffff_ffff);
+    status_expect = 32'h0000_0040;
     bus_read(ADDR_ID, data, error);
     rest_inputs(1'bx);
     case_resets();
