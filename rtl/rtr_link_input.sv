@@ -22,6 +22,7 @@ module rtr_link_input
   // Peer up bit, from the send side
   input  logic                out_up,
   output logic                link_up,
+  output logic                link_up_next,
 
   // Input register
   output logic                ir_valid,
@@ -74,7 +75,8 @@ module rtr_link_input
     end
   end
 
-  assign link_up = in_up & peer_up;
+  assign link_up      = in_up & peer_up;
+  assign link_up_next = core_open & out_up;
 
   // ==========================================================================
   // Input register

@@ -9,6 +9,7 @@ module rtr_link_output
   input  logic                clk_core,
   input  logic                core_reset,
   input  logic                link_up,
+  input  logic                link_up_next,
   input  logic                scan_en,
 
   // Crossbar output
@@ -88,6 +89,9 @@ module rtr_link_output
     end
   end
 
+  // The allocator reads the counts in the cycle of its grant, so a count is
+  // cleared at the edge that begins a down cycle as well as at the edge after
+  // it. The link state of the coming cycle is that of the up bits' inputs.
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     logic [CRED_W-1:0] count;
     logic [CRED_W-1:0] count_up;
@@ -102,7 +106,7 @@ module rtr_link_output
     always_ff @(posedge clk_core) begin
       if (core_reset) begin
         count <= 5'd0;
-      end else if (!link_up) begin
+      end else if (!link_up | !link_up_next) begin
         count <= 5'd0;
       end else if (spend) begin
         count <= count_down;
@@ -119,5 +123,10 @@ module rtr_link_output
     a_credit_spent: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
       !spend || (count_up != '0));
   end
+
+  // A flit reaches the output register two cycles after its grant, and no
+  // grant is made toward a link in a cycle in which it is down
+  a_grant_link_up: assert property (@(posedge clk_core) disable iff (!checks_on || core_reset !== 1'b0)
+    !xb_valid || $past(link_up, 2));
 
 endmodule

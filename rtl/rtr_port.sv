@@ -80,6 +80,7 @@ module rtr_port
   // ==========================================================================
 
   logic         link_up;
+  logic         link_up_next;
   logic         ir_valid;
   logic [1:0]   ir_vc;
   logic [255:0] ir_flit;
@@ -101,6 +102,7 @@ module rtr_port
     .in_up         (in_up),
     .out_up        (out_up),
     .link_up       (link_up),
+    .link_up_next  (link_up_next),
     .ir_valid      (ir_valid),
     .ir_vc         (ir_vc),
     .ir_flit       (ir_flit),
@@ -249,21 +251,22 @@ module rtr_port
   logic drop_output;
 
   rtr_link_output u_output (
-    .clk_core   (clk_core),
-    .core_reset (core_reset),
-    .link_up    (link_up),
-    .scan_en    (scan_en),
-    .xb_valid   (xb_valid),
-    .xb_vc      (xb_vc),
-    .xb_flit    (xb_flit),
-    .xb_side    (xb_side),
-    .out_valid  (out_valid),
-    .out_vc     (out_vc),
-    .out_flit   (out_flit),
-    .out_side   (out_side),
-    .out_credit (out_credit),
-    .cred_count (cred_count),
-    .drop       (drop_output)
+    .clk_core     (clk_core),
+    .core_reset   (core_reset),
+    .link_up      (link_up),
+    .link_up_next (link_up_next),
+    .scan_en      (scan_en),
+    .xb_valid     (xb_valid),
+    .xb_vc        (xb_vc),
+    .xb_flit      (xb_flit),
+    .xb_side      (xb_side),
+    .out_valid    (out_valid),
+    .out_vc       (out_vc),
+    .out_flit     (out_flit),
+    .out_side     (out_side),
+    .out_credit   (out_credit),
+    .cred_count   (cred_count),
+    .drop         (drop_output)
   );
 
   // ==========================================================================
