@@ -268,24 +268,32 @@ module rtr_regs
   // ==========================================================================
 
   // The word loads at the end of a read's address phase, or with the counter
-  // that its snapshot brought. The bus reset opens the gate as well, so that
-  // the word is cleared while no read loads it.
+  // that its snapshot brought, and is cleared during the bus reset. The reset
+  // may be asserted at any time, so the clear comes through a synchronizer
+  // and never reaches the gate's enable within an edge's setup window.
+  logic        bus_reset_released;
   logic        read_taken;
   logic        counter_taken;
   logic        hrdata_load;
   logic [31:0] hrdata_next;
 
+  rtr_sync u_bus_reset_sync (
+    .clk (clk_fabric),
+    .d   (ahb_hresetn),
+    .q   (bus_reset_released)
+  );
+
   assign read_taken    = (state == DATA_IDLE) & transfer & !refused & !ahb_hwrite & !is_counter;
   assign counter_taken = (state == DATA_COUNTER) & !core_in_reset & snapshot_request & snapshot_ack_seen;
-  assign hrdata_load   = !ahb_hresetn | read_taken | counter_taken;
+  assign hrdata_load   = !bus_reset_released | read_taken | counter_taken;
 
   always_comb begin
-    if (!ahb_hresetn) begin
-      hrdata_next = '0;
-    end else if (counter_taken) begin
+    if (counter_taken) begin
       hrdata_next = snapshot[counter_index];
-    end else begin
+    end else if (read_taken) begin
       hrdata_next = read_value;
+    end else begin
+      hrdata_next = '0;
     end
   end
 
@@ -322,20 +330,28 @@ module rtr_regs
   // register is loaded in that edge alone. It then holds through the whole
   // handshake, and the minimum length of either reset outlasts a request
   // still in flight through the other domain's synchronizer.
+  //
+  // The request rises one edge after the load. A bus reset asserted near the
+  // edge of the load may leave the holding register part loaded, but it is
+  // then low at the next edge and the request stays low. One asserted near
+  // the edge of the request finds the holding register whole.
   logic copy_idle;
   logic copy_start;
+  logic copy_loaded;
 
-  assign copy_idle  = !copy_request & !copy_ack_seen;
+  assign copy_idle  = !copy_loaded & !copy_request & !copy_ack_seen;
   assign copy_start = copy_idle & (pending | copy_wanted_seen);
-  assign copy_busy  = pending | copy_wanted_seen | (copy_request & !copy_ack_seen);
+  assign copy_busy  = pending | copy_wanted_seen | copy_loaded | (copy_request & !copy_ack_seen);
 
   always_ff @(posedge clk_fabric) begin
     if (!ahb_hresetn) begin
       pending      <= 1'b1;
+      copy_loaded  <= 1'b0;
       copy_request <= 1'b0;
     end else begin
-      pending <= (pending & !copy_start) | config_written;
-      if (copy_start)
+      pending     <= (pending & !copy_start) | config_written;
+      copy_loaded <= copy_start;
+      if (copy_loaded)
         copy_request <= 1'b1;
       else if (copy_ack_seen)
         copy_request <= 1'b0;
