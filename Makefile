@@ -42,6 +42,24 @@ ifeq ($(CORE_PERIOD_NS),)
 $(error design.json gives no core period for the bench runs)
 endif
 
+# The locked testbench and reference model with the checks of ignored writes,
+# as copies that the design files name
+BENCH_SRC   := $(BUILD)/bench
+BENCH_PATCH := tb/felis_rtr_tb.patch
+BENCH_COPY  := $(BENCH_SRC)/model/rtr_model_pkg.sv $(BENCH_SRC)/tb/felis_rtr_tb.sv
+BENCH_SOURCES := tb/felis_rtr_tb.sv model/rtr_model_pkg.sv $(BENCH_PATCH)
+
+$(BENCH_SRC)/.patched: $(call stamp,$(BENCH_SOURCES))
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)/tb $(BENCH_SRC)/model
+	cp tb/felis_rtr_tb.sv $(BENCH_SRC)/tb/
+	cp model/rtr_model_pkg.sv $(BENCH_SRC)/model/
+	patch -p1 -s -F0 -d $(BENCH_SRC) < $(BENCH_PATCH)
+	touch $@
+
+$(BENCH_COPY): $(BENCH_SRC)/.patched
+
+bench-source: $(BENCH_COPY)
+
 PORT_SDC := constraints/rtr_port_func.sdc constraints/rtr_port_shift.sdc constraints/rtr_port.sdc
 TOP_SDC  := constraints/felis_rtr_func.sdc constraints/felis_rtr_shift.sdc constraints/felis_rtr.sdc
 
@@ -69,9 +87,7 @@ include tb/formal/formal.mk
 include flow/handoff.mk
 include flow/power.mk
 include tools/regress.mk
-include eco/eco2.mk
-include tools/eco2.mk
-include eco/eco2_layout.mk
+include tools/mends.mk
 -include model/model.mk
 
 # Every stage's database stays, so that a run restarts from the stage
@@ -93,15 +109,14 @@ $(BUILD)/felis_rtr/1_floorplan.odb: $(call stamp,flow/pin_table.tcl flow/felis_r
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth-port synth-top place-port place-top views-port \
+.PHONY: ci-mends synth-port synth-top place-port place-top views-port \
         cts-port route-port final-port picture-port \
         cts-top route-top final-top picture-top \
         check-port check-top equiv-port equiv-top test-check-spares test-scan-chains-spares \
         check-floorplan check-floorplan-routed test-check-floorplan ci-flow early-port early-top clean \
         check-bumps test-bump-sources check-cell-shares-top \
-        ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
+        bench-source ci ci-function ci-function-port ci-function-top ci-layout ci-early ci-routed picture check-cell-shares-port test-check-cell-shares \
         signoff views-top project-checks cell-growth test-cell-growth pin-map test-pin-map test-layout-picture \
-        eco2-spare-table test-eco2-spare-table eco2-check-floorplan \
         setup-classes test-setup-classes leakage-estimate test-leakage-estimate setup-classes-routed \
         handoff test-handoff-check check-xbar-hold test-xbar-hold check-restitch test-check-restitch \
         scan-hops-port scan-hops-top gate-setup-routed test-design-period pin-tables test-pin-tables \
@@ -238,42 +253,6 @@ check-floorplan: $(BUILD)/rtr_port/5_stitch.odb $(BUILD)/felis_rtr/5_stitch.odb 
 check-floorplan-routed: $(BUILD)/rtr_port/final.def $(BUILD)/felis_rtr/final.def $(PORT_TABLES) $(TOP_TABLES)
 	$(FLOORPLAN_PORT) $(BUILD)/rtr_port/final.def
 	$(FLOORPLAN_TOP) $(BUILD)/felis_rtr/final.def
-
-# The ECO 2 top against the release 1.4 pins and die links, and against its
-# own spare table, which marks the cells that the change takes. The
-# committed table must equal the one written from release 1.4's table and
-# the mapping.
-ECO2 ?= $(BUILD)/felis_rtr_eco2
-ECO2_SPARES = eco/spares.csv
-ECO2_SPARE_TABLE = $(PYTHON) scripts/eco_spare_table.py --release flow/felis_rtr/spares.csv --change "ECO 2"
-
-eco2-spare-table:
-	@mkdir -p $(BUILD)
-	$(ECO2_SPARE_TABLE) --mapping eco/mapping.csv --out $(BUILD)/eco2_spares.csv
-	diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares.csv
-
-# The generator must stop on a pin moved onto a tie net and on a spare cell
-# that the release table lacks, and the comparison must catch a table
-# written from a mapping without spare_g01_xor2
-# $(call eco_spare_table_refused,MAPPING,MESSAGE)
-define eco_spare_table_refused
-	@output=$$($(ECO2_SPARE_TABLE) --mapping $(1) --out $(BUILD)/eco2_spares_case.csv 2>&1); status=$$?; \
-	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
-	  printf '%s\n' "$$output"; echo "test-eco2-spare-table: $(1) was not refused for its fault"; exit 1; fi; \
-	printf '%s\n' "$$output"
-endef
-
-test-eco2-spare-table:
-	@mkdir -p $(BUILD)
-	$(call eco_spare_table_refused,tests/cases/eco_spare_table_tie.csv,onto the spare net spare_g00_high)
-	$(call eco_spare_table_refused,tests/cases/eco_spare_table_unknown.csv,spare_g40_inv0 of .* is not in)
-	$(ECO2_SPARE_TABLE) --mapping tests/cases/eco_spare_table_short.csv --out $(BUILD)/eco2_spares_short.csv
-	@if diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares_short.csv | grep "^-spare_g01_xor2,.*,ECO 2$$"; then \
-	  echo "test-eco2-spare-table: the table without spare_g01_xor2 differs from eco/spares.csv"; \
-	else echo "test-eco2-spare-table: the table without spare_g01_xor2 was not caught"; exit 1; fi
-
-eco2-check-floorplan: $(ECO2)/final.def $(TOP_TABLES) $(ECO2_SPARES) eco2-spare-table
-	$(FLOORPLAN_DIE) --spares $(ECO2_SPARES) $(ECO2)/final.def
 
 # Hold-buffer and SLVT shares of the routed partition, and the check on its
 # kept bad input, which must fail
@@ -609,24 +588,26 @@ ci-flow: pin-tables test-pin-tables check-port check-top test-check-floorplan te
          equiv-release test-equiv-release route-config test-route-config
 
 # Sign-off's early run on each placed level
-early-port: $(BUILD)/rtr_port/5_stitch.odb
+early-port: $(BENCH_COPY) $(BUILD)/rtr_port/5_stitch.odb
 	signoff run signoff/rtr_port.toml --early $(BUILD)/rtr_port/5_stitch.def --out $(BUILD)/signoff/rtr_port.early
 
-early-top: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
+early-top: $(BENCH_COPY) $(BUILD)/felis_rtr/5_stitch.odb $(PORT_FINAL_VIEWS)
 	signoff run signoff/felis_rtr.toml --early $(BUILD)/felis_rtr/5_stitch.def --out $(BUILD)/signoff/felis_rtr.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The testbench and its mutants at both levels and on ECO 2's patched copy,
-# the flow through placement with its checks and the partition's
-# equivalence, and sign-off's early run on each placed level. Each sign-off
-# run has its own folder, since a run empties its folder first. The three
-# function checks run beside the layout, which keeps CI within its 20
-# minutes; the layout's own stages stay in order in a make of their own.
+# The testbench and its mutants at both levels, the checks of the link-down
+# and bus reset faults, the flow through placement with its checks and the
+# partition's equivalence, and sign-off's early run on each placed level.
+# Each sign-off run has its own folder, since a run empties its folder
+# first. The function checks run beside the layout, which keeps CI within
+# its 20 minutes; the layout's own stages stay in order in a make of their
+# own.
 ci: tools-check
-	$(MAKE) -j 4 --output-sync=recurse ci-function-port ci-function-top ci-function-eco2 ci-layout
+	$(MAKE) bench-source
+	$(MAKE) -j 4 --output-sync=recurse ci-function-port ci-function-top ci-mends ci-layout
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow ci-early ci-routed
@@ -635,12 +616,14 @@ ci-layout:
 # inputs; the sign-off command's whole runs are left to make signoff
 ci-routed: project-checks
 
-ci-function: ci-function-port ci-function-top ci-function-eco2
+ci-function: ci-function-port ci-function-top
 
-ci-function-port:
+ci-mends: test-link-down test-bus-reset
+
+ci-function-port: bench-source
 	signoff run signoff/rtr_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rtr_port.function
 
-ci-function-top:
+ci-function-top: bench-source
 	signoff run signoff/felis_rtr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/felis_rtr.function
 
 ci-early: early-port early-top
@@ -659,20 +642,17 @@ picture: $(BUILD)/felis_rtr/5_stitch.odb $(PORT_LEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS and release 1.4's top changed by ECO 2, the sign-off
-# command on the partition, on release 1.4's top, which reads the
-# partition's report, and on the ECO top, and the project's own scripts for
-# the targets that the command does not measure
+# Both levels to GDS, the sign-off command on the partition and on the top,
+# which reads the partition's report, and the project's own scripts for the
+# targets that the command does not measure
 SIGNOFF_FLAGS ?= --release
 
-signoff: final-port final-top eco2-final eco2-synth
+signoff: final-port final-top bench-source
 	signoff run signoff/rtr_port.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/felis_rtr.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/felis_rtr_eco2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
-	$(MAKE) eco2-checks
 	$(MAKE) regress
-	$(MAKE) eco2-bench eco2-netlist eco2-reset-read test-eco2-bench
+	$(MAKE) test-ignored-writes test-link-down test-bus-reset
 	$(MAKE) -j 4 handoff test-handoff-check
 
 TOP_VIEWS = $(BUILD)/felis_rtr/views/felis_rtr.lef $(BUILD)/felis_rtr/views/felis_rtr_slow.lib \

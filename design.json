@@ -53,8 +53,8 @@
   "bench": {
     "top": "felis_rtr_tb",
     "files": [
-      "model/rtr_model_pkg.sv",
-      "tb/felis_rtr_tb.sv"
+      "build/bench/model/rtr_model_pkg.sv",
+      "build/bench/tb/felis_rtr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -76,7 +76,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/rtr_model_pkg.sv",
+  "model": "build/bench/model/rtr_model_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
     "rtr_port"

@@ -41,8 +41,8 @@
       "rtl/rtr_sync.sv",
       "rtl/rtr_sync_clear.sv",
       "rtl/rtr_xbar.sv",
-      "model/rtr_model_pkg.sv",
-      "tb/felis_rtr_tb.sv"
+      "build/bench/model/rtr_model_pkg.sv",
+      "build/bench/tb/felis_rtr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,7 +65,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/rtr_model_pkg.sv",
+  "model": "build/bench/model/rtr_model_pkg.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

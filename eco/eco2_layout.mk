@@ -206,3 +206,43 @@ eco2-checks: $(ECO2)/reports/eco_paths.txt $(ECO2)/reports/masks.txt $(ECO2)/rep
 	$(PYTHON) scripts/bump_sources.py $(ECO2)/final.def --out $(ECO2)/bumps.toml
 	diff -u signoff/felis_rtr_bumps.toml $(ECO2)/bumps.toml
 	@echo "eco2-checks: every check of the ECO top passed"
+
+# ----------------------------------------------------------------------------
+# Spare table and floorplan check of the ECO top
+# ----------------------------------------------------------------------------
+
+# The ECO 2 top against the release 1.4 pins and die links, and against its
+# own spare table, which marks the cells that the change takes. The
+# committed table must equal the one written from release 1.4's table and
+# the mapping.
+ECO2 ?= $(BUILD)/felis_rtr_eco2
+ECO2_SPARES = eco/spares.csv
+ECO2_SPARE_TABLE = $(PYTHON) scripts/eco_spare_table.py --release flow/felis_rtr/spares.csv --change "ECO 2"
+
+eco2-spare-table:
+	@mkdir -p $(BUILD)
+	$(ECO2_SPARE_TABLE) --mapping eco/mapping.csv --out $(BUILD)/eco2_spares.csv
+	diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares.csv
+
+# The generator must stop on a pin moved onto a tie net and on a spare cell
+# that the release table lacks, and the comparison must catch a table
+# written from a mapping without spare_g01_xor2
+# $(call eco_spare_table_refused,MAPPING,MESSAGE)
+define eco_spare_table_refused
+	@output=$$($(ECO2_SPARE_TABLE) --mapping $(1) --out $(BUILD)/eco2_spares_case.csv 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q "$(2)"; then \
+	  printf '%s\n' "$$output"; echo "test-eco2-spare-table: $(1) was not refused for its fault"; exit 1; fi; \
+	printf '%s\n' "$$output"
+endef
+
+test-eco2-spare-table:
+	@mkdir -p $(BUILD)
+	$(call eco_spare_table_refused,tests/cases/eco_spare_table_tie.csv,onto the spare net spare_g00_high)
+	$(call eco_spare_table_refused,tests/cases/eco_spare_table_unknown.csv,spare_g40_inv0 of .* is not in)
+	$(ECO2_SPARE_TABLE) --mapping tests/cases/eco_spare_table_short.csv --out $(BUILD)/eco2_spares_short.csv
+	@if diff -u $(ECO2_SPARES) $(BUILD)/eco2_spares_short.csv | grep "^-spare_g01_xor2,.*,ECO 2$$"; then \
+	  echo "test-eco2-spare-table: the table without spare_g01_xor2 differs from eco/spares.csv"; \
+	else echo "test-eco2-spare-table: the table without spare_g01_xor2 was not caught"; exit 1; fi
+
+eco2-check-floorplan: $(ECO2)/final.def $(TOP_TABLES) $(ECO2_SPARES) eco2-spare-table
+	$(FLOORPLAN_DIE) --spares $(ECO2_SPARES) $(ECO2)/final.def

@@ -6,12 +6,9 @@
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_REPORTS   ?= $(HANDOFF)/check
 
-# Release 1.5 is the ECO 2 top with release 1.4's partition; release 1.4's
-# set is HANDOFF_RELEASE=1.4 HANDOFF_TOP=$(BUILD)/felis_rtr
-# HANDOFF_TOP_SPARES=flow/felis_rtr/spares.csv
-HANDOFF_RELEASE    ?= 1.5
-HANDOFF_TOP        ?= $(BUILD)/felis_rtr_eco2
-HANDOFF_TOP_SPARES ?= eco/spares.csv
+HANDOFF_RELEASE    ?= 1.6
+HANDOFF_TOP        ?= $(BUILD)/felis_rtr
+HANDOFF_TOP_SPARES ?= flow/felis_rtr/spares.csv
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 HANDOFF_LEVELS    := rtr_port felis_rtr

@@ -259,7 +259,7 @@ power-low-load:
 	$(MAKE) power-low-load-top
 	$(MAKE) power-low-load-table
 
-power-low-load-port: $(foreach copy,$(LOW_LOAD_COPIES),$(LOW_LOAD)/rtr_port_$(copy).json)
+power-low-load-port: $(BENCH_COPY) $(foreach copy,$(LOW_LOAD_COPIES),$(LOW_LOAD)/rtr_port_$(copy).json)
 	signoff run signoff/rtr_port.toml --only power,lvs -D power=$(LOW_LOAD_SELECTION) -j 4 --out $(LOW_LOAD_PORT)
 	@for copy in $(LOW_LOAD_COPIES); do \
 	  echo "signoff run signoff/rtr_port.toml --only power -D power=$(LOW_LOAD_SELECTION)" \
@@ -268,7 +268,7 @@ power-low-load-port: $(foreach copy,$(LOW_LOAD_COPIES),$(LOW_LOAD)/rtr_port_$(co
 	    -D design_file=$(LOW_LOAD)/rtr_port_$$copy.json -j 4 --out $(LOW_LOAD_PORT)_$$copy || exit 1; \
 	done
 
-power-low-load-top:
+power-low-load-top: $(BENCH_COPY)
 	signoff run $(LOW_LOAD_TOP_TOML) --only power -D power=$(LOW_LOAD_SELECTION) \
 	  -D port_report=$(LOW_LOAD_PORT)/report.json -j 4 --out $(LOW_LOAD_TOP)
 

@@ -83,7 +83,7 @@ OUT_HELD_FIRED     = grep -q 'Assertion failed in .*\.u_eject\.a_out_held'
 # the bypass order of its queue, the partition's 11 (its last prefetch entry
 # loading with the entry empty) the last entry's load check, and the top's
 # 11 (the local output register loading in every cycle) its hold check.
-assertion-mutants:
+assertion-mutants: $(BENCH_COPY)
 	$(call assertion_bench,assertion_rtl,)
 	cd $(FORMAL)/assertion_rtl && $(STALL_RUN)
 	grep -q '^BENCH PASS' $(FORMAL)/assertion_rtl/stall_stream.log
@@ -105,7 +105,7 @@ assertion-mutants:
 	@echo "assertion mutant felis_rtr_11: a_out_held fired, RTL passed"
 
 # A mutant that turns the bypass off keeps the order, so the check must fail
-test-assertion-mutants:
+test-assertion-mutants: $(BENCH_COPY)
 	$(call assertion_bench,assertion_bad,tests/cases/assertion_mutant_bad.patch)
 	cd $(FORMAL)/assertion_bad && $(STALL_RUN) || true
 	! $(BYPASS_ORDER_FIRED) $(FORMAL)/assertion_bad/stall_stream.log
