@@ -39,10 +39,9 @@ define regress_build
 	printf '%s\n' $(call regress_files,$(2)) > $(1)/files.f
 endef
 
-REGRESS_RELEASE_SOURCES := $(TOP_RTL) $(shell $(PYTHON) scripts/design_files.py --bench design.json) \
-                           design.json $(REGRESS_MACROS) tools/regress.mk
+REGRESS_RELEASE_SOURCES := $(TOP_RTL) $(BENCH_SOURCES) design.json $(REGRESS_MACROS) tools/regress.mk
 
-$(REGRESS)/release/obj/bench: $(call stamp,$(REGRESS_RELEASE_SOURCES))
+$(REGRESS)/release/obj/bench: $(BENCH_COPY) $(call stamp,$(REGRESS_RELEASE_SOURCES))
 	$(call regress_build,$(REGRESS)/release,design.json)
 
 # Core periods: the design's own and the 1.0 GHz grade, which a layout
@@ -72,7 +71,7 @@ endef
 # runs and the bench
 REGRESS_NETLISTS = $(CELL_MODELS) tb/macros/fakeregfile_64x64.sv $(BUILD)/felis_rtr/final.v $(PORT_NETLIST)
 
-$(REGRESS)/netlist/files.f: $(REGRESS_NETLISTS) $(call stamp,$(REGRESS_RELEASE_SOURCES))
+$(REGRESS)/netlist/files.f: $(BENCH_COPY) $(REGRESS_NETLISTS) $(call stamp,$(REGRESS_RELEASE_SOURCES))
 	@mkdir -p $(@D)
 	printf '%s\n' $(REGRESS_NETLISTS) rtl/rtr_pkg.sv \
 	  $$($(PYTHON) scripts/design_files.py --bench design.json) > $@
@@ -140,7 +139,7 @@ define reopen_fault
 	@grep -h -m 1 "^ERROR reopen: .*$(2)" $(REGRESS)/fault/$(1)/reset_core.log
 endef
 
-test-reopen: $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class1_closed.patch \
+test-reopen: $(BENCH_COPY) $(call stamp,tests/cases/reopen_late.patch tests/cases/reopen_class1_closed.patch \
                           $(REGRESS_RELEASE_SOURCES))
 	$(call reopen_fault,reopen_late,xm_in_up not sampled high)
 	$(call reopen_fault,reopen_class1_closed,loc_in_ready\[1\] not sampled high)
@@ -163,7 +162,7 @@ define regress_period_refused
 	printf '%s\n' "$$output" | tail -1
 endef
 
-test-regress-period: $(call stamp,tools/regress.py tests/cases/regress_period_override.json $(REGRESS_FAULT_SEEDS) \
+test-regress-period: $(BENCH_COPY) $(call stamp,tools/regress.py tests/cases/regress_period_override.json $(REGRESS_FAULT_SEEDS) \
                                   $(REGRESS_RELEASE_SOURCES))
 	@rm -rf $(REGRESS_PERIOD_TEST) && mkdir -p $(REGRESS_PERIOD_TEST)
 	$(call regress_period_refused,0,is not a positive time)
@@ -190,7 +189,7 @@ DIAG_COMMIT := d36230a
 # old check passes this seed at the design's 0.909 ns
 DIAG_PERIOD_NS := 1.0
 
-diag-reopen: $(call stamp,tb/diag/reopen_probe.sv $(REGRESS_RELEASE_SOURCES))
+diag-reopen: $(BENCH_COPY) $(call stamp,tb/diag/reopen_probe.sv $(REGRESS_RELEASE_SOURCES))
 	@mkdir -p $(REGRESS)/diag
 	git show $(DIAG_COMMIT):tb/felis_rtr_tb.sv > $(REGRESS)/diag/felis_rtr_tb.sv
 	$(POPPY) sim $(REGRESS_MACROS) $$($(PYTHON) scripts/design_files.py design.json) model/rtr_model_pkg.sv \
@@ -214,7 +213,7 @@ DUTY_RUNS   := workload long_count
 
 duty_files = $(REGRESS_MACROS) \
              $$($(PYTHON) scripts/design_files.py $(DUTY)/src/design.json | tr ' ' '\n' | sed 's,^,$(DUTY)/src/,') \
-             $$($(PYTHON) scripts/design_files.py --bench design.json)
+             model/rtr_model_pkg.sv tb/felis_rtr_tb.sv
 
 # $(call duty_check,LOG): the bench passed, every bank of the probe has its
 # row, some cycles were counted, and no bank changed with its enable low
@@ -299,7 +298,7 @@ endef
 
 .PHONY: reset-read test-reset-read
 
-reset-read: $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh $(REGRESS_RELEASE_SOURCES))
+reset-read: $(BENCH_COPY) $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh $(REGRESS_RELEASE_SOURCES))
 	@rm -rf $(RESET_READ)/rtl && mkdir -p $(RESET_READ)/rtl
 	printf '%s\n' $(call reset_read_files,design.json) > $(RESET_READ)/rtl/files.f
 	@$(foreach case,$(RESET_READ_CASES),$(foreach seed,$(RESET_READ_SEEDS),$(call reset_read_run,$(RESET_READ)/rtl,$(case),$(seed));))
@@ -329,8 +328,79 @@ define reset_read_fault
 	done
 endef
 
-test-reset-read: $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh tests/cases/reset_read_counter_load_only.patch \
+test-reset-read: $(BENCH_COPY) $(call stamp,tb/reset_read_tb.sv tb/netlist_dut.svh tests/cases/reset_read_counter_load_only.patch \
                               tests/cases/reset_read_hrdata_load_only.patch $(REGRESS_RELEASE_SOURCES))
 	$(call reset_read_fault,reset_read_counter_load_only,$(RESET_READ_CASES),first read of counter)
 	$(call reset_read_fault,reset_read_hrdata_load_only,both both_core_first fabric,ahb_hrdata is .* in the last fabric reset cycle)
 	@echo "test-reset-read: both bad inputs failed the check"
+
+# ----------------------------------------------------------------------------
+# Faults of the ignored writes
+# ----------------------------------------------------------------------------
+
+# Each bad register block must fail the regs run in every named part of the
+# ignored-write checks (parts apart by ';'): release 1.4's block, and the
+# block with each fault of tests/cases.
+IGNORED_FAULTS := $(REGRESS)/ignored_fault
+
+# $(call ignored_fault,NAME,PARTS[,RTL]): RTL is the folder copied before the
+# fault's patch, rtl/ by default
+define ignored_fault
+	@rm -rf $(IGNORED_FAULTS)/$(1) && mkdir -p $(IGNORED_FAULTS)/$(1)
+	$(if $(3),git archive $(3) rtl | tar -x -C $(IGNORED_FAULTS)/$(1),cp -r rtl $(IGNORED_FAULTS)/$(1)/rtl)
+	$(if $(wildcard tests/cases/eco2_$(1).patch),cd $(IGNORED_FAULTS)/$(1) && patch -s -p1 -F0 < $(CURDIR)/tests/cases/eco2_$(1).patch)
+	sed 's,"rtl/,"$(IGNORED_FAULTS)/$(1)/rtl/,' design.json > $(IGNORED_FAULTS)/$(1)/design.json
+	printf '%s\n' $(call regress_files,$(IGNORED_FAULTS)/$(1)/design.json) > $(IGNORED_FAULTS)/$(1)/files.f
+	$(POPPY) sim -f $(IGNORED_FAULTS)/$(1)/files.f --top felis_rtr_tb --seed 11 +test=regs \
+	  +period_ns=$(CORE_PERIOD_NS) > $(IGNORED_FAULTS)/$(1)/regs.log 2>&1 || true
+	@grep -q "^BENCH FAIL" $(IGNORED_FAULTS)/$(1)/regs.log || (echo "test-ignored-writes: $(1) passed the regs run"; exit 1)
+	@parts='$(2)'; IFS=';'; for part in $$parts; do \
+	  part=$${part# }; \
+	  grep -q "^ignored writes, $$part: FAIL" $(IGNORED_FAULTS)/$(1)/regs.log \
+	    || { echo "test-ignored-writes: $(1) passed the part '$$part'"; exit 1; }; \
+	done
+	@echo "test-ignored-writes: $(1):"; grep -h "^ignored writes, .*: FAIL" $(IGNORED_FAULTS)/$(1)/regs.log | sed 's/^/  /'
+endef
+
+# Release 1.4's block (commit 958e909) fails every part whose rule the
+# ignored writes changed
+IGNORED_RELEASE_COMMIT := 958e909
+IGNORED_RELEASE_PARTS  := ID; word writes to every read-only register; clearing read; \
+                          two counter reads with an ignored counter write between them; writes that are not taken; \
+                          ignored write then STATUS read back to back; STATUS read then ignored write back to back; \
+                          counter read and ignored write in a core reset; fabric reset with WRITE_IGNORED set; \
+                          both resets with WRITE_IGNORED set
+
+IGNORED_CASES := any_size any_alignment unselected idle unmapped core_reset no_clear clear_any_read clear_refused \
+                 reset_kept refused_sets set_late snapshot id_refused
+
+.PHONY: test-ignored-writes
+
+test-ignored-writes: $(BENCH_COPY) $(call stamp,tools/regress.mk $(REGRESS_RELEASE_SOURCES) \
+                     $(patsubst %,tests/cases/eco2_%.patch,$(IGNORED_CASES)))
+	$(call ignored_fault,release,$(IGNORED_RELEASE_PARTS),$(IGNORED_RELEASE_COMMIT))
+	$(call ignored_fault,any_size,refused writes to read-only addresses)
+	$(call ignored_fault,any_alignment,refused writes to read-only addresses)
+	$(call ignored_fault,unselected,writes that are not taken)
+	$(call ignored_fault,idle,writes that are not taken)
+	$(call ignored_fault,unmapped,writes to unmapped addresses)
+	$(call ignored_fault,core_reset,counter read and ignored write in a core reset)
+	$(call ignored_fault,no_clear,clearing read)
+	$(call ignored_fault,clear_any_read,clearing read)
+	$(call ignored_fault,clear_refused,clearing read)
+	$(call ignored_fault,reset_kept,fabric reset with WRITE_IGNORED set;both resets with WRITE_IGNORED set)
+	$(call ignored_fault,refused_sets,refused CONFIG value)
+	$(call ignored_fault,set_late,ignored write then STATUS read back to back;STATUS read then ignored write back to back)
+	$(call ignored_fault,snapshot,two counter reads with an ignored counter write between them)
+	$(call ignored_fault,id_refused,word writes to every read-only register)
+	@mkdir -p $(IGNORED_FAULTS)/reset_kept/reset_read
+	printf '%s\n' $(call reset_read_files,$(IGNORED_FAULTS)/reset_kept/design.json) \
+	  > $(IGNORED_FAULTS)/reset_kept/reset_read/files.f
+	@$(foreach case,both fabric,$(call reset_read_run,$(IGNORED_FAULTS)/reset_kept/reset_read,$(case),1);)
+	@cat $(IGNORED_FAULTS)/reset_kept/reset_read/verdicts.txt
+	@for case in both fabric; do \
+	  grep -q "^RESET_READ FAIL $$case, from counts: first read of STATUS gave 000000[4-7]" \
+	    $(IGNORED_FAULTS)/reset_kept/reset_read/$${case}_1.log \
+	    || { echo "test-ignored-writes: reset_kept passed the first STATUS read after case $$case"; exit 1; }; \
+	done
+	@echo "test-ignored-writes: every bad register block failed its parts, and reset_kept failed the first reads"

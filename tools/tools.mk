@@ -327,7 +327,7 @@ SIM_FILES = $(TOP_RTL) tb/macros/fakeregfile_64x64.sv tb/macros/ICGx1_ASAP7_75t_
             $(shell $(PYTHON) scripts/design_files.py --bench design.json)
 
 .PHONY: sim
-sim:
+sim: $(BENCH_COPY)
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
 	@$(PYTHON) scripts/design_files.py --runs design.json | while read run; do \
