@@ -141,8 +141,9 @@ The status names the record in ``runs/`` whose runs passed, or is open while the
        synchronizer kept the block in reset for two more edges, and a NONSEQ
        write sampled then got OKAY and was dropped.
      - Medium
-     - ``ahb_hresetn`` is the bus reset, released synchronously by the bus,
-       and is used as a synchronous input with no synchronizer.
+     - ``ahb_hresetn`` is the bus reset, released synchronously by the bus.
+       The register block leaves reset at the first edge at which it is
+       sampled high, with no synchronizer on the release.
      - ``reset_fabric`` run with an access in the first cycle after the
        reset and a reset during a wait state
      - passed r03

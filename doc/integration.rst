@@ -603,6 +603,13 @@ against their targets. In the top's own sign-off check of its clocks, its
 (5.8 ps in release 1.3), against 5% of the period (45.5 ps), and the
 clock-pin slew is 30.4 ps at the typical corner, against 60 ps.
 
+The bus reset ``ahb_hresetn`` may be asserted asynchronously, as the *AMBA 3
+AHB-Lite Protocol Specification*, section 7.1.2, allows, and must be
+released synchronously to ``clk_fabric`` (*Felis-RTR interface*, section
+8.2). A reset asserted at any time, the edge at which a configuration copy
+starts included, either lets that copy land whole or stops it before the
+core sees it.
+
 3.6 Clock gates
 ---------------
 

@@ -103,8 +103,9 @@ scan.
    ``clk_core``           in   1      core clock
    ``clk_fabric``         in   1      fabric clock
    ``rst_core_n``         in   1      core reset, active low, asynchronous
-   ``ahb_hresetn``        in   1      bus reset, active low, released
-                                      synchronously to ``clk_fabric``
+   ``ahb_hresetn``        in   1      bus reset, active low, may be asserted
+                                      asynchronously, released synchronously
+                                      to ``clk_fabric``
    ``ahb_hsel``           in   1      slave select
    ``ahb_haddr``          in   12     address
    ``ahb_htrans``         in   2      transfer type
@@ -160,12 +161,12 @@ for each flit sent. A high bit *v* of ``*_out_credit``, sampled at an edge,
 adds one.
 
 A router counts a link as up in a cycle when its own ``*_in_up`` is high
-and it sampled ``*_out_up`` high at the edge that began the cycle. Credits
-are returned and counted only in cycles in which the link is up at that
-router. While a link is not up:
+and it sampled ``*_out_up`` high at the edge that began the cycle. A sender
+launches a flit at edge *k* only if its link was up in the cycle that ends
+at edge *k*. A credit counts if the link is up at the sender in the cycle in
+which it is driven. While a link is not up:
 
-- the sender's counters for that link are held at zero, and credits that
-  arrive are discarded;
+- the sender's counters for that link are held at zero;
 - the receiver returns no credits on ``*_in_credit``.
 
 When a link comes up, the receiver returns one credit for every free slot
@@ -175,11 +176,10 @@ first up cycle. The free slots returned at link-up count every flit taken at
 the pins and not yet popped, including those in the input and route
 registers. Once ``*_in_up`` falls it stays low for at least 2 cycles, so that
 every flit launched before the sender saw the fall has arrived before the
-receiver counts its free slots. A sender whose link is not up launches
-nothing, even when only its own ``*_in_up`` is low. A slot is freed when its flit leaves the buffer toward the
-crossbar, or is dropped at the route stage. With this rule a reset of either router can neither give the
-sender more credits than free slots nor lose credits that the receiver has
-already returned.
+receiver counts its free slots. A slot is freed when its flit leaves the
+buffer toward the crossbar, or is dropped at the route stage. With this rule
+a reset of either router can neither give the sender more credits than free
+slots nor lose credits that the receiver has already returned.
 
 4.3 A peer going down
 ---------------------
@@ -188,9 +188,9 @@ When a link goes down with flits in flight:
 
 - flits that reach this router's input and are taken by the rule of 4.1
   are kept and forwarded;
-- flits already granted toward the link (in the switch traversal or output
-  register) are dropped and counted in ``DROP``, because the peer no longer
-  accepts them and holds no credit for them;
+- flits already granted toward the link (in the grant or switch traversal
+  register when the link goes down) are dropped and counted in ``DROP``,
+  because the peer does not accept them and holds no credit for them;
 - flits waiting in the buffers for that output stay there, without a
   grant, until the link comes up again.
 
@@ -205,17 +205,22 @@ Into the router, a high ``loc_in_ready[c]`` in cycle *n* means that a
 class-*c* flit presented with ``loc_in_valid`` in cycle *n+1* is taken.
 ``loc_in_ready`` is driven from registers and never depends on
 ``loc_in_valid`` or ``loc_in_class`` in the same cycle, so one class never
-blocks the other. A flit offered without that promise is ignored. Both bits
-are low under the same conditions as ``*_in_up`` (4.1). Each class has a
-queue of 32 flits, and ``loc_in_ready[c]`` stays high while the class can
-take one flit a cycle.
+blocks the other. A flit offered without that promise is ignored. Each
+class has a queue of 32 flits. Both bits are low under the same conditions
+as ``*_in_up`` (4.1). Otherwise ``loc_in_ready[c]`` is high in every cycle
+that follows one in which the class's queue holds 28 flits or fewer,
+counted from the edge that takes each at the pins until it leaves toward
+the crossbar or is dropped, and a class whose flits cannot leave fills all
+32.
 
 Out of the router, ``loc_out_valid`` with ``loc_out_class`` = *c* in cycle
 *m* is driven only if ``loc_out_ready[c]`` was high in cycle *m-1*, and the
-NoC must take every flit so delivered. When both classes have flits waiting
-and both ready bits were high, the flit delivered is of the other class than
-the last flit delivered, however many cycles before that was. The NoC must not make
-``loc_out_ready`` depend on ``loc_out_valid``.
+NoC must take every flit so delivered. When both classes have a flit at the
+local output in cycle *m-1* (in its buffer, or arriving from the crossbar in
+that cycle) and both ready bits were high, the flit delivered in cycle *m*
+is of the other class than the last flit delivered, however many cycles
+before that was. The NoC must not make ``loc_out_ready`` depend on
+``loc_out_valid``.
 
 6 Routing
 =========
@@ -252,8 +257,9 @@ For a flit with destination (*dx*, *dy*) at router (*x*, *y*):
 
 The choice is the same at every router of the path: once a direction is
 taken, its cost falls by one at each hop and the other's rises by one, so
-the route is X before Y and minimal among such routes. Ties occur only at
-the first router and go to the + direction.
+the route is X before Y and minimal among X-before-Y routes that never go
+round a whole ring. Ties occur only at the first router and go to the +
+direction.
 
 A flit whose chosen output is the link it arrived on is dropped and counted.
 This can only happen when the routers of a pod hold different
@@ -323,9 +329,10 @@ flight, less this edge's pop, are fewer than ``PREFETCH_DEPTH``. The VC in
 the grant register, popped at the coming edge, has priority for the single
 read port, and the other VCs take it in a fixed order. A VC that needs a
 refill waits at most one cycle for the port, because a VC loses prefetch
-entries only when it is granted. With a depth
-of 2 or more a lone VC streams one flit a cycle from the bypass and from
-the SRAM alike; at depth 1 it streams one flit every two cycles.
+entries only when it is granted. With a depth of 2 or more a lone VC
+streams one flit a cycle from the bypass and from the SRAM alike. At depth
+1 a lone VC streams one flit every two cycles, and two or more VCs of a
+port together one flit a cycle.
 
 The local port has a queue of 32 flits for each class, built the same way.
 The local output has a small buffer for each class, sized so that a class
@@ -401,12 +408,12 @@ With ENABLE set in CONFIG, and no write or fabric reset under way, the copy
 after the reset opens the ports within a bound that depends on the grade.
 As for LINK_UP (9.5), the last stage of the register block's synchronizer
 holds the request after the fourth rising edge of ``clk_fabric`` after edge
-B+6 at the latest. The copy starts at the fifth and lands within 16 more cycles of ``clk_fabric``
-(9.4), at an edge *k* of ``clk_core``. The ports open at edge *k+1*, and
-every ``*_in_up`` and both bits of ``loc_in_ready`` rise at edge *k+2*.
-Edge *k* is therefore at most 21 periods of ``clk_fabric`` (42 ns) after
-edge B+6, and the ports are open after edge B+8+*N*, where *N* is the number
-of whole core periods in 42 ns.
+B+6 at the latest. The copy starts at the fifth (9.4) and lands within 16
+more cycles of ``clk_fabric``, at an edge *k* of ``clk_core``. The ports
+open at edge *k+1*, and every ``*_in_up`` and both bits of ``loc_in_ready``
+rise at edge *k+2*. Edge *k* is therefore at most 21 periods of
+``clk_fabric`` (42 ns) after edge B+6, and the ports are open after edge
+B+8+*N*, where *N* is the number of whole core periods in 42 ns.
 
 The minimum length of a core reset is 16 cycles of ``clk_core``. That
 covers the synchronizer, the sequence above and the fabric side's view of
@@ -436,33 +443,36 @@ COPY_BUSY = 0.
 8.2 Fabric reset
 ----------------
 
-``ahb_hresetn`` is the AHB-Lite bus reset. It is released synchronously to
-``clk_fabric`` by the bus and is used as a synchronous input with no
-synchronizer. Its minimum length is 4 cycles of ``clk_fabric``. From the
-first rising edge of ``clk_fabric`` at which it is sampled low, and while it
-stays low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is
-taken. An address phase at the first rising edge after the reset ends is
-served normally.
+``ahb_hresetn`` is the AHB-Lite bus reset. It may be asserted
+asynchronously, as the *AMBA 3 AHB-Lite Protocol Specification*, section
+7.1.2, allows, and is released synchronously to ``clk_fabric``. Its minimum
+length is 4 cycles of ``clk_fabric``. From the first rising edge of
+``clk_fabric`` at which it is sampled low, and while it stays low,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken. An
+address phase at the first rising edge after the reset ends is served
+normally.
 
 A fabric reset alone returns the registers to their reset values, so CONFIG
 becomes 0 with the enable bit clear. The register block then copies that
-configuration to the core, and within 16 cycles of ``clk_fabric`` after the
-reset ends every port is closed. The core's counters and the flits in its
-buffers are not reset; flits toward closed links are handled as in 4.3. A
-configuration copy that was under way when the reset came lands whole or
-not at all, so the core holds either the old or the new configuration and
-never a mixture.
+configuration to the core (9.4), and every port closes at the edge of
+``clk_core`` after the one at which that copy lands. The core's counters
+and the flits in its buffers are not reset, and flits toward closed links
+are handled as in 4.3. A configuration copy that was under way when the
+reset came lands whole or not at all, whatever the time of the assertion,
+the edge at which a copy starts included. The core therefore holds either
+the old or the new configuration and never a mixture.
 
 No read is taken during a fabric reset. The reset clears the synchronizer of
 LINK_UP (9.5) and WRITE_IGNORED in STATUS (9.6), and leaves the synchronizer
 of CORE_RESET as it is. Let *R* be the first rising edge of ``clk_fabric``
-at which ``ahb_hresetn`` is sampled high. The first read after the reset,
-whose address is sampled at edge *R*, and a read whose address phase begins
-at edge *R* may return 0 in LINK_UP for a link that is up. Every read whose
-address phase begins at edge *R+1* or later returns the state of the links,
-with a change of that state shown within the bound from the pins. The copy
-of the reset configuration then closes every port, so LINK_UP falls to 0
-within that bound after each ``*_in_up`` has fallen.
+at which ``ahb_hresetn`` is sampled high. COPY_BUSY reads 1 from edge *R*
+until the copy of the reset configuration has landed. The first read after
+the reset, whose address is sampled at edge *R*, and a read whose address
+phase begins at edge *R* may return 0 in LINK_UP for a link that is up.
+Every read whose address phase begins at edge *R+1* or later returns the
+state of the links, with a change of that state shown within the bound from
+the pins. The copy of the reset configuration then closes every port, so
+LINK_UP falls to 0 within that bound after each ``*_in_up`` has fallen.
 
 8.3 Both resets
 ---------------
@@ -554,9 +564,13 @@ The map holds these registers.
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. Every
 counter read takes a fresh snapshot of all counters in one core cycle and
-returns the addressed one. CORE_RESET is 1 while the core logic is in
-reset, as seen through the fabric domain's synchronizer. COPY_BUSY is 1
-from the start of any copy of 9.4 until that copy has landed in the core.
+returns the addressed one. A counter counts a flit from the fourth edge of
+``clk_core`` after the edge that takes it at the pins, sends it or drops
+it, at the latest. CORE_RESET is 1 while the core logic is in reset, as
+seen through the fabric domain's synchronizer. CORE_RESET follows edges
+A+6 and B+5 (8.1) within the bound of 9.5 from the pins, counted from that
+edge. COPY_BUSY is 1 from the start of any copy of 9.4 until that copy has
+landed in the core.
 Writes to the registers marked RO are refused or ignored as 9.1 gives for
 each release.
 Software tells release 1.5 from releases 1.1 to 1.4, and those from
@@ -594,12 +608,19 @@ DX > NX_M1, DY > NY_M1, bits 30:28 are not 0, or TWIST is neither 0 nor
 
 The core uses a shadow of CONFIG. The register block copies CONFIG to it
 after every accepted write, after a fabric reset and whenever the core asks
-for it after a core reset. A copy lands within 16 cycles of ``clk_fabric``
+for it after a core reset. A copy starts at the edge of ``clk_fabric`` that
+ends the write's data phase, at edge *R* after a fabric reset (8.2), or at
+the edge after the core's request reaches the register block. While
+another copy is under way, it starts at the first edge after that copy's
+handshake ends. It lands within 16 cycles of ``clk_fabric`` after it starts
 while the core is out of reset. A write during a copy lets that copy finish
-and starts another, so the core ends with the last value written. Flits
-that reach a route unit before a copy lands are routed with the old
-configuration, and later ones with the new; each flit is routed with one
-configuration in each router. Clearing ENABLE closes every port as in 4.3.
+and starts another, so the core ends with the last value written.
+
+Flits taken at the pins at or before the edge at which a copy lands are
+routed with the old configuration, and later ones with the new. Each flit is
+routed with one configuration in each router. Clearing ENABLE closes every
+port as in 4.3. The local output goes on delivering the flits inside while
+the ports are closed.
 
 9.5 Link state
 --------------
@@ -658,14 +679,16 @@ events:
   ENABLE set.
 
 After the event, software reads STATUS until COPY_BUSY reads 0. After a
-core reset these reads start once ``rst_core_n`` has been released, because
-an earlier read can return COPY_BUSY from before the reset. The core's
-request for a copy is high from edge A+6 (8.1), and the release of a reset
-of the minimum length comes at least 9 core periods after that edge (9.0 ns
-at 1.0 GHz, 8.181 ns at 1.1 GHz). The request reaches the last stage of its
-synchronizer within one core period and three periods of ``clk_fabric``
-(7.0 ns and 6.909 ns), so every read that begins after the release returns
-COPY_BUSY = 1 until the copy has landed.
+write, a read whose address phase ends at or after the edge that ends the
+write's data phase returns COPY_BUSY = 1 until the copy that the write
+starts has landed. After a core reset the reads start once ``rst_core_n``
+has been released, because an earlier read can return COPY_BUSY from before
+the reset. The core's request for a copy is high from edge A+6 (8.1), and
+the release of a reset of the minimum length comes at least 9 core periods
+after that edge (9.0 ns at 1.0 GHz, 8.181 ns at 1.1 GHz). The request
+reaches the last stage of its synchronizer within one core period and three
+periods of ``clk_fabric`` (7.0 ns and 6.909 ns), so every read that begins
+after the release returns COPY_BUSY = 1 until the copy has landed.
 
 The first read with COPY_BUSY = 0 is read 1. With one read in each cycle of
 ``clk_fabric``, LINK_UP of the link may still read 0 in reads 1 to 3. Every
@@ -675,18 +698,20 @@ that of read 1 returns 1.
 The copy lands at an edge *k* of ``clk_core`` (9.4). At that edge the
 shadow takes ENABLE and the acknowledge of the copy rises, and after a core
 reset the core's request for a copy falls. COPY_BUSY reads 0 only after
-these changes have passed two-stage synchronizers of their own. The ports
-open at edge *k+1*, ``*_in_up`` rises at edge *k+2* and the core register
-takes 1 at edge *k+3*. Let the address phase of read 1 begin at edge *n* of
-``clk_fabric``. The synchronizer that ended COPY_BUSY took the change of
-edge *k* into its first stage at a rising edge of ``clk_fabric`` after edge
-*k* and no later than edge *n-1*, so edge *n+1* comes more than two periods
-of ``clk_fabric`` (4.0 ns) after edge *k*. The core register's new value is
-at the first stage of LINK_UP within four core periods of edge *k* (three
-core cycles and the crossing delay). In both grades that is no more than
-4.0 ns, which is before edge *n+1*. As in the bound from the pins, edge *n+1*
-can be missed, so the first stage holds 1 after edge *n+2* and the last
-stage after edge *n+3*.
+these changes have passed two-stage synchronizers of their own, and it
+reads 0 in every read whose address phase begins at or after the fourth
+rising edge of ``clk_fabric`` after edge *k*, unless a write or reset has
+started another copy. The ports open at edge *k+1*, ``*_in_up`` rises at
+edge *k+2* and the core register takes 1 at edge *k+3*. Let the address
+phase of read 1 begin at edge *n* of ``clk_fabric``. The synchronizer that
+ended COPY_BUSY took the change of edge *k* into its first stage at a rising
+edge of ``clk_fabric`` after edge *k* and no later than edge *n-1*, so edge
+*n+1* comes more than two periods of ``clk_fabric`` (4.0 ns) after edge
+*k*. The core register's new value is at the first stage of LINK_UP within
+four core periods of edge *k* (three core cycles and the crossing delay).
+In both grades that is no more than 4.0 ns, which is before edge *n+1*. As
+in the bound from the pins, edge *n+1* can be missed, so the first stage
+holds 1 after edge *n+2* and the last stage after edge *n+3*.
 
 The table gives the times of ``clk_core`` in both bounds at each grade,
 with the time of ``clk_fabric`` that each must not exceed.

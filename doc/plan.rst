@@ -209,7 +209,8 @@ a port moves one flit a cycle at most. It does keep that rate if the SRAM
 read needs a second cycle (a register after the SRAM output). It is the
 fallback if the read path misses timing.
 
-At depth 1 a run of back-to-back flits on one VC falls behind. The second
+At depth 1 two or more VCs of a port together still stream one flit a
+cycle, but a run of back-to-back flits on one VC falls behind. The second
 flit of the run goes through the SRAMs and takes 7 cycles, and the third
 takes 8, which the latency limit of 7 does not allow. Depth 1 therefore fails
 the latency run of section 12 even though it lies in the accepted range.
@@ -272,12 +273,13 @@ configuration and keeps the ports closed until a copy with ENABLE set has
 arrived. The edges of the sequence and the minimum length are given in
 *Felis-RTR interface*, section 8.1.
 
-A fabric reset resets the register block alone. ``ahb_hresetn`` is released
-synchronously by the bus and is used as a synchronous input. The first
-address phase after it is served. The reset CONFIG has ENABLE clear and is
-copied to the core, which closes the ports and keeps the core's counters and
-buffered flits. A copy under way lands whole or not at all
-(*Felis-RTR interface*, sections 8.2 and 9.4).
+A fabric reset resets the register block alone. ``ahb_hresetn`` may be
+asserted asynchronously and is released synchronously to ``clk_fabric`` by
+the bus. The first address phase after it is served. The reset CONFIG has
+ENABLE clear and is copied to the core, which closes the ports and keeps the
+core's counters and buffered flits. A copy under way lands whole or not at
+all, whatever the time of the assertion, the edge at which a copy starts
+included (*Felis-RTR interface*, sections 8.2 and 9.4).
 
 6.3 Crossings
 -------------
