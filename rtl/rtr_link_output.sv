@@ -96,22 +96,25 @@ module rtr_link_output
     logic [CRED_W-1:0] count;
     logic [CRED_W-1:0] count_up;
     logic [CRED_W-1:0] count_down;
+    logic [CRED_W-1:0] count_kept;
+    logic [CRED_W-1:0] count_spent;
     logic       spend;
 
-    // Both outcomes are ready before the late crossbar valid selects one
-    assign count_up   = count + {4'd0, credit_in[v]};
-    assign count_down = count_up - 5'd1;
-    assign spend      = send & (xb_vc == 2'(v));
+    // Both outcomes, cleared by the link state, are ready before the late
+    // crossbar valid selects one. A flit is sent only while the link is up.
+    assign count_up    = count + {4'd0, credit_in[v]};
+    assign count_down  = count_up - 5'd1;
+    assign count_kept  = (link_up & link_up_next) ? count_up : 5'd0;
+    assign count_spent = link_up_next ? count_down : 5'd0;
+    assign spend       = send & (xb_vc == 2'(v));
 
     always_ff @(posedge clk_core) begin
       if (core_reset) begin
         count <= 5'd0;
-      end else if (!link_up | !link_up_next) begin
-        count <= 5'd0;
       end else if (spend) begin
-        count <= count_down;
+        count <= count_spent;
       end else begin
-        count <= count_up;
+        count <= count_kept;
       end
     end
 
