@@ -64,7 +64,7 @@ define assertion_bench
 	cp $(BENCH_RTL) $(FORMAL)/$(1)/rtl/
 	$(if $(2),cd $(FORMAL)/$(1) && patch -s -p1 -F0 < $(CURDIR)/$(2))
 	$(BENCH_VERILATOR) --Mdir $(FORMAL)/$(1)/obj -o bench tb/macros/*.sv \
-	  $(addprefix $(FORMAL)/$(1)/rtl/,$(notdir $(BENCH_RTL))) $(BENCH_FILES) \
+	  $(addprefix $(FORMAL)/$(1)/rtl/,$(notdir $(BENCH_RTL))) tb/formal/link_output_checks.sv $(BENCH_FILES) \
 	  > $(FORMAL)/$(1)/build.log 2>&1 || (tail -20 $(FORMAL)/$(1)/build.log; exit 1)
 endef
 
@@ -76,13 +76,18 @@ LOCAL_RUN          = obj/bench +test=local_ready > local_ready.log 2>&1
 STALL_RUN_ALL      = obj/bench +test=stall_stream +verilator+error+limit+100000 > stall_stream.log 2>&1
 LAST_LOAD_FIRED    = grep -q 'Assertion failed in .*\.u_port_xm\.u_queue\.g_prefetch\[1\]\.u_prefetch\..*a_last_load_held'
 OUT_HELD_FIRED     = grep -q 'Assertion failed in .*\.u_eject\.a_out_held'
+LINK_DOWN_RUN      = obj/bench +test=link_down > link_down.log 2>&1
+COUNT_DOWN_FIRED   = grep -q 'Assertion failed in .*\.u_output\.u_checks\.a_count_link_down'
 
 # Sign-off runs its mutants on a netlist, which has no assertions. Each
 # survivor below must fire an RTL assertion of its own instance, and the RTL
 # must pass the same run with assertions on: the top's 96 of release 1.2
 # the bypass order of its queue, the partition's 11 (its last prefetch entry
-# loading with the entry empty) the last entry's load check, and the top's
-# 11 (the local output register loading in every cycle) its hold check.
+# loading with the entry empty) the last entry's load check, the top's 11
+# (the local output register loading in every cycle) its hold check, and the
+# partition's 94 (VC 3's count left at 2 by a flit sent in the last up
+# cycle) the check of tb/formal/link_output_checks.sv that every count is
+# zero while the link is down.
 assertion-mutants: $(BENCH_COPY)
 	$(call assertion_bench,assertion_rtl,)
 	cd $(FORMAL)/assertion_rtl && $(STALL_RUN)
@@ -103,6 +108,13 @@ assertion-mutants: $(BENCH_COPY)
 	cd $(FORMAL)/felis_rtr_11 && $(LOCAL_RUN) || true
 	$(OUT_HELD_FIRED) $(FORMAL)/felis_rtr_11/local_ready.log
 	@echo "assertion mutant felis_rtr_11: a_out_held fired, RTL passed"
+	cd $(FORMAL)/assertion_rtl && $(LINK_DOWN_RUN)
+	grep -q '^BENCH PASS' $(FORMAL)/assertion_rtl/link_down.log
+	! grep -q 'Assertion failed' $(FORMAL)/assertion_rtl/link_down.log
+	$(call assertion_bench,rtr_port_94,tb/formal/mutants/rtr_port_94.patch)
+	cd $(FORMAL)/rtr_port_94 && $(LINK_DOWN_RUN) || true
+	$(COUNT_DOWN_FIRED) $(FORMAL)/rtr_port_94/link_down.log
+	@echo "assertion mutant rtr_port_94: a_count_link_down fired, RTL passed"
 
 # A mutant that turns the bypass off keeps the order, so the check must fail
 test-assertion-mutants: $(BENCH_COPY)
