@@ -56,6 +56,10 @@ BENCH_VERILATOR = verilator --binary --assert --timing -j $(BENCH_JOBS) --timesc
                   -Wno-fatal -Wno-lint -Wno-style --top-module felis_rtr_tb \
                   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
+# Checks bound to the RTL from outside it, for survivors that no assertion
+# of the RTL catches
+BENCH_CHECKS := tb/formal/link_output_checks.sv tb/formal/alloc_checks.sv
+
 # $(call assertion_bench,NAME,PATCH)
 # Bench with assertions on a copy of the RTL, patched when PATCH is given
 define assertion_bench
@@ -64,7 +68,7 @@ define assertion_bench
 	cp $(BENCH_RTL) $(FORMAL)/$(1)/rtl/
 	$(if $(2),cd $(FORMAL)/$(1) && patch -s -p1 -F0 < $(CURDIR)/$(2))
 	$(BENCH_VERILATOR) --Mdir $(FORMAL)/$(1)/obj -o bench tb/macros/*.sv \
-	  $(addprefix $(FORMAL)/$(1)/rtl/,$(notdir $(BENCH_RTL))) tb/formal/link_output_checks.sv $(BENCH_FILES) \
+	  $(addprefix $(FORMAL)/$(1)/rtl/,$(notdir $(BENCH_RTL))) $(BENCH_CHECKS) $(BENCH_FILES) \
 	  > $(FORMAL)/$(1)/build.log 2>&1 || (tail -20 $(FORMAL)/$(1)/build.log; exit 1)
 endef
 
@@ -78,6 +82,7 @@ LAST_LOAD_FIRED    = grep -q 'Assertion failed in .*\.u_port_xm\.u_queue\.g_pref
 OUT_HELD_FIRED     = grep -q 'Assertion failed in .*\.u_eject\.a_out_held'
 LINK_DOWN_RUN      = obj/bench +test=link_down > link_down.log 2>&1
 COUNT_DOWN_FIRED   = grep -q 'Assertion failed in .*\.u_output\.u_checks\.a_count_link_down'
+CREDIT_OK_FIRED    = grep -q 'Assertion failed in .*\.u_alloc\.u_checks\..*a_credit_ok_exact'
 
 # Sign-off runs its mutants on a netlist, which has no assertions. Each
 # survivor below must fire an RTL assertion of its own instance, and the RTL
@@ -87,7 +92,10 @@ COUNT_DOWN_FIRED   = grep -q 'Assertion failed in .*\.u_output\.u_checks\.a_coun
 # (the local output register loading in every cycle) its hold check, and the
 # partition's 94 (VC 3's count left at 2 by a flit sent in the last up
 # cycle) the check of tb/formal/link_output_checks.sv that every count is
-# zero while the link is down.
+# zero while the link is down, and the top's 31 (a count of 2 refused with
+# fewer than two grants pending, which only slows the allocator) the check
+# of tb/formal/alloc_checks.sv that the credit rule holds exactly. The top's
+# 10 of release 1.6's draw is the 11 of earlier releases.
 assertion-mutants: $(BENCH_COPY)
 	$(call assertion_bench,assertion_rtl,)
 	cd $(FORMAL)/assertion_rtl && $(STALL_RUN)
@@ -115,6 +123,10 @@ assertion-mutants: $(BENCH_COPY)
 	cd $(FORMAL)/rtr_port_94 && $(LINK_DOWN_RUN) || true
 	$(COUNT_DOWN_FIRED) $(FORMAL)/rtr_port_94/link_down.log
 	@echo "assertion mutant rtr_port_94: a_count_link_down fired, RTL passed"
+	$(call assertion_bench,felis_rtr_31,tb/formal/mutants/felis_rtr_31.patch)
+	cd $(FORMAL)/felis_rtr_31 && $(STALL_RUN) || true
+	$(CREDIT_OK_FIRED) $(FORMAL)/felis_rtr_31/stall_stream.log
+	@echo "assertion mutant felis_rtr_31: a_credit_ok_exact fired, RTL passed"
 
 # A mutant that turns the bypass off keeps the order, so the check must fail
 test-assertion-mutants: $(BENCH_COPY)
