@@ -153,6 +153,15 @@ define release_source
 	git show $(RELEASE_BASE):rtl/$(1).sv | sed 's/^module $(1)$$/module $(2)/' > $(RELEASE_EQUIV)/$(2).sv
 endef
 
+# $(call module_equiv,MODULE,NEW_OUTPUTS): the module against release 1.2's,
+# on every output that release had. The link input's link_up_next is new
+# in release 1.6.
+define module_equiv
+	tb/formal/release_equiv.sh $(1) $(RELEASE_EQUIV)/$(1).sv rtl/$(1).sv "" "$(2)" > $(RELEASE_EQUIV)/$(1).log 2>&1 \
+	  || { grep -h "ERROR" $(RELEASE_EQUIV)/$(1).log; exit 1; }
+	@echo "release equivalence $(1): PASS"
+endef
+
 # $(call prefetch_equiv,PREFETCH_SOURCE)
 define prefetch_equiv
 	for depth in 1 2 3; do \
@@ -167,11 +176,8 @@ equiv-release:
 	$(call release_source,rtr_link_input,rtr_link_input)
 	$(call release_source,rtr_eject,rtr_eject)
 	$(call release_source,rtr_prefetch,rtr_prefetch_release)
-	for module in rtr_link_input rtr_eject; do \
-	  tb/formal/release_equiv.sh $$module $(RELEASE_EQUIV)/$$module.sv rtl/$$module.sv > $(RELEASE_EQUIV)/$$module.log 2>&1 \
-	    || { grep -h "ERROR" $(RELEASE_EQUIV)/$$module.log; exit 1; }; \
-	  echo "release equivalence $$module: PASS"; \
-	done
+	$(call module_equiv,rtr_link_input,link_up_next)
+	$(call module_equiv,rtr_eject,)
 	$(call prefetch_equiv,rtl/rtr_prefetch.sv)
 
 # A prefetch whose shifting entries no longer open on the pop must fail
