@@ -17,15 +17,16 @@ builds both levels if needed and collects their views in
 and a check of those constraints. None of the files is committed. The set
 is built from the top level that make synthesizes, places and routes from
 the RTL, which holds the link state of release 1.1 (section 8), and the
-listing names the release. Release 1.5 is release 1.4's top changed in
-metal by ECO 2 (section 9), with release 1.4's partition, and ``make
-handoff`` builds its set. Release 1.4 is the 1.1 GHz grade with frozen
-pins and spare cells. Its set is built by ``make handoff
-HANDOFF_RELEASE=1.4 HANDOFF_TOP=build/felis_rtr
-HANDOFF_TOP_SPARES=flow/felis_rtr/spares.csv`` from the same build. Both
-sets use the constraints at 909 ps, so the functional SDC of each level and
-corner carries ``clk_core`` at 909 ps. They hold the files of release 1.3
-and, for each level, the frozen pin table and the table of spare cells. The sets of
+listing names the release. ``make handoff`` builds the set of release
+1.6, a new layout of both levels with release 1.4's pins and spare groups
+(section 10). Release 1.5 is release 1.4's top changed in metal by ECO 2
+(section 9), with release 1.4's partition; its set is built by ``make
+handoff`` on commit ``8e67388``, and that of release 1.4 there by ``make
+handoff HANDOFF_RELEASE=1.4 HANDOFF_TOP=build/felis_rtr
+HANDOFF_TOP_SPARES=flow/felis_rtr/spares.csv``. These sets use the
+constraints at 909 ps, so the functional SDC of each level and corner
+carries ``clk_core`` at 909 ps. They hold the files of release 1.3 and,
+for each level, the frozen pin table and the table of spare cells. The sets of
 releases 1.0 to 1.1.1 are built by ``make signoff`` on their own commits
 (``cee3a81`` for 1.0 and ``d8a2e95`` for 1.1.1, whose top is the ECO 1
 database), that of release 1.2, the 1.0 GHz grade, by ``make signoff`` on
@@ -104,7 +105,8 @@ budgets are given in section 2.2 and held in its delivered SDC.
 
 The figures in this document are those of release 1.4 at 909 ps, unless a
 table names another run, and each table that holds run figures names its
-run in its title. They come from run r30, the recording run of release 1.4
+run in its title. Section 2.3 gives the published clock latency of
+release 1.6, and section 10 the other figures of release 1.6 that differ. They come from run r30, the recording run of release 1.4
 on commit ``1e082f8``, whose routed layouts are those of the trial, run r29
 (``runs/r29_trial_1_4.rst``), byte for byte. The figures of release 1.3 at
 909 ps stand beside them for comparison. They come from run r27, ``make
@@ -333,32 +335,31 @@ registers behind the gates and the 27 spare flops with the others. With a
 BUFx4 driving the pin, as the top drives it, the arrival counted from the
 buffer's input is given beside it. The latency does not depend on the
 period. The table gives the
-figures of the routed partition at each corner, from
+figures of the routed partition of release 1.6 at each corner, from
 ``reports/clock_latency_CORNER.txt``, with the published latency of
-release 1.3 beside them.
+release 1.4, which release 1.5 shares, beside them.
 
-.. table:: Published clock-pin latency (run r30, and run r27 for comparison)
+.. table:: Published clock-pin latency (run r37, and run r30 for comparison)
 
    =======  ==========  ===========  ===========================  ======================  ==========
    Corner   Published   With BUFx4   Port registers (5,104)       SRAM clock pins (8)     Published,
-                                                                                          run r27
+                                                                                          run r30
    =======  ==========  ===========  ===========================  ======================  ==========
-   Slow     172.9 ps    198.1 ps     166.2 to 185.0 ps            174.8 to 185.6 ps       177.3 ps
-   Typical  130.0 ps    145.2 ps     123.4 to 140.8 ps            127.7 to 139.3 ps       133.2 ps
-   Fast     105.9 ps    115.6 ps     97.8 to 115.7 ps             101.2 to 112.7 ps       108.2 ps
+   Slow     174.0 ps    200.5 ps     168.4 to 182.2 ps            174.9 to 181.7 ps       172.9 ps
+   Typical  131.4 ps    147.2 ps     126.8 to 138.7 ps            129.7 to 135.9 ps       130.0 ps
+   Fast     107.3 ps    117.5 ps     102.3 to 114.1 ps            104.1 to 110.2 ps       105.9 ps
    =======  ==========  ===========  ===========================  ======================  ==========
 
-The port registers lie within -6.7 and +12.1 ps of the published figure at
-the slow corner, within -6.6 and +10.8 ps at the typical corner and within
--8.1 and +9.8 ps at the fast corner, against -6.7 and +8.3 ps at the slow
-corner in release 1.3. At the slow and typical corners the latest port
-registers therefore lie 2.1 and 0.8 ps outside the 10 ps share of the
-40 ps arrival budget that the spread may take (*Felis-RTR plan*, section
-9), and the excess is taken from the budget's 10 ps margin. The arrival
-difference that the budget limits is measured flat in every copy (section
-3.5) and stays within 22.1 ps. The latency of release 1.4 is 2.3 to 4.4 ps
-shorter than that of release 1.3, so the top of a chip must balance
-against the figures of the release it holds.
+The port registers lie within -5.6 and +8.2 ps of the published figure at
+the slow corner, within -4.6 and +7.3 ps at the typical corner and within
+-5.0 and +6.8 ps at the fast corner, so each lies inside the 10 ps share
+of the 40 ps arrival budget that the spread may take (*Felis-RTR plan*,
+section 9). In release 1.4 the latest port registers lay 2.1 and 0.8 ps
+outside that share at the slow and typical corners. The arrival difference
+that the budget limits is measured flat in every copy (section 3.5) and
+stays within 29.3 ps in release 1.6. The latency of release 1.6 is 1.1 to
+1.4 ps longer than that of releases 1.4 and 1.5, so the top of a chip must
+balance against the figures of the release it holds.
 
 Flat timing of the assembled design (section 7) measures the latency of
 each copy from the arrival at its clock pin. Each copy lies above the
@@ -367,21 +368,20 @@ flat runs cover the slow and fast corners only. The table gives the error
 of each copy from the flat clock report (``flat/reports/flat_clock.tsv``,
 written by ``make flat-clock``).
 
-.. table:: Published latency against flat extraction (run r30)
+.. table:: Published latency against flat extraction (run r37)
 
    ==============  ==========  ========  ==========  =======
    Copy            Slow, flat  Error     Fast, flat  Error
    ==============  ==========  ========  ==========  =======
-   ``u_port_xm``   178.8 ps    +5.9 ps   109.2 ps    +3.3 ps
-   ``u_port_xp``   180.8 ps    +7.9 ps   109.7 ps    +3.8 ps
-   ``u_port_ym``   178.9 ps    +6.0 ps   109.2 ps    +3.3 ps
-   ``u_port_yp``   180.8 ps    +7.9 ps   109.7 ps    +3.8 ps
+   ``u_port_xm``   180.2 ps    +6.2 ps   110.7 ps    +3.4 ps
+   ``u_port_xp``   179.8 ps    +5.8 ps   110.4 ps    +3.1 ps
+   ``u_port_ym``   180.2 ps    +6.2 ps   110.8 ps    +3.5 ps
+   ``u_port_yp``   179.8 ps    +5.8 ps   110.4 ps    +3.1 ps
    ==============  ==========  ========  ==========  =======
 
 The limit is 20 ps. Every copy lies within its 10 ps share of the arrival
-budget, with a largest error of 7.9 ps (``u_port_xp`` and ``u_port_yp`` at
-the slow corner), against 6.0 ps (``u_port_yp`` at the slow corner) in
-release 1.3. The top balances its own registers against the published
+budget, with a largest error of 6.2 ps (``u_port_xm`` and ``u_port_ym`` at
+the slow corner), against 7.9 ps in release 1.4 (run r30). The top balances its own registers against the published
 figure of each corner.
 
 3 Top level
@@ -1243,3 +1243,43 @@ The ECO top's timing views are written from its own extraction, and the
 paths through the changed gates run on ``clk_fabric`` with over 280 ps of
 setup slack against the bus's budgets of 1,000 ps at 2 ns. The
 constraints of both releases are the same files.
+
+10 Release 1.6
+==============
+
+Release 1.6 is a new layout of both levels from RTL that holds release
+1.5's function. The allocator grants no flit toward a link in a cycle in
+which that link is down, and a bus reset may be asserted at any time
+(section 3.5, and *Felis-RTR interface*, sections 4.3 and 8.2). Pins,
+outline, abstract, port budgets, constraints and the spare groups'
+places are those of release 1.4, so a chip that holds release 1.4 or 1.5
+takes release 1.6 with the same pin map and new masks of every layer, and
+balances its tree against the latency of section 2.3. Every spare cell of
+both levels is free, among them the top's one spare flop on
+``clk_fabric``. ID stays ``0x46455203``.
+
+The table gives the figures of release 1.6 that chip integration uses,
+against release 1.5.
+
+.. table:: Release 1.6 against release 1.5 (runs r37 and r34)
+
+   ==================================  ===============  ===============
+   Figure                              Release 1.5      Release 1.6
+   ==================================  ===============  ===============
+   Setup at SS, partition              +38.3 ps         +35.1 ps
+   Setup at SS, top and flat           +18.0, +14.9 ps  +34.9, +31.3 ps
+   Hold at FF, top and flat            +2.81, +3.1 ps   +3.14, +3.2 ps
+   Published latency, SS and FF        172.9, 105.9 ps  174.0, 107.3 ps
+   Flat insertion delay at SS          333.7 ps         325.1 ps
+   Flat skew of ``clk_core`` at SS     23.4 ps          20.5 ps
+   Port-register arrival difference    22.1 ps          29.3 ps
+   Shortest flat path into a crossbar  73.9 ps          72.5 ps
+   input at FF
+   Partition power at the workload     22.02 mW         21.99 mW
+   Router power at the workload        113.90 mW        113.58 mW
+   Static IR drop, top and partition   1.56%, 0.19%     1.56%, 0.20%
+   ==================================  ===============  ===============
+
+The shortest flat path into a crossbar input keeps the partition's hold
+budget of 30 ps, which needs 70 ps. Power at low load was not measured
+for release 1.6.
