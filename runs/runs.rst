@@ -106,6 +106,13 @@ routed.
    r35   8e67388   felis_rtr   sign-off      +18.7      0         +2.8       0 (5)     0      43,273
    r35   8e67388   eco2 top    sign-off      +18.0      0         +2.8       --        0      43,273
    r35   8e67388   both        flat timing   +14.9      0         +3.1       --        --     --
+   r36   ff9d5b5   rtr_port    slack (10)    +6.0       0         +2.6       0 (5)     0      8,211
+   r36   03f8329   rtr_port    slack (10)    +35.1      0         +2.5       0 (5)     0      8,211
+   r36   03f8329   felis_rtr   slack (10)    +34.9      0         +3.1       0 (5)     0      43,273
+   r36   03f8329   both        flat timing   +31.3      0         +3.2       --        --     --
+   r37   ff1f228   rtr_port    sign-off      +35.1      0         +2.5       0 (5)     0      8,211
+   r37   ff1f228   felis_rtr   sign-off      +34.9      0         +3.1       0 (5)     0      43,273
+   r37   2a20875   both        flat timing   +31.3      0         +3.2       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -151,4 +158,11 @@ does not apply. The ECO top's rows give the top of release 1.5, its flat
 rows time it with release 1.4's partition. Run r34 records the figures of
 release 1.5 with whole sign-off runs of the partition, release 1.4's top
 and the ECO top, and run r35 signs them off with ``--release`` from a
-clean clone.
+clean clone. (10) Run r36 holds
+the first layouts of release 1.6, a new layout of both levels from the RTL
+with release 1.5's function and the two mends (record r36). Its rows are
+the sign-off command's slack check alone and the project's flat timing:
+the first layout, whose partition missed its goal of +10 ps, and the
+second, on the RTL of commit ``03f8329``. Run r37 records the figures of
+release 1.6 with whole sign-off runs, and its project checks ran on
+commit ``2a20875`` in the same build (record r37).
