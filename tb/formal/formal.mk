@@ -48,7 +48,7 @@ test-proofs:
 
 BENCH_RTL   := $(shell $(PYTHON) scripts/design_files.py design.json)
 BENCH_FILES := $(shell $(PYTHON) scripts/design_files.py design.json --bench)
-BENCH_JOBS  ?= 4
+BENCH_JOBS  ?= 8
 
 # Optimization is off, since a build at the default level takes six minutes
 # and the stall_stream run under a second either way
