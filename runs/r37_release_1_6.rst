@@ -17,7 +17,9 @@ it, and the rest of ``make signoff`` ran in the same build: ``make
 project-checks``, ``make regress``, ``make test-ignored-writes
 test-link-down test-bus-reset`` and ``make handoff test-handoff-check``,
 on commit ``2a20875``. No layout input changed between the commits, so
-the layouts are those that the sign-off command judged.
+the layouts are those that the sign-off command judged. The routed DEFs
+(partition ``fd4ff837``, top ``dba93c52``) are byte for byte those of the
+second layout of run r36.
 
 1 Sign-off
 ==========

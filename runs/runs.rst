@@ -113,6 +113,9 @@ routed.
    r37   ff1f228   rtr_port    sign-off      +35.1      0         +2.5       0 (5)     0      8,211
    r37   ff1f228   felis_rtr   sign-off      +34.9      0         +3.1       0 (5)     0      43,273
    r37   2a20875   both        flat timing   +31.3      0         +3.2       --        --     --
+   r38   0c69b8b   rtr_port    sign-off      +35.1      0         +2.5       0 (5)     0      8,211
+   r38   0c69b8b   felis_rtr   sign-off      +34.9      0         +3.1       0 (5)     0      43,273
+   r38   0c69b8b   both        flat timing   +31.3      0         +3.2       --        --     --
    ====  ========  ==========  ============  =========  ========  =========  ========  =====  ===========
 
 Area is the cell and SRAM area of the partition, and the die area of the top;
@@ -165,4 +168,5 @@ the sign-off command's slack check alone and the project's flat timing:
 the first layout, whose partition missed its goal of +10 ps, and the
 second, on the RTL of commit ``03f8329``. Run r37 records the figures of
 release 1.6 with whole sign-off runs, and its project checks ran on
-commit ``2a20875`` in the same build (record r37).
+commit ``2a20875`` in the same build (record r37). Run r38 signs release
+1.6 off with ``--release`` from a clean clone of the release commit.
